@@ -1,0 +1,212 @@
+=========================
+Shkhara-SFB design review
+=========================
+
+The bridge's plan was reviewed before design work by reviewers who had only
+the requirements and the plan. They worked concrete cases through it and
+recomputed its budgets, and each fault below was shown with a failing case.
+The plan was fixed before the RTL was written, and the specification carries
+the fixes. Throughput figures in the failing cases come from queue models of
+the plan's rules, not from the design. A second review of the refined plan
+found five more cases. A later change to the architecture is reviewed in the
+same way.
+
+A status of planned means that the covering test or run has not been run yet.
+The bench runs are named by their ``+test`` value, and ``make model`` runs the
+two Murphi models.
+
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With the set index taken from address bits 5:0, about 243 live lines in
+       64 sets of four ways meet a full set about 30% of the time at random
+       addresses, and each stall holds all of ingress. A 4 KB stride maps all
+       lines to one set. The models gave 0.9 to 1.0 lines per flit at random
+       and 0.05 at the stride.
+     - high
+     - The set index is an XOR fold of the line address, and a line whose set
+       is full takes one of 96 overflow slots, compared in the same lookup.
+       Ingress stalls only when both are full.
+     - workload, with sequential, random and 4 KB-stride phases, each at 3
+       lines per flit
+     - planned
+   * - 2
+     - Write A is the only one to line X. B, to X, reads the set in cycle n
+       and compares in n+1. A retires in n+1, finds no successor and clears
+       the way. B links behind A, which does not retire again. B is not sent,
+       its entry leaks, and a later write to X overtakes it. A decline that
+       completes in n+1 does the same.
+     - high
+     - Retirements are forwarded into the compare stage and the allocation
+       register stage. A lookup whose youngest entry retires in the window
+       takes over the way and is ready at once. A way is cleared only when the
+       retiring entry has no successor, and the successor field is cleared on
+       allocation.
+     - ordering, with the acknowledge and the decline completion at each
+       offset from 8 cycles before to 4 after B's compare. Lookup pipeline
+       model and message model.
+     - planned
+   * - 3
+     - Lines P and Q arrive back to back. P can write its merged tag row no
+       earlier than the cycle in which Q reads the single-port RAM. Ingress
+       then either loses a cycle per line (2.67 lines per 8 cycles) or lets a
+       same-line lookup miss a queued write.
+     - high
+     - A two-deep allocation write queue writes in cycles with no lookup, each
+       lookup compares against all queued rows, and the way's valid flop is
+       set at compare time.
+     - ordering, with same-set and same-line pairs at gaps of 0 to 3 cycles.
+       The tag RAM wrapper's read-and-write assertion in all runs, workload,
+       lookup pipeline model.
+     - planned
+   * - 4
+     - A far die that declines all lines costs each line RAM one write, one
+       read for the flit and one for the fabric write, 9 accesses per 8 cycles
+       against 8. The bridge then carries 2.67 lines per flit.
+     - medium
+     - Fresh lines are sent from a fresh-line store in the packer, and the
+       line RAMs are read for a flit only for reissues, released successors
+       and lines not held in the store.
+     - decline_all, at 3 lines per flit with each fabric write checked
+     - planned
+   * - 5
+     - 225 lines are in flight and ``rst_n`` is pulsed for 20 cycles. The far
+       die keeps answering. A new line in entry 0 is then retired by the old
+       acknowledge for entry 0, credit counts climb past the far die's
+       buffers, a fabric write cut after beat 0 is completed by another line's
+       beat, and a leftover second beat is taken as a first beat.
+     - high
+     - A core reset alone is a link restart. The adapter and fabric port are
+       reset with ``rst_n``, receive beats are discarded for QUIET_CYCLES,
+       counts start at their limits, and a beat with ``last`` set where a
+       first beat is expected is dropped.
+     - reset_core and reset_reg, each with an access in the first cycle after
+       the reset
+     - planned
+   * - 6
+     - Final drop. Target 4 has no base credit and six base lines ready, and 8
+       critical credits and lines. After three critical issues the turn passes
+       to the base class, which cannot issue. The critical lines then wait up
+       to a round trip for a base credit.
+     - high
+     - The base turn counts only in a cycle in which a base line for that
+       target can issue. The base credit test then sits in the single-cycle
+       issue loop, which is timed with it.
+     - final-revision bench runs with base credits held at zero and with both
+       pools funded
+     - planned
+   * - 7
+     - With 9-bit sequence numbers, lines A (100) and B (400) to a target
+       whose credits are withheld are both retried. (400 - 100) mod 512 is
+       over half the range, and B is judged older and reissued first.
+     - medium
+     - Sequence numbers are 12 bits, and ingress holds while the next number
+       is 2,048 ahead of the oldest live entry.
+     - retry, with one target's lines retried three times under withheld
+       credit while the others run
+     - planned
+   * - 8
+     - An entry of 88 bits in flops, the line address among them, makes about
+       22,500 scan flops, 8,200 um2 and 57,000 cells at 256 entries. It fills
+       the centre band three times over, and the header read across the die
+       takes 1.05 to 1.1 ns. Sized to 48,000 cells the tracker falls below 192
+       entries.
+     - high
+     - The line address is held once for each line, in its tag way or overflow
+       slot, which cuts an entry to about 50 bits. Fresh lines take header and
+       data from the fresh-line store beside the packer, with a transit stage
+       east, and the header leaves in c6. The tracker fills the full-width
+       band between the line RAM rows.
+     - Trial synthesis run record (cells and area by unit at 192 and 256
+       entries). Trial placement run record (where the tracker lands, and
+       slow-corner timing of the issue loop, the c2 compare and the
+       successor-link write).
+     - planned
+   * - Limit
+     - A line written more than once a round trip holds its later writes in
+       turn, and since ingress is in order this throttles other lines. One
+       line in 100 to a hot line gave 1.3 lines per flit in a model.
+     - none
+     - No fix, because it follows from the ordering rule. The specification
+       states the bound in section Throughput limit for hot lines.
+     - ordering, for the order of same-line chains. No run measures the
+       throughput under a hot line.
+     - planned
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The final drop needs the class of each write at ``fab_req``, and no pin
+       carried it. Adding one after base freeze would break the frozen pins
+       and the zero-difference pin comparison of the two revisions.
+     - high
+     - ``fab_req_class`` is in the base pin list, and the base revision reads
+       it and treats all writes as base class.
+     - all bench runs, which check class 0 in each header. The final
+       revision's sign-off, which freezes pins and outline against the base.
+     - planned
+   * - S2
+     - Lines A and B map to one empty set and arrive back to back. B reads the
+       tag row before A's row leaves the write queue, and B's merge takes the
+       RAM data. B's row then overwrites A's live tag. A later write to A then
+       misses and overtakes it, and a decline of A takes B's address.
+     - high
+     - The newest queued row replaces the RAM data for the merge and for
+       header reads as well as for the compare.
+     - ordering, with back-to-back lines in one set followed by a write to the
+       first line and a decline of it. Lookup pipeline model.
+     - planned
+   * - S3
+     - The credit limits are core registers, and a core reset returns them to
+       16. Counts that restart from the limits by themselves then overrun a
+       far die with fewer buffers before you can program them again.
+     - high
+     - Counts are loaded from the limits only by the START bit, which software
+       writes after programming the limits. Limits are frozen after START
+       until the next core reset.
+     - regs, for the START rules and frozen limits. reset_core, for counts
+       within the programmed limits after a restart.
+     - planned
+   * - S4
+     - Six lines to a target without credit fill a six-slot fresh-line store.
+       A line to a funded target then has no slot and is fetched from the line
+       RAMs, outside the 7-cycle bound.
+     - medium
+     - The store has eight slots, and an arrival evicts the oldest resident
+       line that has not issued. An evicted line is sent from the line RAMs.
+     - latency, with six or more lines blocked on one target before a line to
+       a funded target
+     - planned
+   * - S5
+     - A core reset during a register read that the core has acknowledged
+       clears the read-data register, and the front end returns false data
+       with a valid acknowledge.
+     - medium
+     - The read-data register and the core-side acknowledge are reset by the
+       register-port reset synchronized into ``clk``, not by the core reset.
+     - reset_reg, with ``rst_n`` during an acknowledged read
+     - planned

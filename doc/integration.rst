@@ -1,0 +1,166 @@
+=============================
+Shkhara-SFB integration notes
+=============================
+
+The I/O die carries eight Shkhara-SFB bridges, one for each compute-chiplet
+link. Each bridge sits between a fabric mesh stop to its west and the link's
+die-to-die adapter, which abuts its east edge. It is delivered as one hard
+block with a fixed outline, pins, power grid and clock tree, in two revisions
+that share the outline and pins.
+
+
+Clocks
+======
+
+``clk`` runs at 1.0 GHz and must be the clock of the adapter's 256-bit path
+(16 lanes at 16 GT/s) and of the fabric port. ``reg_clk`` runs at 100 MHz and
+is asynchronous to ``clk``. No timing path between the two clocks needs a
+constraint from you. In scan shift both clocks run at 10 ns with ``scan_en``
+and ``test_mode`` at 1. In functional use you must tie both to 0.
+
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their
+lengths are set when they are stitched after placement.
+
+
+Resets
+======
+
+You must reset the adapter and the fabric port together with the bridge's
+``rst_n``. A core reset alone is a link restart. It drops all lines in flight,
+and a neighbour that kept a partial flit or a partial fabric write would then
+pair it with new data. ``reg_rst_n`` resets only the register front end and
+can be used alone at any time. The pulse lengths are given in the interface
+document, section Resets.
+
+After a core reset the bridge discards the receive channel for QUIET_CYCLES
+clock cycles. Set it above the longest time in which the far die can still
+answer a line sent before the reset. The default of 1,024 cycles covers the
+longest round trip that 256 entries sustain.
+
+After each core reset, follow this sequence:
+
+#. If you need a different quiet period, write QUIET_CYCLES.
+#. Read CONTROL until QUIET_DONE (bit 1) is 1.
+#. Write CREDIT_LIMIT for each target with the number of buffers that the
+   far die holds for it.
+#. Write 1 to START (CONTROL bit 0), and read CONTROL bit 0 back as 1.
+
+A START written before QUIET_DONE is ignored, and CREDIT_LIMIT writes are
+ignored after START. Lines that the fabric sends before START are accepted and
+wait in the tracker.
+
+
+Pins and neighbours
+===================
+
+The fabric channels are on the west edge, with ``fab_req_*`` in the north half
+and ``fab_wr_*`` in the south half. The adapter channels are on the east edge,
+with ``d2d_tx_*`` in the north half and ``d2d_rx_*`` in the south half. The
+register port, ``clk``, ``rst_n`` and scan are on the south edge. The pin
+order is fixed at base RTL freeze and is the same in both revisions. Signals
+stay on M7 and below. The supply pins are on M9, where your grid connects to
+them.
+
+
+Port budgets
+============
+
+Each figure is the external delay that your side of the path may take,
+measured from the clock at the block's pin. The block's timing assumes a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load on each port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Clock
+     - Input and output delay
+     - Reason
+   * - ``fab_req_*``, ``fab_wr_*``
+     - ``clk``
+     - 500 ps
+     - the mesh stop is far away
+   * - ``d2d_tx_*``, ``d2d_rx_*``
+     - ``clk``
+     - 350 ps
+     - the adapter abuts the block
+   * - ``reg_*``
+     - ``reg_clk``
+     - 4.0 ns
+     -
+   * - all ports, shift mode
+     - both, at 10 ns
+     - 4.0 ns
+     -
+
+The reset pins have no budget in functional use, because they are synchronized
+inside. ``scan_en`` and ``test_mode`` are static there.
+
+
+Power
+=====
+
+Power is given at SS, 0.63 V and 100 C. The RAM figures are estimates, because
+the RAM models are abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Part
+     - Power
+   * - Tag RAMs, 2 x 5 mW (estimate)
+     - 10 mW
+   * - Line RAMs, 8 x 3 mW (estimate)
+     - 24 mW
+   * - Standard cells, workload activity
+     -
+   * - Total
+     -
+
+Static IR drop stays within 3% on each rail, measured from the block's M9
+supply pins. The drop in your grid up to those pins adds to it and must fit in
+the rest of the die's budget.
+
+
+Revisions
+=========
+
+The first stepping ships the base revision. The final revision adds the
+latency-critical class once its encoding is approved after base netlist
+freeze. Both are built in the same outline with the same pins, and a pin
+comparison between them shows no difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base
+     - Final
+   * - ``fab_req_class``
+     - read and ignored, all writes are base class
+     - 1 marks a latency-critical write
+   * - header bit 55 of each line
+     - 0
+     - the line's class
+   * - ``d2d_rx_data`` bit 10
+     - a return with bit 10 at 1 is ignored
+     - selects the critical pool
+   * - credit pools
+     - one per target
+     - base and critical per target
+   * - issue order per target
+     - one class
+     - critical first, with one issue in four kept for a base line that can
+       issue
+   * - registers 0x30 to 0x4F
+     - read 0
+     - critical credit limits and counts
+   * - ID
+     - 0x5FB00100
+     - 0x5FB00200
+   * - logic
+     - about 48,000 cells, 49% utilization
+     - about 8% more (about 4,000 cells), about 53%

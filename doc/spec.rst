@@ -1,0 +1,766 @@
+=========================
+Shkhara-SFB specification
+=========================
+
+The Shkhara-SFB bridge carries stash writes from the I/O fabric to a core
+cluster on the far die. A write is a 64-byte line with a line address and one
+of 16 target clusters. The bridge keeps each line in a tracker entry and a
+line buffer row until the far die has answered for it, and sends it across the
+die-to-die adapter in flits of eight 256-bit beats. The far die answers each
+line with an acknowledge, a retry or a decline. Retried lines are sent again,
+oldest first, and a declined line is written back to the fabric as an ordinary
+write. Writes to one line are delivered in the order in which the fabric gave
+them.
+
+The block runs at 1.0 GHz in ASAP7 as one flat level of about 48,000 cells and
+ten SRAM macros. It sustains three lines per flit while the link round trip
+stays within the tracker's coverage, which is 640 cycles or more at 243
+entries and above. A final RTL drop adds a latency-critical class in the same
+outline and with the same pins. The ports, formats and registers are given in
+full in the Shkhara-SFB interface document.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Module
+     - Placed
+     - Contents
+   * - ``sfb_ingress``
+     - west
+     - input register, tag lookup pipeline, two tag RAMs, way valid flops,
+       overflow table, allocation write queue, free list, entry locators,
+       sequence counter
+   * - ``sfb_line_buffer``
+     - centre
+     - eight line RAMs, write staging, read arbitration
+   * - ``sfb_scheduler``
+     - centre band, east
+     - tracker table, per-target ready queues, credit counters, response
+       decode, retry selection, quiet counter and start flag
+   * - ``sfb_packer``
+     - east
+     - fresh-line store, flit assembly, transmit register
+   * - ``sfb_decline``
+     - west
+     - decline queue, fabric write channel
+   * - ``sfb_regs``
+     - south
+     - ``reg_clk`` front end, clock-domain crossing, registers and counters
+
+The top, ``shkhara_sfb``, holds the reset synchronizers and the transit
+register that carries a fresh line east. SRAMs, clock gates and synchronizers
+are placed behind the wrappers ``sfb_tag_ram``, ``sfb_line_ram``,
+``sfb_clock_gate`` and ``sfb_sync``. The core units are reset by ``rst``, the
+synchronized core reset, which is synchronous and active high.
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Name
+     - Value
+     - Sets
+   * - ``TRACKER_ENTRIES``
+     - 192 to 256 (256)
+     - tracker rows, free-list bits and line buffer rows in use. Entry numbers
+       are 8 bits.
+   * - ``FRESH_SLOTS``
+     - 8
+     - lines held in the fresh-line store
+   * - ``OVERFLOW_SLOTS``
+     - 96
+     - slots of the overflow table
+
+The trial synthesis counts cells by unit at 192 and at 256 entries, and
+``TRACKER_ENTRIES`` is then set to the value that comes nearest 48,000 cells.
+
+
+Pipeline of a fresh line
+========================
+
+Cycle c0 is the cycle in which the first beat of a line is accepted at
+``fab_req``. With credit available and no other traffic, the line's header
+beat is on ``d2d_tx_data`` in c6, one cycle inside the bound of 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - West (ingress)
+     - East (scheduler and packer)
+   * - c0
+     - beat 0 with address, target and class accepted
+     -
+   * - c1
+     - input register holds beat 0. Both tag RAMs are read, the overflow table
+       and write queue are compared, and entry E is taken from the free list.
+       Beat 0 is written to line RAMs 0 to 3 at row E.
+     -
+   * - c2
+     - tag data out. Four-way, write-queue bypass and retirement compare. Beat
+       1 is written to line RAMs 4 to 7. The header and beat 0 leave ingress,
+       and the allocation register is loaded at the end of c2.
+     -
+   * - c3
+     -
+     - allocation seen by the scheduler, tracker row written, ready-queue head
+       set. Beat 0 passes the transit register into the store.
+   * - c4
+     -
+     - issue select and credit decrement, issue register loaded. Beat 1 is
+       written to the store.
+   * - c5
+     -
+     - header beat built from the store into the output register
+   * - c6
+     -
+     - header beat on ``d2d_tx_data`` with ``d2d_tx_start``
+   * - c7, c8
+     -
+     - the line's two data beats, when it holds line slot 0
+
+Two paths set the cycle. The tag read, the four-way compare, the bypass and
+the retirement forwarding all fall in c2, from the RAM's clock-to-output to
+the compare register. The issue select with its credit decrement fills c4. The
+spare cycle is the only room for a stage added on this path.
+
+
+Tracker
+=======
+
+An accepted line gets a tracker entry from the free list in c1. The entry
+number is also the line's row in the line buffer. It travels in the flit
+header, and the far die returns it in its response. The line address is not
+held in the entry. It is held once for each line, in a tag way or an overflow
+slot, which keeps an entry near 50 bits.
+
+.. list-table:: Entry fields
+   :header-rows: 1
+   :widths: 22 10 16 52
+
+   * - Field
+     - Bits
+     - Unit
+     - Meaning
+   * - state
+     - 3
+     - scheduler
+     - FREE, WAIT, READY, ISSUED, RETRY or DECLINE
+   * - target
+     - 4
+     - scheduler
+     - target cluster
+   * - class
+     - 1
+     - scheduler
+     - stash class, 0 in the base revision
+   * - retry count
+     - 3
+     - scheduler
+     - retries taken so far
+   * - sequence
+     - 12
+     - scheduler
+     - acceptance sequence number
+   * - successor
+     - 1 + 8
+     - scheduler
+     - valid bit and entry of the next write to the same line
+   * - queue link
+     - 8
+     - scheduler
+     - next entry in the target's ready queue
+   * - retry and decline pending
+     - 2
+     - scheduler
+     - inputs of the retry selection and the decline find-first
+   * - locator
+     - 1 + 8
+     - ingress
+     - tag way and set, or overflow slot, of the line
+
+.. list-table:: Entry states
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - From
+     - Event
+     - To
+   * - FREE
+     - allocation, with no live write to the line
+     - READY
+   * - FREE
+     - allocation behind a live write to the line
+     - WAIT
+   * - WAIT
+     - the predecessor retires
+     - READY
+   * - READY
+     - issue
+     - ISSUED
+   * - ISSUED
+     - acknowledge
+     - FREE (retired)
+   * - ISSUED
+     - retry, when the line has been sent fewer than RETRY_LIMIT + 1 times
+     - RETRY
+   * - ISSUED
+     - retry, when the line has been sent RETRY_LIMIT + 1 times or more, or
+       decline
+     - DECLINE
+   * - RETRY
+     - chosen by the retry selection
+     - READY (retry head)
+   * - DECLINE
+     - the fabric accepts the last beat of the line's write
+     - FREE (retired)
+
+The successor field is cleared when an entry is allocated and set when a later
+write to the same line is linked behind it. When an entry retires, its
+successor becomes READY and is sent from the line RAMs, with its header from
+the tag way or overflow slot. Retirement also returns the entry to the free
+list.
+
+
+Tag array
+=========
+
+The tag array finds the youngest live write for a line. It has 64 sets of four
+ways and is held in two ``fakeram7_64x256`` macros. RAM 0 holds ways 0 and 1
+of a set, and RAM 1 holds ways 2 and 3, with the even way in bits 127:0 of the
+row.
+
+The set index is an XOR fold of the 42-bit line address into six bits,
+``a[5:0] ^ a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ a[35:30] ^ a[41:36]``.
+Sequential, page-aligned and power-of-two strides then spread over all 64
+sets. A way holds the line address in bits 41:0 and the youngest entry for
+that line in bits 49:42. Bits 127:50 are written as zero. Whether a way is in
+use is held only in 64 x 4 valid flops, because the RAMs start with unknown
+contents.
+
+A lookup reads both RAMs in c1 and compares the four ways in c2. A hit links
+the new write behind the youngest entry, which puts it in WAIT, and makes it
+the way's youngest entry. A miss takes the lowest free way of the set, or,
+with all four ways valid, the lowest free overflow slot. The new write is then
+READY. With the set and the overflow table both full, ingress stalls until one
+frees. The way's valid flop is set at compare time. It is cleared when an
+entry with no successor retires, which needs no RAM write.
+
+Because the RAMs have one port and no write mask, an allocation rewrites the
+whole row, merged from the lookup's read data. The merged row goes into a
+two-deep allocation write queue, which writes it in a cycle with no lookup.
+The port is granted in this order of priority: lookup, the write queue when it
+is full, the packer's header read, the decline merger's header read, then the
+write queue. Ingress stalls while the queue is full. A queued row is not yet
+in the RAM, and reads of the tag RAMs are bypassed from the queue. The
+compare, the merge of the next allocation into the row, and both header reads
+take the newest queued row for the same RAM and set in place of the RAM data.
+Without the bypass on the merge, two lines that arrive back to back in one
+empty set would leave only the second line's tag in the row.
+
+
+Overflow table and free list
+============================
+
+The overflow table holds 96 slots in flops, each with a valid bit, a line
+address and a youngest entry. It is compared with the input register in c1,
+and the result is registered for c2. A header read of a line in a slot is
+answered from the flops with the same two-cycle latency as a tag RAM read.
+
+The free list is a bitmap of ``TRACKER_ENTRIES`` bits with a registered
+find-first. An entry is taken in c1, and the next candidate is ready two
+cycles later, in time for a line that arrives back to back. A retired entry is
+returned in the cycle in which ``ret_v`` reaches ingress, together with the
+clearing of its way or slot.
+
+
+Retirement forwarding
+=====================
+
+The scheduler reports each retirement to ingress with ``ret_v``, ``ret_entry``
+and ``ret_last``. ``ret_last`` is 1 when the entry had no successor, counting
+an allocation in the same cycle that names it as predecessor. A retirement can
+land while a lookup for the same line is in flight, and two windows are
+forwarded to avoid a lost write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Window
+     - Condition
+     - Action
+   * - compare (c2)
+     - the matched youngest entry equals ``ret_entry`` with ``ret_v`` and
+       ``ret_last``
+     - the new write takes over the way or slot as its youngest entry and is
+       READY at once
+   * - allocation register (c3)
+     - ``alloc_pred`` equals ``ret_entry`` with ``alloc_pred_v``, ``ret_v``
+       and ``ret_last``
+     - ingress keeps the way or slot, and the scheduler makes the new entry
+       READY
+
+A retirement reported in c1 or earlier has cleared the valid flop before the
+compare. The lookup then misses and allocates afresh.
+
+
+Line buffer and fresh-line store
+================================
+
+The line buffer holds one 64-byte row for each entry in eight
+``fakeram_256x64`` macros. RAMs 0 to 3 hold beat 0 and RAMs 4 to 7 beat 1, and
+RAM i of a group holds bits 64i+63:64i of its beat. Ingress writes beat 0 in
+c1 and beat 1 in c2, and its writes always win. For each group the packer's
+read wins over the decline merger's, and read data is out two cycles after a
+read is accepted.
+
+A fresh line is sent from the packer's fresh-line store and needs no line RAM
+read for its flit. The store has eight slots, each with an entry number, the
+header fields, both beats and a state. A fresh arrival takes a free slot, or
+else evicts the oldest resident line that has not been issued. An evicted line
+is sent later from the line RAMs. A slot is locked from the issue of its line
+until its last data beat is accepted by the adapter, and if all eight are
+locked the arrival is not stored. An issued line that is not resident is
+fetched into a slot, with its header from the tag array and its data from the
+line RAMs. This covers reissues, released successors and evicted lines.
+
+Eight slots hold the working set of full-rate traffic with room to spare.
+Three slots are locked by the flit being sent and three by the lines issued
+for the next flit. The line whose beats are arriving and the one before it,
+which may not have issued yet, take the other two. Lines that wait for credit
+to one target are evicted oldest first. They cannot then fill the store and
+hold a line for a funded target outside the 7-cycle bound.
+
+A flit starts when no flit is in progress and at least one issued line is
+complete in the store. It takes all complete issued lines, up to three, oldest
+issue first. Under sustained load three lines gather while a flit is sent, and
+back-to-back flits carry three lines each. A slot is freed when its last data
+beat is accepted.
+
+
+Issue and credits
+=================
+
+Each target has a ready queue, a linked list through the entries' queue links
+with a head register and a tail register. An entry joins its target's queue
+when it becomes READY. The scheduler issues at most one line a cycle. The
+candidates are the retry head register and the 16 queue heads, and a candidate
+is eligible when all of these hold:
+
+* the bridge has been started,
+* the packer has room (``pk_room``),
+* the target's count plus the credit return registered at the port this
+  cycle is above zero,
+* for a queue head, the head is not refilling.
+
+The retry head wins when it is eligible, and otherwise a round-robin picks
+among the eligible targets. The grant decrements the target's count in the
+same cycle, and the next decision for that target sees the decremented count.
+The loop holds no table read. After a head issues, its successor is read from
+the queue-link table through one read port in the next cycle. A target
+therefore issues from its queue at most once in two cycles. This is above the
+rate of one line in 2.67 cycles that a single target needs at full load.
+
+The count of target t is updated each cycle as count + returned - granted. A
+result above ``CREDIT_LIMIT[t]`` is set to the limit and counts one credit
+overflow. A credit returned at the pin in cycle n is registered in n+1 and
+added in the issue decision of that cycle. The issue register is loaded at the
+end of the decision cycle, and a header that uses the credit can be on
+``d2d_tx_data`` in n+3 at the earliest. Credits return only through the credit
+field, never with a response. Before START no return is taken, and START loads
+each count from its limit.
+
+
+Flit and receive formats
+========================
+
+A flit is eight beats. Beat 0 carries up to three 64-bit line headers, packed
+from slot 0, and beats 1 to 6 carry the three lines, two beats each. Beat 7 is
+sent as zeros. A line header holds a valid bit, the line address, the target,
+the entry number, the class and a reissue bit. Bit 55 of each line header
+(bits 55, 119 and 183 of beat 0) is the class, reserved for the final drop and
+0 in the base revision.
+
+A ``d2d_rx_data`` beat can carry one credit return (target, class, count of 1
+to 31) and one response (entry, code). Bit 10 is the credit class. The base
+revision ignores a return with bit 10 set. The ``fab_req_class`` pin carries
+the class of a write on its first beat, and the base revision reads it and
+treats all writes as base class. The field tables are given in the interface
+document, sections Transmit channel and Receive channel.
+
+
+Retry selection and sequence numbers
+====================================
+
+An accepted line gets a 12-bit sequence number that counts up modulo 4,096. A
+retry response sets the entry's retry-pending bit. A scanner reads a group of
+entries each cycle and covers the tracker in one sweep of several cycles,
+keeping the oldest pending entry by the signed 12-bit difference of sequence
+numbers. A retry that arrives during a sweep is compared with the current best
+directly, which makes the result at the end of a sweep the true oldest. The
+winner moves to the retry head register and becomes READY. It stays there
+until it issues, and a retry that arrives later waits for the next sweep even
+when it is older. The sweep may take as many cycles as the scanner needs,
+because reissues are off the latency path.
+
+The same scanner keeps the oldest live sequence number, never newer than the
+true one. Ingress holds ``fab_req_ready`` low while the next sequence number
+is 2,048 or more ahead of it, modulo 4,096. Any two live entries are then less
+than 2,048 apart, and the signed difference orders them correctly across a
+wrap.
+
+
+Decline merger
+==============
+
+A line becomes DECLINE on a decline code, or on a retry after its last allowed
+send. The entry's decline-pending bit feeds a registered find-first, which
+hands entries to the decline merger. The merger keeps up to four entries in
+order, reads each line's address through its header port and both beats from
+the line RAMs, and writes the line on ``fab_wr`` in two beats. When the fabric
+accepts the last beat, the merger reports the entry done and the scheduler
+retires it. A later write to the same line is linked behind the declined entry
+and becomes READY only at that retirement. The fabric therefore holds the
+declined data before the later write leaves for the far die.
+
+
+Registers
+=========
+
+The register port is a four-phase request and acknowledge on ``reg_clk``, with
+a word index of eight bits. The map is given in full in the interface
+document, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Index
+     - Contents
+   * - 0x00 to 0x05
+     - CONTROL (START, QUIET_DONE), QUIET_CYCLES, RETRY_LIMIT, STATUS, ID,
+       PARAMS
+   * - 0x10 to 0x1F
+     - base-class credit limits, frozen after START until the next core reset
+   * - 0x20 to 0x2F
+     - base-class credit counts
+   * - 0x30 to 0x4F
+     - reserved for the final drop's critical-class limits and counts
+   * - 0x50 to 0x5A
+     - 32-bit event counters, cleared by any write
+
+
+Resets
+======
+
+Each clock domain has an active-low reset pin, ``rst_n`` for the core and
+``reg_rst_n`` for the register port. Each pin passes through a two-flop
+synchronizer in its clock domain, and the logic behind it is reset
+synchronously, because the kit's scan flops have no reset pin. ``reg_rst_n``
+is also synchronized into ``clk`` for the core-side handshake flops and the
+read-data register. With ``test_mode`` at 1 the raw pins drive the
+synchronized resets, so that scan controls them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - A link restart. In reset ``fab_req_ready``, ``fab_wr_valid`` and
+       ``d2d_tx_valid`` are low, ``d2d_rx`` beats are ignored, and the core
+       side takes no register request. After release a quiet period of
+       QUIET_CYCLES runs, in which ``d2d_rx`` is discarded and nothing is
+       issued. ``fab_req`` is accepted from the second cycle after release,
+       and accepted lines wait in the tracker until START. Core registers
+       return to their reset values. An acknowledged register access completes
+       with the data captured before the reset.
+   * - ``reg_rst_n`` alone
+     - The front end and the core-side handshake flops are reset and
+       ``reg_ack`` is low. No request reaches the core. Core registers,
+       counters and traffic are untouched.
+
+A core reset alone drops all lines in flight, and the far die can still answer
+the old entries. The quiet period discards those answers, and counts start at
+their limits only at START. No new line can then be retired by an old answer,
+and no count can pass the far die's buffers. A ``fab_req`` beat with ``last``
+set where a first beat is expected is dropped, which removes the second half
+of a line cut by the reset. The adapter and the fabric port must be reset with
+``rst_n``, so that neither holds a partial flit or write.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - everything but the register front end. 16 lanes at 16 GT/s fill the
+       256-bit path at this rate.
+   * - ``reg_clk``
+     - 10 ns
+     - register front end, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Mode
+     - Clocks
+     - ``scan_en``, ``test_mode``
+     - Use
+   * - func
+     - both at speed
+     - 0, 0
+     - operation
+   * - shift
+     - both at 10 ns
+     - 1, 1
+     - scan load and unload
+
+The register port crosses into ``clk`` by its four-phase handshake. Request
+and acknowledge pass through two-flop synchronizers, and address, write data
+and read data are held stable while they cross. These are the only paths
+between the clocks.
+
+Scan is full scan in eight chains, stitched by placement after global
+placement and balanced to within one flop. A chain that passes from one clock
+domain to the other has a lockup latch, and no chain ends on the first stage
+of a synchronizer. A chain can invert its data, because the kit's scan flops
+have an inverted output only. Register groups of 32 bits or more with one
+enable are clock gated through ``sfb_clock_gate``, which synthesis maps to
+``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.5 times wider than tall, fixed at base RTL freeze
+together with the pins. The core area is the macro area plus the standard-cell
+area of the trial synthesis over 0.49. Utilization here means standard-cell
+area over the core area less the macros, and about 8% more logic in the final
+drop takes it from 49% to about 53%. With A as the core area, the core is
+sqrt(1.5 A) wide and sqrt(A / 1.5) tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Macro area, 2 x 33.25 x 46.80 + 8 x 16.72 x 42.00
+     - 8,730 um2
+   * - Standard-cell area at trial synthesis
+     -
+   * - Core area
+     -
+   * - Core width x height
+     -
+   * - Utilization, base revision
+     - 49%
+
+Macros
+------
+
+The two tag RAMs stand at the west, one flush with the north core edge and one
+with the south, set back about 20 um from the west edge with their pins facing
+west. Ingress, the overflow table and the decline merger's output registers
+fill the strip between them and the fabric pins. The line RAMs form two rows
+of four east of the tag RAMs, RAMs 0 to 3 flush with the north edge and RAMs 4
+to 7 with the south edge. They stand in facing pairs with a pin channel of
+about 10 um, because a ``fakeram_256x64`` has all its pins on one edge. The
+band between the rows runs the full width and carries the tracker table, which
+is most of the standard-cell area, and both 256-bit streams. The issue logic,
+the credit counters, the fresh-line store and the packer sit at the east end
+next to the adapter pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports along the edge
+     - Pins
+   * - west
+     - ``fab_req_*`` in the north half, ``fab_wr_*`` in the south half
+     - 607
+   * - east
+     - ``d2d_tx_*`` in the north half, ``d2d_rx_*`` in the south half
+     - 324
+   * - south
+     - ``reg_*`` in the west part, ``clk`` and ``rst_n`` in the middle,
+       ``scan_en``, ``test_mode`` and the scan chains in the east part
+     - 97
+
+The pin order is written in the flow's pin order file and is frozen with the
+outline.
+
+Layers, grid and clock tree
+---------------------------
+
+Signals route on M2 to M7, with M1 used inside cells. The power grid has M1
+and M2 rails, M5 and M6 straps that also pick up the RAMs' M4 supply pins,
+sparse M7 straps, and an M8 and M9 mesh. The block's supply pins are on M9.
+Static IR drop must stay within 3% on each rail at SS, with 3 mW for each line
+RAM and 5 mW for each tag RAM, which are estimates because the RAM models are
+abstract.
+
+The clock tree is rooted at the ``clk`` pin and built on M5. The ``reg_clk``
+tree serves only the front end at the south edge. Flops and clock buffers are
+LVT. SLVT is used only on failing paths, for at most 28% of the cells.
+
+
+Sizes and margins
+=================
+
+Round-trip coverage
+-------------------
+
+At full rate one line leaves per 8/3 cycles and holds its entry for the round
+trip plus the pipeline around it. The pipeline allowance P is 8 cycles. Five
+of them run from the entry's allocation in c1 to its header in c6, and three
+from the response at the pin to the entry's return to the free list (receive
+port register, retirement register, free-list find-first). The round trip is
+counted from the header on ``d2d_tx_data`` to the response on ``d2d_rx_data``,
+and the round trip covered is::
+
+   coverage = TRACKER_ENTRIES x 8/3 - P
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``TRACKER_ENTRIES``
+     - Round trip covered (cycles)
+   * - 192
+     - 504
+   * - 243
+     - 640
+   * - 256
+     - 674
+
+A 640-cycle round trip therefore needs at least 243 entries. A line that waits
+for a flit under load holds its entry a few cycles longer, and the workload
+run measures the round trip that the chosen value sustains. Below 243 entries
+the workload run uses the round trip that the chosen value covers.
+
+Sequence window
+---------------
+
+The retry scan orders entries by a signed 12-bit difference, which is correct
+while the live entries span fewer than 2,048 sequence numbers. Ingress holds
+at that span, which at three lines per flit is about 5,460 cycles, more than
+eight round trips of 640 cycles. Only a line held for that long, such as one
+whose target's credits are withheld, can cause the hold. Nine bits are not
+enough, because a withheld line can be passed by more than 256 later lines.
+
+Credit widths
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Quantity
+     - Bits
+     - Range
+   * - credit limit and count, per target
+     - 8
+     - 0 to 255, limit reset to 16
+   * - credit return per ``d2d_rx`` beat
+     - 5
+     - 1 to 31, 0 returns none
+   * - count + returned - granted, before the clamp
+     - 9
+     - 0 to 286
+
+Line RAM accesses
+-----------------
+
+Each line RAM does one access a cycle. At three lines per flit each group
+takes three writes per eight cycles. Fresh lines are read from the store, so
+the group's other five cycles serve reissues, released successors, evicted
+lines and decline reads. When the far die declines all lines, a group does
+three writes and three decline reads per eight cycles.
+
+Cycle budgets
+-------------
+
+The figures below are estimates at SS made before synthesis, and they rest on
+the RAMs' abstract timing models. The trial placement's slow-corner timing
+replaces them. A cycle holds about 20 to 25 levels of simple cells at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - Estimate (ps)
+     - Budget (ps)
+   * - tag read, four-way and bypass compare (c2)
+     - 640
+     - 970, the 1,000 ps period less 30 ps setup uncertainty
+   * - credit loop, select and decrement (c4)
+     - 610 to 690
+     - 970
+
+The final drop adds a second pool and the one-in-four rule to the credit loop,
+which is why the loop is kept inside ``sfb_scheduler`` with no port on it.
+
+
+Throughput limit for hot lines
+==============================
+
+Writes to one line are sent one at a time, each after the previous one has
+retired. One line therefore takes at most one write per T cycles, where T is
+the round trip plus P. Later writes to that line wait in the tracker. Because
+ingress is in order, when a fraction f of the accepted lines goes to one line
+faster than that, its waiting writes fill the tracker, and the whole bridge is
+held near the hot line's rate::
+
+   lines per flit = 8 / (f x T), approximately
+
+With one line in 100 going to a hot line and a 640-cycle round trip (T = 648),
+the bridge carries about 1.2 lines per flit. This follows from the ordering
+rule and is not a fault.
+
+
+Latency-critical class
+======================
+
+The final drop reads ``fab_req_class`` and carries the class in the header bit
+and the credit class bit above. The critical class has a separate per-target
+credit pool and ready queues, with limits and counts in the reserved
+registers. It issues ahead of the base class, but the base class keeps one
+issue in four for each target. The base turn counts only in a cycle in which a
+base line for that target can issue, that is, one that is ready and has a
+credit. Otherwise the critical line issues and the count does not advance, so
+a target with no base credit does not hold its critical lines. The drop is a
+second revision with the base outline and pins. ID then reads 0x5FB00200.
+
+
+Protocol model checking
+=======================
+
+This section lists the findings of the two Murphi models and the decisions
+they required.
