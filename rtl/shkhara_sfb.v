@@ -271,6 +271,7 @@ module shkhara_sfb #(
     ) u_scheduler (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .alloc_v           (alloc_v),
         .alloc_entry       (alloc_entry),
         .alloc_target      (alloc_target),
