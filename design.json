@@ -44,8 +44,8 @@
     "files": ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_64x256.v", "model/sfb_ref.sv", "tb/sfb_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 11,
-    "plusargs": ["+test=workload +seed=1", "+test=latency +seed=2", "+test=ordering +seed=3", "+test=retry +seed=4", "+test=decline_all +seed=5", "+test=credits +seed=6", "+test=regs +seed=7", "+test=reset_core +seed=8", "+test=reset_reg +seed=9", "+test=random +seed=10"]
+    "seconds": 13,
+    "plusargs": ["+test=workload +seed=1", "+test=latency +seed=2", "+test=ordering +seed=3", "+test=retry +seed=4", "+test=decline_all +seed=5", "+test=credits +seed=6", "+test=regs +seed=7", "+test=reset_core +seed=8", "+test=reset_reg +seed=9", "+test=random +seed=10", "+test=protocol +seed=11", "+test=hotline +seed=12"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sfb_ref.sv",

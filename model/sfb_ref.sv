@@ -167,6 +167,12 @@ package sfb_ref_pkg;
                        line.seq - lines[live_order[0]].seq, describe(live_order[0])));
       end
 
+      // Check for a free entry. The bridge frees an entry a few cycles after the model retires
+      // its line, so the model never counts more lines live than the bridge does.
+      if (live >= entries) begin
+        fail($sformatf("line %h accepted with all %0d entries live", addr, entries));
+      end
+
       // Check room in the tag set and overflow table. The port takes a line before its lookup,
       // so one line past a full set can be accepted, and it must then hold every later line.
       set = set_of(addr);

@@ -301,6 +301,7 @@ module sfb_tb;
   bit credit_hold[16] = '{default: 0};
   int lines_received[16] = '{default: 0};
   longint credit_cycle[16] = '{default: 0};
+  int buffers_peak[16] = '{default: 0};
   int credit_turn = 0;
   longint first_answer_cycle = -1;
 
@@ -354,6 +355,9 @@ module sfb_tb;
                      buffer_limit[target], target));
     end
     buffers_used[target]++;
+    if (buffers_used[target] > buffers_peak[target]) begin
+      buffers_peak[target] = buffers_used[target];
+    end
     lines_received[target]++;
     code = far_code(id);
     if (code < 0) begin
@@ -438,6 +442,13 @@ module sfb_tb;
   int flit_tag_log[$];
   int flit_unsent_log[$];
   int reissue_log[$];
+  bit trace_flits = 0;
+  longint fabric_idle_cycles = 0;
+  longint ingress_hold_cycles = 0;
+  int flit_live_log[$];
+  int flit_ready_log[$];
+  int flit_funded_log[$];
+  int flit_age_log[$];
   int latency_max = -1;
   int latency_count = 0;
 
@@ -496,6 +507,17 @@ module sfb_tb;
   endfunction
 
   function automatic void take_request();
+    if (trace_flits && started && model.count[COUNT_ACCEPTED] > 0) begin
+      if (fab_req_ready && !fab_req_valid && !request_idle()) begin
+        if (fabric_idle_cycles == 0) begin
+          $display("[%0d] fab_req idle with ready high and %0d lines queued", cycle, request_queue.size());
+        end
+        fabric_idle_cycles++;
+      end
+      if (!fab_req_ready && fab_req_valid) begin
+        ingress_hold_cycles++;
+      end
+    end
     if (!(fab_req_valid && fab_req_ready)) begin
       return;
     end
@@ -512,6 +534,30 @@ module sfb_tb;
       end
     end else if (request_phase == 4) begin
       request_phase = 0;
+    end
+  endfunction
+
+  // Credits the bridge holds for a target, as far as the far die can tell
+  function automatic int credit_left(int target);
+    return buffer_limit[target] - buffers_used[target] - credit_pending[target];
+  endfunction
+
+  // Count unsent lines that no older write to their line holds back, and those with credit
+  function automatic void waiting_census(output int ready, output int funded, output int age);
+    ready = 0;
+    funded = 0;
+    age = 0;
+    foreach (model.lines[i]) begin
+      if (model.lines[i].state == LINE_WAITING && model.lines[i].epoch == model.epoch &&
+          (model.lines[i].older < 0 || !model.is_live(model.lines[i].older))) begin
+        ready++;
+        if (credit_left(model.lines[i].target) > 0) begin
+          funded++;
+        end
+        if (cycle - model.lines[i].accept_cycle > age) begin
+          age = int'(cycle - model.lines[i].accept_cycle);
+        end
+      end
     end
   endfunction
 
@@ -559,6 +605,16 @@ module sfb_tb;
     flit_lines_log.push_back(flit_lines);
     flit_unsent_log.push_back(model.unsent);
     flit_tag_log.push_back(flit_ids[0] >= 0 ? model.lines[flit_ids[0]].tag : -1);
+    if (trace_flits) begin
+      int ready;
+      int funded;
+      int age;
+      waiting_census(ready, funded, age);
+      flit_live_log.push_back(model.live);
+      flit_ready_log.push_back(ready);
+      flit_funded_log.push_back(funded);
+      flit_age_log.push_back(age);
+    end
   endfunction
 
   function automatic void take_transmit();
@@ -1074,7 +1130,7 @@ module sfb_tb;
   task automatic check_status_live();
     logic [31:0] value;
     reg_read_word(REG_STATUS, value);
-    if (value[15:8] != 8'(model.live) && !(model.live == 256 && value[15:8] == 8'd255)) begin
+    if (value[15:8] != 8'(model.live)) begin
       fail($sformatf("STATUS live count %0d, expected %0d", value[15:8], model.live));
     end
     if (value[2] != (model.live == 0)) begin
@@ -1102,6 +1158,12 @@ module sfb_tb;
   function automatic real window_rate(int tag, int next_tag, output int lines, output longint span);
     int first;
     int last;
+    int short;
+    longint short_live;
+    longint short_ready;
+    longint short_funded;
+    longint short_age;
+    int short_unfunded;
     first = -1;
     last = -1;
     foreach (flit_tag_log[i]) begin
@@ -1118,6 +1180,12 @@ module sfb_tb;
       fail($sformatf("no flit window for phase %0d", tag));
       return 0.0;
     end
+    short = 0;
+    short_live = 0;
+    short_ready = 0;
+    short_funded = 0;
+    short_unfunded = 0;
+    short_age = 0;
     for (int i = first; i < last; i++) begin
       lines += flit_lines_log[i];
       if (i > first && flit_start_log[i] - flit_start_log[i - 1] != 8) begin
@@ -1125,9 +1193,33 @@ module sfb_tb;
                  flit_start_log[i] - flit_start_log[i - 1]);
       end
       if (flit_lines_log[i] != 3) begin
-        $display("  flit at %0d carries %0d lines with %0d more accepted and not yet sent",
-                 flit_start_log[i], flit_lines_log[i], flit_unsent_log[i]);
+        short++;
+        if (short <= 6) begin
+          $display("  flit at %0d carries %0d lines with %0d more accepted and not yet sent",
+                   flit_start_log[i], flit_lines_log[i], flit_unsent_log[i]);
+        end
+        if (trace_flits && i < flit_ready_log.size()) begin
+          if (short <= 6) begin
+            $display("    %0d lines live, %0d unsent lines free to go, %0d of them with credit, oldest waiting %0d cycles",
+                     flit_live_log[i], flit_ready_log[i], flit_funded_log[i], flit_age_log[i]);
+          end
+          short_live += flit_live_log[i];
+          short_ready += flit_ready_log[i];
+          short_funded += flit_funded_log[i];
+          short_age += flit_age_log[i];
+          if (flit_funded_log[i] == 0) begin
+            short_unfunded++;
+          end
+        end
       end
+    end
+    if (short > 0) begin
+      $display("  %0d of %0d flits short", short, last - first);
+    end
+    if (trace_flits && short > 0) begin
+      $display("  at short flits: mean %.1f lines live, %.1f unsent lines free to go, %.1f with credit, oldest waiting %.1f cycles, and %0d had no funded line waiting",
+               real'(short_live) / short, real'(short_ready) / short, real'(short_funded) / short,
+               real'(short_age) / short, short_unfunded);
     end
     span = flit_start_log[last] - flit_start_log[first];
     return 8.0 * lines / span;
@@ -1161,6 +1253,7 @@ module sfb_tb;
     string phase_name[3] = '{"sequential", "random", "4 KB stride"};
     real rate[3];
     real lowest;
+    int peak;
     int lines;
     longint span;
     logic [41:0] base;
@@ -1169,6 +1262,7 @@ module sfb_tb;
     end
     bring_up();
     round_trip = (entries * 8) / 3 - PIPELINE_ALLOWANCE;
+    trace_flits = 1'b1;
     $display("[%0d] %0d entries, round trip %0d cycles", cycle, entries, round_trip);
 
     // Queue every phase, each tagged for the measurement
@@ -1205,6 +1299,23 @@ module sfb_tb;
     end
     $display("first answer at cycle %0d, first flit at cycle %0d", first_answer_cycle, flit_start_log[0]);
     report_lifetimes();
+
+    // Check that the fabric and the far die never held the bridge back
+    peak = 0;
+    for (int t = 0; t < 16; t++) begin
+      if (buffers_peak[t] > peak) begin
+        peak = buffers_peak[t];
+      end
+    end
+    $display("fab_req idle with ready high for %0d cycles, held by ready low for %0d cycles",
+             fabric_idle_cycles, ingress_hold_cycles);
+    $display("most lines in flight to one target %0d, credit limit %0d", peak, limit_plan[0]);
+    if (fabric_idle_cycles != 0) begin
+      fail($sformatf("the fabric model left fab_req idle for %0d cycles", fabric_idle_cycles));
+    end
+    if (peak >= limit_plan[0]) begin
+      fail($sformatf("a target used all %0d credits, so credit and not the bridge bounds the rate", peak));
+    end
     $display("FIGURE lines_per_flit %.3f", lowest);
     if (lowest < 3.0) begin
       fail($sformatf("sustained throughput %.3f lines per flit, below 3.0", lowest));
@@ -1889,13 +2000,15 @@ module sfb_tb;
     finish_run();
   endtask
 
-  // Core reset alone with about 200 lines in flight while the far die keeps answering old entries,
-  // with a register read raised inside the reset and requests offered in the first cycle after it.
-  // A second reset cuts a line between its beats, and its second beat is offered first.
+  // Core reset alone with all but 32 entries in flight while the far die keeps answering old
+  // entries, with a register read raised inside the reset and requests offered in the first cycle
+  // after it. A second reset cuts a line between its beats, and its second beat is offered first.
   task automatic test_reset_core();
     logic [31:0] value;
     int serial;
     int stray_serial;
+    int in_flight;
+    int waited;
     for (int t = 0; t < 16; t++) begin
       limit_plan[t] = 32;
     end
@@ -1910,8 +2023,15 @@ module sfb_tb;
     for (int i = 0; i < 700; i++) begin
       void'(push_line(random_addr(), 4'(random_below(16))));
     end
-    while (model.live < 200) begin
+    // Wait for most of the tracker to fill
+    in_flight = entries - 32;
+    waited = 0;
+    while (model.live < in_flight && waited < 5000) begin
       @(posedge clk);
+      waited++;
+    end
+    if (model.live < in_flight) begin
+      fail($sformatf("only %0d lines live before the core reset, expected %0d", model.live, in_flight));
     end
     for (int i = 0; i < 300 && !fabric_have_beat0; i++) begin
       @(posedge clk);
@@ -2160,6 +2280,310 @@ module sfb_tb;
     finish_run();
   endtask
 
+  // Protocol cases: the counterexamples of the lookup pipeline and link models, driven at the pins
+  task automatic test_protocol();
+    logic [41:0] addr;
+    logic [41:0] other;
+    logic [41:0] base;
+    logic [41:0] hits[3];
+    logic [31:0] value;
+    int serial_a;
+    int serial_b;
+    int serial_c;
+    int serial_d;
+    int id_a;
+    int id_b;
+    int way_serials[$];
+    longint b_cycle;
+    int offset;
+    bit covered[int];
+    int received;
+    for (int t = 0; t < 16; t++) begin
+      limit_plan[t] = 32;
+    end
+    limit_plan[9] = 4;
+    round_trip = 30;
+
+    // Fill every entry but one before START, then offer two lines back to back
+    read_params();
+    reg_write_word(REG_QUIET_CYCLES, 32);
+    $display("[%0d] last free entry taken with the next line offered", cycle);
+    for (int i = 0; i < entries - 1; i++) begin
+      serial_a = push_line(random_addr(), 4'(random_below(16)));
+    end
+    wait_accepted(serial_a, 4 * entries);
+    wait_cycles(10);
+    reg_read_word(REG_STATUS, value);
+    $display("[%0d] STATUS %h, %0d lines live, fab_req_ready %b", cycle, value, model.live, fab_req_ready);
+    serial_b = push_line(random_addr(), 4'd1);
+    serial_c = push_line(random_addr(), 4'd2);
+    wait_cycles(150);
+    if (line_of(serial_b) < 0) begin
+      fail($sformatf("line not accepted in 150 cycles with %0d of %0d entries live", model.live, entries));
+    end
+    if (line_of(serial_c) >= 0) begin
+      fail("line accepted after the last free entry was taken");
+    end
+    check_status_live();
+    wait_quiet_done();
+    for (int t = 0; t < 16; t++) begin
+      if (limit_plan[t] != 16) begin
+        reg_write_word(REG_CREDIT_LIMIT + 8'(t), limit_plan[t]);
+      end
+    end
+    start_bridge();
+    wait_accepted(serial_c, 2000);
+    wait_drained(6000);
+
+    // Two new lines of one empty set back to back, each with a later write waiting behind it.
+    // A is retried, so its reissue header is read from the tag row, then declined.
+    $display("[%0d] two lines of one empty set back to back", cycle);
+    for (int gap = 0; gap < 2; gap++) begin
+      addr = random_addr();
+      other = same_set_addr(addr, 1 + random_below(4000));
+      serial_a = push_line(addr, 4'd3, POLICY_HOLD);
+      serial_b = push_line(other, 4'd4, POLICY_HOLD, 0, gap);
+      serial_c = push_line(addr, 4'd5, POLICY_ACK);
+      serial_d = push_line(other, 4'd6, POLICY_ACK);
+      wait_held(2, 300);
+      wait_accepted(serial_d, 100);
+      wait_cycles(40);
+      if (model.lines[line_of(serial_c)].state != LINE_WAITING ||
+          model.lines[line_of(serial_d)].state != LINE_WAITING) begin
+        fail("a later write to a held line of a shared set was sent");
+      end
+      id_a = line_of(serial_a);
+      id_b = line_of(serial_b);
+      answer_at(id_a, CODE_RETRY, cycle + 3);
+      model.lines[id_a].policy = POLICY_DECLINE;
+      wait_line_state(serial_a, LINE_DONE, 600);
+      wait_line_state(serial_c, LINE_DONE, 600);
+      answer_at(id_b, CODE_ACK, cycle + 3);
+      wait_line_state(serial_d, LINE_DONE, 600);
+      wait_drained(2000);
+    end
+
+    // Three writes to one line back to back
+    $display("[%0d] one line written three times back to back", cycle);
+    addr = random_addr();
+    serial_a = push_line(addr, 4'd7, POLICY_HOLD);
+    serial_b = push_line(addr, 4'd8, POLICY_ACK);
+    serial_c = push_line(addr, 4'd10, POLICY_ACK);
+    wait_held(1, 300);
+    wait_accepted(serial_c, 100);
+    wait_cycles(40);
+    if (model.lines[line_of(serial_b)].state != LINE_WAITING ||
+        model.lines[line_of(serial_c)].state != LINE_WAITING) begin
+      fail("a later write to a held line was sent");
+    end
+    release_held(CODE_ACK);
+    wait_line_state(serial_c, LINE_DONE, 600);
+    wait_drained(2000);
+
+    // Acknowledge A around the compare and the alloc register of B, with C right behind B. B must
+    // go exactly once, and C must wait for B.
+    $display("[%0d] acknowledge swept across B's lookup with C behind it", cycle);
+    for (int k = -10; k <= 6; k++) begin
+      addr = random_addr();
+      serial_a = push_line(addr, 4'(random_below(16)), POLICY_HOLD);
+      wait_held(1, 200);
+      id_a = line_of(serial_a);
+      wait_cycles(12);
+      b_cycle = cycle + 20;
+      answer_at(id_a, CODE_ACK, b_cycle + 2 + k);
+      serial_b = push_line(addr, 4'(random_below(16)), POLICY_HOLD, 0, 0, 0, b_cycle);
+      serial_c = push_line(addr, 4'(random_below(16)), POLICY_ACK);
+      wait_line_state(serial_b, LINE_SENT, 400);
+      wait_accepted(serial_c, 100);
+      wait_cycles(40);
+      if (model.lines[line_of(serial_c)].state != LINE_WAITING) begin
+        fail($sformatf("third write sent before the second was answered, offset %0d", k));
+      end
+      answer_at(line_of(serial_b), CODE_ACK, cycle + 3);
+      wait_line_state(serial_c, LINE_DONE, 400);
+      covered[int'(model.lines[id_a].retire_cycle - (model.lines[line_of(serial_b)].accept_cycle + 2))] = 1'b1;
+    end
+    for (int k = -8; k <= 4; k++) begin
+      if (!covered.exists(k)) begin
+        fail($sformatf("acknowledge offset %0d from B's compare was not reached", k));
+      end
+    end
+    wait_drained(2000);
+
+    // Hold four lines in the ways of one set, so each further line of the set takes an overflow
+    // slot, then acknowledge that line's only write around the lookup of the next write to it
+    $display("[%0d] overflow slot retired across a lookup", cycle);
+    covered.delete();
+    base = random_addr();
+    way_serials.delete();
+    for (int i = 0; i < 4; i++) begin
+      way_serials.push_back(push_line(same_set_addr(base, i), 4'(random_below(16)), POLICY_HOLD));
+    end
+    wait_held(4, 300);
+    for (int k = -10; k <= 6; k++) begin
+      addr = same_set_addr(base, 10 + k + 10);
+      serial_a = push_line(addr, 4'(random_below(16)), POLICY_HOLD);
+      wait_held(5, 200);
+      id_a = line_of(serial_a);
+      wait_cycles(12);
+      b_cycle = cycle + 20;
+      answer_at(id_a, CODE_ACK, b_cycle + 2 + k);
+      serial_b = push_line(addr, 4'(random_below(16)), POLICY_HOLD, 0, 0, 0, b_cycle);
+      serial_c = push_line(addr, 4'(random_below(16)), POLICY_ACK);
+      wait_line_state(serial_b, LINE_SENT, 400);
+      wait_accepted(serial_c, 100);
+      wait_cycles(40);
+      if (model.lines[line_of(serial_c)].state != LINE_WAITING) begin
+        fail($sformatf("write to an overflow line sent before the one ahead was answered, offset %0d", k));
+      end
+      answer_at(line_of(serial_b), CODE_ACK, cycle + 3);
+      wait_line_state(serial_c, LINE_DONE, 400);
+      covered[int'(model.lines[id_a].retire_cycle - (model.lines[line_of(serial_b)].accept_cycle + 2))] = 1'b1;
+    end
+    for (int k = -8; k <= 4; k++) begin
+      if (!covered.exists(k)) begin
+        fail($sformatf("overflow acknowledge offset %0d from the compare was not reached", k));
+      end
+    end
+    release_held(CODE_ACK);
+    wait_drained(2000);
+
+    // Keep rewriting the tag rows of one set with hits on three lines while a new line of the set
+    // is declined or retried soon after its header, so header reads meet queued rows
+    $display("[%0d] header reads against queued tag rows", cycle);
+    base = random_addr();
+    foreach (hits[i]) begin
+      hits[i] = same_set_addr(base, 1 + i);
+    end
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        void'(push_line(hits[i], 4'(random_below(16))));
+      end
+      addr = same_set_addr(base, 100 + k);
+      serial_a = push_line(addr, 4'(random_below(16)), POLICY_HOLD);
+      for (int i = 0; i < 9; i++) begin
+        void'(push_line(hits[i % 3], 4'(random_below(16))));
+      end
+      wait_held(1, 300);
+      id_a = line_of(serial_a);
+      answer_at(id_a, k % 2 == 0 ? CODE_DECLINE : CODE_RETRY, cycle + 2 + k / 2);
+      wait_drained(3000);
+    end
+
+    // Decline a line on its first send while a second write to it waits, with the fabric holding
+    // the last beat of the declined line for 60 cycles
+    $display("[%0d] decline with a second write waiting and the fabric slow", cycle);
+    fabric_hold_last = 1'b1;
+    fabric_release_cycle = 0;
+    for (int i = 0; i < 2; i++) begin
+      addr = random_addr();
+      serial_a = push_line(addr, 4'd11, POLICY_DECLINE);
+      serial_b = push_line(addr, 4'd12, POLICY_ACK, 0, i * 20);
+      while (!fabric_have_beat0) begin
+        @(posedge clk);
+      end
+      fabric_release_cycle = cycle + 60;
+      wait_cycles(55);
+      if (model.lines[line_of(serial_b)].state != LINE_WAITING) begin
+        fail("second write sent while the fabric held the declined line's last beat");
+      end
+      wait_line_state(serial_b, LINE_DONE, 600);
+      if (model.lines[line_of(serial_b)].first_header_cycle <= model.lines[line_of(serial_a)].retire_cycle) begin
+        fail("second write's header not after the declined line's last fabric beat");
+      end
+    end
+    fabric_hold_last = 1'b0;
+    wait_drained(2000);
+
+    // Retry a line to target 9 while the far die has one of its four buffers free
+    $display("[%0d] retry with one far-die buffer free", cycle);
+    received = lines_received[9];
+    for (int i = 0; i < 3; i++) begin
+      void'(push_line(random_addr(), 4'd9, POLICY_HOLD));
+    end
+    wait_held(3, 300);
+    serial_a = push_line(random_addr(), 4'd9, POLICY_RETRY_THEN_ACK);
+    serial_b = push_line(random_addr(), 4'd9, POLICY_ACK);
+    wait_line_state(serial_a, LINE_DONE, 2000);
+    reg_read_word(REG_CREDIT_COUNT + 8'd9, value);
+    if (value > 1) begin
+      fail($sformatf("CREDIT_COUNT[9] reads %0d with three of four buffers held", value));
+    end
+    if (model.lines[line_of(serial_a)].sends != 4) begin
+      fail($sformatf("%s sent %0d times, expected 4", model.describe(line_of(serial_a)),
+                     model.lines[line_of(serial_a)].sends));
+    end
+    release_held(CODE_ACK);
+    wait_drained(2000);
+    reg_expect(REG_CREDIT_COUNT + 8'd9, 32'd4, "CREDIT_COUNT[9]");
+    if (lines_received[9] - received != 8) begin
+      fail($sformatf("target 9 received %0d sends, expected 8", lines_received[9] - received));
+    end
+    finish_run();
+  endtask
+
+  // Hot line: one write in eight goes to one line, far more often than once a round trip, so its
+  // writes fill the tracker. Order and data of every write are checked, and the rate is shown next
+  // to the specification's estimate.
+  task automatic test_hotline();
+    logic [41:0] hot;
+    logic [41:0] base;
+    int hot_ids[$];
+    int lines;
+    longint span;
+    real rate;
+    real estimate;
+    int hot_round_trip = 120;
+    for (int t = 0; t < 16; t++) begin
+      limit_plan[t] = 64;
+    end
+    bring_up();
+    round_trip = hot_round_trip;
+    hot = random_addr();
+    base = random_addr();
+    $display("[%0d] %0d entries, round trip %0d cycles, one write in 8 to line %h", cycle, entries,
+             round_trip, hot);
+
+    // Queue a fill, the measured window and a tail
+    for (int i = 0; i < 1740; i++) begin
+      void'(push_line(i % 8 == 5 ? hot : base + 42'(i), 4'(random_below(16)), POLICY_AUTO,
+                      i < 1500 ? 0 : (i < 1700 ? 1 : 2)));
+    end
+
+    // Shorten the far die's answer once the window has passed, so the hot chain drains quickly
+    while (flit_tag_log.size() == 0 || flit_tag_log[flit_tag_log.size() - 1] != 2) begin
+      @(posedge clk);
+    end
+    round_trip = 8;
+    $display("[%0d] window passed with %0d lines live, round trip now %0d cycles", cycle, model.live,
+             round_trip);
+    wait_drained(30000);
+
+    // Check that the hot writes went one at a time in acceptance order
+    foreach (model.lines[i]) begin
+      if (model.lines[i].addr == hot && model.lines[i].epoch == model.epoch) begin
+        hot_ids.push_back(i);
+      end
+    end
+    foreach (hot_ids[i]) begin
+      if (model.lines[hot_ids[i]].sends != 1) begin
+        fail($sformatf("%s sent %0d times", model.describe(hot_ids[i]), model.lines[hot_ids[i]].sends));
+      end
+      if (i > 0 && model.lines[hot_ids[i]].first_header_cycle <= model.lines[hot_ids[i - 1]].retire_cycle) begin
+        fail($sformatf("%s sent before the write ahead of it retired", model.describe(hot_ids[i])));
+      end
+    end
+    $display("%0d hot writes delivered in order", hot_ids.size());
+
+    rate = window_rate(1, 2, lines, span);
+    estimate = 8.0 * 8.0 / (hot_round_trip + 8);
+    $display("hot line window: %0d lines in %0d cycles, %.3f lines per flit, estimate %.3f",
+             lines, span, rate, estimate);
+    report_lifetimes();
+    $display("FIGURE hotline_lines_per_flit %.3f", rate);
+    finish_run();
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2193,6 +2617,8 @@ module sfb_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "random": test_random();
+      "protocol": test_protocol();
+      "hotline": test_hotline();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
