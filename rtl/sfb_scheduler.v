@@ -64,49 +64,62 @@ module sfb_scheduler #(
     localparam integer GROUP_COUNT = (ENTRIES + 7) / 8;
     localparam [5:0] GROUPS = GROUP_COUNT[5:0];
     localparam [5:0] GROUP_LAST = GROUPS - 6'd1;
-    localparam [5:0] SWEEP_END = GROUPS + 6'd2;
+    localparam [5:0] SWEEP_END = GROUPS + 6'd4;
 
     integer i;
     integer j;
     integer t;
 
-    // Lowest set bit of 16 as {found, index}
-    function [4:0] first16;
-        input [15:0] bits;
-        reg [6:0] half;
-        reg [2:0] quarter;
+    // Lowest set bit of 256 as a one-hot vector
+    // The decline search takes its group flags from a register, and a flag may stay set for a
+    // cycle after its group empties. Retirement flags are taken directly because a stale flag
+    // costs a cycle there. The prefix ORs are log-depth trees.
+    function automatic [255:0] first_onehot;
+        input [255:0] bits;
+        input [14:0]  group_any;
+        reg [15:0] group_below;
+        reg [15:0] below;
+        reg [15:0] lane;
+        integer g;
+        integer k;
+        integer step;
         begin
-            first16[4] = |bits;
-            first16[3] = ~|bits[7:0];
-            half = first16[3] ? bits[14:8] : bits[6:0];
-            first16[2] = ~|half[3:0];
-            quarter = first16[2] ? half[6:4] : half[2:0];
-            first16[1] = ~|quarter[1:0];
-            first16[0] = first16[1] ? ~quarter[2] : ~quarter[0];
+            group_below = {group_any, 1'b0};
+            for (step = 1; step < 16; step = step * 2) begin
+                group_below = group_below | (group_below << step);
+            end
+            for (g = 0; g < 16; g = g + 1) begin
+                lane = bits[16*g +: 16];
+                below = {lane[14:0], 1'b0};
+                for (step = 1; step < 16; step = step * 2) begin
+                    below = below | (below << step);
+                end
+                for (k = 0; k < 16; k = k + 1) begin
+                    first_onehot[16*g + k] = lane[k] && !below[k] && !group_below[g];
+                end
+            end
         end
     endfunction
 
-    // Lowest set bit of 256 as {found, index}
-    function [8:0] first256;
-        input [255:0] bits;
-        reg [15:0] group_any;
-        reg [63:0] group_index;
-        reg [4:0] low;
-        reg [4:0] top;
-        integer g;
+    // Index of a one-hot vector of 256
+    function automatic [7:0] onehot_index;
+        input [255:0] onehot;
+        integer b;
+        integer k;
         begin
-            for (g = 0; g < 16; g = g + 1) begin
-                low = first16(bits[16*g +: 16]);
-                group_any[g] = low[4];
-                group_index[4*g +: 4] = low[3:0];
+            onehot_index = 8'd0;
+            for (k = 0; k < 256; k = k + 1) begin
+                for (b = 0; b < 8; b = b + 1) begin
+                    if (((k >> b) & 1) == 1) begin
+                        onehot_index[b] = onehot_index[b] | onehot[k];
+                    end
+                end
             end
-            top = first16(group_any);
-            first256 = {top[4], top[3:0], group_index[4*top[3:0] +: 4]};
         end
     endfunction
 
     // Sequence a is older than b (12-bit wrap)
-    function older;
+    function automatic older;
         input [11:0] a;
         input [11:0] b;
         begin
@@ -138,10 +151,8 @@ module sfb_scheduler #(
     reg [7:0]  resp_entry;
     reg        pick_v;
     reg [7:0]  pick_entry;
-    reg [8:0]  retire_first;
-    reg [8:0]  decline_first;
-    reg        retire_load;
-    reg        decline_load;
+    reg [ENTRIES-1:0] retire_clear;
+    reg [ENTRIES-1:0] decline_clear;
     reg        retire_go;
     reg        race_now;
     reg        alloc_ready;
@@ -151,12 +162,11 @@ module sfb_scheduler #(
     reg        release_move;
     reg        ready_v;
     reg [7:0]  ready_entry;
-    reg [3:0]  ready_target;
+    reg [15:0] ready_hit;
     reg        ready_class;
     reg        ready_drain;
-    reg        enq_v;
     reg [7:0]  enq_entry;
-    reg [3:0]  enq_target;
+    reg [15:0] enq_hit;
     reg        enq_class;
     reg        link_write;
     reg [7:0]  link_index;
@@ -165,8 +175,9 @@ module sfb_scheduler #(
     reg [8:0]  link_data_q;
     reg        direct_v;
     reg [7:0]  direct_entry;
-    reg        refill_v;
-    reg [3:0]  refill_target;
+    reg [15:0] direct_high;
+    reg [15:0] direct_low;
+    reg [15:0] refill_hit;
     reg        retry_valid;
     reg [7:0]  retry_entry;
     reg [3:0]  retry_target;
@@ -217,6 +228,8 @@ module sfb_scheduler #(
     reg [15:0] rx_credit_hit;
     reg [4:0]  rx_credit_amount;
     reg [10:0] rx_resp_q;
+    reg [15:0] rx_resp_high;
+    reg [15:0] rx_resp_low;
     reg        rx_credit_ok;
     integer    pin_target;
 
@@ -236,6 +249,10 @@ module sfb_scheduler #(
         end
         rx_credit_amount <= rx_data[9:5];
         rx_resp_q <= rx_data[26:16];
+        for (pin_target = 0; pin_target < 16; pin_target = pin_target + 1) begin
+            rx_resp_high[pin_target] <= rx_data[24:21] == pin_target[3:0];
+            rx_resp_low[pin_target] <= rx_data[20:17] == pin_target[3:0];
+        end
     end
 
     // Decode the credit field
@@ -253,6 +270,21 @@ module sfb_scheduler #(
     reg        resp_at_limit;
     reg        taken_v;
     reg [7:0]  taken_entry;
+    reg [15:0] resp_high;
+    reg [15:0] resp_low;
+    reg [ENTRIES-1:0] rx_select;
+    reg [ENTRIES-1:0] resp_select;
+    reg [2:0]  rx_retries;
+
+    // Read the state through the number decoded at the port
+    always @(*) begin
+        rx_retries = 3'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            rx_select[i] = rx_resp_high[i / 16] && rx_resp_low[i % 16];
+            resp_select[i] = resp_high[i / 16] && resp_low[i % 16];
+            rx_retries = rx_retries | ({3{rx_select[i]}} & entry_retries[i]);
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -261,10 +293,12 @@ module sfb_scheduler #(
             resp_v <= rx_valid_q && rx_resp_q[0];
         end
         resp_entry <= rx_resp_q[8:1];
+        resp_high <= rx_resp_high;
+        resp_low <= rx_resp_low;
         resp_code <= rx_resp_q[10:9];
         resp_known <= {1'b0, rx_resp_q[8:1]} < ENTRY_COUNT;
-        resp_issued <= entry_issued[rx_resp_q[8:1]];
-        resp_retries <= entry_retries[rx_resp_q[8:1]];
+        resp_issued <= (entry_issued & rx_select) != {ENTRIES{1'b0}};
+        resp_retries <= rx_retries;
     end
 
     // Decode the response
@@ -302,13 +336,40 @@ module sfb_scheduler #(
         end
     end
 
+    // Decode the allocation and its predecessor
+    // The inputs arrive late in the cycle, so both numbers are split into two one-hot halves
+    // ahead of the 1-of-ENTRIES selects.
+    reg [15:0]        alloc_high;
+    reg [15:0]        alloc_low;
+    reg [15:0]        pred_high;
+    reg [15:0]        pred_low;
+    reg [ENTRIES-1:0] alloc_select;
+    reg [ENTRIES-1:0] pred_select;
+
+    always @(*) begin
+        for (t = 0; t < 16; t = t + 1) begin
+            alloc_high[t] = alloc_v && (alloc_entry[7:4] == t[3:0]);
+            alloc_low[t] = alloc_entry[3:0] == t[3:0];
+            pred_high[t] = alloc_pred[7:4] == t[3:0];
+            pred_low[t] = alloc_pred[3:0] == t[3:0];
+        end
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            alloc_select[i] = alloc_high[i / 16] && alloc_low[i % 16];
+            pred_select[i] = pred_high[i / 16] && pred_low[i % 16];
+        end
+    end
+
     // Count retries per entry
     always @(posedge clk) begin
-        if (alloc_v) begin
-            entry_retries[alloc_entry] <= 3'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            if (alloc_select[i]) begin
+                entry_retries[i] <= 3'd0;
+            end
         end
-        if (resp_keep) begin
-            entry_retries[resp_entry] <= resp_retries + 3'd1;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            if (resp_keep && resp_select[i]) begin
+                entry_retries[i] <= resp_retries + 3'd1;
+            end
         end
     end
 
@@ -328,13 +389,51 @@ module sfb_scheduler #(
         if (rst) begin
             entry_succ_v <= {ENTRIES{1'b0}};
         end else begin
-            if (alloc_v) begin
-                entry_succ_v[alloc_entry] <= 1'b0;
-            end
-            if (alloc_link) begin
-                entry_succ_v[alloc_pred] <= 1'b1;
+            entry_succ_v <= (entry_succ_v & ~alloc_select) | ({ENTRIES{alloc_link}} & pred_select);
+        end
+    end
+
+    // Flag the groups that may hold a pending decline
+    reg [ENTRIES-1:0] retire_set;
+    reg [ENTRIES-1:0] decline_set;
+    reg [255:0]       decline_next;
+
+    always @(*) begin
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            retire_set[i] = (resp_ack && resp_select[i]) || (dcl_done_v && (dcl_done_entry == i[7:0]));
+            decline_set[i] = resp_decline && resp_select[i];
+        end
+        decline_next = {256{1'b0}} | (entry_decline | decline_set);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            decline_group <= 15'd0;
+        end else begin
+            for (t = 0; t < 15; t = t + 1) begin
+                decline_group[t] <= decline_next[16*t +: 16] != 16'd0;
             end
         end
+    end
+
+    // Apply a publish and a head swap to the pending bits a cycle later
+    // This keeps the credit check of the retry head off the pending bits. The scan allows for it
+    // with one more idle slot.
+    reg        publish_done;
+    reg [7:0]  publish_done_entry;
+    reg        swap_done;
+    reg [7:0]  swap_done_entry;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            publish_done <= 1'b0;
+            swap_done <= 1'b0;
+        end else begin
+            publish_done <= publish_retry;
+            swap_done <= retry_swap;
+        end
+        publish_done_entry <= publish_entry;
+        swap_done_entry <= retry_entry;
     end
 
     // Track entry state bits
@@ -346,41 +445,19 @@ module sfb_scheduler #(
             entry_decline <= {ENTRIES{1'b0}};
             entry_retire <= {ENTRIES{1'b0}};
         end else begin
-            if (alloc_v) begin
-                entry_live[alloc_entry] <= 1'b1;
-            end
-            if (retire_go) begin
-                entry_live[pick_entry] <= 1'b0;
-            end
-            if (retire_load) begin
-                entry_retire[retire_first[7:0]] <= 1'b0;
-            end
+            entry_issued <= entry_issued & ~({ENTRIES{resp_take}} & resp_select);
+            entry_retire <= (entry_retire & ~retire_clear) | retire_set;
+            entry_retry <= entry_retry | ({ENTRIES{resp_keep}} & resp_select);
+            entry_decline <= (entry_decline & ~decline_clear) | decline_set;
+            entry_live <= (entry_live & ~({ENTRIES{retire_go}} & pick_onehot)) | alloc_select;
             if (iss_v) begin
                 entry_issued[iss_entry] <= 1'b1;
             end
-            if (resp_take) begin
-                entry_issued[resp_entry] <= 1'b0;
+            if (publish_done) begin
+                entry_retry[publish_done_entry] <= 1'b0;
             end
-            if (resp_ack) begin
-                entry_retire[resp_entry] <= 1'b1;
-            end
-            if (dcl_done_v) begin
-                entry_retire[dcl_done_entry] <= 1'b1;
-            end
-            if (resp_keep) begin
-                entry_retry[resp_entry] <= 1'b1;
-            end
-            if (publish_retry) begin
-                entry_retry[publish_entry] <= 1'b0;
-            end
-            if (retry_swap) begin
-                entry_retry[retry_entry] <= 1'b1;
-            end
-            if (resp_decline) begin
-                entry_decline[resp_entry] <= 1'b1;
-            end
-            if (decline_load) begin
-                entry_decline[decline_first[7:0]] <= 1'b0;
+            if (swap_done) begin
+                entry_retry[swap_done_entry] <= 1'b1;
             end
         end
     end
@@ -401,7 +478,7 @@ module sfb_scheduler #(
 
             sfb_clock_gate u_alloc_gate (
                 .clk        (clk),
-                .enable     (alloc_v && (alloc_entry == entry_index)),
+                .enable     (alloc_select[entry_index]),
                 .test_enable(scan_en),
                 .gated_clk  (alloc_clk)
             );
@@ -415,7 +492,7 @@ module sfb_scheduler #(
 
             sfb_clock_gate u_succ_gate (
                 .clk        (clk),
-                .enable     (alloc_link && (alloc_pred == entry_index)),
+                .enable     (alloc_link && pred_select[entry_index]),
                 .test_enable(scan_en),
                 .gated_clk  (succ_clk)
             );
@@ -443,35 +520,55 @@ module sfb_scheduler #(
     endgenerate
 
     // Pick the next retirement from the pending bits
-    // A picked entry leaves the pending bits at once, so the search needs no mask.
+    // A picked entry leaves the pending bits at once, so the search needs no mask. The pick is
+    // also held one-hot, which turns the successor reads below into AND-OR trees.
     wire [255:0] retire_bits = {256{1'b0}} | entry_retire;
+    reg  [14:0]  retire_group;
+    reg  [255:0] retire_onehot;
+    reg          retire_found;
+    reg          pick_free;
+    reg  [ENTRIES-1:0] pick_onehot;
 
     always @(*) begin
-        retire_first = first256(retire_bits);
-        retire_load = (!pick_v || retire_go) && retire_first[8];
+        for (t = 0; t < 15; t = t + 1) begin
+            retire_group[t] = retire_bits[16*t +: 16] != 16'd0;
+        end
+        retire_onehot = first_onehot(retire_bits, retire_group);
+        retire_found = retire_bits != 256'd0;
+        pick_free = !pick_v || !release_v;
+        retire_clear = {ENTRIES{pick_free}} & retire_onehot[ENTRIES-1:0];
     end
 
     always @(posedge clk) begin
         if (rst) begin
             pick_v <= 1'b0;
             pick_entry <= 8'd0;
-        end else if (retire_load) begin
-            pick_v <= 1'b1;
-            pick_entry <= retire_first[7:0];
-        end else if (retire_go) begin
-            pick_v <= 1'b0;
+            pick_onehot <= {ENTRIES{1'b0}};
+        end else if (pick_free) begin
+            pick_v <= retire_found;
+            pick_entry <= onehot_index(retire_onehot);
+            pick_onehot <= retire_onehot[ENTRIES-1:0];
         end
     end
 
     // Retire one entry a cycle, waiting while a released successor is still unqueued
     reg        succ_found;
+    reg        succ_linked;
+    reg [7:0]  succ_read;
     reg [7:0]  succ_entry;
+    reg [15:0] release_high;
+    reg [15:0] release_low;
 
     always @(*) begin
         retire_go = pick_v && !release_v;
         race_now = alloc_v && alloc_pred_v && (alloc_pred == pick_entry) && retire_go;
-        succ_found = entry_succ_v[pick_entry] || race_now;
-        succ_entry = entry_succ_v[pick_entry] ? entry_succ[8*pick_entry +: 8] : alloc_entry;
+        succ_linked = (entry_succ_v & pick_onehot) != {ENTRIES{1'b0}};
+        succ_read = 8'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            succ_read = succ_read | ({8{pick_onehot[i]}} & entry_succ[8*i +: 8]);
+        end
+        succ_found = succ_linked || race_now;
+        succ_entry = succ_linked ? succ_read : alloc_entry;
     end
 
     always @(posedge clk) begin
@@ -481,6 +578,8 @@ module sfb_scheduler #(
             ret_last <= 1'b0;
             release_v <= 1'b0;
             release_entry <= 8'd0;
+            release_high <= 16'd0;
+            release_low <= 16'd0;
         end else begin
             ret_v <= retire_go;
             if (retire_go) begin
@@ -490,6 +589,10 @@ module sfb_scheduler #(
             if (retire_go && succ_found) begin
                 release_v <= 1'b1;
                 release_entry <= succ_entry;
+                for (t = 0; t < 16; t = t + 1) begin
+                    release_high[t] <= succ_entry[7:4] == t[3:0];
+                    release_low[t] <= succ_entry[3:0] == t[3:0];
+                end
             end else if (release_move) begin
                 release_v <= 1'b0;
             end
@@ -497,16 +600,25 @@ module sfb_scheduler #(
     end
 
     // Share one table read port between the direct retry candidate and the release
-    reg [7:0]  table_index;
+    reg [15:0] table_high;
+    reg [15:0] table_low;
+    reg        table_select;
     reg [3:0]  table_target;
     reg        table_class;
     reg [11:0] table_seq;
 
     always @(*) begin
-        table_index = direct_v ? direct_entry : release_entry;
-        table_target = entry_target[4*table_index +: 4];
-        table_class = entry_class[table_index];
-        table_seq = entry_seq[12*table_index +: 12];
+        table_high = direct_v ? direct_high : release_high;
+        table_low = direct_v ? direct_low : release_low;
+        table_target = 4'd0;
+        table_class = 1'b0;
+        table_seq = 12'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            table_select = table_high[i / 16] && table_low[i % 16];
+            table_target = table_target | ({4{table_select}} & entry_target[4*i +: 4]);
+            table_class = table_class | (table_select & entry_class[i]);
+            table_seq = table_seq | ({12{table_select}} & entry_seq[12*i +: 12]);
+        end
     end
 
     // Read the released successor's target into a ready register
@@ -526,21 +638,23 @@ module sfb_scheduler #(
         end
         if (release_move) begin
             ready_entry <= release_entry;
-            ready_target <= table_target;
+            for (t = 0; t < 16; t = t + 1) begin
+                ready_hit[t] <= table_target == t[3:0];
+            end
             ready_class <= table_class;
         end
     end
 
     // Choose one enqueue a cycle, allocation first
     always @(*) begin
-        enq_v = alloc_ready || ready_v;
+        for (t = 0; t < 16; t = t + 1) begin
+            enq_hit[t] = alloc_ready ? (alloc_target == t[3:0]) : (ready_v && ready_hit[t]);
+        end
         if (alloc_ready) begin
             enq_entry = alloc_entry;
-            enq_target = alloc_target;
             enq_class = alloc_class;
         end else begin
             enq_entry = ready_entry;
-            enq_target = ready_target;
             enq_class = ready_class;
         end
     end
@@ -553,14 +667,21 @@ module sfb_scheduler #(
     reg [7:0]  tail_entry [0:15];
     reg [8:0]  queue_rest [0:15];
     reg [8:0]  refill_link;
-    reg [7:0]  refill_entry;
+    reg [15:0] refill_high;
+    reg [15:0] refill_low;
 
     // Count the linked entries behind each head, so that a refill knows whether more follow
     // without comparing the link it has just read.
     always @(*) begin
-        refill_link = entry_link[9*refill_entry +: 9];
-        link_write = enq_v && (head_valid[enq_target] || (refill_v && (refill_target == enq_target)));
-        link_index = tail_entry[enq_target];
+        refill_link = 9'd0;
+        for (i = 0; i < ENTRIES; i = i + 1) begin
+            refill_link = refill_link | ({9{refill_high[i / 16] && refill_low[i % 16]}} & entry_link[9*i +: 9]);
+        end
+        link_write = (enq_hit & (head_valid | refill_hit)) != 16'd0;
+        link_index = 8'd0;
+        for (t = 0; t < 16; t = t + 1) begin
+            link_index = link_index | ({8{enq_hit[t]}} & tail_entry[t]);
+        end
     end
 
     // Write the queue link one cycle late to keep the enqueue choice off the table's data bus.
@@ -587,11 +708,11 @@ module sfb_scheduler #(
             end
         end else begin
             for (t = 0; t < 16; t = t + 1) begin
-                if (refill_v && (refill_target == t[3:0])) begin
+                if (refill_hit[t]) begin
                     head_valid[t] <= 1'b1;
                     head_entry[t] <= refill_link[7:0];
                     head_class[t] <= refill_link[8];
-                    if (enq_v && (enq_target == t[3:0])) begin
+                    if (enq_hit[t]) begin
                         tail_entry[t] <= enq_entry;
                         head_more[t] <= 1'b1;
                     end else begin
@@ -601,18 +722,18 @@ module sfb_scheduler #(
                 end else if (queue_grant[t]) begin
                     if (head_more[t]) begin
                         head_valid[t] <= 1'b0;
-                        if (enq_v && (enq_target == t[3:0])) begin
+                        if (enq_hit[t]) begin
                             tail_entry[t] <= enq_entry;
                             queue_rest[t] <= queue_rest[t] + 9'd1;
                         end
-                    end else if (enq_v && (enq_target == t[3:0])) begin
+                    end else if (enq_hit[t]) begin
                         head_entry[t] <= enq_entry;
                         head_class[t] <= enq_class;
                         tail_entry[t] <= enq_entry;
                     end else begin
                         head_valid[t] <= 1'b0;
                     end
-                end else if (enq_v && (enq_target == t[3:0])) begin
+                end else if (enq_hit[t]) begin
                     tail_entry[t] <= enq_entry;
                     if (head_valid[t]) begin
                         head_more[t] <= 1'b1;
@@ -748,9 +869,9 @@ module sfb_scheduler #(
             iss_reissue <= 1'b0;
             ev_issue <= 1'b0;
             ev_reissue <= 1'b0;
-            refill_v <= 1'b0;
-            refill_target <= 4'd0;
-            refill_entry <= 8'd0;
+            refill_hit <= 16'd0;
+            refill_high <= 16'd0;
+            refill_low <= 16'd0;
             rr_mask <= 16'd0;
         end else begin
             iss_v <= retry_go || queue_go;
@@ -767,9 +888,11 @@ module sfb_scheduler #(
                 iss_class <= queue_class;
                 iss_reissue <= 1'b0;
             end
-            refill_v <= queue_go && ((head_more & rr_onehot) != 16'd0);
-            refill_target <= queue_target;
-            refill_entry <= queue_entry;
+            refill_hit <= queue_grant & head_more;
+            for (t = 0; t < 16; t = t + 1) begin
+                refill_high[t] <= queue_entry[7:4] == t[3:0];
+                refill_low[t] <= queue_entry[3:0] == t[3:0];
+            end
             if (queue_go) begin
                 rr_mask <= ~((rr_onehot << 1) - 16'd1);
             end
@@ -792,6 +915,8 @@ module sfb_scheduler #(
             direct2_v <= direct_v;
         end
         direct_entry <= resp_entry;
+        direct_high <= resp_high;
+        direct_low <= resp_low;
         direct2_entry <= direct_entry;
         direct2_seq <= table_seq;
         direct2_target <= table_target;
@@ -799,7 +924,7 @@ module sfb_scheduler #(
     end
 
     // Step the scan over groups of eight
-    // Three idle slots follow each sweep so that the winner's pending bit is clear before the
+    // Five idle slots follow each sweep so that the winner's pending bit is clear before the
     // next sweep reads its group.
     reg [5:0] scan_group;
 
@@ -868,20 +993,17 @@ module sfb_scheduler #(
         s1_class <= scan_class;
     end
 
-    // Find the oldest retried and oldest live entry of the group
+    // Compare every pair of the group
     reg [63:0] pair_older;
-    reg [7:0]  win_retry;
-    reg [7:0]  win_live;
-    reg        s2_last;
-    reg        s2_retry_v;
-    reg [7:0]  s2_retry_entry;
-    reg [11:0] s2_retry_seq;
-    reg [3:0]  s2_retry_target;
-    reg        s2_retry_class;
-    reg        s2_live_v;
-    reg [11:0] s2_live_seq;
-    reg [2:0]  win_retry_index;
-    reg [2:0]  win_live_index;
+    reg        s2_v;
+    reg        s2_group_last;
+    reg [4:0]  s2_group;
+    reg [63:0] s2_older;
+    reg [95:0] s2_seq;
+    reg [31:0] s2_target;
+    reg [7:0]  s2_class;
+    reg [7:0]  s2_retry;
+    reg [7:0]  s2_live;
 
     always @(*) begin
         pair_older = 64'd0;
@@ -890,42 +1012,87 @@ module sfb_scheduler #(
                 pair_older[8*i + j] = older(s1_seq[12*j +: 12], s1_seq[12*i +: 12]);
             end
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s2_v <= 1'b0;
+            s2_group_last <= 1'b0;
+            s2_retry <= 8'd0;
+            s2_live <= 8'd0;
+        end else begin
+            s2_v <= s1_v;
+            s2_group_last <= s1_v && s1_last;
+            s2_retry <= s1_retry;
+            s2_live <= s1_live;
+        end
+        s2_group <= s1_group;
+        s2_older <= pair_older;
+        s2_seq <= s1_seq;
+        s2_target <= s1_target;
+        s2_class <= s1_class;
+    end
+
+    // Find the oldest retried and oldest live entry of the group
+    reg [7:0]  win_retry;
+    reg [7:0]  win_live;
+    reg [2:0]  win_retry_index;
+    reg [11:0] win_retry_seq;
+    reg [3:0]  win_retry_target;
+    reg        win_retry_class;
+    reg [11:0] win_live_seq;
+    reg        s3_last;
+    reg        s3_retry_v;
+    reg [7:0]  s3_retry_entry;
+    reg [11:0] s3_retry_seq;
+    reg [3:0]  s3_retry_target;
+    reg        s3_retry_class;
+    reg        s3_live_v;
+    reg [11:0] s3_live_seq;
+
+    always @(*) begin
         for (i = 0; i < 8; i = i + 1) begin
-            win_retry[i] = s1_retry[i];
-            win_live[i] = s1_live[i];
+            win_retry[i] = s2_retry[i];
+            win_live[i] = s2_live[i];
             for (j = 0; j < 8; j = j + 1) begin
                 if (j < i) begin
-                    win_retry[i] = win_retry[i] && (!s1_retry[j] || pair_older[8*j + i]);
-                    win_live[i] = win_live[i] && (!s1_live[j] || pair_older[8*j + i]);
+                    win_retry[i] = win_retry[i] && (!s2_retry[j] || s2_older[8*j + i]);
+                    win_live[i] = win_live[i] && (!s2_live[j] || s2_older[8*j + i]);
                 end else if (j > i) begin
-                    win_retry[i] = win_retry[i] && (!s1_retry[j] || !pair_older[8*i + j]);
-                    win_live[i] = win_live[i] && (!s1_live[j] || !pair_older[8*i + j]);
+                    win_retry[i] = win_retry[i] && (!s2_retry[j] || !s2_older[8*i + j]);
+                    win_live[i] = win_live[i] && (!s2_live[j] || !s2_older[8*i + j]);
                 end
             end
         end
         win_retry_index = 3'd0;
-        win_live_index = 3'd0;
+        win_retry_seq = 12'd0;
+        win_retry_target = 4'd0;
+        win_retry_class = 1'b0;
+        win_live_seq = 12'd0;
         for (i = 0; i < 8; i = i + 1) begin
             win_retry_index = win_retry_index | ({3{win_retry[i]}} & i[2:0]);
-            win_live_index = win_live_index | ({3{win_live[i]}} & i[2:0]);
+            win_retry_seq = win_retry_seq | ({12{win_retry[i]}} & s2_seq[12*i +: 12]);
+            win_retry_target = win_retry_target | ({4{win_retry[i]}} & s2_target[4*i +: 4]);
+            win_retry_class = win_retry_class | (win_retry[i] & s2_class[i]);
+            win_live_seq = win_live_seq | ({12{win_live[i]}} & s2_seq[12*i +: 12]);
         end
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            s2_last <= 1'b0;
-            s2_retry_v <= 1'b0;
-            s2_live_v <= 1'b0;
+            s3_last <= 1'b0;
+            s3_retry_v <= 1'b0;
+            s3_live_v <= 1'b0;
         end else begin
-            s2_last <= s1_v && s1_last;
-            s2_retry_v <= s1_v && (win_retry != 8'd0);
-            s2_live_v <= s1_v && (win_live != 8'd0);
+            s3_last <= s2_group_last;
+            s3_retry_v <= s2_v && (win_retry != 8'd0);
+            s3_live_v <= s2_v && (win_live != 8'd0);
         end
-        s2_retry_entry <= {s1_group, win_retry_index};
-        s2_retry_seq <= s1_seq[12*win_retry_index +: 12];
-        s2_retry_target <= s1_target[4*win_retry_index +: 4];
-        s2_retry_class <= s1_class[win_retry_index];
-        s2_live_seq <= s1_seq[12*win_live_index +: 12];
+        s3_retry_entry <= {s2_group, win_retry_index};
+        s3_retry_seq <= win_retry_seq;
+        s3_retry_target <= win_retry_target;
+        s3_retry_class <= win_retry_class;
+        s3_live_seq <= win_live_seq;
     end
 
     // Merge the group winner and late arrivals into the sweep's best
@@ -955,45 +1122,45 @@ module sfb_scheduler #(
 
     always @(*) begin
         take_best = best_retry_v
-            && (!s2_retry_v || !older(s2_retry_seq, best_retry_seq))
+            && (!s3_retry_v || !older(s3_retry_seq, best_retry_seq))
             && (!direct2_v || !older(direct2_seq, best_retry_seq));
-        take_group = s2_retry_v
-            && (!best_retry_v || older(s2_retry_seq, best_retry_seq))
-            && (!direct2_v || !older(direct2_seq, s2_retry_seq));
+        take_group = s3_retry_v
+            && (!best_retry_v || older(s3_retry_seq, best_retry_seq))
+            && (!direct2_v || !older(direct2_seq, s3_retry_seq));
         take_direct = direct2_v
             && (!best_retry_v || older(direct2_seq, best_retry_seq))
-            && (!s2_retry_v || older(direct2_seq, s2_retry_seq));
-        merge_retry_v = best_retry_v || s2_retry_v || direct2_v;
+            && (!s3_retry_v || older(direct2_seq, s3_retry_seq));
+        merge_retry_v = best_retry_v || s3_retry_v || direct2_v;
         merge_retry_entry = ({8{take_best}} & best_retry_entry)
-            | ({8{take_group}} & s2_retry_entry)
+            | ({8{take_group}} & s3_retry_entry)
             | ({8{take_direct}} & direct2_entry);
         merge_retry_seq = ({12{take_best}} & best_retry_seq)
-            | ({12{take_group}} & s2_retry_seq)
+            | ({12{take_group}} & s3_retry_seq)
             | ({12{take_direct}} & direct2_seq);
         merge_retry_target = ({4{take_best}} & best_retry_target)
-            | ({4{take_group}} & s2_retry_target)
+            | ({4{take_group}} & s3_retry_target)
             | ({4{take_direct}} & direct2_target);
         merge_retry_class = (take_best && best_retry_class)
-            || (take_group && s2_retry_class)
+            || (take_group && s3_retry_class)
             || (take_direct && direct2_class);
 
         keep_live = best_live_v
-            && (!s2_live_v || !older(s2_live_seq, best_live_seq))
+            && (!s3_live_v || !older(s3_live_seq, best_live_seq))
             && (!alloc_v || !older(alloc_seq, best_live_seq));
-        take_live_group = s2_live_v
-            && (!best_live_v || older(s2_live_seq, best_live_seq))
-            && (!alloc_v || !older(alloc_seq, s2_live_seq));
+        take_live_group = s3_live_v
+            && (!best_live_v || older(s3_live_seq, best_live_seq))
+            && (!alloc_v || !older(alloc_seq, s3_live_seq));
         take_live_alloc = alloc_v
             && (!best_live_v || older(alloc_seq, best_live_seq))
-            && (!s2_live_v || older(alloc_seq, s2_live_seq));
-        merge_live_v = best_live_v || s2_live_v || alloc_v;
+            && (!s3_live_v || older(alloc_seq, s3_live_seq));
+        merge_live_v = best_live_v || s3_live_v || alloc_v;
         merge_live_seq = ({12{keep_live}} & best_live_seq)
-            | ({12{take_live_group}} & s2_live_seq)
+            | ({12{take_live_group}} & s3_live_seq)
             | ({12{take_live_alloc}} & alloc_seq);
 
         // Replace a waiting retry head by an older entry, but only while the head cannot issue
         merge_beats_head = (take_best && older(best_retry_seq, retry_seq))
-            || (take_group && older(s2_retry_seq, retry_seq))
+            || (take_group && older(s3_retry_seq, retry_seq))
             || (take_direct && older(direct2_seq, retry_seq));
         publish_retry = offer_v && (!retry_valid || (!retry_avail && offer_beats_head));
         retry_swap = publish_retry && retry_valid;
@@ -1006,7 +1173,7 @@ module sfb_scheduler #(
             best_live_v <= 1'b0;
             age_oldest_valid <= 1'b0;
             age_oldest_seq <= 12'd0;
-        end else if (s2_last) begin
+        end else if (s3_last) begin
             best_retry_v <= 1'b0;
             best_live_v <= 1'b0;
             age_oldest_valid <= merge_live_v;
@@ -1027,7 +1194,7 @@ module sfb_scheduler #(
         if (rst) begin
             offer_v <= 1'b0;
         end else begin
-            offer_v <= s2_last && merge_retry_v;
+            offer_v <= s3_last && merge_retry_v;
         end
         offer_entry <= merge_retry_entry;
         offer_seq <= merge_retry_seq;
@@ -1055,21 +1222,43 @@ module sfb_scheduler #(
         end
     end
 
-    // Hand declined entries to the decline merger, searched like the retirements
+    // Hand declined entries to the decline merger through a candidate register
+    // The candidate loads only while empty, so dcl_r never reaches the pending bits. This allows
+    // one hand-off in two cycles, which is the rate of the merger's two-beat writes.
     wire [255:0] decline_bits = {256{1'b0}} | entry_decline;
+    reg  [14:0]  decline_group;
+    reg  [255:0] decline_onehot;
+    reg          decline_found;
+    reg          cand_v;
+    reg  [7:0]   cand_entry;
+    reg          cand_take;
 
     always @(*) begin
-        decline_first = first256(decline_bits);
-        decline_load = (!dcl_v || dcl_r) && decline_first[8];
+        decline_onehot = first_onehot(decline_bits, decline_group);
+        decline_found = decline_onehot != 256'd0;
+        decline_clear = {ENTRIES{!cand_v}} & decline_onehot[ENTRIES-1:0];
+        cand_take = cand_v && (!dcl_v || dcl_r);
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cand_v <= 1'b0;
+            cand_entry <= 8'd0;
+        end else if (!cand_v) begin
+            cand_v <= decline_found;
+            cand_entry <= onehot_index(decline_onehot);
+        end else if (cand_take) begin
+            cand_v <= 1'b0;
+        end
     end
 
     always @(posedge clk) begin
         if (rst) begin
             dcl_v <= 1'b0;
             dcl_entry <= 8'd0;
-        end else if (decline_load) begin
+        end else if (cand_take) begin
             dcl_v <= 1'b1;
-            dcl_entry <= decline_first[7:0];
+            dcl_entry <= cand_entry;
         end else if (dcl_r) begin
             dcl_v <= 1'b0;
         end
