@@ -1,7 +1,7 @@
 // Shkhara stash forwarding bridge
 
 module shkhara_sfb #(
-    parameter TRACKER_ENTRIES = 256
+    parameter TRACKER_ENTRIES = 192
 ) (
     input          clk,
     input          rst_n,
