@@ -85,7 +85,7 @@ module sfb_ingress #(
     localparam STATE_WAIT    = 2'd3;
 
     // Lowest set bit of a vector, as a balanced tree of two-input selections
-    function [7:0] lowest_entry;
+    function automatic [7:0] lowest_entry;
         input [255:0] vector;
         reg   [511:0] node_valid;
         reg   [4095:0] node_index;
@@ -105,7 +105,7 @@ module sfb_ingress #(
         end
     endfunction
 
-    function [6:0] lowest_slot;
+    function automatic [6:0] lowest_slot;
         input [127:0] vector;
         reg   [255:0] node_valid;
         reg   [1791:0] node_index;
@@ -126,7 +126,7 @@ module sfb_ingress #(
     endfunction
 
     // XOR fold of the line address into a set index
-    function [5:0] set_fold;
+    function automatic [5:0] set_fold;
         input [41:0] addr;
         begin
             set_fold = addr[5:0] ^ addr[11:6] ^ addr[17:12] ^ addr[23:18] ^ addr[29:24] ^ addr[35:30] ^ addr[41:36];
@@ -256,7 +256,10 @@ module sfb_ingress #(
     reg  [767:0] slot_young;
     wire [4031:0] slot_addr;
 
-    wire [3:0] set_valid = way_valid[{rec_set, 2'b00} +: 4];
+    // A claim reaches the valid flops a cycle after its compare, so it is folded in here
+    reg  [3:0] claim_pending;
+    reg  [5:0] claim_set;
+    wire [3:0] set_valid = way_valid[{rec_set, 2'b00} +: 4] | (claim_pending & {4{claim_set == rec_set}});
     wire       set_full = &set_valid;
     wire       overflow_full = &slot_valid;
 
@@ -304,7 +307,7 @@ module sfb_ingress #(
     // ------------------------------------------------------------------
     // Allocation write queue
 
-    wire [255:0] compare_row;
+    wire [50:0]  compare_sibling;
     reg  [1:0]   queue_v;
     reg          queue_wr_ptr;
     reg          queue_rd_ptr;
@@ -317,7 +320,7 @@ module sfb_ingress #(
     generate
         for (row = 0; row < 2; row = row + 1) begin : queue
             wire         row_clk;
-            reg  [255:0] data;
+            reg  [50:0]  sibling;
             reg  [49:0]  word;
 
             sfb_clock_gate row_gate (
@@ -328,12 +331,13 @@ module sfb_ingress #(
             );
 
             always @(posedge row_clk) begin
-                data <= compare_row;
+                sibling <= compare_sibling;
                 word <= {rec_entry, rec_addr};
             end
 
-            // the queued row with its new way written in
-            assign queue_merged[row] = queue_half[row] ? {77'b0, 1'b1, word, data[127:0]} : {data[255:128], 77'b0, 1'b1, word};
+            // Rebuild the row from the new way and its sibling. The bits above a way word
+            // are never read, so they are written as zero.
+            assign queue_merged[row] = queue_half[row] ? {77'b0, 1'b1, word, 77'b0, sibling} : {77'b0, sibling, 77'b0, 1'b1, word};
         end
     endgenerate
 
@@ -342,7 +346,7 @@ module sfb_ingress #(
 
     // Newest queued row for a given set and tag RAM. With both rows valid the
     // older one sits at the read pointer.
-    function [1:0] queue_match;
+    function automatic [1:0] queue_match;
         input [5:0] set;
         input       ram;
         input [1:0] valid;
@@ -389,17 +393,41 @@ module sfb_ingress #(
     wire       lk_need0 = (set_valid[0] | set_valid[1]) & ~|lk_qsel0;
     wire       lk_need1 = (set_valid[2] | set_valid[3]) & ~|lk_qsel1;
 
-    // one header read a cycle, p before d
-    wire       hdr_want = hdr_p_req_v | hdr_d_req_v;
-    wire [7:0] hdr_entry = hdr_p_req_v ? hdr_p_req_entry : hdr_d_req_entry;
-    wire [8:0] hdr_loc = locator[hdr_entry];
+    // Look up a header request a cycle before it can be granted, p before d
+    // The ready then comes from flops, which keeps the locator read out of the request
+    // loop with the packer. The packer holds its request until accepted, so only port d
+    // is checked against its lookup.
+    wire       hdr_want;
+    wire       hdr_grant;
+    wire       hdr_p_grant;
+    wire       hdr_d_grant;
+    reg        look_v;
+    reg        look_port_d;
+    reg  [7:0] look_entry;
+    reg  [8:0] look_loc;
+    wire [7:0] look_entry_next = hdr_p_req_v ? hdr_p_req_entry : hdr_d_req_entry;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            look_v <= 1'b0;
+        end else begin
+            look_v <= hdr_p_req_v ? ~hdr_p_grant : (hdr_d_req_v & ~hdr_d_grant);
+        end
+        look_port_d <= ~hdr_p_req_v;
+        look_entry <= look_entry_next;
+        look_loc <= locator[look_entry_next];
+    end
+
+    assign     hdr_want = look_v & (~look_port_d | (hdr_d_req_v & (hdr_d_req_entry == look_entry)));
+    wire [7:0] hdr_entry = look_entry;
+    wire [8:0] hdr_loc = look_loc;
     wire [1:0] hdr_qsel = queue_match(hdr_loc[7:2], hdr_loc[1], queue_v, queue_set, queue_ram, queue_rd_ptr);
     wire       hdr_needs_ram = ~hdr_loc[8] & ~|hdr_qsel;
     wire       queue_must = queue_full & ~lk_read;
     wire       hdr_ram_busy = lk_read | (queue_must & (queue_rd_ram == hdr_loc[1]));
-    wire       hdr_grant = hdr_want & ~(hdr_needs_ram & hdr_ram_busy);
-    wire       hdr_p_grant = hdr_p_req_v & hdr_grant;
-    wire       hdr_d_grant = ~hdr_p_req_v & hdr_grant;
+    assign     hdr_grant = hdr_want & ~(hdr_needs_ram & hdr_ram_busy);
+    assign     hdr_p_grant = ~look_port_d & hdr_grant;
+    assign     hdr_d_grant = look_port_d & hdr_grant;
     wire       hdr_ram_read = hdr_grant & hdr_needs_ram;
     wire       queue_write = queue_any & ~lk_read & ~(hdr_ram_read & (hdr_loc[1] == queue_rd_ram));
 
@@ -415,8 +443,11 @@ module sfb_ingress #(
     wire [1:0]   tag_write;
     wire [5:0]   tag_addr0;
     wire [5:0]   tag_addr1;
+    // Only the two way words of a row are read back
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [255:0] tag_rdata0;
     wire [255:0] tag_rdata1;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire         hdr_read0 = hdr_ram_read & ~hdr_loc[1];
     wire         hdr_read1 = hdr_ram_read & hdr_loc[1];
 
@@ -450,14 +481,10 @@ module sfb_ingress #(
 
     reg  [1:0]  lk_qsel_ram0;
     reg  [1:0]  lk_qsel_ram1;
-    reg  [1:0]  lk_rsel;
     reg  [95:0] lk_smatch;
-    reg  [7:0]  lk_syoung;
-    reg  [6:0]  lk_sindex;
+    reg  [3:0]  lk_qmatch;
 
     wire [95:0] slot_match;
-    reg  [7:0]  slot_match_young;
-    reg  [6:0]  slot_match_index;
     integer     slot_scan;
 
     generate
@@ -466,80 +493,104 @@ module sfb_ingress #(
         end
     endgenerate
 
-    always @* begin
-        slot_match_young = 8'd0;
-        slot_match_index = 7'd0;
-        for (slot_scan = 0; slot_scan < OVERFLOW_SLOTS; slot_scan = slot_scan + 1) begin
-            slot_match_young = slot_match_young | ({8{slot_match[slot_scan]}} & slot_young[8 * slot_scan +: 8]);
-            slot_match_index = slot_match_index | ({7{slot_match[slot_scan]}} & slot_scan[6:0]);
-        end
-    end
+    // compare the queued rows' way addresses, {row 1 half 1, row 1 half 0, row 0 half 1, row 0 half 0}
+    wire [3:0] queue_match_addr;
+
+    assign queue_match_addr[0] = queue_merged[0][41:0] == rec_addr;
+    assign queue_match_addr[1] = queue_merged[0][169:128] == rec_addr;
+    assign queue_match_addr[2] = queue_merged[1][41:0] == rec_addr;
+    assign queue_match_addr[3] = queue_merged[1][169:128] == rec_addr;
 
     always @(posedge clk) begin
         if (lk_read) begin
             lk_qsel_ram0 <= lk_qsel0;
             lk_qsel_ram1 <= lk_qsel1;
-            lk_rsel <= {lk_need1, lk_need0};
             lk_smatch <= slot_match;
-            lk_syoung <= slot_match_young;
-            lk_sindex <= slot_match_index;
+            lk_qmatch <= queue_match_addr;
         end
     end
 
     // ------------------------------------------------------------------
     // Compare stage
 
-    // row data after the queue bypass
-    wire [255:0] row_ram0 = ({256{lk_qsel_ram0[0]}} & queue_merged[0]) | ({256{lk_qsel_ram0[1]}} & queue_merged[1]) | ({256{lk_rsel[0]}} & tag_rdata0);
-    wire [255:0] row_ram1 = ({256{lk_qsel_ram1[0]}} & queue_merged[0]) | ({256{lk_qsel_ram1[1]}} & queue_merged[1]) | ({256{lk_rsel[1]}} & tag_rdata1);
-
-    // four-way compare
-    wire [41:0] way_addr [0:3];
-    wire [7:0]  way_young [0:3];
+    // Queued rows were compared in the read stage. The RAM words are compared directly and
+    // the bypass select, known from flops, picks a result after the compare.
+    wire [3:0]  way_queued = {{2{|lk_qsel_ram1}}, {2{|lk_qsel_ram0}}};
+    wire [50:0] way_word [0:3];
+    wire [50:0] ram_word [0:3];
+    wire [50:0] queue_word [0:3];
+    wire [3:0]  queue_addr_match;
+    wire [3:0]  ram_addr_match;
     wire [3:0]  way_hit;
     wire [3:0]  way_retiring;
 
-    assign way_addr[0]  = row_ram0[41:0];
-    assign way_young[0] = row_ram0[49:42];
-    assign way_addr[1]  = row_ram0[169:128];
-    assign way_young[1] = row_ram0[177:170];
-    assign way_addr[2]  = row_ram1[41:0];
-    assign way_young[2] = row_ram1[49:42];
-    assign way_addr[3]  = row_ram1[169:128];
-    assign way_young[3] = row_ram1[177:170];
+    assign ram_word[0] = tag_rdata0[50:0];
+    assign ram_word[1] = tag_rdata0[178:128];
+    assign ram_word[2] = tag_rdata1[50:0];
+    assign ram_word[3] = tag_rdata1[178:128];
+
+    // pick the queued row per tag RAM
+    assign queue_word[0] = lk_qsel_ram0[1] ? queue_merged[1][50:0] : queue_merged[0][50:0];
+    assign queue_word[1] = lk_qsel_ram0[1] ? queue_merged[1][178:128] : queue_merged[0][178:128];
+    assign queue_word[2] = lk_qsel_ram1[1] ? queue_merged[1][50:0] : queue_merged[0][50:0];
+    assign queue_word[3] = lk_qsel_ram1[1] ? queue_merged[1][178:128] : queue_merged[0][178:128];
+    assign queue_addr_match[0] = lk_qsel_ram0[1] ? lk_qmatch[2] : lk_qmatch[0];
+    assign queue_addr_match[1] = lk_qsel_ram0[1] ? lk_qmatch[3] : lk_qmatch[1];
+    assign queue_addr_match[2] = lk_qsel_ram1[1] ? lk_qmatch[2] : lk_qmatch[0];
+    assign queue_addr_match[3] = lk_qsel_ram1[1] ? lk_qmatch[3] : lk_qmatch[1];
 
     genvar way;
     generate
         for (way = 0; way < 4; way = way + 1) begin : way_compare
-            assign way_hit[way] = set_valid[way] & (way_addr[way] == rec_addr);
-            assign way_retiring[way] = way_young[way] == ret_entry;
+            assign ram_addr_match[way] = ram_word[way][41:0] == rec_addr;
+            assign way_word[way] = way_queued[way] ? queue_word[way] : ram_word[way];
+            assign way_hit[way] = set_valid[way] & (way_queued[way] ? queue_addr_match[way] : ram_addr_match[way]);
+            assign way_retiring[way] = way_queued[way] ? (queue_word[way][49:42] == ret_entry) : (ram_word[way][49:42] == ret_entry);
         end
     endgenerate
 
     wire       any_way_hit = |way_hit;
     wire [1:0] hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
-    wire [7:0] hit_way_young = ({8{way_hit[0]}} & way_young[0]) | ({8{way_hit[1]}} & way_young[1]) | ({8{way_hit[2]}} & way_young[2]) | ({8{way_hit[3]}} & way_young[3]);
+    wire [7:0] hit_way_young = ({8{way_hit[0]}} & way_word[0][49:42]) | ({8{way_hit[1]}} & way_word[1][49:42])
+                             | ({8{way_hit[2]}} & way_word[2][49:42]) | ({8{way_hit[3]}} & way_word[3][49:42]);
 
-    // overflow hit, rechecked against slots cleared since the read stage
+    // overflow hit, requalified with the slots' valid bits and youngest entries as they stand now
     wire [95:0] slot_hit_vector = lk_smatch & slot_valid;
     wire        slot_hit = |slot_hit_vector;
-    wire        slot_retiring = lk_syoung == ret_entry;
+    reg  [7:0]  slot_hit_young;
+    reg  [6:0]  slot_hit_index;
+
+    always @* begin
+        slot_hit_young = 8'd0;
+        slot_hit_index = 7'd0;
+        for (slot_scan = 0; slot_scan < OVERFLOW_SLOTS; slot_scan = slot_scan + 1) begin
+            slot_hit_young = slot_hit_young | ({8{slot_hit_vector[slot_scan]}} & slot_young[8 * slot_scan +: 8]);
+            slot_hit_index = slot_hit_index | ({7{slot_hit_vector[slot_scan]}} & slot_scan[6:0]);
+        end
+    end
+
+    wire        slot_retiring = slot_hit_young == ret_entry;
 
     // lowest free way of the set
     wire [1:0] free_way = ~set_valid[0] ? 2'd0 : (~set_valid[1] ? 2'd1 : (~set_valid[2] ? 2'd2 : 2'd3));
+    wire [3:0] free_way_onehot = ~set_valid & (set_valid + 4'd1);
 
     wire       line_hit  = any_way_hit | slot_hit;
-    wire [7:0] youngest  = any_way_hit ? hit_way_young : lk_syoung;
+    wire [7:0] youngest  = any_way_hit ? hit_way_young : slot_hit_young;
     wire       take_over = ret_v & ret_last & ((|(way_hit & way_retiring)) | (slot_hit & slot_retiring));
     wire       pick_way  = any_way_hit | (~slot_hit & ~set_full);
     wire       pick_slot = ~line_hit & set_full & slot_head_v;
     wire       stall     = ~line_hit & set_full & ~slot_head_v;
     wire [1:0] chosen_way = any_way_hit ? hit_way : free_way;
     wire       pred_v    = line_hit & ~take_over;
-    wire [8:0] place     = pick_way ? {1'b0, rec_set, chosen_way} : {2'b10, (slot_hit ? lk_sindex : slot_head)};
+    wire [8:0] place     = pick_way ? {1'b0, rec_set, chosen_way} : {2'b10, (slot_hit ? slot_hit_index : slot_head)};
 
-    // row pushed to the write queue, before its new way is merged
-    assign compare_row = chosen_way[1] ? row_ram1 : row_ram0;
+    // sibling of the chosen way, kept in the queue row
+    wire [3:0] chosen_onehot = any_way_hit ? way_hit : free_way_onehot;
+    wire [3:0] sibling_select = {chosen_onehot[2], chosen_onehot[3], chosen_onehot[0], chosen_onehot[1]};
+
+    assign compare_sibling = ({51{sibling_select[0]}} & way_word[0]) | ({51{sibling_select[1]}} & way_word[1])
+                           | ({51{sibling_select[2]}} & way_word[2]) | ({51{sibling_select[3]}} & way_word[3]);
 
     wire queue_push = lk_compare & pick_way;
     wire compare_done = lk_compare & ~stall;
@@ -557,16 +608,25 @@ module sfb_ingress #(
     // Valid flop updates
 
     wire [255:0] way_clear = (ret_clear & ~ret_loc[8]) ? (256'b1 << ret_loc[7:0]) : 256'b0;
-    // The late compare result meets only a one-hot of the set, one way each.
-    wire [3:0]   free_way_onehot = 4'b1 << free_way;
+    // Register the claim and apply it a cycle later, ahead of that cycle's clear, which keeps
+    // the late compare result off the 256 valid flops.
     wire [3:0]   way_claim = {4{lk_compare}} & (way_hit | ({4{~line_hit & ~set_full}} & free_way_onehot));
-    wire [63:0]  set_onehot = 64'b1 << rec_set;
+    wire [63:0]  set_onehot = 64'b1 << claim_set;
     wire [255:0] way_set_compare;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            claim_pending <= 4'b0;
+        end else begin
+            claim_pending <= way_claim;
+        end
+        claim_set <= rec_set;
+    end
 
     genvar set_index;
     generate
         for (set_index = 0; set_index < 64; set_index = set_index + 1) begin : way_claim_set
-            assign way_set_compare[4 * set_index +: 4] = {4{set_onehot[set_index]}} & way_claim;
+            assign way_set_compare[4 * set_index +: 4] = {4{set_onehot[set_index]}} & claim_pending;
         end
     endgenerate
     wire [255:0] way_set_wait = (fwd_wait & ~rec_loc[8]) ? (256'b1 << rec_loc[7:0]) : 256'b0;
@@ -586,7 +646,7 @@ module sfb_ingress #(
             way_valid <= 256'b0;
             slot_valid <= 96'b0;
         end else begin
-            way_valid <= (way_valid & ~way_clear) | way_set_compare | way_set_wait | way_set_alloc;
+            way_valid <= ((way_valid | way_set_compare) & ~way_clear) | way_set_wait | way_set_alloc;
             slot_valid <= (slot_valid & ~slot_clear) | slot_set_new | slot_set_hit | slot_set_wait | slot_set_alloc;
         end
     end
@@ -627,7 +687,11 @@ module sfb_ingress #(
         if (lk_compare) begin
             queue_ram[queue_wr_ptr] <= chosen_way[1];
             queue_half[queue_wr_ptr] <= chosen_way[0];
-            queue_set[6 * queue_wr_ptr +: 6] <= rec_set;
+            if (queue_wr_ptr) begin
+                queue_set[11:6] <= rec_set;
+            end else begin
+                queue_set[5:0] <= rec_set;
+            end
         end
     end
 
@@ -744,7 +808,10 @@ module sfb_ingress #(
     // ------------------------------------------------------------------
     // Ready for the next beat
 
-    wire        entries_ok = sts_live_count <= (TRACKER_ENTRIES - 2);
+    // Count the entry taken this cycle and the one retired this cycle. A line
+    // accepted this cycle needs no term, because the next beat is its second.
+    wire [9:0]  live_after = {1'b0, sts_live_count} + {9'd0, in_first} - {9'd0, ret_v};
+    wire        entries_ok = live_after < TRACKER_ENTRIES;
     wire [11:0] seq_distance = next_seq - age_oldest_seq;
     wire        window_ok = ~age_oldest_valid | (seq_distance < 12'd2048);
     wire        lookup_ok = (rec_state == STATE_IDLE) | lk_wait | (lk_read & ~(set_full & overflow_full)) | (lk_compare & ~rec_stall_risk);
@@ -847,7 +914,7 @@ module sfb_ingress #(
     );
 
     always @(posedge hb_clk) begin
-        hb_port_d <= ~hdr_p_req_v;
+        hb_port_d <= look_port_d;
         hb_entry <= hdr_entry;
         hb_slot <= hdr_loc[8];
         hb_ram <= hdr_loc[1];

@@ -58,7 +58,7 @@ module sfb_packer #(
 );
 
     localparam SLOTS = FRESH_SLOTS;
-    localparam [3:0] LOCK_LIMIT = SLOTS - 2;
+    localparam [3:0] LOCK_LIMIT = SLOTS - 1;
 
     integer s;
     integer j;
@@ -114,7 +114,7 @@ module sfb_packer #(
     reg             room_one;
 
     // Lowest set bit as one-hot
-    function [SLOTS-1:0] lowest;
+    function automatic [SLOTS-1:0] lowest;
         input [SLOTS-1:0] bits;
         begin
             lowest = bits & (~bits + 1'b1);
@@ -122,7 +122,7 @@ module sfb_packer #(
     endfunction
 
     // One-hot to index
-    function [2:0] encode;
+    function automatic [2:0] encode;
         input [SLOTS-1:0] onehot;
         integer n;
         begin
@@ -133,18 +133,24 @@ module sfb_packer #(
         end
     endfunction
 
-    // Match the issue against resident lines
-    reg [SLOTS-1:0] iss_match;
-    reg             iss_hit;
-
-    always @(*) begin
-        for (s = 0; s < SLOTS; s = s + 1) begin
-            iss_match[s] = iss_v && slot_used[s] && !slot_locked[s] && (slot_entry[s] == iss_entry);
-        end
-        iss_hit = iss_match != {SLOTS{1'b0}};
-    end
+    // Fetch request held from the previous issue
+    reg             fetch_v;
+    reg [7:0]       fetch_entry;
+    reg [3:0]       fetch_target;
+    reg             fetch_class;
+    reg             fetch_reissue;
+    reg             fetch_hdr_sent;
+    reg             fetch_rd0_sent;
+    reg             fetch_rd1_sent;
+    reg [2:0]       fetch_slot;
+    reg             early_miss;
+    reg             early_hdr;
+    reg             early_rd0;
+    reg             early_rd1;
 
     // Find the oldest resident among evictable slots
+    reg [SLOTS-1:0] iss_match;
+    reg             iss_hit;
     reg [SLOTS-1:0] evict_slots;
     reg [SLOTS-1:0] evict_oldest;
     reg [SLOTS-1:0] free_slots;
@@ -152,6 +158,7 @@ module sfb_packer #(
     reg [SLOTS-1:0] fresh_free;
     reg [SLOTS-1:0] fresh_evict;
     reg [SLOTS-1:0] fresh_evict_oldest;
+    reg [SLOTS-1:0] evict_skip [0:SLOTS-1];
     reg [SLOTS-1:0] fresh_alloc;
 
     always @(*) begin
@@ -167,7 +174,7 @@ module sfb_packer #(
         end
 
         // Give a fetch a free slot, else evict the oldest unissued line
-        if (!iss_v || iss_hit) begin
+        if (!fetch_v) begin
             fetch_alloc = {SLOTS{1'b0}};
         end else if (free_slots != {SLOTS{1'b0}}) begin
             fetch_alloc = lowest(free_slots);
@@ -175,16 +182,32 @@ module sfb_packer #(
             fetch_alloc = evict_oldest;
         end
 
-        // Give a fresh line the next choice, never the slot just issued
-        fresh_free = free_slots & ~fetch_alloc;
-        fresh_evict = evict_slots & ~fetch_alloc & ~iss_match;
+        // Match the issue against resident lines
+        // The deferred fetch chooses its slot from flops. When it evicts the issued line, the
+        // issue counts as a miss and is fetched again.
         for (s = 0; s < SLOTS; s = s + 1) begin
-            fresh_evict_oldest[s] = fresh_evict[s];
-            for (j = 0; j < SLOTS; j = j + 1) begin
-                if (j != s) begin
-                    fresh_evict_oldest[s] = fresh_evict_oldest[s] && (!fresh_evict[j] || alloc_older[s][j]);
+            iss_match[s] = iss_v && slot_used[s] && !slot_locked[s] && !fetch_alloc[s] && (slot_entry[s] == iss_entry);
+        end
+        iss_hit = iss_match != {SLOTS{1'b0}};
+
+        // Give a fresh line the next choice, never the slot just issued
+        // The oldest candidate is prepared for every slot the issue could hit, so the late
+        // issue match only selects among them.
+        fresh_free = free_slots & ~fetch_alloc;
+        fresh_evict = evict_slots & ~fetch_alloc;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            for (k = 0; k < SLOTS; k = k + 1) begin
+                evict_skip[s][k] = fresh_evict[s];
+                for (j = 0; j < SLOTS; j = j + 1) begin
+                    if ((j != s) && (j != k)) begin
+                        evict_skip[s][k] = evict_skip[s][k] && (!fresh_evict[j] || alloc_older[s][j]);
+                    end
                 end
             end
+        end
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            fresh_evict_oldest[s] = !iss_match[s] && ((!iss_hit && evict_skip[s][s])
+                || ((iss_match & evict_skip[s]) != {SLOTS{1'b0}}));
         end
         if (!fresh_v || fresh_beat) begin
             fresh_alloc = {SLOTS{1'b0}};
@@ -193,6 +216,22 @@ module sfb_packer #(
         end else begin
             fresh_alloc = fresh_evict_oldest;
         end
+    end
+
+    // Defer the fetch of a missed issue by a cycle
+    always @(posedge clk) begin
+        if (rst) begin
+            fetch_v <= 1'b0;
+        end else begin
+            fetch_v <= iss_v && !iss_hit;
+        end
+        fetch_entry <= iss_entry;
+        fetch_target <= iss_target;
+        fetch_class <= iss_class;
+        fetch_reissue <= iss_reissue;
+        fetch_hdr_sent <= early_hdr;
+        fetch_rd0_sent <= early_rd0;
+        fetch_rd1_sent <= early_rd1;
     end
 
     // Place the second fresh beat next to its first
@@ -411,10 +450,16 @@ module sfb_packer #(
             end
         end else begin
             ev_flit <= start_now;
+
+            // Load the next beat whenever the register is free. The data is only seen with
+            // valid, so the late flit start stays off the 256 data enables.
+            if (out_free) begin
+                d2d_tx_data <= flit_active ? data_beat : header_beat;
+            end
+
             if (start_now) begin
                 d2d_tx_valid <= 1'b1;
                 d2d_tx_start <= 1'b1;
-                d2d_tx_data <= header_beat;
                 out_beat <= 3'd0;
                 flit_active <= 1'b1;
                 flit_next <= 3'd1;
@@ -427,7 +472,6 @@ module sfb_packer #(
             end else if (beat_now) begin
                 d2d_tx_valid <= 1'b1;
                 d2d_tx_start <= 1'b0;
-                d2d_tx_data <= data_beat;
                 out_beat <= flit_next;
                 flit_next <= flit_next + 3'd1;
                 select_beat0 <= next_select_beat0;
@@ -462,7 +506,10 @@ module sfb_packer #(
         send_now = start_now ? (pick[0] | pick[1] | pick[2]) : {SLOTS{1'b0}};
     end
 
-    // Issue one fetch request per port, idle for a cycle after each accept
+    // Issue one fetch request per port
+    // Ingress looks a header request up for a cycle before it can accept it, so the next
+    // header request follows an accept at once. The data ports stay idle for a cycle after
+    // each accept.
     reg             hdr_accept;
     reg             rd0_accept;
     reg             rd1_accept;
@@ -475,8 +522,20 @@ module sfb_packer #(
         rd0_accept = rd_p0_v && rd_p0_r;
         rd1_accept = rd_p1_v && rd_p1_r;
         hdr_pool = need_hdr;
+        if (hdr_p_req_v) begin
+            hdr_pool[hdr_req_slot] = 1'b0;
+        end
         rd0_pool = need_beat0;
         rd1_pool = need_beat1;
+
+        // A missed issue goes straight to a port that is free and has nothing older
+        // waiting, which includes a fetch whose slot is being chosen this cycle.
+        early_miss = iss_v && !iss_hit;
+        early_hdr = early_miss && (hdr_accept || !hdr_p_req_v) && (hdr_pool == {SLOTS{1'b0}})
+            && !(fetch_v && !fetch_hdr_sent);
+        early_rd0 = early_miss && !rd_p0_v && (rd0_pool == {SLOTS{1'b0}}) && !(fetch_v && !fetch_rd0_sent);
+        early_rd1 = early_miss && !rd_p1_v && (rd1_pool == {SLOTS{1'b0}}) && !(fetch_v && !fetch_rd1_sent);
+        fetch_slot = encode(fetch_alloc);
     end
 
     always @(posedge clk) begin
@@ -491,15 +550,19 @@ module sfb_packer #(
             rd_p1_entry <= 8'd0;
             rd1_req_slot <= 3'd0;
         end else begin
-            if (hdr_accept) begin
-                hdr_p_req_v <= 1'b0;
-            end else if (!hdr_p_req_v) begin
+            if (early_hdr) begin
+                hdr_p_req_v <= 1'b1;
+                hdr_p_req_entry <= iss_entry;
+            end else if (hdr_accept || !hdr_p_req_v) begin
                 hdr_p_req_v <= hdr_pool != {SLOTS{1'b0}};
                 hdr_req_slot <= encode(lowest(hdr_pool));
                 hdr_p_req_entry <= slot_entry[encode(lowest(hdr_pool))];
             end
             if (rd0_accept) begin
                 rd_p0_v <= 1'b0;
+            end else if (early_rd0) begin
+                rd_p0_v <= 1'b1;
+                rd_p0_entry <= iss_entry;
             end else if (!rd_p0_v) begin
                 rd_p0_v <= rd0_pool != {SLOTS{1'b0}};
                 rd0_req_slot <= encode(lowest(rd0_pool));
@@ -507,10 +570,24 @@ module sfb_packer #(
             end
             if (rd1_accept) begin
                 rd_p1_v <= 1'b0;
+            end else if (early_rd1) begin
+                rd_p1_v <= 1'b1;
+                rd_p1_entry <= iss_entry;
             end else if (!rd_p1_v) begin
                 rd_p1_v <= rd1_pool != {SLOTS{1'b0}};
                 rd1_req_slot <= encode(lowest(rd1_pool));
                 rd_p1_entry <= slot_entry[encode(lowest(rd1_pool))];
+            end
+
+            // Take the slot of a direct request once the fetch has chosen it
+            if (fetch_v && fetch_hdr_sent) begin
+                hdr_req_slot <= fetch_slot;
+            end
+            if (fetch_v && fetch_rd0_sent) begin
+                rd0_req_slot <= fetch_slot;
+            end
+            if (fetch_v && fetch_rd1_sent) begin
+                rd1_req_slot <= fetch_slot;
             end
         end
     end
@@ -534,9 +611,10 @@ module sfb_packer #(
         end
         hdr_wait1_slot <= hdr_req_slot;
         hdr_wait2_slot <= hdr_wait1_slot;
-        rd0_wait1_slot <= rd0_req_slot;
+        // A data read sent straight from the issue can be accepted while its slot is chosen
+        rd0_wait1_slot <= (fetch_v && fetch_rd0_sent) ? fetch_slot : rd0_req_slot;
         rd0_wait2_slot <= rd0_wait1_slot;
-        rd1_wait1_slot <= rd1_req_slot;
+        rd1_wait1_slot <= (fetch_v && fetch_rd1_sent) ? fetch_slot : rd1_req_slot;
         rd1_wait2_slot <= rd1_wait1_slot;
     end
 
@@ -570,9 +648,9 @@ module sfb_packer #(
                     slot_has_hdr[s] <= 1'b0;
                     slot_has_beat0[s] <= 1'b0;
                     slot_has_beat1[s] <= 1'b0;
-                    need_hdr[s] <= 1'b1;
-                    need_beat0[s] <= 1'b1;
-                    need_beat1[s] <= 1'b1;
+                    need_hdr[s] <= !fetch_hdr_sent;
+                    need_beat0[s] <= !fetch_rd0_sent;
+                    need_beat1[s] <= !fetch_rd1_sent;
                 end else if (fresh_alloc[s]) begin
                     slot_used[s] <= 1'b1;
                     slot_locked[s] <= 1'b0;
@@ -622,10 +700,10 @@ module sfb_packer #(
     always @(posedge clk) begin
         for (s = 0; s < SLOTS; s = s + 1) begin
             if (fetch_alloc[s]) begin
-                slot_entry[s] <= iss_entry;
-                slot_target[s] <= iss_target;
-                slot_class[s] <= iss_class;
-                slot_reissue[s] <= iss_reissue;
+                slot_entry[s] <= fetch_entry;
+                slot_target[s] <= fetch_target;
+                slot_class[s] <= fetch_class;
+                slot_reissue[s] <= fetch_reissue;
             end else if (fresh_alloc[s]) begin
                 slot_entry[s] <= fresh_entry;
                 slot_target[s] <= fresh_target;
@@ -660,8 +738,9 @@ module sfb_packer #(
                     end else if (fresh_alloc[j] || fetch_alloc[j]) begin
                         alloc_older[s][j] <= 1'b1;
                     end
+                    // A deferred fetch was issued a cycle before a line locked with it
                     if (lock_now[s]) begin
-                        issue_older[s][j] <= 1'b0;
+                        issue_older[s][j] <= fetch_alloc[s] && iss_match[j];
                     end else if (lock_now[j]) begin
                         issue_older[s][j] <= 1'b1;
                     end
@@ -744,13 +823,16 @@ module sfb_packer #(
     endgenerate
 
     // Offer room for one more issue, counting the one in flight
-    // At most six slots are locked, which leaves a slot for a fresh line in every cycle.
+    // Up to seven slots are locked, so a fetch always finds a slot. A fresh line that arrives
+    // in the cycle a fetch takes the last unlocked slot is not stored and is fetched when issued.
+    // The issue of this cycle is counted whether it hits or is fetched next cycle, which keeps
+    // the issue entry out of the count.
     reg [SLOTS-1:0] locked_next;
     reg [3:0]       locked_count;
 
     always @(*) begin
-        locked_next = (slot_locked | lock_now) & ~free_now;
-        locked_count = 4'd0;
+        locked_next = (slot_locked | fetch_alloc) & ~free_now;
+        locked_count = {3'd0, iss_v};
         for (s = 0; s < SLOTS; s = s + 1) begin
             locked_count = locked_count + {3'd0, locked_next[s]};
         end
