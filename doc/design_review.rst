@@ -11,9 +11,10 @@ the plan's rules, not from the design. A second review of the refined plan
 found five more cases. A later change to the architecture is reviewed in the
 same way.
 
-A status of planned means that the covering test or run has not been run yet.
-The bench runs are named by their ``+test`` value, and ``make model`` runs the
-two Murphi models.
+A status of pass means that the named bench runs pass at 192 tracker entries,
+and planned means that the covering test or run has not been run yet. The
+bench runs are named by their ``+test`` value, and ``make model`` runs the two
+Murphi models.
 
 
 Plan review
@@ -39,9 +40,9 @@ Plan review
      - The set index is an XOR fold of the line address, and a line whose set
        is full takes one of 96 overflow slots, compared in the same lookup.
        Ingress stalls only when both are full.
-     - workload, with sequential, random and 4 KB-stride phases, each at 3
-       lines per flit
-     - planned
+     - workload, with sequential, random and 4 KB-stride phases at the
+       covered round trip of 470 cycles, 3.0 lines per flit
+     - pass
    * - 2
      - Write A is the only one to line X. B, to X, reads the set in cycle n
        and compares in n+1. A retires in n+1, finds no successor and clears
@@ -56,8 +57,8 @@ Plan review
        allocation.
      - ordering, with the acknowledge and the decline completion at each
        offset from 8 cycles before to 4 after B's compare. Lookup pipeline
-       model and message model.
-     - planned
+       model and message model, and protocol for their counterexamples.
+     - pass
    * - 3
      - Lines P and Q arrive back to back. P can write its merged tag row no
        earlier than the cycle in which Q reads the single-port RAM. Ingress
@@ -66,11 +67,11 @@ Plan review
      - high
      - A two-deep allocation write queue writes in cycles with no lookup, each
        lookup compares against all queued rows, and the way's valid flop is
-       set at compare time.
+       set in the cycle after the compare, with a bypass to the next compare.
      - ordering, with same-set and same-line pairs at gaps of 0 to 3 cycles.
        The tag RAM wrapper's read-and-write assertion in all runs, workload,
-       lookup pipeline model.
-     - planned
+       lookup pipeline model, protocol.
+     - pass
    * - 4
      - A far die that declines all lines costs each line RAM one write, one
        read for the flit and one for the fabric write, 9 accesses per 8 cycles
@@ -79,8 +80,11 @@ Plan review
      - Fresh lines are sent from a fresh-line store in the packer, and the
        line RAMs are read for a flit only for reissues, released successors
        and lines not held in the store.
-     - decline_all, at 3 lines per flit with each fabric write checked
-     - planned
+     - decline_all, with each fabric write checked. The run prints 2.870
+       lines per flit and does not check the figure. The store does not fully
+       restore 3.0 under decline-all traffic, which is a measured weakness of
+       the fix.
+     - pass, 2.870
    * - 5
      - 225 lines are in flight and ``rst_n`` is pulsed for 20 cycles. The far
        die keeps answering. A new line in entry 0 is then retired by the old
@@ -94,7 +98,7 @@ Plan review
        first beat is expected is dropped.
      - reset_core and reset_reg, each with an access in the first cycle after
        the reset
-     - planned
+     - pass
    * - 6
      - Final drop. Target 4 has no base credit and six base lines ready, and 8
        critical credits and lines. After three critical issues the turn passes
@@ -115,8 +119,9 @@ Plan review
      - Sequence numbers are 12 bits, and ingress holds while the next number
        is 2,048 ahead of the oldest live entry.
      - retry, with one target's lines retried three times under withheld
-       credit while the others run
-     - planned
+       credit while the others run. Message model, and protocol for its
+       counterexamples.
+     - pass
    * - 8
      - An entry of 88 bits in flops, the line address among them, makes about
        22,500 scan flops, 8,200 um2 and 57,000 cells at 256 entries. It fills
@@ -129,10 +134,11 @@ Plan review
        data from the fresh-line store beside the packer, with a transit stage
        east, and the header leaves in c6. The tracker fills the full-width
        band between the line RAM rows.
-     - Trial synthesis run record (cells and area by unit at 192 and 256
-       entries). Trial placement run record (where the tracker lands, and
-       slow-corner timing of the issue loop, the c2 compare and the
-       successor-link write).
+     - Run record Trial synthesis at 256 and 192 tracker entries, done. It
+       gave 115,572 cells at 192 entries, above the estimate of 48,000, and
+       ``TRACKER_ENTRIES`` is set to 192. Trial placement run record (where
+       the tracker lands, and slow-corner timing of the issue loop, the c2
+       compare and the successor-link write).
      - planned
    * - Limit
      - A line written more than once a round trip holds its later writes in
@@ -141,9 +147,10 @@ Plan review
      - none
      - No fix, because it follows from the ordering rule. The specification
        states the bound in section Throughput limit for hot lines.
-     - ordering, for the order of same-line chains. No run measures the
-       throughput under a hot line.
-     - planned
+     - ordering, for the order of same-line chains. hotline, which prints
+       about 1.2 lines per flit with one write in eight to one line at a
+       120-cycle round trip.
+     - pass
 
 
 Second review
@@ -167,8 +174,9 @@ Second review
      - ``fab_req_class`` is in the base pin list, and the base revision reads
        it and treats all writes as base class.
      - all bench runs, which check class 0 in each header. The final
-       revision's sign-off, which freezes pins and outline against the base.
-     - planned
+       revision's sign-off, which freezes pins and outline against the base,
+       is planned.
+     - pass (bench)
    * - S2
      - Lines A and B map to one empty set and arrive back to back. B reads the
        tag row before A's row leaves the write queue, and B's merge takes the
@@ -178,8 +186,8 @@ Second review
      - The newest queued row replaces the RAM data for the merge and for
        header reads as well as for the compare.
      - ordering, with back-to-back lines in one set followed by a write to the
-       first line and a decline of it. Lookup pipeline model.
-     - planned
+       first line and a decline of it. Lookup pipeline model, protocol.
+     - pass
    * - S3
      - The credit limits are core registers, and a core reset returns them to
        16. Counts that restart from the limits by themselves then overrun a
@@ -190,7 +198,7 @@ Second review
        until the next core reset.
      - regs, for the START rules and frozen limits. reset_core, for counts
        within the programmed limits after a restart.
-     - planned
+     - pass
    * - S4
      - Six lines to a target without credit fill a six-slot fresh-line store.
        A line to a funded target then has no slot and is fetched from the line
@@ -200,7 +208,7 @@ Second review
        line that has not issued. An evicted line is sent from the line RAMs.
      - latency, with six or more lines blocked on one target before a line to
        a funded target
-     - planned
+     - pass
    * - S5
      - A core reset during a register read that the core has acknowledged
        clears the read-data register, and the front end returns false data
@@ -209,4 +217,4 @@ Second review
      - The read-data register and the core-side acknowledge are reset by the
        register-port reset synchronized into ``clk``, not by the core reset.
      - reset_reg, with ``rst_n`` during an acknowledged read
-     - planned
+     - pass

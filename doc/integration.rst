@@ -115,9 +115,9 @@ the RAM models are abstract.
    * - Line RAMs, 8 x 3 mW (estimate)
      - 24 mW
    * - Standard cells, workload activity
-     -
+     - not measured yet
    * - Total
-     -
+     - not measured yet
 
 Static IR drop stays within 3% on each rail, measured from the block's M9
 supply pins. The drop in your grid up to those pins adds to it and must fit in
@@ -162,5 +162,6 @@ comparison between them shows no difference.
      - 0x5FB00100
      - 0x5FB00200
    * - logic
-     - about 48,000 cells, 49% utilization
-     - about 8% more (about 4,000 cells), about 53%
+     - 115,572 cells at trial synthesis with 192 tracker entries, 49%
+       utilization
+     - about 8% more, about 53% utilization

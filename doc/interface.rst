@@ -232,14 +232,17 @@ and counted in DROPPED_BEATS. ``fab_req_ready`` can fall between the two beats
 of a line.
 
 ``fab_req_ready`` comes from a register and does not depend on
-``fab_req_valid``. It is low:
+``fab_req_valid``. The second beat of a line is accepted in every cycle in
+which the core is running. Where a first beat is expected, ``fab_req_ready``
+is low:
 
 * while the core is in reset, and in the first cycle after release,
 * while no tracker entry is free,
 * while the next sequence number is 2,048 or more ahead of the oldest live
   line's,
 * while the line's tag set and the overflow table are both full, or the tag
-  write queue is full.
+  write queue is full,
+* for one cycle after a tag header read has waited three cycles.
 
 Because it is computed a cycle ahead, it can stay low for one cycle after such
 a condition has cleared. Lines accepted before START wait in the tracker.
@@ -363,7 +366,8 @@ An access is a four-phase handshake on ``reg_clk``:
 #. You set ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raise
    ``reg_req``. They must stay stable while ``reg_req`` is 1.
 #. The bridge performs the access in the core and raises ``reg_ack``. For a
-   read, ``reg_rdata`` is valid while ``reg_ack`` is 1.
+   read, ``reg_rdata`` is valid while ``reg_ack`` is 1. For a write it shows
+   the data of the last read.
 #. You lower ``reg_req``.
 #. The bridge lowers ``reg_ack``, and you can start the next access.
 
@@ -415,8 +419,8 @@ C means that a write of any value clears the register.
      - RO
      -
      - Bit 0 started, bit 1 quiet done, bit 2 tracker empty, bits 15:8 live
-       entries modulo 256. A full tracker of 256 entries reads 0 in bits 15:8
-       with bit 2 at 0.
+       entry count (0 to ``TRACKER_ENTRIES``). A count above 255, which only
+       a tracker of 256 entries can reach, reads 255.
    * - 0x04
      - ID
      - RO
@@ -544,8 +548,9 @@ Where requests meet
        holds ``fab_req_ready`` low.
    * - Reissues
      - Retried lines are reissued oldest first by acceptance order, among the
-       lines retried when the retry selection ends its sweep. A line already
-       chosen is not displaced by an older one retried later.
+       lines retried when the retry selection ends its sweep. A chosen line
+       that waits for credit is displaced by an older one that a later sweep
+       finds, and it returns to the retried lines.
    * - Lines to one target
      - Each send, first or reissue, uses one credit. Sends to target t since
        START, less credits returned to t, never exceed CREDIT_LIMIT[t]. A
@@ -593,7 +598,7 @@ Where requests meet
        QUIET_DONE is ignored.
    * - Counter cleared while it counts
      - Events from the cycle after the clear are counted. An event in the same
-       ``clk`` cycle as the clear can be counted or lost.
+       ``clk`` cycle as the clear is counted too, and the counter reads 1.
    * - Writes to one line faster than one per round trip
      - The waiting writes hold tracker entries, and once the tracker is full
        they throttle all ingress. The limit is derived in the specification,
@@ -603,11 +608,13 @@ Where requests meet
 Resets
 ======
 
-Each reset pin passes through a two-flop synchronizer in its clock domain.
-Reset starts and ends two rising edges of that clock after the pin changes.
-Release below means the first cycle in which the synchronized reset is
-inactive. Hold ``rst_n`` low for at least four ``clk`` cycles and
-``reg_rst_n`` for at least four ``reg_clk`` cycles, with both clocks running.
+Each reset pin passes through a two-flop synchronizer in its clock domain,
+and register outputs change on the third rising edge of that clock after the
+pin changes. For example, ``fab_req_ready`` can still be 1 in the third cycle
+after ``rst_n`` falls. Release below means the first cycle in which the
+synchronized reset is inactive. Hold ``rst_n`` low for at least three ``clk``
+cycles and ``reg_rst_n`` for at least three ``reg_clk`` cycles, with both
+clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +633,9 @@ inactive. Hold ``rst_n`` low for at least four ``clk`` cycles and
      - Discarded and not counted, as are all beats until QUIET_DONE.
    * - Register access during a core reset
      - An access that the core acknowledged before the reset completes with
-       the data taken before it. A request that arrives in reset waits until
+       the data taken before it. A write that the core has taken but not
+       finished when the reset arrives is applied after release, to the
+       registers as reset. A request that arrives in reset waits until
        release and is then served, and a read returns the value after reset.
    * - Register access in the first cycle after core release
      - Served. CREDIT_LIMIT and QUIET_CYCLES writes take effect.
