@@ -4,6 +4,6 @@ DESIGN := shkhara_sfb
 BUILD  := build
 
 .PHONY: all
-all: sim
+all: place
 
 include $(sort $(wildcard mk/*.mk))

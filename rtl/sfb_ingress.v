@@ -162,7 +162,7 @@ module sfb_ingress #(
             in_second <= second_take;
             ev_accept <= first_take;
             ev_drop <= drop_take;
-            if (first_take) begin
+            if (in_first) begin
                 next_seq <= next_seq + 12'd1;
             end
         end
@@ -812,7 +812,8 @@ module sfb_ingress #(
     // accepted this cycle needs no term, because the next beat is its second.
     wire [9:0]  live_after = {1'b0, sts_live_count} + {9'd0, in_first} - {9'd0, ret_v};
     wire        entries_ok = live_after < TRACKER_ENTRIES;
-    wire [11:0] seq_distance = next_seq - age_oldest_seq;
+    // Count the line accepted last cycle, whose number is not yet added in.
+    wire [11:0] seq_distance = next_seq + {11'd0, in_first} - age_oldest_seq;
     wire        window_ok = ~age_oldest_valid | (seq_distance < 12'd2048);
     wire        lookup_ok = (rec_state == STATE_IDLE) | lk_wait | (lk_read & ~(set_full & overflow_full)) | (lk_compare & ~rec_stall_risk);
 
