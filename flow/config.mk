@@ -1,0 +1,71 @@
+# Shkhara-SFB flow settings
+
+export DESIGN_NAME     = shkhara_sfb
+export DESIGN_NICKNAME = shkhara_sfb
+export PLATFORM        = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export SFB_FLOW_DIR        = $(PROJECT_DIR)/flow
+export SFB_CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+RAM_NAMES      = fakeram7_64x256 fakeram_256x64
+RAM_LIB_FILES  = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# Synthesis
+# The RTL clock gate is a latch model, so the flow's own copy maps it onto the kit's ICG.
+RTL_FILES := $(shell jq -r '.files[]' $(PROJECT_DIR)/design.json)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/sfb_clock_gate.v,$(RTL_FILES))) \
+                        $(SFB_FLOW_DIR)/sfb_clock_gate.v
+export SDC_FILE                = $(SFB_CONSTRAINTS_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export SYNTH_REPEATABLE_BUILD  = 1
+
+# Macros and corners
+export ADDITIONAL_LEFS = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(RAM_LIB_FILES)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RAM_LIB_FILES)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIB_FILES)
+
+# Floorplan
+# The core holds 8,730 um2 of RAM and 15,845 um2 of synthesized standard
+# cells at 49%, rounded up to a 1.5 : 1 die on the 2.16 um row grid.
+export DIE_AREA  ?= 0 0 255.96 170.64
+export CORE_AREA ?= 2.16 2.16 253.8 168.48
+export SFB_SCAN           ?= 1
+export FOOTPRINT_TCL       = $(SFB_FLOW_DIR)/pins.tcl
+export SFB_PIN_ORDER       = $(SFB_FLOW_DIR)/pin_order.txt
+export POST_FLOORPLAN_TCL  = $(SFB_FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SFB_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(SFB_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(SFB_FLOW_DIR)/post_pdn.tcl
+export MAX_ROUTING_LAYER   = M7
+
+# Placement
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_TCL         = $(SFB_FLOW_DIR)/post_global_place.tcl
+export HOLD_SLACK_MARGIN             = 15
+export TNS_END_PERCENT               = 100
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
+
+# Routing and reports
+export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
+export SKIP_REPORT_METRICS ?= 0
+
+# Floorplan check
+# Synthesized utilization must stay within 2 points of the target, or the
+# outline needs deriving again. The ceiling applies to the placed design.
+export SFB_UTILIZATION     ?= 0.49
+export SFB_UTILIZATION_MAX ?= 0.62

@@ -1,0 +1,352 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+
+# Follow a clock net back to its port through buffers, inverters and clock gates
+proc scan_clock_source { net } {
+  set inverted 0
+  while { 1 } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [list [$bterm getName] $inverted]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return [list "undriven [$net getName]" $inverted]
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [regexp {^ICG} $master_name] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [regexp {^(BUF|HB)} $master_name] } {
+      set net [[$inst getFirstInput] getNet]
+    } elseif { [regexp {^(INV|CKINV)} $master_name] } {
+      set net [[$inst getFirstInput] getNet]
+      set inverted [expr { !$inverted }]
+    } else {
+      return [list [$inst getName] $inverted]
+    }
+  }
+}
+
+# Take the output of a port buffer when the port feeds only that buffer
+proc scan_port_net { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 7410 "scan_stitch: port $name is missing"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 } {
+    set inst [[lindex $loads 0] getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+      set buffered [[$inst getFirstOutput] getNet]
+      if { $buffered != "NULL" } {
+        return $buffered
+      }
+    }
+  }
+  return $net
+}
+
+# Give an output pin a net if it has none
+proc scan_output_net { block iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create $block "[$inst getName]_scan_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Create a placed cell next to a flop
+proc scan_add_cell { block master_name name near } {
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 7419 "scan_stitch: master $master_name is not loaded"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [$near getLocation] x y
+  $inst setLocation $x $y
+  if { [$near isPlaced] } {
+    $inst setPlacementStatus PLACED
+  }
+  return $inst
+}
+
+# Count chains from the scan ports
+set chain_count 0
+while { [$block findBTerm "scan_in\[$chain_count\]"] != "NULL" } {
+  incr chain_count
+}
+if { $chain_count == 0 } {
+  utl::error FLW 7411 "scan_stitch: the block has no scan_in ports"
+}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  if { [$block findBTerm "scan_out\[$chain\]"] == "NULL" } {
+    utl::error FLW 7412 "scan_stitch: scan_out\[$chain\] is missing"
+  }
+}
+
+# Sort flops by clock domain
+set flops {}
+set domains {}
+set domain_of {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [regexp {^DFF} $master_name] } {
+    utl::error FLW 7413 "scan_stitch: [$inst getName] is still $master_name, run scan_swap.tcl first"
+  }
+  if { ![regexp {^SDF([HL])} $master_name -> level] } {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { $clock_net == "NULL" } {
+    utl::error FLW 7414 "scan_stitch: [$inst getName] has no clock"
+  }
+  lassign [scan_clock_source $clock_net] source inverted
+  if { ($level == "L") != $inverted } {
+    utl::error FLW 7415 "scan_stitch: [$inst getName] is clocked on the falling edge of $source"
+  }
+  dict set domain_of $inst $source
+  dict lappend domains $source $inst
+  lappend flops $inst
+}
+set flop_count [llength $flops]
+if { $flop_count < $chain_count } {
+  utl::error FLW 7416 "scan_stitch: $flop_count scan flops for $chain_count chains"
+}
+foreach {source members} $domains {
+  puts "scan_stitch: clock $source has [llength $members] scan flops"
+}
+
+# Find the flops that a crossing feeds
+# A flop whose D input is reached through logic from a flop of another
+# domain is a synchronizer's first stage or an unsynchronized capture.
+# Neither may end a chain, or scan_out would carry an unsynchronized value.
+set crossing {}
+foreach {source members} $domains {
+  set seen [dict create]
+  set queue {}
+  foreach inst $members {
+    set net [[$inst findITerm QN] getNet]
+    if { $net != "NULL" } {
+      lappend queue $net
+      dict set seen $net 1
+    }
+  }
+  for { set head 0 } { $head < [llength $queue] } { incr head } {
+    set net [lindex $queue $head]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [dict exists $domain_of $inst] } {
+        if { [[$iterm getMTerm] getName] == "D" && [dict get $domain_of $inst] != $source } {
+          dict set crossing $inst 1
+        }
+        continue
+      }
+      if { [$master isSequential] || [$master isBlock] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] } {
+          set next [$output getNet]
+          if { $next != "NULL" && ![dict exists $seen $next] } {
+            dict set seen $next 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+}
+set crossing_count [dict size $crossing]
+
+# Add synchronizer stages by name
+set sync_patterns {*sync?stage1*}
+if { [info exists ::env(SCAN_SYNC_PATTERNS)] } {
+  set sync_patterns [regexp -all -inline {\S+} $::env(SCAN_SYNC_PATTERNS)]
+}
+set named_count 0
+foreach inst $flops {
+  foreach pattern $sync_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      dict set crossing $inst 1
+      incr named_count
+      break
+    }
+  }
+}
+puts "scan_stitch: $crossing_count flops fed across clocks, $named_count named as synchronizers ([join $sync_patterns])"
+if { [dict size $domains] > 1 && [dict size $crossing] == 0 } {
+  utl::error FLW 7417 "scan_stitch: several clocks but no synchronizer found"
+}
+
+# Order each domain along a serpentine by placement
+# Bands are about one flop pitch tall, so neighbours in the order are
+# neighbours on the die. Small domains come first.
+set sized {}
+foreach {source members} $domains {
+  lappend sized [list [llength $members] $source]
+}
+set order {}
+foreach item [lsort -index 0 -integer [lsort -index 1 $sized]] {
+  set source [lindex $item 1]
+  set members [dict get $domains $source]
+  set keyed {}
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set x_min [expr { min($x_min, $x) }]
+    set x_max [expr { max($x_max, $x) }]
+    set y_min [expr { min($y_min, $y) }]
+    set y_max [expr { max($y_max, $y) }]
+  }
+  set area [expr { max(1.0, double($x_max - $x_min) * ($y_max - $y_min)) }]
+  set band [expr { max(1.0, sqrt($area / [llength $members])) }]
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set row [expr { int(($y - $y_min) / $band) }]
+    set along [expr { $row % 2 ? $x_max - $x : $x - $x_min }]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  foreach item [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] {
+    lappend order [lindex $item 3]
+  }
+}
+
+# Cut the order into balanced chains
+set base_length [expr { $flop_count / $chain_count }]
+set long_chains [expr { $flop_count % $chain_count }]
+set chains {}
+set start 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set length [expr { $base_length + ($chain < $long_chains) }]
+  lappend chains [lrange $order $start [expr { $start + $length - 1 }]]
+  incr start $length
+}
+
+# Move a safe flop to the end of any chain that ends on a crossing
+set fixed_chains {}
+foreach members $chains {
+  set last [lindex $members end]
+  if { [dict exists $crossing $last] } {
+    set pick -1
+    for { set pass 0 } { $pass < 2 && $pick < 0 } { incr pass } {
+      for { set i [expr { [llength $members] - 2 }] } { $i >= 0 } { incr i -1 } {
+        set inst [lindex $members $i]
+        if { [dict exists $crossing $inst] } {
+          continue
+        }
+        if { $pass == 0 && [dict get $domain_of $inst] != [dict get $domain_of $last] } {
+          continue
+        }
+        set pick $i
+        break
+      }
+    }
+    if { $pick < 0 } {
+      utl::error FLW 7418 "scan_stitch: every flop of a chain is fed across clocks"
+    }
+    set inst [lindex $members $pick]
+    set members [lreplace $members $pick $pick]
+    lappend members $inst
+    puts "scan_stitch: [$inst getName] moved to the end of a chain, in place of [$last getName]"
+  }
+  lappend fixed_chains $members
+}
+set chains $fixed_chains
+
+# Stitch each chain and drive its scan_out
+set scan_enable [scan_port_net $block scan_en]
+set report {}
+set lockup_count 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set members [lindex $chains $chain]
+  set previous_net [scan_port_net $block "scan_in\[$chain\]"]
+  set previous_inst NULL
+  set lockups 0
+  foreach inst $members {
+    if { $previous_inst != "NULL" && [dict get $domain_of $inst] != [dict get $domain_of $previous_inst] } {
+      # Delay the bit by half a cycle of the old clock, so that a late
+      # clock on the new domain cannot capture it a cycle early.
+      regexp {_ASAP7_75t_\w+$} [[$previous_inst getMaster] getName] suffix
+      set latch [scan_add_cell $block "DLLx1$suffix" "scan_lockup_${chain}_$lockups" $previous_inst]
+      [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+      [$latch findITerm Q] connect $previous_net
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    [$inst findITerm SE] connect $scan_enable
+    set previous_net [scan_output_net $block [$inst findITerm QN]]
+    set previous_inst $inst
+  }
+  incr lockup_count $lockups
+
+  # Remove the RTL tie and any buffers behind scan_out
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [$out_net getFirstOutput]
+  while { $driver != "NULL" } {
+    set inst [$driver getInst]
+    set upstream NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set upstream [$iterm getNet]
+      }
+    }
+    set driven_net [$driver getNet]
+    $driver disconnect
+    if { $driven_net != $out_net && [llength [$driven_net getITerms]] == 0 && [llength [$driven_net getBTerms]] == 0 } {
+      odb::dbNet_destroy $driven_net
+    }
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set in_use 1
+      }
+    }
+    if { $in_use } {
+      break
+    }
+    odb::dbInst_destroy $inst
+    set driver NULL
+    if { $upstream != "NULL" && [llength [$upstream getBTerms]] == 0 } {
+      set remaining [llength [$upstream getITerms]]
+      if { $remaining == 0 } {
+        odb::dbNet_destroy $upstream
+      } elseif { $remaining == 1 } {
+        set driver [$upstream getFirstOutput]
+      }
+    }
+  }
+
+  regexp {_ASAP7_75t_\w+$} [[$previous_inst getMaster] getName] suffix
+  set buffer [scan_add_cell $block "BUFx2$suffix" "scan_out_buffer_$chain" $previous_inst]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+
+  set first [[lindex $members 0] getName]
+  set last [[lindex $members end] getName]
+  puts "scan_stitch: chain $chain has [llength $members] flops and $lockups lockup latches, $first to $last"
+  lappend report "$chain [llength $members] $lockups $first $last"
+}
+
+# Write the chain list
+if { [info exists ::env(REPORTS_DIR)] } {
+  set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+  puts $file "chain flops lockups first last"
+  puts $file [join $report "\n"]
+  close $file
+}
+puts "scan_stitch: $flop_count flops in $chain_count chains, $lockup_count lockup latches"

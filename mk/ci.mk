@@ -1,0 +1,32 @@
+# Continuous integration
+
+CI_BUILD := $(BUILD)/ci
+CI_STEPS := ci-signoff place-gp early check-floorplan ci-floorplan-fault
+
+.PHONY: ci ci-steps ci-signoff ci-floorplan-fault
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "CI step $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "CI step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# Lock, design description, testbench, coverage and mutants
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff
+
+# Show that the floorplan check fails on a turned RAM and a misplaced pin
+ci-floorplan-fault:
+	@echo "Expecting the floorplan check to fail on tests/cases/check_floorplan_bad.tcl"
+	@mkdir -p $(CI_BUILD)
+	@if $(MAKE) --no-print-directory check-floorplan FLOORPLAN_EDIT=$(CURDIR)/tests/cases/check_floorplan_bad.tcl \
+		> $(CI_BUILD)/floorplan_fault.log 2>&1; then \
+		echo "The floorplan check passed a bad floorplan"; exit 1; fi
+	@grep -E "FAIL|line RAM 1|fab_wr_valid" $(CI_BUILD)/floorplan_fault.log
+	@grep -q "FAIL macros" $(CI_BUILD)/floorplan_fault.log && grep -q "FAIL pins" $(CI_BUILD)/floorplan_fault.log

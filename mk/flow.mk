@@ -1,0 +1,151 @@
+# Physical design flow
+
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_BUILD  ?= $(BUILD)/$(DESIGN)
+FLOW_RESULT := $(FLOW_BUILD)/results
+STAMPS      := $(FLOW_BUILD)/stamps
+FLOW_CORES  ?= 8
+
+# The platform sets DONT_USE_CELLS after the design's settings, so the full
+# list goes on make's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	RESULTS_DIR=$(abspath $(FLOW_RESULT)) \
+	LOG_DIR=$(abspath $(FLOW_BUILD))/logs \
+	REPORTS_DIR=$(abspath $(FLOW_BUILD))/reports \
+	OBJECTS_DIR=$(abspath $(FLOW_BUILD))/objects \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stage inputs
+RTL_SOURCES      := design.json $(shell jq -r '.files[]' design.json)
+SYNTH_INPUTS     := $(RTL_SOURCES) flow/sfb_clock_gate.v constraints/flow.sdc
+FLOORPLAN_INPUTS := constraints/func.sdc flow/pins.tcl flow/pin_order.txt flow/post_floorplan.tcl flow/scan_swap.tcl \
+                    flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl
+GLOBAL_INPUTS    := flow/post_global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     :=
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS     :=
+FINAL_INPUTS     := flow/pre_final_report.tcl
+
+.PHONY: synth floorplan place-gp place cts route final gds views FORCE
+FORCE:
+
+$(STAMPS):
+	@mkdir -p $@
+
+# Hash a stage's inputs and settings together with the stage before it
+# A stamp is rewritten only when its hash changes, so make redoes a stage on
+# content and never on a touched file. Each stage reads its own sections of
+# flow/config.mk, so a floorplan setting does not resynthesize.
+config_sections = awk -v want='$(1)' 'NR == 1 { keep = (want ~ /top/) } \
+	/^\# [A-Z]/ && previous == "" && NR > 1 { keep = index("|" want "|", "|" substr($$0, 3) "|") > 0 } \
+	keep { print } { previous = $$0 }' flow/config.mk
+
+define stage_stamp
+$(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) $(3) flow/config.mk FORCE | $(STAMPS)
+	@{ $(if $(2),cat $(STAMPS)/$(2).sum;) echo '$(FLOW_DONT_USE) $(FLOW_CORES) $(filter-out FLOORPLAN_% SFB_UTILIZATION% SFB_REPORT_STAGE%,$(MAKEOVERRIDES))'; \
+		cat $(3) /dev/null; $$(call config_sections,$(4)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_stamp,synth,,$(SYNTH_INPUTS),top|Synthesis|Macros and corners))
+$(eval $(call stage_stamp,floorplan,synth,$(FLOORPLAN_INPUTS),Floorplan))
+$(eval $(call stage_stamp,place_gp,floorplan,$(GLOBAL_INPUTS),Placement))
+$(eval $(call stage_stamp,place,place_gp,$(PLACE_INPUTS),Placement))
+$(eval $(call stage_stamp,cts,place,$(CTS_INPUTS),Clock tree))
+$(eval $(call stage_stamp,route,cts,$(ROUTE_INPUTS),Routing and reports))
+$(eval $(call stage_stamp,final,route,$(FINAL_INPUTS),Routing and reports))
+
+# Stages
+synth: $(FLOW_RESULT)/1_synth.odb
+$(FLOW_RESULT)/1_synth.odb: $(STAMPS)/synth.sum
+	@echo "Synthesizing $(DESIGN) in $(FLOW_BUILD)"
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan: $(FLOW_RESULT)/2_floorplan.odb
+$(FLOW_RESULT)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(FLOW_RESULT)/1_synth.odb
+	@echo "Building the floorplan, pins, macros, taps and grid"
+	$(ORFS) do-floorplan
+
+place-gp: $(FLOW_RESULT)/3_3_place_gp.odb
+$(FLOW_RESULT)/3_3_place_gp.odb: $(STAMPS)/place_gp.sum $(FLOW_RESULT)/2_floorplan.odb
+	@echo "Running global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(FLOW_RESULT)/3_place.odb
+$(FLOW_RESULT)/3_place.odb: $(STAMPS)/place.sum $(FLOW_RESULT)/3_3_place_gp.odb
+	@echo "Repairing and legalizing the placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(FLOW_RESULT)/4_cts.odb
+$(FLOW_RESULT)/4_cts.odb: $(STAMPS)/cts.sum $(FLOW_RESULT)/3_place.odb
+	@echo "Building the clock tree"
+	$(ORFS) do-cts
+
+route: $(FLOW_RESULT)/5_route.odb
+$(FLOW_RESULT)/5_route.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/4_cts.odb
+	@echo "Routing"
+	$(ORFS) do-route
+
+final: $(FLOW_RESULT)/6_final.odb
+$(FLOW_RESULT)/6_final.odb: $(STAMPS)/final.sum $(FLOW_RESULT)/5_route.odb
+	@echo "Filling and writing the final database"
+	$(ORFS) do-finish
+
+gds: $(FLOW_RESULT)/6_final.gds
+$(FLOW_RESULT)/6_final.gds: $(FLOW_RESULT)/6_final.odb
+	@echo "Streaming out the GDS"
+	$(ORFS) do-gds
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, because with both
+# corners loaded the fast view gets the slow clock-to-output.
+views: $(FLOW_RESULT)/6_final.gds
+	@echo "Writing the abstract views"
+	$(ORFS) CORNERS=slow do-generate_abstract
+	$(ORFS) CORNERS=fast do-generate_abstract
+	@ls -l $(FLOW_RESULT)/$(DESIGN).lef $(FLOW_RESULT)/$(DESIGN)_slow.lib $(FLOW_RESULT)/$(DESIGN)_fast.lib \
+		$(FLOW_RESULT)/6_final.v $(FLOW_RESULT)/6_final.sdc $(FLOW_RESULT)/6_final.gds
+
+# Cells and area by unit, from a synthesis that keeps every module
+.PHONY: synth-units
+synth-units: $(STAMPS)/synth.sum
+	@echo "Synthesizing with the unit hierarchy kept"
+	$(ORFS) FLOW_VARIANT=units RESULTS_DIR=$(abspath $(FLOW_BUILD))/units \
+		REPORTS_DIR=$(abspath $(FLOW_BUILD))/units LOG_DIR=$(abspath $(FLOW_BUILD))/units \
+		OBJECTS_DIR=$(abspath $(FLOW_BUILD))/units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+		do-yosys-canonicalize do-yosys
+	@cat $(FLOW_BUILD)/units/synth_stat.txt
+
+# Floorplan and scan check on the placed design
+# The checks read whatever database the stages left, and never rebuild it.
+FLOORPLAN_ODB  ?= $(FLOW_RESULT)/3_3_place_gp.odb
+FLOORPLAN_EDIT ?=
+FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA REPORTS_DIR SFB_PIN_ORDER SFB_SCAN SFB_UTILIZATION \
+	SFB_UTILIZATION_MAX MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+.PHONY: check-floorplan
+check-floorplan:
+	@test -f $(FLOORPLAN_ODB) || { echo "$(FLOORPLAN_ODB) is missing: run make place-gp first"; exit 1; }
+	@$(ORFS) $(addprefix print-,$(FLOORPLAN_SETTINGS)) > $(FLOW_BUILD)/floorplan_settings.txt
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) FLOORPLAN_SETTINGS=$(FLOW_BUILD)/floorplan_settings.txt \
+		FLOORPLAN_EDIT=$(FLOORPLAN_EDIT) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Constraint and tap check of the placed design in every mode and corner
+.PHONY: early
+early:
+	@test -f $(FLOORPLAN_ODB) || { echo "$(FLOORPLAN_ODB) is missing: run make place-gp first"; exit 1; }
+	signoff run signoff/$(DESIGN).toml --early $(FLOORPLAN_ODB) --out $(FLOW_BUILD)/early
+
+# Slow-corner timing of a stage in the functional mode
+SFB_REPORT_STAGE ?= 3_place
+
+.PHONY: report-timing
+report-timing:
+	@test -f $(FLOW_RESULT)/$(SFB_REPORT_STAGE).odb || { echo "$(SFB_REPORT_STAGE).odb is missing"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(SFB_REPORT_STAGE) \
+		SFB_REPORT_STAGE=$(SFB_REPORT_STAGE)
