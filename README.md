@@ -1,0 +1,100 @@
+# Shkhara-SFB
+
+Shkhara-SFB is a cross-die stash forwarding bridge. I/O agents push 64-byte stash writes at the west edge
+(`fab_req`), and the bridge carries them to a core cluster on the far die through the die-to-die adapter at the
+east edge (`d2d_tx`, `d2d_rx`), three lines to a 256-byte flit. It holds each line in a tracker entry and a line
+buffer row until the far die acknowledges it, reissues retried lines oldest first, and writes a declined line back
+to the fabric (`fab_wr`) ahead of any later write to that line. Writes to one line are delivered in the order they
+were accepted. The block is built in ASAP7 at 1.0 GHz as one flat level with ten SRAM macros, and a final RTL drop
+adds a latency-critical class in the same outline and pins.
+
+![Placed trial at 192 tracker entries](runs/trial_placement.png)
+
+The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
+are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings and the tests that cover them.
+
+## Status
+
+The RTL, the testbench, the protocol models, the constraints and the flow through placement are in place for the
+base revision. The design is **not signed off**. Clock tree, routing, GDS and a full sign-off run have not been run
+yet, and the final drop is not built. Every known miss is listed in `signoff/pending` and below.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sustained throughput (workload run) | 3.0 lines per flit | 3.0 | bench, commit c8b3c8b |
+| Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit c8b3c8b |
+| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit c8b3c8b |
+| Line and branch coverage | 90% each | 98.96% of lines, 98.21% of branches | sign-off coverage check, commit a845acc |
+| Mutants | 26 of 30, 14 of 20 | not scored (the baseline run misses 3.0) | see open items |
+| Cells | about 48,000 | 115,572 at synthesis | runs/trial_synthesis.rst |
+| `TRACKER_ENTRIES` | 192 to 256 | 192 | runs/trial_synthesis.rst |
+| Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries | bench workload run |
+| Setup WNS after detailed placement, SS, 1.0 GHz | at least -50 ps at this stage | -54.1 ps (TNS -0.405 ns) | runs/trial_placement.rst, commit c8b3c8b |
+| Utilization (cells over core less macros) | 49% | 47.8% synthesized, 53.9% placed | runs/trial_placement.rst, commit c8b3c8b |
+| Outline | 1.5 : 1 | 255.96 x 170.64 um die | flow/config.mk |
+| SLVT share | at most 28% | not measured yet | |
+| Static IR drop | 3% per rail | not measured yet | |
+| Setup and hold at SS and FF, both modes | no negative slack | not run yet | |
+| DRC and LVS | clean | not run yet | |
+
+The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`
+(132,377 at 256). `runs/trial_synthesis.rst` gives the count by unit and the cause: the flip-flop count of the
+tracker, the overflow table and the fresh-line store, and three cells for each stored bit in this kit. Neither
+function nor storage was cut to reach the estimate, and 192 entries is the end of the range nearest to it. At 192
+entries the tracker covers a round trip of 470 cycles at full rate, not 640.
+
+## Open items
+
+- Mutants: the sign-off command first runs the testbench on the RTL as Yosys reads it. There the register port's
+  crossing settles one `reg_clk` cycle apart from the Verilator run of the RTL, START lands 200 ns later, and one
+  flit of the sequential phase leaves with two lines, so the workload reads 2.991 lines per flit. The same shift in a
+  scratch copy of the testbench gives 2.991 on the RTL as well. The design is at the edge of full rate at the
+  covered round trip whenever most lines must be fetched from the line RAMs, so no mutant is scored yet.
+- Setup slack after detailed placement is -54.1 ps, 4 ps short of the 5% target for this stage. The worst path runs
+  from the packer's header request through a buffer tree to the ingress locator lookup (`runs/trial_placement.rst`).
+- Decline-all traffic (review finding 4) runs at 2.870 lines per flit, below the 3.0 that the store was meant to
+  restore.
+- Clock tree, routing, GDS, scan shift simulation on the stitched netlist, power, IR drop, DRC, LVS, equivalence and
+  crossings are not run yet.
+- The final drop (latency-critical class) is not built.
+
+## Building and testing
+
+You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
+in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
+`rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs the sign-off command on the lock, the design description and the testbench
+(`signoff run signoff/shkhara_sfb.toml --only lock,design,bench`), the flow through global placement, the early
+sign-off run on the placed database, the floorplan and scan-target check, and that check on a bad floorplan, which
+must fail. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
+| `make synth-units` | synthesis with the unit hierarchy kept, for cell counts by unit |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | the floorplan and scan-target check |
+| `make model`, `make model-faults` | the Murphi models, and the same models with planted faults, each of which must fail |
+| `scripts/xcheck_reset.sh` | four-state reset check in Icarus |
+| `scripts/scan_shift_sim.sh` | scan shift simulation through every chain of a placed database |
+
+A stage is rebuilt when the content of its inputs changes, not their dates.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `tb/`, `model/` | the testbench and the reference model it checks against; `tb/models/` holds the SRAM models |
+| `model/murphi/` | the protocol models |
+| `constraints/` | SDC for the `func` and `shift` modes and for the flow |
+| `flow/` | the ORFS configuration and the floorplan, pin, macro, grid, scan and clock hooks |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes and review table |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `scripts/`, `tests/` | the project's own checks and their test inputs |
