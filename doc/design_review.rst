@@ -136,10 +136,13 @@ Plan review
        band between the line RAM rows.
      - Run record Trial synthesis at 256 and 192 tracker entries, done. It
        gave 115,572 cells at 192 entries, above the estimate of 48,000, and
-       ``TRACKER_ENTRIES`` is set to 192. Trial placement run record (where
-       the tracker lands, and slow-corner timing of the issue loop, the c2
-       compare and the successor-link write).
-     - planned
+       ``TRACKER_ENTRIES`` is set to 192. Run record Trial placement at
+       1.0 GHz: the tracker lands in the centre band, and the whole block
+       reaches -54.1 ps of setup slack after detailed placement at the slow
+       corner. The issue loop, the c2 compare and the successor-link write
+       are not among the worst paths there, but they have not been reported
+       one by one.
+     - partly run
    * - Limit
      - A line written more than once a round trip holds its later writes in
        turn, and since ingress is in order this throttles other lines. One
