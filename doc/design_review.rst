@@ -139,9 +139,9 @@ Plan review
        ``TRACKER_ENTRIES`` is set to 192. Run record Trial placement at
        1.0 GHz: the tracker lands in the centre band, and the whole block
        reaches -54.1 ps of setup slack after detailed placement at the slow
-       corner. The issue loop, the c2 compare and the successor-link write
-       are not among the worst paths there, but they have not been reported
-       one by one.
+       corner. The scheduler, which holds the issue loop and the successor-link
+       write, has no failing endpoint. The 18 failing ingress endpoints were
+       not listed one by one, so the c2 compare is not shown to meet.
      - partly run
    * - Limit
      - A line written more than once a round trip holds its later writes in

@@ -75,7 +75,25 @@ The worst path of the landed RTL runs from the packer's header request to the in
                                        925.82   required
                                        -54.14   slack (VIOLATED)
 
-Half of it is the buffer tree that spreads the request select over the 192 locators. Registering the selected
+``make report-timing`` on the same database (slow corner alone, functional constraints) gives the failing
+endpoints by unit and the threshold-voltage mix::
+
+    tns max -404.7
+    wns max -54.1
+    worst slack min 12.2
+    Cells R      57473   55.0%
+    Cells SL     10640   10.2%
+    Cells L      36299   34.8%
+    unit             endpoints     TNS (ps)   WNS (ps)
+    u_ingress               18       -365.5      -54.1
+    (top)                    1        -39.1      -39.1
+
+The scheduler and the packer have no failing endpoint, so the issue loop and the successor-link write meet the
+clock at this stage. The worst endpoints listed are bits of ``u_ingress.look_loc`` and ``scan_out[6]``, which the
+functional mode holds to the fabric budget. Hold slack with ideal clocks is +12.2 ps. SLVT cells are 10.2% of the
+total, within the 28% limit.
+
+Half of the worst path is the buffer tree that spreads the request select over the 192 locators. Registering the selected
 entry as a one-hot vector before the read would take that tree off the path. This is the next RTL change.
 
 What was not run

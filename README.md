@@ -32,7 +32,7 @@ yet, and the final drop is not built. Every known miss is listed in `signoff/pen
 | Setup WNS after detailed placement, SS, 1.0 GHz | at least -50 ps at this stage | -54.1 ps (TNS -0.405 ns) | runs/trial_placement.rst, commit c8b3c8b |
 | Utilization (cells over core less macros) | 49% | 47.8% synthesized, 53.9% placed | runs/trial_placement.rst, commit c8b3c8b |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | flow/config.mk |
-| SLVT share | at most 28% | not measured yet | |
+| SLVT share | at most 28% | 10.2% after placement | runs/trial_placement.rst, commit c8b3c8b |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold at SS and FF, both modes | no negative slack | not run yet | |
 | DRC and LVS | clean | not run yet | |
