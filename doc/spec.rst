@@ -596,7 +596,11 @@ together with the pins. The core area is the macro area plus the standard-cell
 area of the trial synthesis over 0.49. Utilization here means standard-cell
 area over the core area less the macros, and about 8% more logic in the final
 drop takes it from 49% to about 53%. With A as the core area, the core is
-sqrt(1.5 A) wide and sqrt(A / 1.5) tall.
+sqrt(1.5 A) wide and sqrt(A / 1.5) tall. The core edges are rounded to the
+placement grid, and a 2.16 um ring lies between core and die. The utilization
+figures of the landed RTL come from the floorplan check of the run record
+Trial placement at 1.0 GHz. Scan flops and placement buffering add about six
+points between synthesis and placement.
 
 .. list-table::
    :header-rows: 1
@@ -608,12 +612,12 @@ sqrt(1.5 A) wide and sqrt(A / 1.5) tall.
      - 8,730 um2
    * - Standard-cell area at trial synthesis, 192 entries
      - 18,220 um2
-   * - Core area
-     - set at trial placement
    * - Core width x height
-     - set at trial placement
+     - 251.64 x 166.32 um (41,852 um2)
+   * - Die width x height
+     - 255.96 x 170.64 um
    * - Utilization, base revision
-     - 49%
+     - 49% target, 47.8% at synthesis and 53.9% placed
 
 Macros
 ------

@@ -41,7 +41,8 @@ includes them. The last run used 6 threads (``FLOW_CORES=6``), the others 8.
 Placement of the landed RTL
 ---------------------------
 
-The floorplan check (``make check-floorplan``) passed all seven of its checks on the placed design::
+Flat synthesis of this RTL gave 104,737 cells (24,375 um2 with the macros' Liberty area), and 104,412 standard
+cells stand in the placed database, taps and macros aside. The floorplan check (``make check-floorplan``) passed all seven of its checks on the placed design::
 
     PASS outline: die 255.960 x 170.640 um, core 251.640 x 166.320 um
     PASS utilization: 47.8% synthesized, 53.9% placed (17858 um2 of cells in 33123 um2)

@@ -26,7 +26,7 @@ yet, and the final drop is not built. Every known miss is listed in `signoff/pen
 | Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit c8b3c8b |
 | Line and branch coverage | 90% each | 98.96% of lines, 98.21% of branches | sign-off coverage check, commit a845acc |
 | Mutants | 26 of 30, 14 of 20 | not scored (the baseline run misses 3.0) | see open items |
-| Cells | about 48,000 | 115,572 at synthesis | runs/trial_synthesis.rst |
+| Cells | about 48,000 | 104,737 at flat synthesis, 104,412 placed (115,572 with the unit hierarchy kept) | runs/trial_placement.rst, runs/trial_synthesis.rst, commit c8b3c8b |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | runs/trial_synthesis.rst |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries | bench workload run |
 | Setup WNS after detailed placement, SS, 1.0 GHz | at least -50 ps at this stage | -54.1 ps (TNS -0.405 ns) | runs/trial_placement.rst, commit c8b3c8b |
