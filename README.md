@@ -28,7 +28,7 @@ yet, and the final drop is not built. Every known miss is listed in `signoff/pen
 | Mutants | 26 of 30, 14 of 20 | not scored (the baseline run misses 3.0) | see open items |
 | Cells | about 48,000 | 104,737 at flat synthesis, 104,412 placed (115,572 with the unit hierarchy kept) | runs/trial_placement.rst, runs/trial_synthesis.rst, commit c8b3c8b |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | runs/trial_synthesis.rst |
-| Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries | bench workload run |
+| Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries, with 2.991 in one phase when START is written 100 or 200 ns later | bench workload run, commit c8b3c8b |
 | Setup WNS after detailed placement, SS, 1.0 GHz | at least -50 ps at this stage | -54.1 ps (TNS -0.405 ns) | runs/trial_placement.rst, commit c8b3c8b |
 | Utilization (cells over core less macros) | 49% | 47.8% synthesized, 53.9% placed | runs/trial_placement.rst, commit c8b3c8b |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | flow/config.mk |
