@@ -407,6 +407,14 @@ module sfb_ingress #(
     reg  [8:0] look_loc;
     wire [7:0] look_entry_next = hdr_p_req_v ? hdr_p_req_entry : hdr_d_req_entry;
 
+    // Read the locator for both ports and choose the result last, so hdr_p_req_v
+    // drives a 9-bit select instead of the select trees of the 192:1 read. The choice
+    // is written as and-or because synthesis merges two reads under an exclusive mux
+    // back into one read with a muxed address.
+    wire [8:0] look_loc_p = locator[hdr_p_req_entry];
+    wire [8:0] look_loc_d = locator[hdr_d_req_entry];
+    wire [8:0] look_loc_next = ({9{hdr_p_req_v}} & look_loc_p) | ({9{~hdr_p_req_v}} & look_loc_d);
+
     always @(posedge clk) begin
         if (rst) begin
             look_v <= 1'b0;
@@ -415,7 +423,7 @@ module sfb_ingress #(
         end
         look_port_d <= ~hdr_p_req_v;
         look_entry <= look_entry_next;
-        look_loc <= locator[look_entry_next];
+        look_loc <= look_loc_next;
     end
 
     assign     hdr_want = look_v & (~look_port_d | (hdr_d_req_v & (hdr_d_req_entry == look_entry)));

@@ -140,6 +140,8 @@ module sfb_packer #(
     reg             fetch_class;
     reg             fetch_reissue;
     reg             fetch_hdr_sent;
+    reg             fetch_hdr_known;
+    reg [41:0]      fetch_addr;
     reg             fetch_rd0_sent;
     reg             fetch_rd1_sent;
     reg [2:0]       fetch_slot;
@@ -218,6 +220,75 @@ module sfb_packer #(
         end
     end
 
+    // Keep the addresses of recent fresh lines
+    // Under sustained load most lines are evicted before they issue, and their header reads
+    // compete with lookups and row writes for the tag RAMs. An issue that finds its entry
+    // here fetches only the data. A new line of an entry clears any older copy, so a match
+    // is always the current line.
+    localparam RECENT = 16;
+
+    reg [RECENT-1:0]      recent_v;
+    reg [7:0]             recent_entry [0:RECENT-1];
+    reg [3:0]             recent_next;
+    reg [RECENT-1:0]      recent_match;
+    reg                   recent_hit;
+    reg [41:0]            recent_found;
+    wire [42*RECENT-1:0]  recent_addr;
+
+    always @(*) begin
+        recent_found = 42'd0;
+        for (k = 0; k < RECENT; k = k + 1) begin
+            recent_match[k] = recent_v[k] && (recent_entry[k] == iss_entry);
+            recent_found = recent_found | ({42{recent_match[k]}} & recent_addr[42*k +: 42]);
+        end
+        recent_hit = iss_v && (recent_match != {RECENT{1'b0}});
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            recent_v <= {RECENT{1'b0}};
+            recent_next <= 4'd0;
+        end else if (fresh_v && !fresh_beat) begin
+            for (k = 0; k < RECENT; k = k + 1) begin
+                if (k[3:0] == recent_next) begin
+                    recent_v[k] <= 1'b1;
+                end else if (recent_entry[k] == fresh_entry) begin
+                    recent_v[k] <= 1'b0;
+                end
+            end
+            recent_next <= recent_next + 4'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (k = 0; k < RECENT; k = k + 1) begin
+            if (fresh_v && !fresh_beat && (k[3:0] == recent_next)) begin
+                recent_entry[k] <= fresh_entry;
+            end
+        end
+    end
+
+    genvar recent_index;
+    generate
+        for (recent_index = 0; recent_index < RECENT; recent_index = recent_index + 1) begin : g_recent
+            wire        recent_clk;
+            reg  [41:0] addr;
+
+            sfb_clock_gate u_recent_gate (
+                .clk        (clk),
+                .enable     (fresh_v && !fresh_beat && (recent_next == recent_index)),
+                .test_enable(scan_en),
+                .gated_clk  (recent_clk)
+            );
+
+            always @(posedge recent_clk) begin
+                addr <= fresh_addr;
+            end
+
+            assign recent_addr[42*recent_index +: 42] = addr;
+        end
+    endgenerate
+
     // Defer the fetch of a missed issue by a cycle
     always @(posedge clk) begin
         if (rst) begin
@@ -230,6 +301,8 @@ module sfb_packer #(
         fetch_class <= iss_class;
         fetch_reissue <= iss_reissue;
         fetch_hdr_sent <= early_hdr;
+        fetch_hdr_known <= recent_hit;
+        fetch_addr <= recent_found;
         fetch_rd0_sent <= early_rd0;
         fetch_rd1_sent <= early_rd1;
     end
@@ -249,7 +322,9 @@ module sfb_packer #(
     // Fresh beats and fetch responses share one write bus per field, and a fresh beat owns the
     // bus even when it is not stored. A response that meets a fresh beat waits one cycle in a
     // hold register. One register is enough because a fresh beat of one kind never comes in
-    // two cycles running and each read port accepts at most every other cycle.
+    // two cycles running and header requests are at least two cycles apart. Data responses
+    // do not meet fresh beats, because the line RAM write of that beat refused a read two
+    // cycles before.
     reg             fresh_first_write;
     reg             fresh_second_write;
     reg             hdr_arrive;
@@ -507,34 +582,71 @@ module sfb_packer #(
     end
 
     // Issue one fetch request per port
-    // Ingress looks a header request up for a cycle before it can accept it, so the next
-    // header request follows an accept at once. The data ports stay idle for a cycle after
-    // each accept.
+    // Ingress looks a header request up for a cycle before it can accept it, so header
+    // requests are at least two cycles apart. A data port takes the next request in the cycle
+    // of an accept.
     reg             hdr_accept;
     reg             rd0_accept;
     reg             rd1_accept;
     reg [SLOTS-1:0] hdr_pool;
     reg [SLOTS-1:0] rd0_pool;
     reg [SLOTS-1:0] rd1_pool;
+    reg [SLOTS-1:0] hdr_oldest;
+    reg [SLOTS-1:0] rd0_oldest;
+    reg [SLOTS-1:0] rd1_oldest;
+    reg             hdr_late;
+    reg             rd0_late;
+    reg             rd1_late;
 
     always @(*) begin
         hdr_accept = hdr_p_req_v && hdr_p_req_r;
         rd0_accept = rd_p0_v && rd_p0_r;
         rd1_accept = rd_p1_v && rd_p1_r;
+
+        // Leave out the slot already on the port. A request sent straight from the issue
+        // has no need bit to leave out.
         hdr_pool = need_hdr;
         if (hdr_p_req_v) begin
             hdr_pool[hdr_req_slot] = 1'b0;
         end
         rd0_pool = need_beat0;
+        if (rd_p0_v && !(fetch_v && fetch_rd0_sent)) begin
+            rd0_pool[rd0_req_slot] = 1'b0;
+        end
         rd1_pool = need_beat1;
+        if (rd_p1_v && !(fetch_v && fetch_rd1_sent)) begin
+            rd1_pool[rd1_req_slot] = 1'b0;
+        end
+
+        // Serve the line issued first
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            hdr_oldest[s] = hdr_pool[s];
+            rd0_oldest[s] = rd0_pool[s];
+            rd1_oldest[s] = rd1_pool[s];
+            for (j = 0; j < SLOTS; j = j + 1) begin
+                if (j != s) begin
+                    hdr_oldest[s] = hdr_oldest[s] && (!hdr_pool[j] || issue_older[s][j]);
+                    rd0_oldest[s] = rd0_oldest[s] && (!rd0_pool[j] || issue_older[s][j]);
+                    rd1_oldest[s] = rd1_oldest[s] && (!rd1_pool[j] || issue_older[s][j]);
+                end
+            end
+        end
 
         // A missed issue goes straight to a port that is free and has nothing older
         // waiting, which includes a fetch whose slot is being chosen this cycle.
         early_miss = iss_v && !iss_hit;
-        early_hdr = early_miss && (hdr_accept || !hdr_p_req_v) && (hdr_pool == {SLOTS{1'b0}})
-            && !(fetch_v && !fetch_hdr_sent);
-        early_rd0 = early_miss && !rd_p0_v && (rd0_pool == {SLOTS{1'b0}}) && !(fetch_v && !fetch_rd0_sent);
-        early_rd1 = early_miss && !rd_p1_v && (rd1_pool == {SLOTS{1'b0}}) && !(fetch_v && !fetch_rd1_sent);
+        early_hdr = early_miss && !recent_hit && (hdr_accept || !hdr_p_req_v) && (hdr_pool == {SLOTS{1'b0}})
+            && !(fetch_v && !fetch_hdr_sent && !fetch_hdr_known);
+        early_rd0 = early_miss && (rd0_accept || !rd_p0_v) && (rd0_pool == {SLOTS{1'b0}})
+            && !(fetch_v && !fetch_rd0_sent);
+        early_rd1 = early_miss && (rd1_accept || !rd_p1_v) && (rd1_pool == {SLOTS{1'b0}})
+            && !(fetch_v && !fetch_rd1_sent);
+
+        // A fetch that found its port busy in the issue cycle is sent from the fetch register
+        // once the port frees, so the port does not wait a cycle for the need bits.
+        hdr_late = fetch_v && !fetch_hdr_sent && !fetch_hdr_known && (hdr_pool == {SLOTS{1'b0}});
+        rd0_late = fetch_v && !fetch_rd0_sent && (rd0_pool == {SLOTS{1'b0}});
+        rd1_late = fetch_v && !fetch_rd1_sent && (rd1_pool == {SLOTS{1'b0}});
         fetch_slot = encode(fetch_alloc);
     end
 
@@ -554,39 +666,54 @@ module sfb_packer #(
                 hdr_p_req_v <= 1'b1;
                 hdr_p_req_entry <= iss_entry;
             end else if (hdr_accept || !hdr_p_req_v) begin
-                hdr_p_req_v <= hdr_pool != {SLOTS{1'b0}};
-                hdr_req_slot <= encode(lowest(hdr_pool));
-                hdr_p_req_entry <= slot_entry[encode(lowest(hdr_pool))];
+                if (hdr_late) begin
+                    hdr_p_req_v <= 1'b1;
+                    hdr_req_slot <= fetch_slot;
+                    hdr_p_req_entry <= fetch_entry;
+                end else begin
+                    hdr_p_req_v <= hdr_pool != {SLOTS{1'b0}};
+                    hdr_req_slot <= encode(hdr_oldest);
+                    hdr_p_req_entry <= slot_entry[encode(hdr_oldest)];
+                end
             end
-            if (rd0_accept) begin
-                rd_p0_v <= 1'b0;
-            end else if (early_rd0) begin
+            if (early_rd0) begin
                 rd_p0_v <= 1'b1;
                 rd_p0_entry <= iss_entry;
-            end else if (!rd_p0_v) begin
-                rd_p0_v <= rd0_pool != {SLOTS{1'b0}};
-                rd0_req_slot <= encode(lowest(rd0_pool));
-                rd_p0_entry <= slot_entry[encode(lowest(rd0_pool))];
+            end else if (rd0_accept || !rd_p0_v) begin
+                if (rd0_late) begin
+                    rd_p0_v <= 1'b1;
+                    rd0_req_slot <= fetch_slot;
+                    rd_p0_entry <= fetch_entry;
+                end else begin
+                    rd_p0_v <= rd0_pool != {SLOTS{1'b0}};
+                    rd0_req_slot <= encode(rd0_oldest);
+                    rd_p0_entry <= slot_entry[encode(rd0_oldest)];
+                end
             end
-            if (rd1_accept) begin
-                rd_p1_v <= 1'b0;
-            end else if (early_rd1) begin
+            if (early_rd1) begin
                 rd_p1_v <= 1'b1;
                 rd_p1_entry <= iss_entry;
-            end else if (!rd_p1_v) begin
-                rd_p1_v <= rd1_pool != {SLOTS{1'b0}};
-                rd1_req_slot <= encode(lowest(rd1_pool));
-                rd_p1_entry <= slot_entry[encode(lowest(rd1_pool))];
+            end else if (rd1_accept || !rd_p1_v) begin
+                if (rd1_late) begin
+                    rd_p1_v <= 1'b1;
+                    rd1_req_slot <= fetch_slot;
+                    rd_p1_entry <= fetch_entry;
+                end else begin
+                    rd_p1_v <= rd1_pool != {SLOTS{1'b0}};
+                    rd1_req_slot <= encode(rd1_oldest);
+                    rd_p1_entry <= slot_entry[encode(rd1_oldest)];
+                end
             end
 
-            // Take the slot of a direct request once the fetch has chosen it
+            // Take the slot of a direct request once the fetch has chosen it. A data read
+            // accepted in this cycle has already passed its slot on.
             if (fetch_v && fetch_hdr_sent) begin
                 hdr_req_slot <= fetch_slot;
             end
-            if (fetch_v && fetch_rd0_sent) begin
+            if (fetch_v && fetch_rd0_sent && !rd0_accept) begin
                 rd0_req_slot <= fetch_slot;
             end
-            if (fetch_v && fetch_rd1_sent) begin
+            if (fetch_v && fetch_rd1_sent && !rd1_accept) begin
                 rd1_req_slot <= fetch_slot;
             end
         end
@@ -645,10 +772,10 @@ module sfb_packer #(
                     slot_used[s] <= 1'b1;
                     slot_locked[s] <= 1'b1;
                     slot_sending[s] <= 1'b0;
-                    slot_has_hdr[s] <= 1'b0;
+                    slot_has_hdr[s] <= fetch_hdr_known;
                     slot_has_beat0[s] <= 1'b0;
                     slot_has_beat1[s] <= 1'b0;
-                    need_hdr[s] <= !fetch_hdr_sent;
+                    need_hdr[s] <= !fetch_hdr_sent && !fetch_hdr_known;
                     need_beat0[s] <= !fetch_rd0_sent;
                     need_beat1[s] <= !fetch_rd1_sent;
                 end else if (fresh_alloc[s]) begin
@@ -773,7 +900,8 @@ module sfb_packer #(
     genvar slot_index;
     generate
         for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin : g_slot
-            wire addr_enable = fresh_alloc[slot_index] || hdr_write[slot_index];
+            wire addr_known = fetch_alloc[slot_index] && fetch_hdr_known;
+            wire addr_enable = fresh_alloc[slot_index] || hdr_write[slot_index] || addr_known;
             wire beat0_enable = fresh_alloc[slot_index] || rd0_write[slot_index];
             wire beat1_enable = fresh_second[slot_index] || rd1_write[slot_index];
             wire addr_clk;
@@ -805,7 +933,7 @@ module sfb_packer #(
             );
 
             always @(posedge addr_clk) begin
-                addr <= addr_bus;
+                addr <= addr_known ? fetch_addr : addr_bus;
             end
 
             always @(posedge beat0_clk) begin
