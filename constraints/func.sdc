@@ -64,12 +64,11 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# Skip hold on the crossings, since the clocks are asynchronous. The flow
-# keeps it, because the shift mode clocks both domains in phase.
-if {![info exists sfb_scan_free]} {
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-    set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-}
+# Skip hold on the crossings, since the clocks are asynchronous. In the shift
+# mode the flops' data pins are not checked, and chains that change domain pass
+# a lockup latch, which holds the bit for half a shift cycle.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and reg_rst_n assert at any time and enter reset synchronizers as

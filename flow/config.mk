@@ -12,7 +12,8 @@ RAM_NAMES      = fakeram7_64x256 fakeram_256x64
 RAM_LIB_FILES  = $(foreach ram,$(RAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
 # Synthesis
-# The RTL clock gate is a latch model, so the flow's own copy maps it onto the kit's ICG.
+# The RTL clock gate is a latch model, so the flow's own copy maps it onto the
+# kit's ICG, in LVT like the flops and clock buffers.
 RTL_FILES := $(shell jq -r '.files[]' $(PROJECT_DIR)/design.json)
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/sfb_clock_gate.v,$(RTL_FILES))) \
                         $(SFB_FLOW_DIR)/sfb_clock_gate.v
@@ -52,17 +53,21 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 export PLACE_DENSITY                 = 0.62
 export POST_GLOBAL_PLACE_TCL         = $(SFB_FLOW_DIR)/post_global_place.tcl
-export HOLD_SLACK_MARGIN             = 15
 export TNS_END_PERCENT               = 100
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
 
 # Routing and reports
+export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
-export SKIP_REPORT_METRICS ?= 0
+# The stock metrics take about ten minutes a stage at this size, and the
+# project's own timing report and the sign-off give the same figures.
+export SKIP_REPORT_METRICS ?= 1
 
 # Floorplan check
 # Synthesized utilization must stay within 2 points of the target, or the

@@ -7,7 +7,7 @@ module sfb_clock_gate (
     output gated_clk
 );
 
-    ICGx1_ASAP7_75t_R u_icg (
+    ICGx2_ASAP7_75t_L u_icg (
         .CLK (clk),
         .ENA (enable),
         .SE  (test_enable),

@@ -1,10 +1,14 @@
 include = "signoff/shkhara_sfb.limits.toml"
 design = "design.json"
 
+# Flow results; make signoff-run passes another folder with -D results=...
+[vars]
+results = "build/shkhara_sfb/results"
+
 [files]
-synth = "build/shkhara_sfb/results/1_2_yosys.v"
-odb = "build/shkhara_sfb/results/6_final.odb"
-gds = "build/shkhara_sfb/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

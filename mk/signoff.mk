@@ -1,0 +1,54 @@
+# Sign-off and own checks
+
+SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_RESULTS ?= $(FLOW_RESULT)
+OWN_OUT         ?= $(BUILD)/own
+
+.PHONY: signoff signoff-run own-checks scan-shift scan-shift-fault xcheck xcheck-fault
+
+# Rebuild to GDS, sign off, then run the checks that the command does not make
+signoff: gds
+	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
+	echo "Sign-off report:      $(SIGNOFF_OUT)/report.json"; \
+	echo "Own checks:           $(OWN_OUT)/*.log"; \
+	echo "Layout:               $(SIGNOFF_RESULTS)/6_final.gds"; \
+	echo "Flow reports:         $(FLOW_BUILD)/reports"; \
+	test $$status -eq 0 -a $$own -eq 0
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT)
+
+# Own checks on the routed design
+OWN_CHECKS := check-floorplan check-vt check-vt-fault check-clock check-clock-fault scan-shift scan-shift-fault xcheck xcheck-fault
+own-checks:
+	@mkdir -p $(OWN_OUT)
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check FLOORPLAN_ODB=$(SIGNOFF_RESULTS)/6_final.odb \
+			CHECK_VT_ODB=$(SIGNOFF_RESULTS)/6_final.odb CHECK_CLOCK_ODB=$(SIGNOFF_RESULTS)/6_final.odb > $(OWN_OUT)/$$check.log 2>&1; then \
+			passed=$$((passed + 1)); echo "PASS $$check"; \
+		else failed=$$((failed + 1)); echo "FAIL $$check (see $(OWN_OUT)/$$check.log)"; fi; \
+	done; \
+	echo "Own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Scan shift through every chain of the routed netlist
+scan-shift:
+	scripts/scan_shift_sim.sh --out $(OWN_OUT)/scan_shift $(SIGNOFF_RESULTS)/6_final.odb
+
+# Show that the shift simulation fails on a broken chain
+scan-shift-fault:
+	@if scripts/scan_shift_sim.sh --break --out $(OWN_OUT)/scan_shift_fault $(SIGNOFF_RESULTS)/6_final.odb; then \
+		echo "The scan shift simulation passed a broken chain"; exit 1; fi
+	@echo "The scan shift simulation failed on a broken chain, as it must"
+
+# Four-state reset check of the RTL
+xcheck:
+	scripts/xcheck_reset.sh --out $(OWN_OUT)/xcheck
+
+# Show that the reset check fails when a control output stays unknown
+xcheck-fault:
+	@if scripts/xcheck_reset.sh --out $(OWN_OUT)/xcheck_fault --define XCHECK_BREAK; then \
+		echo "The reset check passed a design with an unknown output"; exit 1; fi
+	@echo "The reset check failed on the broken design, as it must"
