@@ -151,7 +151,7 @@ Plan review
      - No fix, because it follows from the ordering rule. The specification
        states the bound in section Throughput limit for hot lines.
      - ordering, for the order of same-line chains. hotline, which prints
-       about 1.2 lines per flit with one write in eight to one line at a
+       1.115 lines per flit with one write in eight to one line at a
        120-cycle round trip.
      - pass
 

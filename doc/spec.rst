@@ -361,7 +361,19 @@ is fetched when it issues. An issued line that is not resident is fetched into
 a slot, with its header from the tag array and its data from the line RAMs.
 This covers reissues, released successors and evicted lines. The packer sends
 a missed issue straight to any fetch port that is free and has no older fetch
-waiting, and chooses its slot in the next cycle.
+waiting, and chooses its slot in the next cycle. The three fetch ports (header
+and the two data groups) each serve the oldest issued line that waits for
+them, and a data port takes its next request in the cycle in which the last
+one is accepted.
+
+The packer also keeps the entry number and line address of the last 16 fresh
+lines, written in turn from each first beat. A newer line with the same entry
+number clears an older copy, so a match always names the current line. An
+issued line that misses the store but is found here needs no header read, and
+its address goes straight to its slot. Under sustained load the tracker is
+full and about nine issues in ten miss the store, and the tag RAMs, which also
+serve lookups, row writes and the write queue, cannot supply a header for
+every one of them in time.
 
 Eight slots hold the working set of full-rate traffic with room to spare.
 Three slots are locked by the flit being sent and three by the lines issued
@@ -668,9 +680,46 @@ Static IR drop must stay within 3% on each rail at SS, with 3 mW for each line
 RAM and 5 mW for each tag RAM, which are estimates because the RAM models are
 abstract.
 
-The clock tree is rooted at the ``clk`` pin and built on M5. The ``reg_clk``
-tree serves only the front end at the south edge. Flops and clock buffers are
-LVT. SLVT is used only on failing paths, for at most 28% of the cells.
+The clock tree is rooted at the ``clk`` pin and estimated on M5, with its
+horizontal runs on M4 and M6. The ``reg_clk`` tree serves only the front end at
+the south edge. Flops, clock gates and clock buffers are LVT. SLVT is used only
+on failing paths, for at most 28% of the cells.
+
+The RAM clock pins are taken off the tree before it is built and joined to a
+nearby register leaf afterwards, because the tree builder would otherwise give
+the RAMs a macro tree of their own, clocked well ahead of the registers. Of the
+leaves near each RAM, the one chosen arrives closest to the registers that drive
+the RAM's inputs, which keeps the RAMs' 50 ps input hold time within reach of a
+few delay cells.
+
+Clock tree targets
+------------------
+
+The targets below are held by the project's own clock check at SS and FF, one
+corner a session. The registers on port paths are held by the sign-off clock
+check to 30 ps of their mean arrival, because port budgets count from that mean
+and every picosecond of offset comes out of a fabric or adapter budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Quantity
+     - Target
+     - Derivation
+   * - ``clk`` insertion delay at SS
+     - at most 500 ps
+     - The 5% derates act in opposite directions on the launch and capture
+       branches, so a path loses about 10% of the insertion that the two
+       branches do not share. Holding that loss to 5% of the period gives
+       500 ps.
+   * - ``clk`` skew over all registers and RAMs
+     - at most 60 ps
+     - Twice the 30 ps setup uncertainty. Skew beyond that turns into hold
+       buffers on the scan hops, which make up a third of the paths.
+   * - Port registers from their mean arrival
+     - at most 30 ps
+     - Port budgets are given from the mean arrival (sign-off clock check).
 
 
 Sizes and margins
@@ -700,10 +749,13 @@ trip covered is::
      - 640
 
 The workload run uses this round trip and sustains 3.0 lines per flit at 192
-entries. With the testbench's workload traffic and a smaller allowance, 3.0
-was also sustained up to a round trip of 492 cycles, and 2.949 lines per flit
-was measured at 502 cycles. A 640-cycle round trip needs at least 256 entries
-with this allowance.
+entries (commit 8d4e1e2). It holds 3.0 whenever START is written, from the
+testbench's normal time to 400 ns later, and for workload seeds 1 to 8, which
+gave between 2.966 and 2.992 before the packer kept recent addresses. With the
+testbench's workload traffic, 3.0 was also sustained up to a round trip of 496
+cycles, and 2.983 lines per flit was measured at 498, where only two funded
+lines wait and the tracker's size sets the limit. A 640-cycle round trip needs
+at least 256 entries with this allowance.
 
 Sequence window
 ---------------
@@ -788,9 +840,11 @@ the bridge carries about 1.2 lines per flit. This follows from the ordering
 rule and is not a fault.
 
 The hotline run sends one write in eight to one line with a 120-cycle round
-trip and measures about 1.2 lines per flit, above the 0.4 that the formula
-gives. The formula describes the state in which waiting writes have filled the
-tracker, and the run does not check that its measured window reaches it.
+trip and measures 1.115 lines per flit (commit 8d4e1e2), above the 0.4 that the
+formula gives. The formula describes the state in which waiting writes have
+filled the tracker, and the run does not check that its measured window
+reaches it. The run read 1.214 before the packer kept recent addresses, which
+lets more hot writes stay live and leaves fewer entries to other lines.
 
 
 Latency-critical class

@@ -57,7 +57,9 @@ export TNS_END_PERCENT               = 100
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 15
+# Scan hops dominate hold repair. At FF before repair, 9,400 of them miss hold
+# and 2,500 more lie in each 5 ps step up to 15 ps, so the margin stays at 10.
+export HOLD_SLACK_MARGIN      = 10
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl

@@ -61,8 +61,14 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
-# Repair setup and hold, then legalize
-repair_timing_helper
+# Repair setup, then hold with the HB delay cells
+# The platform's *xp* pattern also bars the HB cells, and without them hold
+# repair strings BUFx2 cells on each scan hop. They stay barred elsewhere,
+# because synthesis would take them as plain buffers.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 report_tns

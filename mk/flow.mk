@@ -7,12 +7,8 @@ STAMPS      := $(FLOW_BUILD)/stamps
 FLOW_CORES  ?= 8
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full
-# list goes on make's command line. DFFHQx4 has no scan twin. The platform's
-# *xp* pattern also bars the HB delay cells, so the weak cells are listed by
-# name to leave those to hold repair, which otherwise strings BUFx2 cells on
-# each scan hop.
-FLOW_WEAK_CELLS := A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 AOI32 AOI321 AOI322 AOI33 AOI331 AOI332 AOI333 HA INV MAJI NAND2 NAND3 NAND4 NAND5 NOR2 NOR3 NOR4 NOR5 O2A1O1I OAI21 OAI211 OAI22 OAI221 OAI222 OAI31 OAI311 OAI32 OAI321 OAI322 OAI33 OAI331 OAI332 OAI333 XNOR2 XOR2
-FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix xp*_ASAP7*,$(FLOW_WEAK_CELLS)) SDF* ICG* DFFHQx4*
+# list goes on make's command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

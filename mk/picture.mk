@@ -9,3 +9,13 @@ picture:
 	PICTURE_ODB=$(abspath $(PICTURE_ODB)) PICTURE_DUMP=$(abspath $(FLOW_BUILD))/placement.txt \
 		openroad -no_init -exit scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py $(FLOW_BUILD)/placement.txt $(PICTURE_PNG)
+
+# Picture of the final GDS, with the M8 and M9 mesh hidden
+LAYOUT_GDS ?= $(FLOW_RESULT)/6_final.gds
+LAYOUT_PNG ?= $(FLOW_BUILD)/layout.png
+PYTHON_EXE ?= python3
+
+.PHONY: layout-picture
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(LAYOUT_GDS) $(LAYOUT_PNG) \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --hide 80,85,90
