@@ -1,6 +1,9 @@
 include = "signoff/shkhara_sfb.limits.toml"
 design = "design.json"
 
+# Time-outs for a flat design of over 100,000 cells
+patience = 4
+
 # Flow results; make signoff-run passes another folder with -D results=...
 [vars]
 results = "build/shkhara_sfb/results"

@@ -1525,7 +1525,8 @@ module sfb_tb;
 
   // Retry: target 5 lines, spaced hundreds of lines apart, retried three times with target 5
   // credits withheld while other targets run; once into the sequence window and once across
-  // the sequence wrap. Then lines retried past retry limits of 3, 1 and 0.
+  // the sequence wrap. Then lines retried past retry limits of 3, 1 and 0, and a retry in every
+  // tracker entry at limit 1.
   task automatic test_retry();
     int serial;
     int waiting[$];
@@ -1534,6 +1535,7 @@ module sfb_tb;
     int spacing[2][4] = '{'{100, 600, 1000, 1500}, '{3700, 3900, 4100, 4300}};
     int limits[3] = '{3, 1, 0};
     int last_line[2] = '{2400, 4400};
+    bit used_entry[int];
     longint accepted_before;
     int stall;
     int stuck;
@@ -1635,6 +1637,31 @@ module sfb_tb;
         end
       end
     end
+
+    // Fill the tracker with held lines, so every entry holds one, then retry them all at retry
+    // limit 1. Each line must be sent exactly twice and then declined.
+    $display("[%0d] one retry in every entry at retry limit 1", cycle);
+    set_retry_limit(1);
+    waiting.delete();
+    for (int i = 0; i < entries; i++) begin
+      waiting.push_back(push_line(random_addr(), other_target(), POLICY_HOLD));
+    end
+    wait_held(entries, 4000);
+    used_entry.delete();
+    foreach (waiting[i]) begin
+      used_entry[model.lines[line_of(waiting[i])].entry] = 1'b1;
+    end
+    if (used_entry.num() != entries) begin
+      fail($sformatf("the held lines use %0d of %0d entries", used_entry.num(), entries));
+    end
+    release_held(CODE_RETRY, POLICY_RETRY_ALL);
+    wait_drained(20000);
+    foreach (waiting[i]) begin
+      if (model.lines[line_of(waiting[i])].sends != 2) begin
+        fail($sformatf("%s sent %0d times at retry limit 1", model.describe(line_of(waiting[i])),
+                       model.lines[line_of(waiting[i])].sends));
+      end
+    end
     finish_run();
   endtask
 
@@ -1677,7 +1704,8 @@ module sfb_tb;
 
   // Credits: a credit returned in cycle n gives a header in n + 3 (issue in n + 1), three credits
   // give exactly three back-to-back issues, a target at zero credits is held while others run,
-  // returns past the limit are clamped and counted, and class 1 returns and requests are base only.
+  // returns past the limit are clamped and counted, class 1 returns and requests are base only,
+  // and lines evicted from the fresh-line store are fetched back in bursts.
   task automatic test_credits();
     int serial;
     int received;
@@ -1685,6 +1713,8 @@ module sfb_tb;
     longint returned;
     int header_cycle;
     int reuse_targets[2] = '{3, 11};
+    int churn_targets[4] = '{10, 12, 13, 14};
+    int funded_targets[6] = '{0, 1, 2, 4, 6, 8};
     for (int t = 0; t < 16; t++) begin
       limit_plan[t] = 16;
     end
@@ -1694,6 +1724,9 @@ module sfb_tb;
     limit_plan[5] = 4;
     limit_plan[9] = 2;
     limit_plan[15] = 255;
+    foreach (churn_targets[i]) begin
+      limit_plan[churn_targets[i]] = 5;
+    end
     bring_up();
     round_trip = 20;
 
@@ -1815,6 +1848,30 @@ module sfb_tb;
       request_queue[request_queue.size() - 1].line_class = 1'b1;
     end
     wait_drained(1000);
+
+    // Withhold the credits of four targets while lines to them and to funded targets arrive,
+    // so the waiting lines are evicted from the fresh-line store, then return the credits while
+    // lines still arrive, so the evicted lines are fetched from the line RAMs in a burst
+    $display("[%0d] fresh-line store churn", cycle);
+    for (int round = 0; round < 10; round++) begin
+      foreach (churn_targets[i]) begin
+        credit_hold[churn_targets[i]] = 1'b1;
+      end
+      for (int i = 0; i < 64; i++) begin
+        void'(push_line(random_addr(), 4'(i % 2 == 0 ? churn_targets[random_below(4)] : funded_targets[random_below(6)]),
+                        POLICY_AUTO, 0, random_below(3) == 0 ? 1 : 0));
+      end
+      while (request_queue.size() > 16) begin
+        @(posedge clk);
+      end
+      foreach (churn_targets[i]) begin
+        credit_hold[churn_targets[i]] = 1'b0;
+      end
+      while (request_queue.size() > 0) begin
+        @(posedge clk);
+      end
+    end
+    wait_drained(4000);
 
     // Run all targets together with small limits
     $display("[%0d] mixed targets", cycle);
@@ -2002,7 +2059,8 @@ module sfb_tb;
 
   // Core reset alone with all but 32 entries in flight while the far die keeps answering old
   // entries, with a register read raised inside the reset and requests offered in the first cycle
-  // after it. A second reset cuts a line between its beats, and its second beat is offered first.
+  // after it. A reset in test mode acts at the first edge. A third reset cuts a line between its
+  // beats, and its second beat is offered first.
   task automatic test_reset_core();
     logic [31:0] value;
     int serial;
@@ -2078,6 +2136,33 @@ module sfb_tb;
     wait_drained(20000);
     check_counters();
 
+    // Reset the core from the pin in test mode, which bypasses the synchronizer, so the
+    // registered outputs must fall at the first clk edge
+    $display("[%0d] core reset in test mode", cycle);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    if (!fab_req_ready) begin
+      fail("fab_req_ready low on an idle bridge before the test-mode reset");
+    end
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    if (fab_req_ready || d2d_tx_valid || fab_wr_valid) begin
+      fail($sformatf("outputs active one clk edge into a test-mode reset (fab_req_ready %b d2d_tx_valid %b fab_wr_valid %b)",
+                     fab_req_ready, d2d_tx_valid, fab_wr_valid));
+    end
+
+    // Leave test mode while the synchronized reset is already asserted
+    wait_cycles(3);
+    #(period_ns * 0.3);
+    test_mode = 1'b0;
+    wait_cycles(3);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    $display("[%0d] rst_n released after the test-mode reset", cycle);
+
     // Reset between the two beats of a line, then offer its second beat first
     $display("[%0d] stray second beat", cycle);
     fabric_ready_pct = 100;
@@ -2115,7 +2200,7 @@ module sfb_tb;
   endtask
 
   // Register-port reset alone in mid-traffic, with a write held on the port and with a read in
-  // flight, then a core reset during an acknowledged read and swept across a read.
+  // flight and in test mode, then a core reset during an acknowledged read and swept across a read.
   task automatic test_reset_reg();
     logic [31:0] value;
     logic [31:0] expected_count;
@@ -2171,6 +2256,33 @@ module sfb_tb;
     #4.1;
     reg_rst_n = 1'b1;
     reg_expect(REG_ID, BLOCK_ID, "ID after reg_rst_n");
+
+    // Reset the register port from the pin in test mode while a read is acknowledged, which
+    // must drop reg_ack at the first reg_clk edge even with reg_req still high
+    $display("[%0d] reg_rst_n in test mode during an acknowledged read", cycle);
+    @(posedge reg_clk);
+    reg_write <= 1'b0;
+    reg_addr <= REG_ID;
+    reg_req <= 1'b1;
+    while (!reg_ack) begin
+      @(posedge reg_clk);
+    end
+    #1.1;
+    test_mode = 1'b1;
+    reg_rst_n = 1'b0;
+    @(posedge reg_clk);
+    #1.0;
+    if (reg_ack) begin
+      fail("reg_ack still high one reg_clk edge into a test-mode reset");
+    end
+    reg_req <= 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #2.0;
+    test_mode = 1'b0;
+    repeat (2) @(posedge reg_clk);
+    #3.1;
+    reg_rst_n = 1'b1;
+    reg_expect(REG_ID, BLOCK_ID, "ID after the test-mode reset");
     wait_drained(30000);
     check_status_live();
     check_counters();
@@ -2280,7 +2392,8 @@ module sfb_tb;
     finish_run();
   endtask
 
-  // Protocol cases: the counterexamples of the lookup pipeline and link models, driven at the pins
+  // Protocol cases: the counterexamples of the lookup pipeline and link models, driven at the pins,
+  // then the sets beside a full set and second writes to every overflow line
   task automatic test_protocol();
     logic [41:0] addr;
     logic [41:0] other;
@@ -2294,6 +2407,7 @@ module sfb_tb;
     int id_a;
     int id_b;
     int way_serials[$];
+    int second_serials[$];
     longint b_cycle;
     int offset;
     bit covered[int];
@@ -2519,6 +2633,45 @@ module sfb_tb;
     if (lines_received[9] - received != 8) begin
       fail($sformatf("target 9 received %0d sends, expected 8", lines_received[9] - received));
     end
+
+    // Fill one set and every overflow slot with held lines. A line of each neighbouring set,
+    // one fold bit away, must still pass.
+    $display("[%0d] neighbouring sets beside a full set and overflow table", cycle);
+    base = random_addr();
+    way_serials.delete();
+    for (int i = 0; i < 4 + overflow_slots; i++) begin
+      way_serials.push_back(push_line(same_set_addr(base, i), 4'(i % 8), POLICY_HOLD));
+    end
+    wait_held(4 + overflow_slots, 3000);
+    for (int k = 0; k < 6; k++) begin
+      serial_a = push_line(base ^ (42'd1 << k), 4'(k), POLICY_ACK);
+      wait_line_state(serial_a, LINE_DONE, 300);
+    end
+
+    // Retire the lines in the ways, then write every overflow line again. Each second write
+    // must go as soon as its own first write is acknowledged, while the far die holds the rest.
+    $display("[%0d] second writes to every overflow line", cycle);
+    for (int i = 0; i < 4; i++) begin
+      answer_at(line_of(way_serials[i]), CODE_ACK, cycle + 3 + i);
+    end
+    wait_line_state(way_serials[3], LINE_DONE, 200);
+    second_serials.delete();
+    for (int i = 4; i < 4 + overflow_slots; i++) begin
+      second_serials.push_back(push_line(same_set_addr(base, i), 4'(i % 8), POLICY_HOLD));
+    end
+    wait_accepted(second_serials[overflow_slots - 1], 2000);
+    wait_cycles(40);
+    release_held(CODE_ACK);
+    wait_held(overflow_slots, 2000);
+    foreach (second_serials[i]) begin
+      if (model.lines[line_of(second_serials[i])].state != LINE_SENT) begin
+        fail($sformatf("second write %s not sent after its first write retired",
+                       model.describe(line_of(second_serials[i]))));
+        break;
+      end
+    end
+    release_held(CODE_ACK);
+    wait_drained(4000);
     finish_run();
   endtask
 
@@ -2597,8 +2750,11 @@ module sfb_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     // Reset both domains
+    // Wait for three reg_clk edges before counting core cycles, because the register front end
+    // takes its reset only on the third reg_clk edge and can otherwise start a request from power-up.
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
     repeat (20) @(posedge clk);
     #0.23;
     reg_rst_n = 1'b1;
