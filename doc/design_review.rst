@@ -80,11 +80,12 @@ Plan review
      - Fresh lines are sent from a fresh-line store in the packer, and the
        line RAMs are read for a flit only for reissues, released successors
        and lines not held in the store.
-     - decline_all, with each fabric write checked. The run prints 2.870
-       lines per flit and does not check the figure. The store does not fully
-       restore 3.0 under decline-all traffic, which is a measured weakness of
-       the fix.
-     - pass, 2.870
+     - decline_all, with each fabric write checked. The run prints 2.493
+       lines per flit at commit 5bbc7ab (2.870 at commit c8b3c8b) and does not
+       check the figure. The store does not restore 3.0 under decline-all
+       traffic, which is a measured weakness of the fix, and it read lower
+       after the packer began to serve fetches oldest first.
+     - pass, 2.493
    * - 5
      - 225 lines are in flight and ``rst_n`` is pulsed for 20 cycles. The far
        die keeps answering. A new line in entry 0 is then retired by the old
@@ -151,7 +152,7 @@ Plan review
      - No fix, because it follows from the ordering rule. The specification
        states the bound in section Throughput limit for hot lines.
      - ordering, for the order of same-line chains. hotline, which prints
-       1.115 lines per flit with one write in eight to one line at a
+       1.043 lines per flit with one write in eight to one line at a
        120-cycle round trip.
      - pass
 

@@ -614,7 +614,11 @@ pin changes. For example, ``fab_req_ready`` can still be 1 in the third cycle
 after ``rst_n`` falls. Release below means the first cycle in which the
 synchronized reset is inactive. Hold ``rst_n`` low for at least three ``clk``
 cycles and ``reg_rst_n`` for at least three ``reg_clk`` cycles, with both
-clocks running.
+clocks running. This holds at power-up too. Until the register front end has
+taken its reset, its flops can hold what looks like a complete request, which
+the core would take as soon as its own resets release. A register access may
+start at any time after ``reg_rst_n`` rises, or ``reg_req`` may be held across
+the release, and it is served once the register-port reset has released.
 
 .. list-table::
    :header-rows: 1

@@ -517,7 +517,9 @@ synchronizer in its clock domain, and the logic behind it is reset
 synchronously, because the kit's scan flops have no reset pin. ``reg_rst_n``
 is also synchronized into ``clk`` for the core-side handshake flops and the
 read-data register. With ``test_mode`` at 1 the raw pins drive the
-synchronized resets, so that scan controls them.
+synchronized resets, so that scan controls them. Each pin must be held low
+across at least three rising edges of its clock, at power-up too, because the
+logic behind a two-flop synchronizer takes its reset on the third edge.
 
 .. list-table::
    :header-rows: 1
@@ -840,11 +842,13 @@ the bridge carries about 1.2 lines per flit. This follows from the ordering
 rule and is not a fault.
 
 The hotline run sends one write in eight to one line with a 120-cycle round
-trip and measures 1.115 lines per flit (commit 8d4e1e2), above the 0.4 that the
+trip and measures 1.043 lines per flit (commit 5bbc7ab), above the 0.4 that the
 formula gives. The formula describes the state in which waiting writes have
 filled the tracker, and the run does not check that its measured window
 reaches it. The run read 1.214 before the packer kept recent addresses, which
-lets more hot writes stay live and leaves fewer entries to other lines.
+lets more hot writes stay live and leaves fewer entries to other lines, and
+1.115 before the testbench held the register-port reset for three edges,
+which moves every later event.
 
 
 Latency-critical class

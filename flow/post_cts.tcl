@@ -61,15 +61,14 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
-# Repair setup, then hold with the HB delay cells
-# The platform's *xp* pattern also bars the HB cells, and without them hold
-# repair strings BUFx2 cells on each scan hop. They stay barred elsewhere,
-# because synthesis would take them as plain buffers.
-repair_timing_helper -setup
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-detailed_placement
+# Repair setup and hold, then legalize
+# Hold buffers can crowd a dense region, so legalization may move cells further
+# than its default search allows.
+repair_timing_helper
+if {[catch {detailed_placement} message]} {
+    puts "Legalizing again with a wider search: $message"
+    detailed_placement -max_displacement {100 30}
+}
 check_placement -verbose
 report_tns
 report_wns

@@ -10,6 +10,13 @@ FLOW_CORES  ?= 8
 # list goes on make's command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# From the clock tree on, the HB delay cells are free for hold repair, which
+# otherwise strings BUFx2 cells on each scan hop. Synthesis and placement keep
+# them barred, because synthesis takes them as plain buffers. The weak cells
+# that the platform's *xp* pattern bars are listed by name here instead.
+FLOW_WEAK_CELLS := A2O1A1I A2O1A1O1I AOI21 AOI211 AOI22 AOI221 AOI222 AOI31 AOI311 AOI32 AOI321 AOI322 AOI33 AOI331 AOI332 AOI333 HA INV MAJI NAND2 NAND3 NAND4 NAND5 NOR2 NOR3 NOR4 NOR5 O2A1O1I OAI21 OAI211 OAI22 OAI221 OAI222 OAI31 OAI311 OAI32 OAI321 OAI322 OAI33 OAI331 OAI332 OAI333 XNOR2 XOR2
+FLOW_DONT_USE_LATE := *x1p*_ASAP7* $(addsuffix xp*_ASAP7*,$(FLOW_WEAK_CELLS)) SDF* ICG* DFFHQx4*
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) \
@@ -27,7 +34,7 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/pins.tcl flow/pin_order.txt flow/p
                     flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl
 GLOBAL_INPUTS    := flow/post_global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     :=
-CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl mk/flow.mk
 ROUTE_INPUTS     := flow/pre_global_route.tcl
 FINAL_INPUTS     := flow/pre_final_report.tcl
 
@@ -84,22 +91,22 @@ $(FLOW_RESULT)/3_place.odb: $(STAMPS)/place.sum $(FLOW_RESULT)/3_3_place_gp.odb
 cts: $(FLOW_RESULT)/4_cts.odb
 $(FLOW_RESULT)/4_cts.odb: $(STAMPS)/cts.sum $(FLOW_RESULT)/3_place.odb
 	@echo "Building the clock tree"
-	$(ORFS) do-cts
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-cts
 
 route: $(FLOW_RESULT)/5_route.odb
 $(FLOW_RESULT)/5_route.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/4_cts.odb
 	@echo "Routing"
-	$(ORFS) do-route
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-route
 
 final: $(FLOW_RESULT)/6_final.odb
 $(FLOW_RESULT)/6_final.odb: $(STAMPS)/final.sum $(FLOW_RESULT)/5_route.odb
 	@echo "Filling and writing the final database"
-	$(ORFS) do-finish
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
 
 gds: $(FLOW_RESULT)/6_final.gds
 $(FLOW_RESULT)/6_final.gds: $(FLOW_RESULT)/6_final.odb
 	@echo "Streaming out the GDS"
-	$(ORFS) do-gds
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-gds
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, because with both
