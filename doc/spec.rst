@@ -19,6 +19,10 @@ A final RTL drop adds a latency-critical class in the same
 outline and with the same pins. The ports, formats and registers are given in
 full in the Shkhara-SFB interface document.
 
+The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the
+pin order. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
+
 
 Units
 =====
@@ -605,8 +609,9 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle 1.5 times wider than tall, fixed at base RTL freeze
-together with the pins. The core area is the macro area plus the standard-cell
+The outline is a rectangle 1.5 times wider than tall. It was fixed at the
+base RTL freeze, commit 8d4e1e2, together with the pin order in the flow's
+pin order file, and the sign-off configuration holds the die to it. The core area is the macro area plus the standard-cell
 area of the trial synthesis over 0.49. Utilization here means standard-cell
 area over the core area less the macros, and about 8% more logic in the final
 drop takes it from 49% to about 53%. With A as the core area, the core is

@@ -6,9 +6,15 @@ foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(SFB_REPORT_STAGE).odb
+
+# Count port budgets from the built tree after the clock stage
+set tree_built [expr {[string index $::env(SFB_REPORT_STAGE) 0] >= 4}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SFB_CONSTRAINTS_DIR)/func.sdc
 source $::env(SET_RC_TCL)
-if {[string index $::env(SFB_REPORT_STAGE) 0] >= 4} {
+if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement

@@ -55,3 +55,14 @@ reason = "lockup latches hold a chain's bit for half a cycle where the chain cha
 [[mutants.keep]]
 module = "sfb_clock_gate"
 reason = "a latch and an AND on the clock; mutants reach the gate through its enable logic, which lies outside this module"
+
+# Outline fixed at the base RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 255.95
+max = 255.97
+
+[[goal]]
+figure = "die_height_um"
+min = 170.63
+max = 170.65

@@ -68,20 +68,28 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command on the lock, the design description and the testbench
-(`signoff run signoff/shkhara_sfb.toml --only lock,design,bench`), the flow through global placement, the early
-sign-off run on the placed database, the floorplan and scan-target check, and that check on a bad floorplan, which
-must fail. Other targets:
+It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants
+(`signoff run signoff/shkhara_sfb.toml --only lock,design,bench,coverage,mutants`), the flow through global
+placement, the early sign-off run on the placed database, the floorplan and scan-target check, and that check on a
+bad floorplan, which must fail. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
+| `make signoff` | the flow to GDS from a clean checkout, the full sign-off run and the own checks, and where each result is |
+| `make signoff-run` | the full sign-off run alone, on the flow results that exist (`SIGNOFF_RESULTS=` names another folder) |
+| `make own-checks` | the own checks below on the routed database |
+| `make check-floorplan` | outline, utilization, macros, keep-outs, pin edges and order, layers and scan chains |
+| `make check-vt`, `check-vt-fault` | SLVT share at most 28%, and the same check on a database with half the logic swapped to SLVT |
+| `make check-clock`, `check-clock-fault` | clock insertion and skew at SS and FF, and the same check with a port register clocked late |
+| `make scan-shift`, `scan-shift-fault` | scan shift simulation through every chain of the routed netlist, and the same with a broken chain |
+| `make xcheck`, `xcheck-fault` | four-state reset check in Icarus, and the same with an output left unknown |
 | `make synth-units` | synthesis with the unit hierarchy kept, for cell counts by unit |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan-target check |
+| `make picture`, `layout-picture` | pictures of a placed database and of the final GDS |
 | `make model`, `make model-faults` | the Murphi models, and the same models with planted faults, each of which must fail |
-| `scripts/xcheck_reset.sh` | four-state reset check in Icarus |
-| `scripts/scan_shift_sim.sh` | scan shift simulation through every chain of a placed database |
+
+Each fault target passes only when its check fails on the broken input.
 
 A stage is rebuilt when the content of its inputs changes, not their dates.
 
