@@ -397,6 +397,8 @@ module sfb_scheduler #(
     reg [ENTRIES-1:0] retire_set;
     reg [ENTRIES-1:0] decline_set;
     reg [255:0]       decline_next;
+    reg [14:0]        decline_group;
+    reg [ENTRIES-1:0] pick_onehot;
 
     always @(*) begin
         for (i = 0; i < ENTRIES; i = i + 1) begin
@@ -527,7 +529,6 @@ module sfb_scheduler #(
     reg  [255:0] retire_onehot;
     reg          retire_found;
     reg          pick_free;
-    reg  [ENTRIES-1:0] pick_onehot;
 
     always @(*) begin
         for (t = 0; t < 15; t = t + 1) begin
@@ -1226,7 +1227,6 @@ module sfb_scheduler #(
     // The candidate loads only while empty, so dcl_r never reaches the pending bits. This allows
     // one hand-off in two cycles, which is the rate of the merger's two-beat writes.
     wire [255:0] decline_bits = {256{1'b0}} | entry_decline;
-    reg  [14:0]  decline_group;
     reg  [255:0] decline_onehot;
     reg          decline_found;
     reg          cand_v;
