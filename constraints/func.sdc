@@ -87,3 +87,10 @@ set_input_delay {*}$core_clock -max 500 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max 500 $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
+
+# Bound scan_in to the reg_clk chain heads by 2.0 ns
+# The functional mode still times a scan input, and one chain starts in the
+# reg_clk domain. The budget above counts from the mean clk arrival, which the
+# 1.0 ns crossing bound cannot absorb, and scan_in is sampled only while
+# scan_en is 1, which the shift mode times.
+set_max_delay 2000 -ignore_clock_latency -from $scan_inputs -to [get_clocks reg_clk]

@@ -66,6 +66,9 @@ export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
 
 # Routing and reports
 export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
+# Detailed routing stops after 20 rounds to bound its run time. Violations
+# left after that stand in the sign-off routing check.
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 # The stock metrics take about ten minutes a stage at this size, and the
 # project's own timing report and the sign-off give the same figures.

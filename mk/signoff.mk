@@ -39,9 +39,13 @@ scan-shift:
 
 # Show that the shift simulation fails on a broken chain
 scan-shift-fault:
-	@if scripts/scan_shift_sim.sh --break --out $(OWN_OUT)/scan_shift_fault $(SIGNOFF_RESULTS)/6_final.odb; then \
+	@mkdir -p $(OWN_OUT)
+	@if scripts/scan_shift_sim.sh --break --out $(OWN_OUT)/scan_shift_fault $(SIGNOFF_RESULTS)/6_final.odb \
+		> $(OWN_OUT)/scan_shift_fault.log 2>&1; then \
 		echo "The scan shift simulation passed a broken chain"; exit 1; fi
-	@echo "The scan shift simulation failed on a broken chain, as it must"
+	@grep -q "FAIL scan: the shift with reg_clk" $(OWN_OUT)/scan_shift_fault.log || \
+		{ echo "The scan shift simulation failed for another reason:"; tail -5 $(OWN_OUT)/scan_shift_fault.log; exit 1; }
+	@echo "The scan shift simulation failed on the broken chain, as it must"
 
 # Four-state reset check of the RTL
 xcheck:
@@ -49,6 +53,9 @@ xcheck:
 
 # Show that the reset check fails when a control output stays unknown
 xcheck-fault:
-	@if scripts/xcheck_reset.sh --out $(OWN_OUT)/xcheck_fault --define XCHECK_BREAK; then \
+	@mkdir -p $(OWN_OUT)
+	@if scripts/xcheck_reset.sh --out $(OWN_OUT)/xcheck_fault --define XCHECK_BREAK > $(OWN_OUT)/xcheck_fault.log 2>&1; then \
 		echo "The reset check passed a design with an unknown output"; exit 1; fi
-	@echo "The reset check failed on the broken design, as it must"
+	@grep -q "bench reported failures" $(OWN_OUT)/xcheck_fault.log || \
+		{ echo "The reset check failed for another reason:"; tail -5 $(OWN_OUT)/xcheck_fault.log; exit 1; }
+	@echo "The reset check failed on the unknown output, as it must"
