@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Slack figures are setup slack at the slow corner
-(SS, 0.63 V, 100 C) with 30 ps of uncertainty and ideal clocks, as the flow's own reports give them after the
-stage named. The early sign-off run (``make early``) on the last placement passed lock, placement (taps),
-exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run always is). Hold, routing overflow and DRC are not reached by any run yet.
+(SS, 0.63 V, 100 C) with 30 ps of uncertainty, from the project's stage report (``make report-timing``), with
+ideal clocks up to placement and propagated clocks after the tree. Hold is the worst hold slack at FF with the
+flow constraints. The early sign-off run (``make early``) on the trial placement passed lock, placement (taps),
+exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run always is).
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,33 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - 26,922 (64%)
+   * - Clock tree trials (``clock_tree.rst``)
+     - c8b3c8b
+     - 192
+     - clock tree
+     - -54.0
+     - -0.10
+     - -10.6
+     - not run
+     - not run
+     - not recorded
+   * - Global route trials (``global_route_trials.rst``)
+     - c8b3c8b
+     - 192
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 0 with no derate, GRT-0228 at 25% and 50%
+     - not run
+     - not recorded
+   * - Full pass of the frozen RTL (``full_pass.rst``)
+     - 8d4e1e2
+     - 192
+     - clock tree (routing in progress)
+     - -216.7
+     - -5.10
+     - -94.4
+     - not recorded yet
+     - not run yet
+     - 57.3% placed utilization

@@ -15,24 +15,28 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 
 ## Status
 
-The RTL, the testbench, the protocol models, the constraints and the flow through placement are in place for the
-base revision. The design is **not signed off**. Clock tree, routing, GDS and a full sign-off run have not been run
-yet, and the final drop is not built. Every known miss is listed in `signoff/pending` and below.
+The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pin order; the one later RTL change
+(fa9f947) moves two declarations so that Icarus compiles the scheduler, and changes no logic. The RTL, testbench,
+protocol models, constraints and flow are in place, and the flow has been taken through the clock tree and into
+routing on the frozen RTL. The design is **not signed off**. Every known miss is listed in `signoff/pending` and
+below, and the final drop is not built.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained throughput (workload run) | 3.0 lines per flit | 3.0 | bench, commit c8b3c8b |
-| Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit c8b3c8b |
-| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit c8b3c8b |
-| Line and branch coverage | 90% each | 98.96% of lines, 98.21% of branches | sign-off coverage check, commit a845acc |
-| Mutants | 26 of 30, 14 of 20 | not scored (the baseline run misses 3.0) | see open items |
-| Cells | about 48,000 | 104,737 at flat synthesis, 104,412 placed (115,572 with the unit hierarchy kept) | runs/trial_placement.rst, runs/trial_synthesis.rst, commit c8b3c8b |
-| `TRACKER_ENTRIES` | 192 to 256 | 192 | runs/trial_synthesis.rst |
-| Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries, with 2.991 in one phase when START is written 100 or 200 ns later | bench workload run, commit c8b3c8b |
-| Setup WNS after detailed placement, SS, 1.0 GHz | at least -50 ps at this stage | -54.1 ps (TNS -0.405 ns) | runs/trial_placement.rst, commit c8b3c8b |
-| Utilization (cells over core less macros) | 49% | 47.8% synthesized, 53.9% placed | runs/trial_placement.rst, commit c8b3c8b |
-| Outline | 1.5 : 1 | 255.96 x 170.64 um die | flow/config.mk |
-| SLVT share | at most 28% | 10.2% after placement | runs/trial_placement.rst, commit c8b3c8b |
+| Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
+| Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
+| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 5bbc7ab |
+| Line and branch coverage | 90% each | 98.87% of lines, 98.27% of branches | sign-off coverage check, commit 5bbc7ab |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutant check, commit 5bbc7ab |
+| Cells | about 48,000 | 111,611 at flat synthesis, 133,301 after the clock tree with 9,047 hold buffers | `runs/full_pass.rst`, commit 8d4e1e2 |
+| `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
+| Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
+| Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -216.7 ps (TNS -5.10 ns) in the project's stage report | `runs/full_pass.rst` |
+| Utilization (cells over core less macros) | 49% | 50.5% synthesized, 57.3% placed | floorplan check, `runs/full_pass.rst` |
+| Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
+| SLVT share | at most 28% | 7.5% after the clock tree | own Vt check, `runs/full_pass.rst` |
+| `clk` insertion delay at SS | at most 500 ps | 454 to 593 ps | own clock check at 4_cts, `runs/full_pass.rst` |
+| `clk` skew | at most 60 ps | 140 ps at SS, 97 ps at FF | own clock check at 4_cts, `runs/full_pass.rst` |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold at SS and FF, both modes | no negative slack | not run yet | |
 | DRC and LVS | clean | not run yet | |
@@ -43,19 +47,18 @@ tracker, the overflow table and the fresh-line store, and three cells for each s
 function nor storage was cut to reach the estimate, and 192 entries is the end of the range nearest to it. At 192
 entries the tracker covers a round trip of 470 cycles at full rate, not 640.
 
+The block is one flat level, so the sign-off timing is the flat timing.
+
 ## Open items
 
-- Mutants: the sign-off command first runs the testbench on the RTL as Yosys reads it. There the register port's
-  crossing settles one `reg_clk` cycle apart from the Verilator run of the RTL, START lands 200 ns later, and one
-  flit of the sequential phase leaves with two lines, so the workload reads 2.991 lines per flit. The same shift in a
-  scratch copy of the testbench gives 2.991 on the RTL as well. The design is at the edge of full rate at the
-  covered round trip whenever most lines must be fetched from the line RAMs, so no mutant is scored yet.
-- Setup slack after detailed placement is -54.1 ps, 4 ps short of the 5% target for this stage. The worst path runs
-  from the packer's header request through a buffer tree to the ingress locator lookup (`runs/trial_placement.rst`).
-- Decline-all traffic (review finding 4) runs at 2.870 lines per flit, below the 3.0 that the store was meant to
+- Routing, GDS and the full sign-off run of the frozen RTL are in progress and not recorded yet.
+- The clock tree misses its insertion and skew targets (`runs/full_pass.rst`), and hold repair after it needed
+  9,047 buffers, most of them on scan hops. Legalizing them in the packer's slot registers needed a wider search,
+  which moved cells far enough to take setup from -1.6 ps to -216.7 ps at the clock stage.
+- Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
+  density of the tracker band was not lowered.
+- Decline-all traffic (review finding 4) runs at 2.493 lines per flit, below the 3.0 that the store was meant to
   restore.
-- Clock tree, routing, GDS, scan shift simulation on the stitched netlist, power, IR drop, DRC, LVS, equivalence and
-  crossings are not run yet.
 - The final drop (latency-critical class) is not built.
 
 ## Building and testing
