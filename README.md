@@ -26,8 +26,8 @@ below, and the final drop is not built.
 | Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
 | Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
 | Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 5bbc7ab |
-| Line and branch coverage | 90% each | 98.87% of lines, 98.27% of branches | sign-off coverage check, commit 5bbc7ab |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutant check, commit 5bbc7ab |
+| Line and branch coverage | 90% each | 98.99% of lines, 98.45% of branches | sign-off coverage check, commit 84436eb |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutant check, commit 84436eb |
 | Cells | about 48,000 | 111,611 at flat synthesis, 133,301 after the clock tree with 9,047 hold buffers | `runs/full_pass.rst`, commit 8d4e1e2 |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
