@@ -72,3 +72,36 @@ estimated again. The project's stage report on the saved database reads:
 The tree misses both of its targets. The gated subtrees of the wide data
 registers (line buffer output stages, packer slots) arrive well after the
 ungated registers, which is where the skew and most hold buffers come from.
+
+Routing
+-------
+
+Global routing of the frozen RTL started at 01:00 on the clock tree database
+and was still in its rounds of rip-up when this record was written (round 26
+of 30 at 02:42, about two to four minutes a round), so the run reached no
+detailed routing, GDS or sign-off. The moves of the wider legalization lengthen
+wires in the tracker band, where the trial's database had cleared overflow
+after 11 rounds.
+
+To learn the detailed router's run time, the trial's globally routed database
+(c8b3c8b, no derate, ``runs/global_route_trials.rst``) was handed to the
+flow's detailed routing stage with 8 threads. Its pin access took 22 minutes,
+and the first round reported 10% done after 12 minutes 50 seconds, at 15 GB::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:12:50, memory = 14964.75 (MB).
+
+At that rate the first round alone takes about two hours, so a routed
+database of this design needs the whole of a session's run time and more
+threads than the 8 used here. It was stopped with the session.
+
+What failed or was not run
+--------------------------
+
+Detailed routing, fill, GDS, the full sign-off run, the power and IR drop
+analysis, DRC, LVS, the gate-level simulation of the final netlist and the
+scan shift simulation of the routed netlist were not reached. The own checks
+ran on the placed and clock tree databases only: floorplan check 7 of 7,
+SLVT share 7.5%, scan shift of every chain on the placed netlist, and the clock
+check, which fails both targets.

@@ -83,10 +83,20 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
    * - Full pass of the frozen RTL (``full_pass.rst``)
      - 8d4e1e2
      - 192
-     - clock tree (routing in progress)
-     - -216.7
-     - -5.10
+     - global route, not finished after 26 rounds
+     - -216.7 (-65.5 after placement)
+     - -5.10 (-13.7 after placement)
      - -94.4
-     - not recorded yet
-     - not run yet
+     - not reached
+     - not reached
      - 57.3% placed utilization
+   * - Detailed route timing trial (``full_pass.rst``)
+     - c8b3c8b
+     - 192
+     - 10% of the first detailed routing round in 12.8 minutes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not reached
+     - not recorded

@@ -8,7 +8,7 @@ to the fabric (`fab_wr`) ahead of any later write to that line. Writes to one li
 were accepted. The block is built in ASAP7 at 1.0 GHz as one flat level with ten SRAM macros, and a final RTL drop
 adds a latency-critical class in the same outline and pins.
 
-![Placed trial at 192 tracker entries](runs/trial_placement.png)
+![Frozen RTL after the clock tree, cells coloured by unit](runs/full_pass_cts.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings and the tests that cover them.
@@ -18,7 +18,7 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pin order; the one later RTL change
 (fa9f947) moves two declarations so that Icarus compiles the scheduler, and changes no logic. The RTL, testbench,
 protocol models, constraints and flow are in place, and the flow has been taken through the clock tree and into
-routing on the frozen RTL. The design is **not signed off**. Every known miss is listed in `signoff/pending` and
+global routing on the frozen RTL. No run has reached detailed routing's end, GDS or a full sign-off run yet. The design is **not signed off**. Every known miss is listed in `signoff/pending` and
 below, and the final drop is not built.
 
 | Target | Limit | Measured | Source |
@@ -51,7 +51,14 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Routing, GDS and the full sign-off run of the frozen RTL are in progress and not recorded yet.
+- Routing, GDS and the full sign-off run are not done. Global routing of the frozen RTL was still in its rounds of
+  rip-up after 100 minutes, and the detailed router, tried on the trial's globally routed database, needs about
+  two hours at 8 threads for its first round alone (`runs/full_pass.rst`). Power, IR drop, DRC, LVS, equivalence,
+  crossings, the gate-level simulation of the routed netlist and timing with extracted parasitics are therefore
+  not measured. The gate-level simulation of the synthesized netlist passes every run from every start.
+- Setup after placement of the frozen RTL is -65.5 ps (TNS -13.7 ns), past the -50 ps target for that stage; the
+  worst paths run from synthesis's copies of the scheduler's `ret_entry` through the 192:1 locator read to the
+  ingress way and slot valid bits. Repair after the tree brought it to -1.6 ps before the legalization below.
 - The clock tree misses its insertion and skew targets (`runs/full_pass.rst`), and hold repair after it needed
   9,047 buffers, most of them on scan hops. Legalizing them in the packer's slot registers needed a wider search,
   which moved cells far enough to take setup from -1.6 ps to -216.7 ps at the clock stage.
