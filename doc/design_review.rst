@@ -142,7 +142,11 @@ Plan review
        reaches -54.1 ps of setup slack after detailed placement at the slow
        corner. The scheduler, which holds the issue loop and the successor-link
        write, has no failing endpoint. The 18 failing ingress endpoints were
-       not listed one by one, so the c2 compare is not shown to meet.
+       not listed one by one, so the c2 compare is not shown to meet. Run
+       record Full pass of the frozen RTL: -65.5 ps after placement, with 352
+       ingress endpoints on the retirement clear (copies of ``ret_entry``
+       through the 192:1 locator read to the way and slot valid bits) and 40
+       scheduler endpoints; routing was not finished.
      - partly run
    * - Limit
      - A line written more than once a round trip holds its later writes in
