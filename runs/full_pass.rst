@@ -85,16 +85,21 @@ after 11 rounds.
 
 To learn the detailed router's run time, the trial's globally routed database
 (c8b3c8b, no derate, ``runs/global_route_trials.rst``) was handed to the
-flow's detailed routing stage with 8 threads. Its pin access took 22 minutes,
-and the first round reported 10% done after 12 minutes 50 seconds, at 15 GB::
+flow's detailed routing stage with 8 threads. Its pin access took 22 minutes.
+The first round then progressed as follows, and it was stopped at 30%,
+because its memory grew by about 8 GB for each tenth and the 48 GB machine
+would have run out before the round ended::
 
-    [INFO DRT-0195] Start 0th optimization iteration.
-        Completing 10% with 0 violations.
-        elapsed time = 00:12:50, memory = 14964.75 (MB).
+    Completing 10% with 0 violations.       elapsed time = 00:12:50, memory = 14964.75 (MB).
+    Completing 20% with 0 violations.       elapsed time = 00:24:10, memory = 23586.48 (MB).
+    Completing 30% with 66908 violations.   elapsed time = 00:37:44, memory = 30949.45 (MB).
 
-At that rate the first round alone takes about two hours, so a routed
-database of this design needs the whole of a session's run time and more
-threads than the 8 used here. It was stopped with the session.
+At that rate the first round alone takes about two hours. The full-track
+global routing leaves the detailed router little room on M2 and M3, and the
+67,000 violations after 30% of the first round show it. A routed database of
+this design needs a placement with less demand in the tracker band, or a
+derate that the global router can meet, before detailed routing is worth its
+run time.
 
 What failed or was not run
 --------------------------

@@ -93,10 +93,10 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
    * - Detailed route timing trial (``full_pass.rst``)
      - c8b3c8b
      - 192
-     - 10% of the first detailed routing round in 12.8 minutes
+     - 30% of the first detailed routing round in 37.7 minutes, stopped at 31 GB
      - not timed
      - not timed
      - not timed
      - 0
-     - not reached
+     - 66,908 router violations at 30%
      - not recorded
