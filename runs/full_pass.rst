@@ -76,10 +76,16 @@ ungated registers, which is where the skew and most hold buffers come from.
 Routing
 -------
 
-Global routing of the frozen RTL started at 01:00 on the clock tree database
-and was still in its rounds of rip-up when this record was written (round 26
-of 30 at 02:42, about two to four minutes a round), so the run reached no
-detailed routing, GDS or sign-off. The moves of the wider legalization lengthen
+Global routing of the frozen RTL started on the clock tree database, spent
+20 minutes on pin access, and then ran 30 rounds of rip-up at two to four
+minutes a round without clearing overflow. It then dropped the clock rule of
+one gated net and began another 30 rounds::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_packer.g_slot\[5\].beat1_clk
+    [INFO GRT-0102] Start extra iteration 1/30
+
+It was still in those rounds when this record was written, 130 minutes after
+it started, so the run reached no detailed routing, GDS or sign-off. The moves of the wider legalization lengthen
 wires in the tracker band, where the trial's database had cleared overflow
 after 11 rounds.
 

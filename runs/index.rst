@@ -83,7 +83,7 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
    * - Full pass of the frozen RTL (``full_pass.rst``)
      - 8d4e1e2
      - 192
-     - global route, not finished after 26 rounds
+     - global route, overflow left after 30 rounds, second set unfinished
      - -216.7 (-65.5 after placement)
      - -5.10 (-13.7 after placement)
      - -94.4

@@ -51,8 +51,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Routing, GDS and the full sign-off run are not done. Global routing of the frozen RTL was still in its rounds of
-  rip-up after 100 minutes, and the detailed router, tried on the trial's globally routed database, reached 30% of its
+- Routing, GDS and the full sign-off run are not done. Global routing of the frozen RTL did not clear overflow in 30 rounds of
+  rip-up and was in a second set of rounds after 130 minutes, and the detailed router, tried on the trial's globally routed database, reached 30% of its
   first round in 38 minutes at 8 threads with 66,908 violations and 31 GB, and was stopped before it ran out of
   memory (`runs/full_pass.rst`). Power, IR drop, DRC, LVS, equivalence,
   crossings, the gate-level simulation of the routed netlist and timing with extracted parasitics are therefore
