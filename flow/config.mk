@@ -58,17 +58,25 @@ export TNS_END_PERCENT               = 100
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 # Scan hops dominate hold repair. At FF before repair, 9,400 of them miss hold
-# and 2,500 more lie in each 5 ps step up to 15 ps, so the margin stays at 10.
-export HOLD_SLACK_MARGIN      = 10
+# and 2,500 more lie in each 5 ps step up to 15 ps. A 10 ps margin placed 9,047
+# buffers where the placement is most congested, so repair works to the 8 ps
+# uncertainty of the constraints alone.
+export HOLD_SLACK_MARGIN      = 0
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
 
 # Routing and reports
 export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
-# Detailed routing stops after 20 rounds to bound its run time. Violations
-# left after that stand in the sign-off routing check.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Let global routing finish with overflow after 10 rounds of rip-up
+# The frozen RTL still had overflow after 30 rounds, and each round takes
+# about three minutes. What is left goes to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Detailed routing stops after 3 rounds to bound its run time. The first round
+# alone took about two hours at 8 threads on the trial. Violations left after
+# that stand in the sign-off routing check.
+export DETAILED_ROUTE_END_ITERATION = 3
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 # The stock metrics take about ten minutes a stage at this size, and the
 # project's own timing report and the sign-off give the same figures.

@@ -331,8 +331,16 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
   }
 
+  # Place the output buffer at the port, inside the core
+  # The port's own slew is not checked by repair, so a buffer left at the
+  # chain's last flop drove the whole wire to the die edge (968 ps at the pin).
   regexp {_ASAP7_75t_\w+$} [[$previous_inst getMaster] getName] suffix
   set buffer [scan_add_cell $block "BUFx2$suffix" "scan_out_buffer_$chain" $previous_inst]
+  set pin_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * [$block getDbUnitsPerMicron]) }]
+  set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * [$block getDbUnitsPerMicron]) }]
+  $buffer setLocation $x $y
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $out_net
 
