@@ -73,10 +73,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
 # about three minutes. What is left goes to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Detailed routing stops after 3 rounds to bound its run time. The first round
-# alone took about two hours at 8 threads on the trial. Violations left after
-# that stand in the sign-off routing check.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Detailed routing stops after its first round to bound its run time. That
+# round alone took about two hours at 8 threads on the trial. Violations left
+# after it stand in the sign-off routing check.
+export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 # The stock metrics take about ten minutes a stage at this size, and the
 # project's own timing report and the sign-off give the same figures.
