@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Layout picture of a placed block, cells coloured by unit."""
 
+import re
 import struct
 import sys
 import zlib
@@ -18,6 +19,8 @@ OTHER_CELL = (170, 170, 170)
 MACRO_FILL = (120, 120, 200)
 MACRO_EDGE = (0, 0, 80)
 PIN = (255, 0, 0)
+MARKER_TILE = 2.0
+MARKER_BOX = re.compile(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)")
 
 
 def write_png(path, pixels, width, height):
@@ -31,7 +34,20 @@ def write_png(path, pixels, width, height):
         png.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 6)) + chunk(b"IEND", b""))
 
 
-def main(dump_path, png_path):
+def marker_tiles(report_path):
+    tiles = {}
+    for line in open(report_path):
+        found = MARKER_BOX.search(line)
+        if found:
+            x0, y0, x1, y1 = map(float, found.groups())
+            key = (int((x0 + x1) / 2 / MARKER_TILE), int((y0 + y1) / 2 / MARKER_TILE))
+            tiles[key] = tiles.get(key, 0) + 1
+    if not tiles:
+        sys.exit(f"{report_path} holds no violation boxes")
+    return tiles
+
+
+def main(dump_path, png_path, report_path=None):
     rows = [line.split() for line in open(dump_path) if line.strip()]
     die = next(row for row in rows if row[0] == "die")
     width = int(float(die[3]) * SCALE) + 1
@@ -54,7 +70,7 @@ def main(dump_path, png_path):
         elif row[0] == "blockage":
             fill(*map(float, row[1:5]), (255, 240, 150))
 
-    # Draw standard cells by unit
+    # Draw standard cells by unit, or pale under routing violations
     for row in rows:
         if row[0] != "cell":
             continue
@@ -62,7 +78,20 @@ def main(dump_path, png_path):
         for prefix, unit_colour in UNIT_COLOURS.items():
             if row[5].startswith(prefix):
                 colour = unit_colour
+        if report_path:
+            colour = tuple(255 - (255 - value) // 4 for value in colour)
         fill(*map(float, row[1:5]), colour)
+
+    # Shade each tile by its violation count, yellow to dark red
+    if report_path:
+        tiles = marker_tiles(report_path)
+        worst = max(tiles.values())
+        for (column, line), count in tiles.items():
+            share = count / worst
+            colour = (255 - int(140 * share), int(220 * (1 - share)), 0)
+            x0, y0 = column * MARKER_TILE, line * MARKER_TILE
+            fill(x0, y0, x0 + MARKER_TILE, y0 + MARKER_TILE, colour)
+        print(f"{sum(tiles.values())} violations in {len(tiles)} tiles of {MARKER_TILE} um, at most {worst} in one")
 
     # Draw macros with their pin edge, and the block pins
     for row in rows:
@@ -81,4 +110,4 @@ def main(dump_path, png_path):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])
