@@ -28,6 +28,7 @@ module sfb_ingress #(
     input              ret_v,
     input      [7:0]   ret_entry,
     input              ret_last,
+    input      [TRACKER_ENTRIES-1:0] ret_onehot,
 
     // line RAM writes
     output             lb_wr0_v,
@@ -212,7 +213,7 @@ module sfb_ingress #(
 
     wire         take = in_first;
     wire [255:0] take_mask = take ? (256'b1 << free_head) : 256'b0;
-    wire [255:0] ret_mask = ret_v ? (256'b1 << ret_entry) : 256'b0;
+    wire [255:0] ret_mask = {256{1'b0}} | ret_onehot;
     wire [255:0] free_avail = free_map & ~take_mask;
     wire [7:0]   free_next = lowest_entry(free_avail);
 
@@ -365,16 +366,28 @@ module sfb_ingress #(
     // ------------------------------------------------------------------
     // Locator table: {slot, set/way or slot index} per entry
 
-    reg  [8:0] locator [0:TRACKER_ENTRIES-1];
     reg        loc_wr_v;
     reg  [7:0] loc_wr_entry;
     reg  [8:0] loc_wr_value;
+    wire [9*TRACKER_ENTRIES-1:0] locator;
 
-    always @(posedge clk) begin
-        if (loc_wr_v) begin
-            locator[loc_wr_entry] <= loc_wr_value;
+    // Hold each row in a register of its own rather than in an array. Synthesis turns the
+    // retirement read's fixed-index reads of an array into wide ports, which pads the
+    // table to 256 rows.
+    genvar entry;
+    generate
+        for (entry = 0; entry < TRACKER_ENTRIES; entry = entry + 1) begin : locator_row
+            reg [8:0] value;
+
+            always @(posedge clk) begin
+                if (loc_wr_v & (loc_wr_entry == entry)) begin
+                    value <= loc_wr_value;
+                end
+            end
+
+            assign locator[9 * entry +: 9] = value;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Tag RAM ports
@@ -411,8 +424,8 @@ module sfb_ingress #(
     // drives a 9-bit select instead of the select trees of the 192:1 read. The choice
     // is written as and-or because synthesis merges two reads under an exclusive mux
     // back into one read with a muxed address.
-    wire [8:0] look_loc_p = locator[hdr_p_req_entry];
-    wire [8:0] look_loc_d = locator[hdr_d_req_entry];
+    wire [8:0] look_loc_p = locator[9 * hdr_p_req_entry +: 9];
+    wire [8:0] look_loc_d = locator[9 * hdr_d_req_entry +: 9];
     wire [8:0] look_loc_next = ({9{hdr_p_req_v}} & look_loc_p) | ({9{~hdr_p_req_v}} & look_loc_d);
 
     always @(posedge clk) begin
@@ -610,7 +623,19 @@ module sfb_ingress #(
     wire fwd_wait   = lk_wait & rec_pred_v & ret_clear & (ret_entry == rec_pred);
     reg  [8:0] alloc_loc;
     wire fwd_alloc  = alloc_v & alloc_pred_v & ret_clear & (ret_entry == alloc_pred);
-    wire [8:0] ret_loc = locator[ret_entry];
+
+    // Read the retiring entry's locator as an and-or over the one-hot
+    // A binary read puts ret_entry on the select of every nine-bit mux of the table,
+    // and the buffer tree of that select alone takes a third of the cycle.
+    reg  [8:0] ret_loc;
+    integer    loc_scan;
+
+    always @* begin
+        ret_loc = 9'd0;
+        for (loc_scan = 0; loc_scan < TRACKER_ENTRIES; loc_scan = loc_scan + 1) begin
+            ret_loc = ret_loc | ({9{ret_onehot[loc_scan]}} & locator[9 * loc_scan +: 9]);
+        end
+    end
 
     // ------------------------------------------------------------------
     // Valid flop updates

@@ -29,6 +29,7 @@ module sfb_scheduler #(
     output reg         ret_v,
     output reg [7:0]   ret_entry,
     output reg         ret_last,
+    output reg [TRACKER_ENTRIES-1:0] ret_onehot,
     output reg [11:0]  age_oldest_seq,
     output reg         age_oldest_valid,
 
@@ -577,12 +578,16 @@ module sfb_scheduler #(
             ret_v <= 1'b0;
             ret_entry <= 8'd0;
             ret_last <= 1'b0;
+            ret_onehot <= {ENTRIES{1'b0}};
             release_v <= 1'b0;
             release_entry <= 8'd0;
             release_high <= 16'd0;
             release_low <= 16'd0;
         end else begin
             ret_v <= retire_go;
+            // The one-hot copy is zero without ret_v, so ingress can use it unqualified.
+            // It spares ingress a binary select of the locator and the free bitmap.
+            ret_onehot <= {ENTRIES{retire_go}} & pick_onehot;
             if (retire_go) begin
                 ret_entry <= pick_entry;
                 ret_last <= !succ_found;

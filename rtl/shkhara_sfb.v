@@ -108,6 +108,7 @@ module shkhara_sfb #(
     wire        ret_v;
     wire [7:0]  ret_entry;
     wire        ret_last;
+    wire [TRACKER_ENTRIES-1:0] ret_onehot;
 
     // Line RAM writes
     wire         lb_wr0_v;
@@ -195,6 +196,7 @@ module shkhara_sfb #(
         .ret_v           (ret_v),
         .ret_entry       (ret_entry),
         .ret_last        (ret_last),
+        .ret_onehot      (ret_onehot),
         .lb_wr0_v        (lb_wr0_v),
         .lb_wr0_entry    (lb_wr0_entry),
         .lb_wr0_data     (lb_wr0_data),
@@ -288,6 +290,7 @@ module shkhara_sfb #(
         .ret_v             (ret_v),
         .ret_entry         (ret_entry),
         .ret_last          (ret_last),
+        .ret_onehot        (ret_onehot),
         .age_oldest_seq    (age_oldest_seq),
         .age_oldest_valid  (age_oldest_valid),
         .iss_v             (iss_v),
