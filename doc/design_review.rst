@@ -146,7 +146,11 @@ Plan review
        record Full pass of the frozen RTL: -65.5 ps after placement, with 352
        ingress endpoints on the retirement clear (copies of ``ret_entry``
        through the 192:1 locator read to the way and slot valid bits) and 40
-       scheduler endpoints; routing was not finished.
+       scheduler endpoints. Run record Retire select after the freeze: with
+       the one-hot retire select, placement reaches -47.1 ps (TNS -0.39 ns,
+       30 endpoints, all in ingress), the way and slot valid bits have 6.6 and
+       5.6 ps of slack and the scheduler has no failing endpoint; the worst
+       path is now the header read of the locator.
      - partly run
    * - Limit
      - A line written more than once a round trip holds its later writes in

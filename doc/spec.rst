@@ -21,7 +21,12 @@ full in the Shkhara-SFB interface document.
 
 The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the
 pin order. A later change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, and its commit names that reason.
+finding or a failing test, and its commit names that reason. Two have been
+made. Commit fa9f947 moves two declarations in the scheduler so that Icarus
+compiles it, and changes no logic. Commit c7b0af5 adds the one-hot retire
+select described under retirement forwarding, because the placement timing
+report put 352 of the 392 failing endpoints on the retirement's binary read of
+the locator table. Neither changes behaviour at the ports.
 
 
 Units
@@ -317,7 +322,12 @@ Retirement forwarding
 
 The scheduler reports each retirement to ingress with ``ret_v``, ``ret_entry``
 and ``ret_last``. ``ret_last`` is 1 when the entry had no successor, counting
-an allocation in the same cycle that names it as predecessor. A retirement can
+an allocation in the same cycle that names it as predecessor. A registered
+one-hot copy of the entry, ``ret_onehot`` (``TRACKER_ENTRIES`` bits), comes in
+the same cycle and is zero whenever ``ret_v`` is 0. Ingress reads the retiring
+entry's locator and returns the entry to the free list with the one-hot, so
+that no binary select fans out over the whole table, and keeps ``ret_entry``
+for the 8-bit compares below. A retirement can
 land while a lookup for the same line is in flight, and two windows are
 forwarded to avoid a lost write.
 

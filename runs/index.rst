@@ -100,3 +100,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0
      - 66,908 router violations at 30%
      - not recorded
+   * - Retire select after the freeze (``retire_select.rst``)
+     - c7b0af5
+     - 192
+     - detailed placement
+     - -47.1 (-68.6 for the frozen RTL on the same flow)
+     - -0.39 (-13.96)
+     - not run
+     - not run
+     - not run
+     - 56.9% placed utilization

@@ -15,8 +15,10 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 
 ## Status
 
-The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pin order; the one later RTL change
-(fa9f947) moves two declarations so that Icarus compiles the scheduler, and changes no logic. The RTL, testbench,
+The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pin order. Two RTL changes came
+after it: fa9f947 moves two declarations so that Icarus compiles the scheduler, and c7b0af5 adds a one-hot retire
+select because the placement timing report put 352 of 392 failing endpoints on the retirement's read of the locator
+table (`runs/retire_select.rst`). Neither changes behaviour at the ports. The RTL, testbench,
 protocol models, constraints and flow are in place, and the flow has been taken through the clock tree and into
 global routing on the frozen RTL. No run has reached detailed routing's end, GDS or a full sign-off run yet. The design is **not signed off**. Every known miss is listed in `signoff/pending` and
 below, and the final drop is not built.
@@ -31,6 +33,7 @@ below, and the final drop is not built.
 | Cells | about 48,000 | 111,611 at flat synthesis, 133,301 after the clock tree with 9,047 hold buffers | `runs/full_pass.rst`, commit 8d4e1e2 |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
+| Setup WNS after placement, SS, ideal clocks | -50 ps | -47.1 ps (TNS -0.39 ns) | `runs/retire_select.rst`, commit c7b0af5 |
 | Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -216.7 ps (TNS -5.10 ns) in the project's stage report | `runs/full_pass.rst` |
 | Utilization (cells over core less macros) | 49% | 50.5% synthesized, 57.3% placed | floorplan check, `runs/full_pass.rst` |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
@@ -57,9 +60,9 @@ The block is one flat level, so the sign-off timing is the flat timing.
   memory (`runs/full_pass.rst`). Power, IR drop, DRC, LVS, equivalence,
   crossings, the gate-level simulation of the routed netlist and timing with extracted parasitics are therefore
   not measured. The gate-level simulation of the synthesized netlist passes every run from every start.
-- Setup after placement of the frozen RTL is -65.5 ps (TNS -13.7 ns), past the -50 ps target for that stage; the
-  worst paths run from synthesis's copies of the scheduler's `ret_entry` through the 192:1 locator read to the
-  ingress way and slot valid bits. Repair after the tree brought it to -1.6 ps before the legalization below.
+- Setup after placement now meets the -50 ps target at -47.1 ps (`runs/retire_select.rst`), but the routed pass is
+  of the frozen RTL, which placed at -68.6 ps. The one-hot retire select has not been taken through the clock tree,
+  routing or the gate-level simulation.
 - The clock tree misses its insertion and skew targets (`runs/full_pass.rst`), and hold repair after it needed
   9,047 buffers, most of them on scan hops. Legalizing them in the packer's slot registers needed a wider search,
   which moved cells far enough to take setup from -1.6 ps to -216.7 ps at the clock stage.
