@@ -65,5 +65,15 @@ Checks run on the change: every bench run passes with 3.0 lines per flit and an
 idle latency of 6 cycles, coverage is 99.00% of lines and 98.44% of branches,
 mutants score 27 of 30 and 19 of 20 (the one mutant drawn in the new logic was
 caught), the four-state reset check passes, and the floorplan check passes 7 of
-7 (56.9% placed utilization, 27,515 scan flops). The gate-level simulation of
-the synthesized netlist, the clock tree and routing were not run on this RTL.
+7 (56.9% placed utilization, 27,515 scan flops). The clock tree and routing
+were not run on this RTL.
+
+The gate-level simulation of the synthesized netlist first failed every run
+from the first random start with ``reg_ack high while the register port is in
+reset`` at 18 ns, the second ``reg_clk`` edge of the start-up reset. The bench
+checked ``reg_ack`` from the second edge, but the register front end takes its
+reset on the third edge after ``reg_rst_n`` falls, as the interface document
+states, so the flop could still hold its power-up value. The frozen RTL's
+netlist had passed only because its random start put a 0 there. With the check
+moved to the value after the third edge, all 12 runs of the synthesized netlist
+pass from every start, and the bench passes on the RTL.
