@@ -76,6 +76,73 @@ proc scan_add_cell { block master_name name near } {
   return $inst
 }
 
+# Order points along a serpentine of bands
+# Each point is a list of x, y, item and name. Bands are about one point
+# pitch tall, so neighbours in the order are neighbours on the die.
+proc scan_serpentine { points } {
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
+  foreach point $points {
+    lassign $point x y
+    set x_min [expr { min($x_min, $x) }]
+    set x_max [expr { max($x_max, $x) }]
+    set y_min [expr { min($y_min, $y) }]
+    set y_max [expr { max($y_max, $y) }]
+  }
+  set area [expr { max(1.0, double($x_max - $x_min) * ($y_max - $y_min)) }]
+  set band [expr { max(1.0, sqrt($area / [llength $points])) }]
+  set keyed {}
+  foreach point $points {
+    lassign $point x y item name
+    set row [expr { int(($y - $y_min) / $band) }]
+    set along [expr { $row % 2 ? $x_max - $x : $x - $x_min }]
+    lappend keyed [list $row $along $name $item]
+  }
+  set order {}
+  foreach entry [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] {
+    lappend order [lindex $entry 3]
+  }
+  return $order
+}
+
+# Cut an order into chains whose lengths differ by at most one
+proc scan_cut { order chain_count } {
+  set base_length [expr { [llength $order] / $chain_count }]
+  set long_chains [expr { [llength $order] % $chain_count }]
+  set chains {}
+  set start 0
+  for { set chain 0 } { $chain < $chain_count } { incr chain } {
+    set length [expr { $base_length + ($chain < $long_chains) }]
+    lappend chains [lrange $order $start [expr { $start + $length - 1 }]]
+    incr start $length
+  }
+  return $chains
+}
+
+# Count hops between clock groups and sum the hop lengths
+proc scan_hops { chains group_of } {
+  set crossings 0
+  set length 0
+  foreach members $chains {
+    set previous NULL
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      if { $previous != "NULL" } {
+        if { [dict get $group_of $inst] != [dict get $group_of $previous] } {
+          incr crossings
+        }
+        set length [expr { $length + abs($x - $previous_x) + abs($y - $previous_y) }]
+      }
+      set previous $inst
+      set previous_x $x
+      set previous_y $y
+    }
+  }
+  return [list $crossings $length]
+}
+
 # Count chains from the scan ports
 set chain_count 0
 while { [$block findBTerm "scan_in\[$chain_count\]"] != "NULL" } {
@@ -94,6 +161,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 set flops {}
 set domains {}
 set domain_of {}
+set group_of {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [regexp {^DFF} $master_name] } {
@@ -111,6 +179,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 7415 "scan_stitch: [$inst getName] is clocked on the falling edge of $source"
   }
   dict set domain_of $inst $source
+  dict set group_of $inst [$clock_net getName]
   dict lappend domains $source $inst
   lappend flops $inst
 }
@@ -188,52 +257,61 @@ if { [dict size $domains] > 1 && [dict size $crossing] == 0 } {
   utl::error FLW 7417 "scan_stitch: several clocks but no synchronizer found"
 }
 
-# Order each domain along a serpentine by placement
-# Bands are about one flop pitch tall, so neighbours in the order are
-# neighbours on the die. Small domains come first.
+# Order each domain by clock group, then by placement
+# A group is the net on a flop's clock pin before the tree (the root or a
+# clock gate's output). Gated subtrees arrive up to 150 ps apart, so a hop
+# between groups needs hold buffers. Each group is entered from the end of
+# its serpentine nearer the previous flop. Small domains come first.
 set sized {}
 foreach {source members} $domains {
   lappend sized [list [llength $members] $source]
 }
 set order {}
+set placement_order {}
 foreach item [lsort -index 0 -integer [lsort -index 1 $sized]] {
   set source [lindex $item 1]
-  set members [dict get $domains $source]
-  set keyed {}
-  set x_min 1e12
-  set x_max -1e12
-  set y_min 1e12
-  set y_max -1e12
-  foreach inst $members {
+  set points {}
+  set groups {}
+  foreach inst [dict get $domains $source] {
     lassign [$inst getLocation] x y
-    set x_min [expr { min($x_min, $x) }]
-    set x_max [expr { max($x_max, $x) }]
-    set y_min [expr { min($y_min, $y) }]
-    set y_max [expr { max($y_max, $y) }]
+    set point [list $x $y $inst [$inst getName]]
+    lappend points $point
+    dict lappend groups [dict get $group_of $inst] $point
   }
-  set area [expr { max(1.0, double($x_max - $x_min) * ($y_max - $y_min)) }]
-  set band [expr { max(1.0, sqrt($area / [llength $members])) }]
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    set row [expr { int(($y - $y_min) / $band) }]
-    set along [expr { $row % 2 ? $x_max - $x : $x - $x_min }]
-    lappend keyed [list $row $along [$inst getName] $inst]
+  lappend placement_order {*}[scan_serpentine $points]
+
+  # Place each group at its centroid
+  set centroids {}
+  dict for {group members} $groups {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach point $members {
+      lassign $point x y
+      set x_sum [expr { $x_sum + $x }]
+      set y_sum [expr { $y_sum + $y }]
+    }
+    set count [llength $members]
+    lappend centroids [list [expr { $x_sum / $count }] [expr { $y_sum / $count }] $group $group]
   }
-  foreach item [lsort -index 0 -integer [lsort -index 1 -real [lsort -index 2 $keyed]]] {
-    lappend order [lindex $item 3]
+  puts "scan_stitch: clock $source has [dict size $groups] clock groups"
+
+  # Chain the groups
+  foreach group [scan_serpentine $centroids] {
+    set run [scan_serpentine [dict get $groups $group]]
+    if { [llength $order] > 0 } {
+      lassign [[lindex $order end] getLocation] x y
+      lassign [[lindex $run 0] getLocation] first_x first_y
+      lassign [[lindex $run end] getLocation] last_x last_y
+      if { abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y) } {
+        set run [lreverse $run]
+      }
+    }
+    lappend order {*}$run
   }
 }
 
 # Cut the order into balanced chains
-set base_length [expr { $flop_count / $chain_count }]
-set long_chains [expr { $flop_count % $chain_count }]
-set chains {}
-set start 0
-for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set length [expr { $base_length + ($chain < $long_chains) }]
-  lappend chains [lrange $order $start [expr { $start + $length - 1 }]]
-  incr start $length
-}
+set chains [scan_cut $order $chain_count]
 
 # Move a safe flop to the end of any chain that ends on a crossing
 set fixed_chains {}
@@ -265,6 +343,14 @@ foreach members $chains {
   lappend fixed_chains $members
 }
 set chains $fixed_chains
+
+# Compare the hops with those of the plain placement order
+set microns [$block getDbUnitsPerMicron]
+lassign [scan_hops [scan_cut $placement_order $chain_count] $group_of] placement_crossings placement_length
+lassign [scan_hops $chains $group_of] crossings length
+set hop_count [expr { $flop_count - $chain_count }]
+puts [format "scan_stitch: %d of %d hops join different clock groups, %.0f um of hops (placement order: %d, %.0f um)" \
+  $crossings $hop_count [expr { $length / $microns }] $placement_crossings [expr { $placement_length / $microns }]]
 
 # Stitch each chain and drive its scan_out
 set scan_enable [scan_port_net $block scan_en]
