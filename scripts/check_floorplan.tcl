@@ -477,9 +477,11 @@ proc next_hop {net} {
     return $hops
 }
 
-# Tell whether a net leads on to a scan input or a scan port within a few buffers
+# Tell whether a net leads on to a scan input or a scan port through buffers
+# Repair strings up to a few dozen buffers on a chain's long hops, such as the
+# wire from the last flop to its port.
 proc leads_to_scan {net depth} {
-    if {$net eq "NULL" || $depth > 4} {
+    if {$net eq "NULL" || $depth > 64} {
         return 0
     }
     foreach term [$net getBTerms] {
