@@ -110,3 +110,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - 56.9% placed utilization
+   * - Scan chains ordered by clock group (``scan_groups.rst``)
+     - 065e068
+     - 192
+     - clock tree
+     - -31.4
+     - -0.33
+     - -10.7
+     - not run
+     - not run
+     - 61.4% placed utilization after the clock stage
