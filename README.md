@@ -19,27 +19,29 @@ The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pi
 after it: fa9f947 moves two declarations so that Icarus compiles the scheduler, and c7b0af5 adds a one-hot retire
 select because the placement timing report put 352 of 392 failing endpoints on the retirement's read of the locator
 table (`runs/retire_select.rst`). Neither changes behaviour at the ports. The RTL, testbench,
-protocol models, constraints and flow are in place, and the flow has been taken through the clock tree and into
-global routing on the frozen RTL. No run has reached detailed routing's end, GDS or a full sign-off run yet. The design is **not signed off**. Every known miss is listed in `signoff/pending` and
-below, and the final drop is not built.
+protocol models, constraints and flow are in place. A clean-checkout run of the frozen RTL (`runs/routed_pass.rst`)
+cleared global routing with no overflow at full track count; no run has finished detailed routing, written the
+GDS or made a full sign-off run yet. The design is **not signed off**. Every known miss is listed in
+`signoff/pending` and below, and the final drop is not built.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
 | Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
 | Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 5bbc7ab |
-| Line and branch coverage | 90% each | 98.99% of lines, 98.45% of branches | sign-off coverage check, commit 84436eb |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutant check, commit 84436eb |
-| Cells | about 48,000 | 111,611 at flat synthesis, 133,301 after the clock tree with 9,047 hold buffers | `runs/full_pass.rst`, commit 8d4e1e2 |
+| Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit a199c2a |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutant check, commit a199c2a |
+| Cells | about 48,000 | 111,611 at flat synthesis of the frozen RTL (110,891 with c7b0af5), 127,462 after the clock tree with 5,637 hold buffers | `runs/routed_pass.rst`, commit 91fe6b3 |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Setup WNS after placement, SS, ideal clocks | -50 ps | -47.1 ps (TNS -0.39 ns) | `runs/retire_select.rst`, commit c7b0af5 |
-| Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -216.7 ps (TNS -5.10 ns) in the project's stage report | `runs/full_pass.rst` |
-| Utilization (cells over core less macros) | 49% | 50.5% synthesized, 57.3% placed | floorplan check, `runs/full_pass.rst` |
+| Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -56.8 ps (TNS -1.49 ns) in the project's stage report; -31.4 ps with c7b0af5 and the scan order of 065e068 | `runs/routed_pass.rst`, `runs/scan_groups.rst` |
+| Utilization (cells over core less macros) | 49% | 50.5% synthesized, 57.3% placed, 61.4% after the clock tree | floorplan check, `runs/full_pass.rst`, `runs/scan_groups.rst` |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
-| SLVT share | at most 28% | 7.5% after the clock tree | own Vt check, `runs/full_pass.rst` |
-| `clk` insertion delay at SS | at most 500 ps | 454 to 593 ps | own clock check at 4_cts, `runs/full_pass.rst` |
-| `clk` skew | at most 60 ps | 140 ps at SS, 97 ps at FF | own clock check at 4_cts, `runs/full_pass.rst` |
+| SLVT share | at most 28% | 7.87% after the clock tree | own Vt check, `runs/routed_pass.rst` |
+| `clk` insertion delay at SS | at most 500 ps | 439 to 595 ps | own clock check at 4_cts, `runs/routed_pass.rst` |
+| `clk` skew | at most 60 ps | 156 ps at SS, 99 ps at FF | own clock check at 4_cts, `runs/routed_pass.rst` |
+| Global routing overflow | none | none after 9 rounds at full track count | `runs/routed_pass.rst`, commit 91fe6b3 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold at SS and FF, both modes | no negative slack | not run yet | |
 | DRC and LVS | clean | not run yet | |
@@ -54,18 +56,18 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Routing, GDS and the full sign-off run are not done. Global routing of the frozen RTL did not clear overflow in 30 rounds of
-  rip-up and was in a second set of rounds after 130 minutes, and the detailed router, tried on the trial's globally routed database, reached 30% of its
-  first round in 38 minutes at 8 threads with 66,908 violations and 31 GB, and was stopped before it ran out of
-  memory (`runs/full_pass.rst`). Power, IR drop, DRC, LVS, equivalence,
-  crossings, the gate-level simulation of the routed netlist and timing with extracted parasitics are therefore
-  not measured. The gate-level simulation of the synthesized netlist passes every run from every start.
-- Setup after placement now meets the -50 ps target at -47.1 ps (`runs/retire_select.rst`), but the routed pass is
-  of the frozen RTL, which placed at -68.6 ps. The one-hot retire select has not been taken through the clock tree,
-  routing or the gate-level simulation.
-- The clock tree misses its insertion and skew targets (`runs/full_pass.rst`), and hold repair after it needed
-  9,047 buffers, most of them on scan hops. Legalizing them in the packer's slot registers needed a wider search,
-  which moved cells far enough to take setup from -1.6 ps to -216.7 ps at the clock stage.
+- Detailed routing, GDS and the full sign-off run are not done. The clean-checkout run of the frozen RTL
+  (`runs/routed_pass.rst`) cleared global routing, but its repair with global-route parasitics took 69 minutes of
+  hold repair and its incremental global routing then ran for over an hour. Power, IR drop, DRC, LVS, equivalence,
+  crossings, the gate-level simulation of the routed netlist and timing with extracted parasitics are therefore not
+  measured. The gate-level simulation of the synthesized netlist passes every run from every start.
+- The detailed router's memory grows with its progress (31 GB at 30% of its first round on the trial), past what
+  the 48 GB machine holds, so the routed pass used a 64 GB swap file added by hand. The flow does not create it.
+- The one-hot retire select (c7b0af5) and the scan order by clock group (065e068) have been taken through the clock
+  tree only (`runs/scan_groups.rst`). The scan order cut hold buffers at the clock stage from 5,637 to 906 but made
+  the scan wire 4.3 times longer, and its effect on routing is not measured.
+- The clock tree misses its insertion and skew targets (`runs/routed_pass.rst`). The gated subtrees of the wide data
+  registers arrive well before or after the ungated registers.
 - Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
   density of the tracker band was not lowered.
 - Decline-all traffic (review finding 4) runs at 2.493 lines per flit, below the 3.0 that the store was meant to
@@ -76,7 +78,12 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
-`rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout.
+`rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
+the full design held 31 GB at 30% of its first round and grew steadily (`runs/full_pass.rst`), so on a 48 GB
+machine add swap before `make route` or `make signoff`, for example:
+
+    fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 
 The test command, which CI runs, is:
 
