@@ -66,13 +66,14 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
 
-# Routing and reports
+# Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
-# Let global routing finish with overflow after 10 rounds of rip-up
-# The frozen RTL still had overflow after 30 rounds, and each round takes
-# about three minutes. What is left goes to the detailed router.
+# Global routing stops after 10 rounds of rip-up and hands any overflow to the
+# detailed router. The frozen RTL still had overflow after 30 rounds, and each
+# round takes about three minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# Detailed routing and reports
 # Detailed routing stops after its first round to bound its run time. That
 # round alone took about two hours at 8 threads on the trial. Violations left
 # after it stand in the sign-off routing check.

@@ -34,11 +34,12 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/pins.tcl flow/pin_order.txt flow/p
                     flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl
 GLOBAL_INPUTS    := flow/post_global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     :=
-CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl mk/flow.mk
-ROUTE_INPUTS     := flow/pre_global_route.tcl
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
+GRT_INPUTS       := flow/pre_global_route.tcl
+ROUTE_INPUTS     :=
 FINAL_INPUTS     := flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place-gp place cts route final gds views FORCE
+.PHONY: synth floorplan place-gp place cts grt route final gds views FORCE
 FORCE:
 
 $(STAMPS):
@@ -47,14 +48,15 @@ $(STAMPS):
 # Hash a stage's inputs and settings together with the stage before it
 # A stamp is rewritten only when its hash changes, so make redoes a stage on
 # content and never on a touched file. Each stage reads its own sections of
-# flow/config.mk, so a floorplan setting does not resynthesize.
+# flow/config.mk, so a floorplan setting does not resynthesize. A section
+# heading follows a blank line and has at most four words and no period.
 config_sections = awk -v want='$(1)' 'NR == 1 { keep = (want ~ /top/) } \
-	/^\# [A-Z]/ && previous == "" && NR > 1 { keep = index("|" want "|", "|" substr($$0, 3) "|") > 0 } \
+	/^\# [A-Z][^.]*$$/ && NF <= 5 && previous == "" && NR > 1 { keep = index("|" want "|", "|" substr($$0, 3) "|") > 0 } \
 	keep { print } { previous = $$0 }' flow/config.mk
 
 define stage_stamp
 $(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) $(3) flow/config.mk FORCE | $(STAMPS)
-	@{ $(if $(2),cat $(STAMPS)/$(2).sum;) echo '$(FLOW_DONT_USE) $(FLOW_CORES) $(filter-out FLOORPLAN_% SFB_UTILIZATION% SFB_REPORT_STAGE%,$(MAKEOVERRIDES))'; \
+	@{ $(if $(2),cat $(STAMPS)/$(2).sum;) echo '$(FLOW_DONT_USE) $(FLOW_DONT_USE_LATE) $(FLOW_CORES) $(filter-out FLOORPLAN_% SFB_UTILIZATION% SFB_REPORT_STAGE%,$(MAKEOVERRIDES))'; \
 		cat $(3) /dev/null; $$(call config_sections,$(4)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
 endef
@@ -64,8 +66,9 @@ $(eval $(call stage_stamp,floorplan,synth,$(FLOORPLAN_INPUTS),Floorplan))
 $(eval $(call stage_stamp,place_gp,floorplan,$(GLOBAL_INPUTS),Placement))
 $(eval $(call stage_stamp,place,place_gp,$(PLACE_INPUTS),Placement))
 $(eval $(call stage_stamp,cts,place,$(CTS_INPUTS),Clock tree))
-$(eval $(call stage_stamp,route,cts,$(ROUTE_INPUTS),Routing and reports))
-$(eval $(call stage_stamp,final,route,$(FINAL_INPUTS),Routing and reports))
+$(eval $(call stage_stamp,grt,cts,$(GRT_INPUTS),Global routing))
+$(eval $(call stage_stamp,route,grt,$(ROUTE_INPUTS),Detailed routing and reports))
+$(eval $(call stage_stamp,final,route,$(FINAL_INPUTS),Detailed routing and reports))
 
 # Stages
 synth: $(FLOW_RESULT)/1_synth.odb
@@ -93,10 +96,16 @@ $(FLOW_RESULT)/4_cts.odb: $(STAMPS)/cts.sum $(FLOW_RESULT)/3_place.odb
 	@echo "Building the clock tree"
 	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-cts
 
+# Global routing is saved on its own, since its repair takes over an hour
+grt: $(FLOW_RESULT)/5_1_grt.odb
+$(FLOW_RESULT)/5_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_RESULT)/4_cts.odb
+	@echo "Routing globally"
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_1_grt
+
 route: $(FLOW_RESULT)/5_route.odb
-$(FLOW_RESULT)/5_route.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/4_cts.odb
-	@echo "Routing"
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-route
+$(FLOW_RESULT)/5_route.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/5_1_grt.odb
+	@echo "Routing in detail and filling"
+	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULT)/6_final.odb
 $(FLOW_RESULT)/6_final.odb: $(STAMPS)/final.sum $(FLOW_RESULT)/5_route.odb

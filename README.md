@@ -96,7 +96,7 @@ bad floorplan, which must fail. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
+| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
 | `make signoff` | the flow to GDS from a clean checkout, the full sign-off run and the own checks, and where each result is |
 | `make signoff-run` | the full sign-off run alone, on the flow results that exist (`SIGNOFF_RESULTS=` names another folder) |
 | `make own-checks` | the own checks below on the routed database |
