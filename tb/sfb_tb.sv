@@ -1707,7 +1707,9 @@ module sfb_tb;
   // Credits: a credit returned in cycle n gives a header in n + 3 (issue in n + 1), three credits
   // give exactly three back-to-back issues, a target at zero credits is held while others run,
   // returns past the limit are clamped and counted, class 1 returns and requests are base only,
-  // and lines evicted from the fresh-line store are fetched back in bursts.
+  // lines evicted from the fresh-line store are fetched back in bursts, an issue from a full
+  // store meets a fresh arrival at offsets of -3 to 4 cycles, and a stalled adapter holds the
+  // issues at seven.
   task automatic test_credits();
     int serial;
     int received;
@@ -1874,6 +1876,72 @@ module sfb_tb;
       end
     end
     wait_drained(4000);
+
+    // Fill the store with the adapter stalled, so that five issued lines stay locked beside an
+    // older and a younger line to target 3 and a line to target 11, all with no credit. Then
+    // return the credit of target 11 around the arrival of one more line. When its issue meets
+    // that arrival, the new line must take the slot of the older waiting line and no other.
+    $display("[%0d] eviction beside an issue from a full store", cycle);
+    for (int offset = -3; offset <= 4; offset++) begin
+      int serial_spent;
+      int serial_younger;
+      int serial_new;
+      longint arrival;
+
+      // Spend the single credits of targets 3 and 11
+      credit_hold[3] = 1'b1;
+      credit_hold[11] = 1'b1;
+      serial_spent = push_line(random_addr(), 4'd3);
+      serial = push_line(random_addr(), 4'd11);
+      wait_line_state(serial_spent, LINE_DONE, 300);
+      wait_line_state(serial, LINE_DONE, 300);
+      wait_cycles(10);
+
+      // Fill the store, five funded lines locked
+      transmit_ready_pct = 0;
+      void'(push_line(random_addr(), 4'd0));
+      void'(push_line(random_addr(), 4'd1));
+      void'(push_line(random_addr(), 4'd2));
+      void'(push_line(random_addr(), 4'd3));
+      void'(push_line(random_addr(), 4'd4));
+      void'(push_line(random_addr(), 4'd11));
+      void'(push_line(random_addr(), 4'd6));
+      serial_younger = push_line(random_addr(), 4'd3);
+      wait_accepted(serial_younger, 200);
+      wait_cycles(20);
+
+      // Return one credit to target 11 near the next arrival
+      arrival = cycle + 10;
+      serial_new = push_line(random_addr(), 4'd8, POLICY_AUTO, 0, 0, 0, arrival);
+      return_credit(11, 1, arrival + offset);
+      wait_accepted(serial_new, 100);
+      wait_cycles(30);
+      $display("[%0d] credit to target 11 %0d cycles after the new line's first beat", cycle,
+               credit_cycle[11] - model.lines[line_of(serial_new)].accept_cycle);
+
+      // Release the adapter and the withheld credits
+      transmit_ready_pct = 100;
+      credit_hold[3] = 1'b0;
+      credit_hold[11] = 1'b0;
+      wait_drained(2000);
+    end
+
+    // Stall the adapter under ten lines to target 15. The store locks at most seven slots and
+    // none is freed, so exactly seven lines issue and take a credit. A slot left locked by the
+    // cases above would show as one issue fewer.
+    $display("[%0d] issues into a stalled adapter", cycle);
+    credit_hold[15] = 1'b1;
+    wait_cycles(10);
+    reg_read_word(REG_CREDIT_COUNT + 8'd15, value);
+    transmit_ready_pct = 0;
+    for (int i = 0; i < 10; i++) begin
+      void'(push_line(random_addr(), 4'd15));
+    end
+    wait_cycles(200);
+    reg_expect(REG_CREDIT_COUNT + 8'd15, value - 7, "CREDIT_COUNT[15] after seven issues into a stalled adapter");
+    transmit_ready_pct = 100;
+    credit_hold[15] = 1'b0;
+    wait_drained(2000);
 
     // Run all targets together with small limits
     $display("[%0d] mixed targets", cycle);
