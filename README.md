@@ -29,8 +29,8 @@ GDS or made a full sign-off run yet. The design is **not signed off**. Every kno
 | Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
 | Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
 | Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 5bbc7ab |
-| Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit a199c2a |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutant check, commit a199c2a |
+| Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit 63328b3 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors change nothing at the ports, by the reasons in `tb/README.md` (not proved) | sign-off mutant check, commit 63328b3 |
 | Cells | about 48,000 | 111,611 at flat synthesis of the frozen RTL (110,891 with c7b0af5), 127,462 after the clock tree with 5,637 hold buffers | `runs/routed_pass.rst`, commit 91fe6b3 |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
