@@ -61,8 +61,38 @@ Placement and clock tree
 The scan output path no longer fails after placement, and the worst paths are
 the retirement clear of the frozen RTL. After the clock stage the worst path
 runs from ``u_scheduler.refill_low[15]`` to ``head_entry[0][6]`` (-56.8 ps).
-The tree still misses both of its targets, for the reason given in the first
-full pass.
+
+The tree still misses both of its targets, but the misses come from its tails.
+The ``clk`` arrivals at the 27,276 registers at SS, read from the saved
+database with placement parasitics, spread as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of registers
+     - Arrival (ps)
+   * - earliest
+     - 438.9 (``east_fresh_addr[35]``, gated ``east_fresh_clk``)
+   * - 1%
+     - 463.2
+   * - 5%
+     - 480.0
+   * - median
+     - 511.0
+   * - 95%
+     - 534.6
+   * - 99%
+     - 547.3
+   * - latest
+     - 594.5 (one leaf of 8 flops: the core reset synchronizers, the
+       register request synchronizer, ``u_regs.access_pending`` and
+       ``core_ack``)
+
+Nine registers in ten lie within 55 ps. The early tail is made of small gated
+groups (the hot-line queue's ``hb_clk``, 445 to 453 ps, and the fresh-line
+store's ``east_fresh_clk``), the late tail of that one leaf at 594 ps and of
+two scheduler entries' ``alloc_clk`` subtrees at 570 to 576 ps. Those few
+leaves, not the bulk of the tree, set the 155.6 ps spread.
 
 Global routing
 --------------
