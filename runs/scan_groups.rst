@@ -61,3 +61,39 @@ entries of 42 flops each are spread over the same area and each is walked on
 its own. Global routing was not run on this order, so whether the added wire
 costs more in the congested band than the 4,700 fewer hold buffers save is not
 measured.
+
+Global routing
+--------------
+
+A clean build of commit 44ce36b (the one-hot retire select and this scan
+order) at 4 threads was then taken through global routing, where the new order
+shows its cost. The first 10 rounds of rip-up did not clear overflow. The
+router dropped the clock rule of 26 scheduler ``alloc_clk`` gate roots, ran
+another 10 rounds, dropped one more, and cleared overflow in the third set,
+after 26 minutes of routing (9 minutes in the routed pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed pass (placement order, frozen RTL)
+     - Ordered by clock group, with c7b0af5
+   * - Rounds to clear overflow
+     - 9
+     - 10, 10 and part of a third, 27 clock rules dropped
+   * - Wirelength
+     - 1,830,856 um
+     - 1,993,659 um
+   * - M2, M3, M4 usage
+     - 55.2%, 50.9%, 43.2%
+     - 58.3%, 54.2%, 47.4%
+   * - Nets routed
+     - 126,214
+     - 118,479
+
+The added 163 mm of wire is close to the 148 mm that the new order adds to the
+scan hops, and it lands in the tracker band, where the scheduler's gated groups
+are spread. The one-hot retire select adds 192 wires across the same band, so
+the two changes are not separated here. The repair with global-route
+parasitics, where the routed pass spent 69 minutes on hold, had not finished
+when this record was written.
