@@ -111,12 +111,12 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - 56.9% placed utilization
    * - Scan chains ordered by clock group (``scan_groups.rst``)
-     - 065e068
+     - 065e068 (clock tree), 44ce36b (global route)
      - 192
-     - clock tree
-     - -31.4
-     - -0.33
-     - -10.7
-     - not run
+     - global route
+     - -31.4 (clock tree)
+     - -0.33 (clock tree)
+     - -10.7 (clock tree)
+     - 0 after three sets of rounds, 27 clock rules dropped
      - not run
      - 61.4% placed utilization after the clock stage

@@ -63,9 +63,10 @@ The block is one flat level, so the sign-off timing is the flat timing.
   measured. The gate-level simulation of the synthesized netlist passes every run from every start.
 - The detailed router's memory grows with its progress (31 GB at 30% of its first round on the trial), past what
   the 48 GB machine holds, so the routed pass used a 64 GB swap file added by hand. The flow does not create it.
-- The one-hot retire select (c7b0af5) and the scan order by clock group (065e068) have been taken through the clock
-  tree only (`runs/scan_groups.rst`). The scan order cut hold buffers at the clock stage from 5,637 to 906 but made
-  the scan wire 4.3 times longer, and its effect on routing is not measured.
+- The one-hot retire select (c7b0af5) and the scan order by clock group (065e068) have been taken through global
+  routing only (`runs/scan_groups.rst`). The scan order cut hold buffers at the clock stage from 5,637 to 906 but made
+  the scan wire 4.3 times longer. Global routing then needed three sets of rounds and 27 dropped clock rules to
+  clear overflow, against 9 rounds before, with 163 mm more wire; the two changes were not separated.
 - The clock tree misses its insertion and skew targets (`runs/routed_pass.rst`). The gated subtrees of the wide data
   registers arrive well before or after the ungated registers.
 - Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
