@@ -110,6 +110,16 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - 56.9% placed utilization
+   * - Routed pass of the frozen RTL (``routed_pass.rst``)
+     - 91fe6b3
+     - 192
+     - global route; incremental routing after repair unfinished
+     - -56.8 (clock tree), -30.1 (flow figure after global-route repair)
+     - -1.49 (clock tree)
+     - -40.0 (clock tree, stage report)
+     - 0 after 9 rounds, before repair
+     - not reached
+     - 127,462 cells after the clock tree
    * - Scan chains ordered by clock group (``scan_groups.rst``)
      - 065e068 (clock tree), 44ce36b (global route)
      - 192
