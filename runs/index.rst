@@ -116,7 +116,7 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - global route; incremental routing after repair unfinished
      - -56.8 (clock tree), -30.1 (flow figure after global-route repair)
      - -1.49 (clock tree)
-     - -40.0 (clock tree, stage report)
+     - -40.0 at SS (clock tree, stage report), FF not read
      - 0 after 9 rounds, before repair
      - not reached
      - 127,462 cells after the clock tree
