@@ -126,7 +126,7 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - global route
      - -31.4 (clock tree)
      - -0.33 (clock tree)
-     - -10.7 (clock tree)
+     - -10.7 at SS (clock tree, stage report)
      - 0 after three sets of rounds, 27 clock rules dropped
      - not run
      - 61.4% placed utilization after the clock stage
