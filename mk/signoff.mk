@@ -2,6 +2,9 @@
 
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_RESULTS ?= $(FLOW_RESULT)
+SIGNOFF_JOBS    ?= 4
+# A full run renews the figures in runs/signoff.csv
+SIGNOFF_FLAGS   ?= --record
 OWN_OUT         ?= $(BUILD)/own
 
 .PHONY: signoff signoff-run own-checks scan-shift scan-shift-fault xcheck xcheck-fault
@@ -17,7 +20,7 @@ signoff: gds
 	test $$status -eq 0 -a $$own -eq 0
 
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 # Own checks on the routed design
 OWN_CHECKS := check-floorplan check-vt check-vt-fault check-clock check-clock-fault scan-shift scan-shift-fault xcheck xcheck-fault
