@@ -905,7 +905,9 @@ module sfb_tb;
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_reset_edges++;
-      if (reg_reset_edges >= 2 && reg_ack) begin
+      // The front end takes its reset on the third edge, and this samples before the edge,
+      // so reg_ack is checked from the fourth. Earlier it may still hold a power-up value.
+      if (reg_reset_edges >= 4 && reg_ack) begin
         fail("reg_ack high while the register port is in reset");
       end
     end else begin
