@@ -17,9 +17,12 @@ select (``runs/retire_select.rst``). Four changes from the first full pass
   detailed router;
 - detailed routing stops after its first round.
 
-The detailed router needs more memory than the machine's 48 GB at this size
-(``runs/full_pass.rst``), so a 64 GB swap file was added to the machine by hand
-before the run. That file is not part of the flow.
+The detailed router's memory grew steadily with its progress on the trial
+(31 GB at 30% of its first round, ``runs/full_pass.rst``; a second probe at 4
+threads held 13 GB at 10%, so the growth does not come from the thread count),
+and at that rate it would pass the machine's 48 GB. A 64 GB swap file was
+added to the machine by hand before the run. That file is not part of the
+flow.
 
 Placement and clock tree
 ------------------------
@@ -141,10 +144,22 @@ scan inputs in the packer's gated slot registers, and placed 1,311 buffers in
 
 The incremental global routing that follows that repair reroutes the nets
 that legalization moved. It ran 10 rounds at a time and, when overflow was
-left, dropped the clock rule of one net and began again; by 80 minutes it had
-dropped the rule on 11 clock roots of the packer's slot gates, for example::
+left, dropped the clock rule of one net and began again. By 110 minutes it had
+dropped the rule on all 16 clock roots of the packer's slot gates, for
+example::
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_packer.g_slot\[4\].beat0_clk
 
-The 1,311 hold buffers and the 30.9 um moves land in the packer's slot
-registers, which is where the router meets overflow.
+It was still running more than four hours after it started and was stopped
+with the session, so this run never reached detailed routing. The 1,311
+hold buffers and the 30.9 um moves land in the packer's slot registers, which
+is where the router meets overflow.
+
+What was not run
+----------------
+
+Detailed routing, filling, the GDS, the full sign-off run and the own checks on
+a routed database were not reached, so there is no DRC, LVS, power, IR drop,
+equivalence, crossing or extracted-timing figure, no congestion map from the
+detailed router and no layout picture of the GDS, and ``runs/signoff.csv`` is
+not written.

@@ -94,6 +94,8 @@ after 26 minutes of routing (9 minutes in the routed pass):
 The added 163 mm of wire is close to the 148 mm that the new order adds to the
 scan hops, and it lands in the tracker band, where the scheduler's gated groups
 are spread. The one-hot retire select adds 192 wires across the same band, so
-the two changes are not separated here. The repair with global-route
-parasitics, where the routed pass spent 69 minutes on hold, had not finished
-when this record was written.
+the two changes are not separated here. With global-route parasitics, setup before repair was -150.7 ps over 498
+endpoints (``u_decline.addr_filled[1]``), against -330.9 ps over 944 in the
+routed pass. That repair, and the hold repair after it, on which the routed
+pass spent 69 minutes, had not finished when the run was stopped with the
+session.

@@ -58,11 +58,13 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 - Detailed routing, GDS and the full sign-off run are not done. The clean-checkout run of the frozen RTL
   (`runs/routed_pass.rst`) cleared global routing, but its repair with global-route parasitics took 69 minutes of
-  hold repair and its incremental global routing then ran for over an hour. Power, IR drop, DRC, LVS, equivalence,
+  hold repair, and the incremental global routing after it, which met overflow in the packer's slot
+  registers, was still running more than four hours later, when the run was stopped with the session. Power, IR drop, DRC, LVS, equivalence,
   crossings, the gate-level simulation of the routed netlist and timing with extracted parasitics are therefore not
   measured. The gate-level simulation of the synthesized netlist passes every run from every start.
-- The detailed router's memory grows with its progress (31 GB at 30% of its first round on the trial), past what
-  the 48 GB machine holds, so the routed pass used a 64 GB swap file added by hand. The flow does not create it.
+- The detailed router's memory grows with its progress (31 GB at 30% of its first round on the trial), and at that
+  rate would pass what the 48 GB machine holds, so a 64 GB swap file was added by hand for the routed pass, which
+  did not reach detailed routing. The flow does not create it.
 - The one-hot retire select (c7b0af5) and the scan order by clock group (065e068) have been taken through global
   routing only (`runs/scan_groups.rst`). The scan order cut hold buffers at the clock stage from 5,637 to 906 but made
   the scan wire 4.3 times longer. Global routing then needed three sets of rounds and 27 dropped clock rules to
