@@ -72,6 +72,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
 # detailed router. The frozen RTL still had overflow after 30 rounds, and each
 # round takes about three minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# No repair with global-route parasitics. On the scan-group order it ran over
+# half an hour without finishing, and on the routed pass its incremental
+# routing looped for four hours. Timing after routing is left to the sign-off
+# figures and to a repair on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing and reports
 # Detailed routing stops after its first round to bound its run time. That

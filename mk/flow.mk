@@ -5,6 +5,9 @@ FLOW_BUILD  ?= $(BUILD)/$(DESIGN)
 FLOW_RESULT := $(FLOW_BUILD)/results
 STAMPS      := $(FLOW_BUILD)/stamps
 FLOW_CORES  ?= 8
+# Routing takes its own thread count, so that a database saved at the clock
+# stage can be routed with more threads. Both counts are pinned in the stamps.
+ROUTE_CORES ?= $(FLOW_CORES)
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full
 # list goes on make's command line. DFFHQx4 has no scan twin.
@@ -56,7 +59,7 @@ config_sections = awk -v want='$(1)' 'NR == 1 { keep = (want ~ /top/) } \
 
 define stage_stamp
 $(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) $(3) flow/config.mk FORCE | $(STAMPS)
-	@{ $(if $(2),cat $(STAMPS)/$(2).sum;) echo '$(FLOW_DONT_USE) $(FLOW_DONT_USE_LATE) $(FLOW_CORES) $(filter-out FLOORPLAN_% SFB_UTILIZATION% SFB_REPORT_STAGE%,$(MAKEOVERRIDES))'; \
+	@{ $(if $(2),cat $(STAMPS)/$(2).sum;) echo '$(FLOW_DONT_USE) $(FLOW_DONT_USE_LATE) $(FLOW_CORES) $(filter-out FLOORPLAN_% SFB_UTILIZATION% SFB_REPORT_STAGE% ROUTE_CORES%,$(MAKEOVERRIDES))'$(5); \
 		cat $(3) /dev/null; $$(call config_sections,$(4)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
 endef
@@ -66,9 +69,9 @@ $(eval $(call stage_stamp,floorplan,synth,$(FLOORPLAN_INPUTS),Floorplan))
 $(eval $(call stage_stamp,place_gp,floorplan,$(GLOBAL_INPUTS),Placement))
 $(eval $(call stage_stamp,place,place_gp,$(PLACE_INPUTS),Placement))
 $(eval $(call stage_stamp,cts,place,$(CTS_INPUTS),Clock tree))
-$(eval $(call stage_stamp,grt,cts,$(GRT_INPUTS),Global routing))
-$(eval $(call stage_stamp,route,grt,$(ROUTE_INPUTS),Detailed routing and reports))
-$(eval $(call stage_stamp,final,route,$(FINAL_INPUTS),Detailed routing and reports))
+$(eval $(call stage_stamp,grt,cts,$(GRT_INPUTS),Global routing, 'route cores $(ROUTE_CORES)'))
+$(eval $(call stage_stamp,route,grt,$(ROUTE_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
+$(eval $(call stage_stamp,final,route,$(FINAL_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
 
 # Stages
 synth: $(FLOW_RESULT)/1_synth.odb
@@ -100,22 +103,22 @@ $(FLOW_RESULT)/4_cts.odb: $(STAMPS)/cts.sum $(FLOW_RESULT)/3_place.odb
 grt: $(FLOW_RESULT)/5_1_grt.odb
 $(FLOW_RESULT)/5_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_RESULT)/4_cts.odb
 	@echo "Routing globally"
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_1_grt
 
 route: $(FLOW_RESULT)/5_route.odb
 $(FLOW_RESULT)/5_route.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/5_1_grt.odb
 	@echo "Routing in detail and filling"
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULT)/6_final.odb
 $(FLOW_RESULT)/6_final.odb: $(STAMPS)/final.sum $(FLOW_RESULT)/5_route.odb
 	@echo "Filling and writing the final database"
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
 
 gds: $(FLOW_RESULT)/6_final.gds
 $(FLOW_RESULT)/6_final.gds: $(FLOW_RESULT)/6_final.odb
 	@echo "Streaming out the GDS"
-	$(ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-gds
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, because with both
