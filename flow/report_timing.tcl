@@ -17,7 +17,13 @@ source $::env(SET_RC_TCL)
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Estimate wires from the global routes where they exist
+if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # Report the totals
 puts "Timing of $::env(SFB_REPORT_STAGE) at the slow corner, functional mode"
