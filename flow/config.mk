@@ -83,6 +83,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # round alone took about two hours at 8 threads on the trial. Violations left
 # after it stand in the sign-off routing check.
 export DETAILED_ROUTE_END_ITERATION = 1
+# Antenna repair after detailed routing gets one round. Each round reroutes the
+# design's first pass again; global routing's own repair left no antenna
+# violation on the routed pass.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 # The stock metrics take about ten minutes a stage at this size, and the
 # project's own timing report and the sign-off give the same figures.
