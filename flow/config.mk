@@ -79,13 +79,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing and reports
-# Detailed routing stops after its first round to bound its run time. That
-# round alone took about two hours at 8 threads on the trial. Violations left
-# after it stand in the sign-off routing check.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing stops after its first round to bound its run time. The
+# router runs rounds 0 to N for an end iteration of N, so 0 gives one round;
+# with 1, the sign-off pass ran a second full rip-up round after the first had
+# taken three hours at 12 threads. Violations left after the first round stand
+# in the sign-off routing check.
+export DETAILED_ROUTE_END_ITERATION = 0
 # Antenna repair after detailed routing gets one round. Each round reroutes the
-# design's first pass again; global routing's own repair left no antenna
-# violation on the routed pass.
+# design's first pass again. The antenna check after global routing found no
+# violation, and the kit has no cell of class CORE ANTENNACELL, so the repair
+# can add no diode (GRT-0246).
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 # The stock metrics take about ten minutes a stage at this size, and the
