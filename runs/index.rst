@@ -130,3 +130,14 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 after three sets of rounds, 27 clock rules dropped
      - not run
      - 61.4% placed utilization after the clock stage
+   * - Sign-off pass, stopped in detailed routing (``signoff_pass.rst``)
+     - 4b29276
+     - 192
+     - first detailed routing round in 2 h 59 min at 12 threads; stopped in
+       the second, no routed database
+     - -31.4 (clock tree), -172.3 (global-route parasitics, no repair)
+     - -0.33 (clock tree), -55.03 (global route)
+     - -10.7 at SS (clock tree), -61.0 at SS (global route), stage report
+     - 0 after three sets of rounds, 27 clock rules dropped
+     - 423,187 router violations after the first round
+     - 119,751 instances after the clock stage

@@ -19,9 +19,10 @@ The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pi
 after it: fa9f947 moves two declarations so that Icarus compiles the scheduler, and c7b0af5 adds a one-hot retire
 select because the placement timing report put 352 of 392 failing endpoints on the retirement's read of the locator
 table (`runs/retire_select.rst`). Neither changes behaviour at the ports. The RTL, testbench,
-protocol models, constraints and flow are in place. A clean-checkout run of the frozen RTL (`runs/routed_pass.rst`)
-cleared global routing with no overflow at full track count; no run has finished detailed routing, written the
-GDS or made a full sign-off run yet. The design is **not signed off**. Every known miss is listed in
+protocol models, constraints and flow are in place. The latest clean-checkout run (`runs/signoff_pass.rst`, commit
+4b29276) cleared global routing with no overflow at full track count and finished the detailed router's first round,
+which left 423,187 violations after 2 h 59 min at 12 threads; it was stopped in the second round, so no run has saved
+a detailed-routed database, written the GDS or made a full sign-off run yet. The design is **not signed off**. Every known miss is listed in
 `signoff/pending` and below, and the final drop is not built.
 
 | Target | Limit | Measured | Source |
@@ -35,13 +36,15 @@ GDS or made a full sign-off run yet. The design is **not signed off**. Every kno
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Setup WNS after placement, SS, ideal clocks | -50 ps | -47.1 ps (TNS -0.39 ns) | `runs/retire_select.rst`, commit c7b0af5 |
-| Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -56.8 ps (TNS -1.49 ns) in the project's stage report; -31.4 ps with c7b0af5 and the scan order of 065e068 | `runs/routed_pass.rst`, `runs/scan_groups.rst` |
+| Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -31.4 ps (TNS -0.33 ns) in the project's stage report | `runs/signoff_pass.rst`, commit 4b29276 |
+| Setup WNS with global-route parasitics, SS | 0 | -172.3 ps (TNS -55.03 ns), with no repair at that stage | `runs/signoff_pass.rst`, commit 4b29276 |
 | Utilization (cells over core less macros) | 49% | 50.5% synthesized, 57.3% placed, 61.4% after the clock tree | floorplan check, `runs/full_pass.rst`, `runs/scan_groups.rst` |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
 | SLVT share | at most 28% | 7.87% after the clock tree | own Vt check, `runs/routed_pass.rst` |
 | `clk` insertion delay at SS | at most 500 ps | 439 to 595 ps | own clock check at 4_cts, `runs/routed_pass.rst` |
 | `clk` skew | at most 60 ps | 156 ps at SS, 99 ps at FF | own clock check at 4_cts, `runs/routed_pass.rst` |
-| Global routing overflow | none | none after 9 rounds at full track count | `runs/routed_pass.rst`, commit 91fe6b3 |
+| Global routing overflow | none | none after three sets of rounds at full track count, 27 clock rules dropped | `runs/signoff_pass.rst`, commit 4b29276 |
+| Detailed routing violations | none | 423,187 after the first round; no later round finished | `runs/signoff_pass.rst`, commit 4b29276 |
 | Static IR drop | 3% per rail | not measured yet | |
 | Setup and hold at SS and FF, both modes | no negative slack | not run yet | |
 | DRC and LVS | clean | not run yet | |
@@ -56,19 +59,25 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Detailed routing, GDS and the full sign-off run are not done. The clean-checkout run of the frozen RTL
-  (`runs/routed_pass.rst`) cleared global routing, but its repair with global-route parasitics took 69 minutes of
-  hold repair, and the incremental global routing after it, which met overflow in the packer's slot
-  registers, was still running more than four hours later, when the run was stopped with the session. Power, IR drop, DRC, LVS, equivalence,
-  crossings, the gate-level simulation of the routed netlist and timing with extracted parasitics are therefore not
-  measured. The gate-level simulation of the synthesized netlist passes every run from every start.
-- The detailed router's memory grows with its progress (31 GB at 30% of its first round on the trial), and at that
-  rate would pass what the 48 GB machine holds, so a 64 GB swap file was added by hand for the routed pass, which
-  did not reach detailed routing. The flow does not create it.
-- The one-hot retire select (c7b0af5) and the scan order by clock group (065e068) have been taken through global
-  routing only (`runs/scan_groups.rst`). The scan order cut hold buffers at the clock stage from 5,637 to 906 but made
-  the scan wire 4.3 times longer. Global routing then needed three sets of rounds and 27 dropped clock rules to
-  clear overflow, against 9 rounds before, with 163 mm more wire; the two changes were not separated.
+- Detailed routing, GDS and the full sign-off run are not done. The sign-off pass (`runs/signoff_pass.rst`) spent
+  2 h 59 min at 12 threads in the detailed router's first round, which left 423,187 violations, mostly shorts and
+  end-of-line keep-out faults on M2 to M4. Its end iteration of 1 gave a second round, which could not end inside the
+  session, and the run was stopped there; commit b89185f makes the router stop after one round. At this rate the
+  design cannot be routed to convergence in one session, and a new router run on a saved route starts again from its
+  first round. Power, IR drop, DRC, LVS, equivalence, crossings, the gate-level simulation of the routed netlist and
+  timing with extracted parasitics are therefore not measured. The gate-level simulation of the synthesized netlist
+  passes every run from every start.
+- With global-route parasitics and no repair at that stage, setup at SS is -172.3 ps (TNS -55.03 ns) over 879
+  endpoints, 528 of them in the ingress; the worst path is the retirement clear, whose launch flop is clocked 71.5 ps
+  after its capture flop and whose long wire from the scheduler has a 242 ps buffer stage (`runs/signoff_pass.rst`).
+  The repair that the flow would run there is skipped (`SKIP_INCREMENTAL_REPAIR = 1`), because on the routed pass
+  its incremental global routing ran for over four hours without ending.
+- The detailed router's memory grows with its progress: it peaked at 47.7 GB in the first round of the sign-off pass
+  and used up to 6 GB of swap. The flow does not create the swap file.
+- The scan order by clock group (065e068) cut hold buffers at the clock stage from 5,637 to 906 but made the scan
+  wire 4.3 times longer, and global routing then needed three sets of rounds and 27 dropped clock rules to clear
+  overflow, with 163 mm more wire than the routed pass; the scan order and the one-hot retire select (c7b0af5) were
+  not separated (`runs/scan_groups.rst`).
 - The clock tree misses its insertion and skew targets (`runs/routed_pass.rst`). The gated subtrees of the wide data
   registers arrive well before or after the ungated registers.
 - Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
@@ -82,8 +91,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
 `rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
-the full design held 31 GB at 30% of its first round and grew steadily (`runs/full_pass.rst`), so on a 48 GB
-machine add swap before `make route` or `make signoff`, for example:
+the full design peaked at 47.7 GB in its first round, which took 2 h 59 min at 12 threads (`runs/signoff_pass.rst`),
+so on a 48 GB machine add swap before `make route` or `make signoff`, for example:
 
     fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
