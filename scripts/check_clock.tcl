@@ -64,10 +64,85 @@ proc spread {arrivals} {
 # Collect the clock arrival at every register and RAM clock pin
 # The arrival taken is the late (max) arrival of the rising edge, with the
 # constraints' derates, which is the one that setup checks capture with.
+# Port registers are the first registers after a data input of the fabric,
+# adapter or register port, and the last ones before a data output. Clock,
+# reset and test ports are left out: the scan enable alone reaches every flop.
+set port_regs [dict create]
+proc sfb_stops_at {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master isSequential]}]
+}
+set forward {}
+set backward {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(fab|d2d|reg)_} $name] || $name in {reg_clk reg_rst_n} || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend forward [$bterm getNet]
+    } else {
+        lappend backward [$bterm getNet]
+    }
+}
+if {[llength $forward] == 0 || [llength $backward] == 0} {
+    error "No data ports found for the port register figures."
+}
+# Forward from the data inputs through logic to the first registers
+set seen [dict create]
+while {[llength $forward] > 0} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        if {[sfb_stops_at $inst]} {
+            dict set port_regs [$inst getName] 1
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                lappend forward [$pin getNet]
+            }
+        }
+    }
+}
+# Backward from the data outputs through logic to the last registers
+set seen [dict create]
+while {[llength $backward] > 0} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            continue
+        }
+        dict set seen [$inst getName] 1
+        if {[sfb_stops_at $inst]} {
+            dict set port_regs [$inst getName] 1
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend backward [$pin getNet]
+            }
+        }
+    }
+}
+
 set figures {}
 puts [format "  %-8s %-10s %6s %9s %9s %9s %9s" clock sinks count min_ps mean_ps max_ps spread_ps]
 foreach clock {clk reg_clk} {
-    set groups [dict create registers {} rams {}]
+    set groups [dict create registers {} rams {} ports {}]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -76,12 +151,15 @@ foreach clock {clk reg_clk} {
         set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
         set group [expr {[$master isBlock] ? "rams" : "registers"}]
         dict lappend groups $group [list [get_full_name $pin] $arrival]
+        if {[dict exists $port_regs [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+            dict lappend groups ports [list [get_full_name $pin] $arrival]
+        }
     }
     dict set groups all [concat [dict get $groups registers] [dict get $groups rams]]
     if {[llength [dict get $groups all]] == 0} {
         error "No register is clocked by $clock."
     }
-    foreach group {registers rams all} {
+    foreach group {registers rams ports all} {
         if {[llength [dict get $groups $group]] == 0} {
             continue
         }

@@ -41,8 +41,8 @@ a detailed-routed database, written the GDS or made a full sign-off run yet. The
 | Utilization (cells over core less macros) | 49% | 50.5% synthesized, 57.3% placed, 61.4% after the clock tree | floorplan check, `runs/full_pass.rst`, `runs/scan_groups.rst` |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
 | SLVT share | at most 28% | 7.87% after the clock tree | own Vt check, `runs/routed_pass.rst` |
-| `clk` insertion delay at SS | at most 500 ps | 439 to 595 ps | own clock check at 4_cts, `runs/routed_pass.rst` |
-| `clk` skew | at most 60 ps | 156 ps at SS, 99 ps at FF | own clock check at 4_cts, `runs/routed_pass.rst` |
+| `clk` insertion delay at SS | at most 500 ps | 426 to 538 ps; 431 to 507 ps at the 1,066 port registers | own clock check at 4_cts, `runs/signoff_pass.rst`, commit 4b29276 |
+| `clk` skew | at most 60 ps | 112 ps at SS, 74 ps at FF; the port registers spread 75 ps at SS | own clock check at 4_cts, `runs/signoff_pass.rst`, commit 4b29276 |
 | Global routing overflow | none | none after three sets of rounds at full track count, 27 clock rules dropped | `runs/signoff_pass.rst`, commit 4b29276 |
 | Detailed routing violations | none | 423,187 after the first round; no later round finished | `runs/signoff_pass.rst`, commit 4b29276 |
 | Static IR drop | 3% per rail | not measured yet | |
@@ -78,8 +78,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
   wire 4.3 times longer, and global routing then needed three sets of rounds and 27 dropped clock rules to clear
   overflow, with 163 mm more wire than the routed pass; the scan order and the one-hot retire select (c7b0af5) were
   not separated (`runs/scan_groups.rst`).
-- The clock tree misses its insertion and skew targets (`runs/routed_pass.rst`). The gated subtrees of the wide data
-  registers arrive well before or after the ungated registers.
+- The clock tree misses its insertion and skew targets (`runs/signoff_pass.rst`): 112 ps of skew at SS, and the line
+  RAMs, which hang on the register tree, arrive up to 538 ps after the pin.
 - Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
   density of the tracker band was not lowered.
 - Decline-all traffic (review finding 4) runs at 2.493 lines per flit, below the 3.0 that the store was meant to
@@ -114,7 +114,7 @@ bad floorplan, which must fail. Other targets:
 | `make own-checks` | the own checks below on the routed database |
 | `make check-floorplan` | outline, utilization, macros, keep-outs, pin edges and order, layers and scan chains |
 | `make check-vt`, `check-vt-fault` | SLVT share at most 28%, and the same check on a database with half the logic swapped to SLVT |
-| `make check-clock`, `check-clock-fault` | clock insertion and skew at SS and FF, and the same check with a port register clocked late |
+| `make check-clock`, `check-clock-fault` | clock insertion and skew at SS and FF, with the arrivals at the port registers, and the same check with a port register clocked late |
 | `make scan-shift`, `scan-shift-fault` | scan shift simulation through every chain of the routed netlist, and the same with a broken chain |
 | `make xcheck`, `xcheck-fault` | four-state reset check in Icarus, and the same with an output left unknown |
 | `make synth-units` | synthesis with the unit hierarchy kept, for cell counts by unit |
