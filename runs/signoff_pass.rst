@@ -89,6 +89,53 @@ Clock tree
    * - Cells by threshold voltage (stage report)
      - RVT 54.1%, SLVT 7.7%, LVT 38.1%
 
+The own clock check (``make check-clock`` on ``4_cts.odb``, placement
+parasitics, clock wires estimated on M5) gives the ``clk`` arrivals below.
+Port registers are the first registers after a data input of the ``fab_``,
+``d2d_`` and ``reg_`` ports and the last ones before a data output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of ``clk``
+     - Count
+     - SS min, mean, max (ps)
+     - SS spread (ps)
+     - FF min, mean, max (ps)
+     - FF spread (ps)
+   * - registers
+     - 27,452
+     - 426.3, 486.7, 533.4
+     - 107.1
+     - 240.5, 275.4, 302.8
+     - 62.3
+   * - RAMs
+     - 10
+     - 497.9, 515.8, 538.4
+     - 40.5
+     - 281.1, 296.8, 314.7
+     - 33.6
+   * - port registers
+     - 1,066
+     - 431.4, 472.6, 506.8
+     - 75.4
+     - 244.6, 270.1, 287.9
+     - 43.3
+   * - all
+     - 27,462
+     - 426.3, 486.7, 538.4
+     - 112.1
+     - 240.5, 275.4, 314.7
+     - 74.2
+
+Both targets fail: 112.1 ps of skew at SS (74.2 at FF) against 60 ps, and an
+insertion of up to 538.4 ps at SS, at the line RAM ``line_ram[2]``, against
+500 ps. The earliest sink is ``u_decline.slot_pair[0].beat1[156]``. The
+``reg_clk`` tree reaches its 64 registers at 150.0 to 185.8 ps at SS. The SLVT
+share is 7.72% (own Vt check), and the floorplan check passes 7 of 7 on the
+clock-stage database (50.4% synthesized and 61.4% placed utilization, 27,515
+scan flops in chains of 3,439 and 3,440).
+
 Global routing
 --------------
 
@@ -267,6 +314,36 @@ whose clock-stage figures this run repeated; every layer from M2 to M7 is
 routed at its full track count, and M2 and M3 carry 58% and 54% of their
 tracks after global routing. On the earlier placement a derate of 15% on those
 layers left overflow in the global router (``runs/global_route_trials.rst``).
+
+Dry run of the back end
+-----------------------
+
+Because no later stage of the flow had ever run on this design, the saved
+global-route database was copied to a separate build folder and taken through
+the route stage with detailed routing skipped (``SKIP_DETAILED_ROUTE=1``),
+fill, the final database and the GDS, and the sign-off command was run on
+that result without ``--record``. Its layout has no signal wires, so it is no
+figure of the design: routing and LVS fail on 118,479 open nets, and
+extraction, and with it timing, power and IR drop, stops on the unrouted
+layout. The stages themselves ran through, and the run found three faults of
+the sign-off configuration that do not depend on routing:
+
+- ``structure`` failed on 59 unread inputs: the zero fields of the response
+  beat (``d2d_rx_data`` bits 15:11 and 63:27), ``fab_req_class``, which the
+  base revision ignores, and ``reg_wdata`` bits 31:16, which no register
+  stores;
+- ``crossings`` failed on 62 crossings with no entry: the register port's
+  request and acknowledge synchronizers, the two reset pins and the held
+  address, write data and read data;
+- ``size`` failed on the pending row for the cell count, under which nothing
+  fails, because the bar is 1.5 times the planned 96,000 cells, and the
+  synthesized netlist holds 110,881 cells, 101,324 of them logic cells
+  (buffers and ties aside).
+
+Commit 506b567 lists the unread inputs and the crossings with their reasons
+and removes the row, and ``size``, ``structure`` and ``crossings`` then pass
+on the same final netlist. ``equiv`` passed there too, comparing with
+``scan_en`` and ``test_mode`` at 0.
 
 What was not run
 ----------------
