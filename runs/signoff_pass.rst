@@ -342,8 +342,14 @@ the sign-off configuration that do not depend on routing:
 
 Commit 506b567 lists the unread inputs and the crossings with their reasons
 and removes the row, and ``size``, ``structure`` and ``crossings`` then pass
-on the same final netlist. ``equiv`` passed there too, comparing with
-``scan_en`` and ``test_mode`` at 0.
+on the same final netlist. The checks of that run that read only the
+netlist passed: ``gatesim`` 24 of 24 on the synthesized and final netlists,
+``equiv`` 6 of 6 and ``rtl`` 7 of 7, both compared with ``scan_en`` and
+``test_mode`` at 0 (8 of 84,744 compare points of ``rtl`` rest on 20,000
+random cycles, not on proof). ``drc`` passed on the unrouted GDS, that is on
+the cells, RAMs and grid, in the 94 of 468 windows that the deck drew, with
+37,733 markers in 10 rules that the command does not judge. The whole
+sign-off run took 27 minutes at 6 jobs, most of it in the mutant runs.
 
 What was not run
 ----------------
