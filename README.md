@@ -64,9 +64,11 @@ The block is one flat level, so the sign-off timing is the flat timing.
   end-of-line keep-out faults on M2 to M4. Its end iteration of 1 gave a second round, which could not end inside the
   session, and the run was stopped there; commit b89185f makes the router stop after one round. At this rate the
   design cannot be routed to convergence in one session, and a new router run on a saved route starts again from its
-  first round. Power, IR drop, DRC, LVS, equivalence, crossings, the gate-level simulation of the routed netlist and
-  timing with extracted parasitics are therefore not measured. The gate-level simulation of the synthesized netlist
-  passes every run from every start.
+  first round. Power, IR drop, DRC and LVS of a routed layout and timing with extracted parasitics are therefore not
+  measured. A dry run of the back end with detailed routing skipped, in a separate build folder, took the global-route
+  database through fill, the final database, the GDS and the sign-off command; on its final netlist, which holds the
+  global-route database's cells, the gate-level simulation, equivalence, the RTL comparison, structure and crossings
+  passed (`runs/signoff_pass.rst`). That run is not a figure of a routed design.
 - With global-route parasitics and no repair at that stage, setup at SS is -172.3 ps (TNS -55.03 ns) over 879
   endpoints, 528 of them in the ingress; the worst path is the retirement clear, whose launch flop is clocked 71.5 ps
   after its capture flop and whose long wire from the scheduler has a 242 ps buffer stage (`runs/signoff_pass.rst`).
