@@ -22,8 +22,8 @@ table (`runs/retire_select.rst`). Neither changes behaviour at the ports. The RT
 protocol models, constraints and flow are in place. The latest clean-checkout run (`runs/signoff_pass.rst`, commit
 4b29276) cleared global routing with no overflow at full track count and finished the detailed router's first round,
 which left 423,187 violations after 2 h 59 min at 12 threads; it was stopped in the second round, so no run has saved
-a detailed-routed database, written the GDS or made a full sign-off run yet. The design is **not signed off**. Every known miss is listed in
-`signoff/pending` and below, and the final drop is not built.
+a detailed-routed database, written the GDS or made a full sign-off run yet. The design is **not signed off**. Every
+known miss is listed in `signoff/pending` and below, and the final drop is not built.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,9 +38,9 @@ a detailed-routed database, written the GDS or made a full sign-off run yet. The
 | Setup WNS after placement, SS, ideal clocks | -50 ps | -47.1 ps (TNS -0.39 ns) | `runs/retire_select.rst`, commit c7b0af5 |
 | Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -31.4 ps (TNS -0.33 ns) in the project's stage report | `runs/signoff_pass.rst`, commit 4b29276 |
 | Setup WNS with global-route parasitics, SS | 0 | -172.3 ps (TNS -55.03 ns), with no repair at that stage | `runs/signoff_pass.rst`, commit 4b29276 |
-| Utilization (cells over core less macros) | 49% | 50.5% synthesized, 57.3% placed, 61.4% after the clock tree | floorplan check, `runs/full_pass.rst`, `runs/scan_groups.rst` |
+| Utilization (cells over core less macros) | 49% | 50.4% synthesized, 61.4% after the clock tree | floorplan check, `runs/signoff_pass.rst`, commit 4b29276 |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
-| SLVT share | at most 28% | 7.87% after the clock tree | own Vt check, `runs/routed_pass.rst` |
+| SLVT share | at most 28% | 7.72% after the clock tree | own Vt check, `runs/signoff_pass.rst`, commit 4b29276 |
 | `clk` insertion delay at SS | at most 500 ps | 426 to 538 ps; 431 to 507 ps at the 1,066 port registers | own clock check at 4_cts, `runs/signoff_pass.rst`, commit 4b29276 |
 | `clk` skew | at most 60 ps | 112 ps at SS, 74 ps at FF; the port registers spread 75 ps at SS | own clock check at 4_cts, `runs/signoff_pass.rst`, commit 4b29276 |
 | Global routing overflow | none | none after three sets of rounds at full track count, 27 clock rules dropped | `runs/signoff_pass.rst`, commit 4b29276 |
