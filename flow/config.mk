@@ -85,11 +85,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # taken three hours at 12 threads. Violations left after the first round stand
 # in the sign-off routing check.
 export DETAILED_ROUTE_END_ITERATION = 0
-# Antenna repair after detailed routing gets one round. Each round reroutes the
-# design's first pass again. The antenna check after global routing found no
-# violation, and the kit has no cell of class CORE ANTENNACELL, so the repair
-# can add no diode (GRT-0246).
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antenna repair after detailed routing is skipped. The repair can insert
+# jumpers even where the kit has no cell of class CORE ANTENNACELL (GRT-0246),
+# and any change sends the design through detailed routing again, which starts
+# over at round 0; one round took three hours at 12 threads. The antenna
+# check after global routing found no violation; antenna violations left after
+# detailed routing stand in the sign-off routing check and in drt_antennas.log.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 # The stock metrics take about ten minutes a stage at this size, and the
 # project's own timing report and the sign-off give the same figures.
