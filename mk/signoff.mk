@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT     ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_RESULTS ?= $(FLOW_RESULT)
-SIGNOFF_JOBS    ?= 6
+SIGNOFF_JOBS    ?= 10
 # A full run renews the figures in runs/signoff.csv
 SIGNOFF_FLAGS   ?= --record
 OWN_OUT         ?= $(BUILD)/own
