@@ -21,12 +21,14 @@ ci-steps:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff
 
-# Show that the floorplan check fails on a turned RAM and a misplaced pin
+# Show that the floorplan check fails on a turned RAM, a misplaced pin and a
+# signal wire on M8
 ci-floorplan-fault:
 	@echo "Expecting the floorplan check to fail on tests/cases/check_floorplan_bad.tcl"
 	@mkdir -p $(CI_BUILD)
 	@if $(MAKE) --no-print-directory check-floorplan FLOORPLAN_EDIT=$(CURDIR)/tests/cases/check_floorplan_bad.tcl \
 		> $(CI_BUILD)/floorplan_fault.log 2>&1; then \
 		echo "The floorplan check passed a bad floorplan"; exit 1; fi
-	@grep -E "FAIL|line RAM 1|fab_wr_valid" $(CI_BUILD)/floorplan_fault.log
-	@grep -q "FAIL macros" $(CI_BUILD)/floorplan_fault.log && grep -q "FAIL pins" $(CI_BUILD)/floorplan_fault.log
+	@grep -E "FAIL|line RAM 1|fab_wr_valid|fab_wr_ready" $(CI_BUILD)/floorplan_fault.log
+	@grep -q "FAIL macros" $(CI_BUILD)/floorplan_fault.log && grep -q "FAIL pins" $(CI_BUILD)/floorplan_fault.log && \
+		grep -q "FAIL layers" $(CI_BUILD)/floorplan_fault.log

@@ -429,6 +429,12 @@ foreach term [$block getBTerms] {
         }
     }
 }
+# Walk each signal net's routed wire. The decoder's layer is the one of the
+# path, segment point or patch that the last opcode began or added.
+set layer_ops [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE \
+    $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_RECT]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -437,13 +443,18 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
-        }
-        if {[[$shape getTechLayer] getRoutingLevel] > [$top_signal getRoutingLevel]} {
-            lappend problems "[$net getName] is routed on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while 1 {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
             break
+        }
+        if {$op in $layer_ops} {
+            set layer [$decoder getLayer]
+            if {[$layer getRoutingLevel] > [$top_signal getRoutingLevel]} {
+                lappend problems "[$net getName] is routed on [$layer getName]"
+                break
+            }
         }
     }
 }
