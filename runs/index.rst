@@ -141,3 +141,15 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 after three sets of rounds, 27 clock rules dropped
      - 423,187 router violations after the first round
      - 119,751 instances after the clock stage
+   * - Sign-off run after one routing round (``signoff_run.rst``)
+     - cabacb3 (flow), 55b3e9e (sign-off), f7f984c (floorplan check)
+     - 192
+     - GDS and the full sign-off in both modes: SIGNOFF FAIL, 22 checks
+       passed, routing, drc, lvs, slack, clocks and electrical failed
+     - -382.6 at SS with extracted parasitics (-94.4 TT, -2.7 FF)
+     - -165.72 at SS
+     - -64.4 at SS, -76.3 at FF in func; -329.7 at SS in shift (sign-off)
+     - 0 after three sets of rounds, 27 clock rules dropped
+     - 156,806 routing rule violations (sign-off), 12,367 DRC markers in 94
+       of 468 windows
+     - 61.4% placed utilization; 94.61 mW, IR drop 2.33%

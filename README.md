@@ -19,11 +19,12 @@ The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pi
 after it: fa9f947 moves two declarations so that Icarus compiles the scheduler, and c7b0af5 adds a one-hot retire
 select because the placement timing report put 352 of 392 failing endpoints on the retirement's read of the locator
 table (`runs/retire_select.rst`). Neither changes behaviour at the ports. The RTL, testbench,
-protocol models, constraints and flow are in place. The latest clean-checkout run (`runs/signoff_pass.rst`, commit
-4b29276) cleared global routing with no overflow at full track count and finished the detailed router's first round,
-which left 423,187 violations after 2 h 59 min at 12 threads; it was stopped in the second round, so no run has saved
-a detailed-routed database, written the GDS or made a full sign-off run yet. The design is **not signed off**. Every
-known miss is listed in `signoff/pending` and below, and the final drop is not built.
+protocol models, constraints and flow are in place. The latest run (`runs/signoff_run.rst`) took the sign-off pass's
+global-route database through one round of detailed routing, fill, the final database and the GDS, and ran the full
+sign-off in both modes: **SIGNOFF FAIL**, with 22 checks passed and routing, DRC, LVS, slack, clocks and electrical
+failed. The detailed router's one round leaves 156,806 rule violations, 108,024 of them shorts, and the routed design
+misses setup by 382.6 ps at SS. The design is **not signed off**. Every failing item is listed in `signoff/pending`
+and below, and the final drop is not built.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,16 +39,21 @@ known miss is listed in `signoff/pending` and below, and the final drop is not b
 | Setup WNS after placement, SS, ideal clocks | -50 ps | -47.1 ps (TNS -0.39 ns) | `runs/retire_select.rst`, commit c7b0af5 |
 | Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -31.4 ps (TNS -0.33 ns) in the project's stage report | `runs/signoff_pass.rst`, commit 4b29276 |
 | Setup WNS with global-route parasitics, SS | 0 | -172.3 ps (TNS -55.03 ns), with no repair at that stage | `runs/signoff_pass.rst`, commit 4b29276 |
-| Utilization (cells over core less macros) | 49% | 50.4% synthesized, 61.4% after the clock tree | floorplan check, `runs/signoff_pass.rst`, commit 4b29276 |
+| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS (1,769 endpoints, TNS -165.72 ns), -94.4 ps at TT, -2.7 ps at FF | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Hold WNS with extracted parasitics | 0 in both modes | func: -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF; shift: -329.7 ps at SS, -247.3 ps at TT, -203.2 ps at FF | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Setup WNS in shift | 0 | +4,794.6 ps at SS | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Utilization (cells over core less macros) | 49% | 50.4% synthesized, 61.4% placed | floorplan check on the final database, `runs/signoff_run.rst`, commit f7f984c |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
-| SLVT share | at most 28% | 7.72% after the clock tree | own Vt check, `runs/signoff_pass.rst`, commit 4b29276 |
-| `clk` insertion delay at SS | at most 500 ps | 426 to 538 ps; 431 to 507 ps at the 1,066 port registers | own clock check at 4_cts, `runs/signoff_pass.rst`, commit 4b29276 |
-| `clk` skew | at most 60 ps | 112 ps at SS, 74 ps at FF; the port registers spread 75 ps at SS | own clock check at 4_cts, `runs/signoff_pass.rst`, commit 4b29276 |
+| SLVT share | at most 28% | 7.72% on the final database | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
+| `clk` insertion delay at SS | at most 500 ps | 422 to 621 ps on the routed design (426 to 538 ps after the clock tree); 425 to 490 ps at the 1,066 port registers | own clock check on 6_final, `runs/signoff_run.rst`, commit 55b3e9e |
+| `clk` skew | at most 60 ps | 199 ps at SS and 159 ps at FF on the routed design (112 and 74 ps after the clock tree); the port registers spread 64.5 ps at SS own check, 55.4 ps in the sign-off (limit 50 ps) | own clock check and sign-off clocks check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Global routing overflow | none | none after three sets of rounds at full track count, 27 clock rules dropped | `runs/signoff_pass.rst`, commit 4b29276 |
-| Detailed routing violations | none | 423,187 after the first round; no later round finished | `runs/signoff_pass.rst`, commit 4b29276 |
-| Static IR drop | 3% per rail | not measured yet | |
-| Setup and hold at SS and FF, both modes | no negative slack | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Detailed routing violations | none | 156,806 rule violations in the sign-off routing check (423,187 as the router counts them) after its one round, 108,024 shorts; no open net | sign-off routing check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Power on the workload, SS | no limit; reported | 94.61 mW, 62.42 mW of it in the RAMs, an estimate since their models are abstract | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
+| DRC | clean | 12,367 judged markers in 21 rules, in the 94 of 468 windows that the deck drew | sign-off DRC check, `runs/signoff_run.rst`, commit 55b3e9e |
+| LVS (GDS traced to the database's nets) | clean | no open net, 2,658 shorts | sign-off LVS check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Slew and capacitance | the cells' limits (320 ps slew at SS) | 3,928 pins over 320 ps and 9 outputs over the capacitance limit at SS | sign-off electrical check, `runs/signoff_run.rst`, commit 55b3e9e |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`
 (132,377 at 256). `runs/trial_synthesis.rst` gives the count by unit and the cause: the flip-flop count of the
@@ -59,33 +65,35 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Detailed routing, GDS and the full sign-off run are not done. The sign-off pass (`runs/signoff_pass.rst`) spent
-  2 h 59 min at 12 threads in the detailed router's first round, which left 423,187 violations, mostly shorts and
-  end-of-line keep-out faults on M2 to M4. Its end iteration of 1 gave a second round, which could not end inside the
-  session, and the run was stopped there; commit b89185f makes the router stop after one round. At this rate the
-  design cannot be routed to convergence in one session, and a new router run on a saved route starts again from its
-  first round. Power, IR drop, DRC and LVS of a routed layout and timing with extracted parasitics are therefore not
-  measured. A dry run of the back end with detailed routing skipped, in a separate build folder, took the global-route
-  database through fill, the final database, the GDS and the sign-off command; on its final netlist, which holds the
-  global-route database's cells, the gate-level simulation, equivalence, the RTL comparison, structure and crossings
-  passed (`runs/signoff_pass.rst`). That run is not a figure of a routed design.
-- With global-route parasitics and no repair at that stage, setup at SS is -172.3 ps (TNS -55.03 ns) over 879
-  endpoints, 528 of them in the ingress; the worst path is the retirement clear, whose launch flop is clocked 71.5 ps
-  after its capture flop and whose long wire from the scheduler has a 242 ps buffer stage (`runs/signoff_pass.rst`).
-  The repair that the flow would run there is skipped (`SKIP_INCREMENTAL_REPAIR = 1`), because on the routed pass
-  its incremental global routing ran for over four hours without ending.
-- The detailed router's memory grows with its progress: it peaked at 47.7 GB in the first round of the sign-off pass
-  and used up to 6 GB of swap. The flow does not create the swap file.
+- Detailed routing stops after one round (`DETAILED_ROUTE_END_ITERATION = 0`). That round took 2 h 36 min at 12
+  threads in the sign-off run and leaves 156,806 rule violations as the sign-off counts them, 108,024 of them shorts,
+  so routing, DRC and LVS fail (`runs/signoff_run.rst`). The router's markers repeat with a regular period of 8 um,
+  which suggests that later rounds would remove many of them; that was not tried, since a round takes most of a
+  session and a new router run on a saved route starts again from its first round. The cause of
+  the long round is the density: 61.4% placed utilization with every layer at full track count.
+- Timing with extracted parasitics misses setup by 382.6 ps at SS (1,769 endpoints, TNS -165.72 ns; -94.4 ps at TT,
+  -2.7 ps at FF) and hold by up to 76.3 ps in func. The flow runs no timing repair after global routing
+  (`SKIP_INCREMENTAL_REPAIR = 1`, because on the routed pass its incremental global routing ran for over four hours),
+  and there is no ECO stage on the routed database yet.
+- Hold in shift mode misses by 329.7 ps at SS, mostly on the register port's held data crossing from `reg_clk` into
+  `clk` and on `reg_rst_n`, which the shift constraints time as synchronous paths; the func constraints bound them by a
+  maximum delay and drop their hold checks.
+- The electrical check finds 3,928 pins over the 320 ps slew limit at SS (scan inputs, the clock gates' scan enables
+  and logic inputs), 9 outputs over the capacitance limit and two scan ports with no input buffer.
+- The clock tree misses its insertion and skew targets: 199 ps of skew at SS on the routed design and up to 621 ps of
+  insertion, the latest sinks on gated clock leaf nets that the router left with shorts; the sign-off's port-register
+  skew is 55.4 ps at SS against 50 ps, and the clock slew reaches 354.9 ps at TT against 60 ps.
+- The detailed router's memory grows with its progress: it peaked at 47.7 GB and used swap on a 48 GB machine. The
+  flow does not create the swap file.
 - The scan order by clock group (065e068) cut hold buffers at the clock stage from 5,637 to 906 but made the scan
   wire 4.3 times longer, and global routing then needed three sets of rounds and 27 dropped clock rules to clear
-  overflow, with 163 mm more wire than the routed pass; the scan order and the one-hot retire select (c7b0af5) were
-  not separated (`runs/scan_groups.rst`).
-- The clock tree misses its insertion and skew targets (`runs/signoff_pass.rst`): 112 ps of skew at SS, and the line
-  RAMs, which hang on the register tree, arrive up to 538 ps after the pin.
+  overflow (`runs/scan_groups.rst`).
 - Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
   density of the tracker band was not lowered.
 - Decline-all traffic (review finding 4) runs at 2.493 lines per flit, below the 3.0 that the store was meant to
   restore.
+- The sign-off mutant check leaves three survivors that change nothing at the ports, by the reasons in `tb/README.md`
+  (not proved).
 - The final drop (latency-critical class) is not built.
 
 ## Building and testing
@@ -93,7 +101,7 @@ The block is one flat level, so the sign-off timing is the flat timing.
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
 `rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
-the full design peaked at 47.7 GB in its first round, which took 2 h 59 min at 12 threads (`runs/signoff_pass.rst`),
+the full design peaked at 47.7 GB in its first round, which took 2 h 36 min at 12 threads (`runs/signoff_run.rst`),
 so on a 48 GB machine add swap before `make route` or `make signoff`, for example:
 
     fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
