@@ -77,7 +77,9 @@ The block is one flat level, so the sign-off timing is the flat timing.
   and there is no ECO stage on the routed database yet.
 - Hold in shift mode misses by 329.7 ps at SS, mostly on the register port's held data crossing from `reg_clk` into
   `clk` and on `reg_rst_n`, which the shift constraints time as synchronous paths; the func constraints bound them by a
-  maximum delay and drop their hold checks.
+  maximum delay and drop their hold checks. A trial shift constraint file that skips those hold checks left only the
+  func-mode misses, but the sign-off's constraint check then asked for a maximum delay on the reset ports, so it was
+  not taken (`runs/signoff_run.rst`).
 - The electrical check finds 3,928 pins over the 320 ps slew limit at SS (scan inputs, the clock gates' scan enables
   and logic inputs), 9 outputs over the capacitance limit and two scan ports with no input buffer.
 - The clock tree misses its insertion and skew targets: 199 ps of skew at SS on the routed design and up to 621 ps of
