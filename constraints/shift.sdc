@@ -45,3 +45,20 @@ set_input_delay {*}$register_clock -max 4000 $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max 4000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# Data pins of the register port's crossings and the resets
+# With scan_en held at 1 every scan flop takes its scan input, so no flop
+# captures a data pin while shifting. The register port's crossings reach data
+# pins only: the request and acknowledge synchronizers' first stages, the held
+# address, data and write flag into clk, and the read data into reg_clk. Their
+# hold checks are skipped, as in the func mode. The scan chains' crossing
+# between the clocks, through a lockup latch onto a scan input, stays timed.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_regs.u_req_sync.stage1*/D u_regs.access_*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_regs.u_ack_sync.stage1*/D u_regs.front_rdata*/D}]
+
+# The tester holds rst_n and reg_rst_n inactive while shifting, and with
+# test_mode at 1 the reset synchronizers pass them straight to the flops' data
+# pins. They change only between shift sequences, so one shift period bounds
+# their paths, and they get no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
