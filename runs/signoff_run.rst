@@ -317,23 +317,32 @@ Own checks
 check's error and the clock check's misses; the floorplan check's figures
 above come from its rerun at f7f984c on the same database.
 
+Shift constraints after the run
+-------------------------------
+
+In this run the shift constraints timed the register port's crossings and the
+reset inputs as synchronous paths, although in shift every scan flop takes its
+scan input. A first trial that skipped their hold checks failed the
+constrained check, which asks for a maximum delay on a port whose hold is cut.
+Commit 69639bb skips the hold checks from ``reg_clk`` to the request
+synchronizer and the held address, data and write flag, and from ``clk`` to the
+acknowledge synchronizer and the read data, and bounds ``rst_n`` and
+``reg_rst_n`` by one shift period with no hold check. The sign-off's slack,
+sdc, constrained and exceptions checks were then run on this run's routed
+design (``signoff run --only`` into its own folder, 24 minutes). Hold in shift
+then misses by 64.4, 67.5 and 76.3 ps at SS, TT and FF on 84, 123 and 258
+endpoints, the func-mode misses, and setup in shift still passes; sdc,
+constrained and exceptions pass, with 15 exceptions over 8,505 endpoints. CI
+passed on that commit (6 of 6 steps, with the early run's constraint checks on
+the placed design).
+
 What was not run
 ----------------
 
 The design was not routed past the router's first round, no timing repair or
 ECO ran on the routed database, and the sign-off's DRC deck ran on 94 of the
-die's 468 windows only, as it draws them. The shift-mode constraints were not
-changed to drop the hold checks of the register port's crossing, so those
-misses stand. A trial shift constraint file that skipped the hold checks from
-``reg_clk`` to the request synchronizer and the held address, data and write
-flag, from ``clk`` to the acknowledge synchronizer and the read data, and from
-the reset ports, was run through the slack, sdc, constrained and exceptions
-checks on this run's routed design (``signoff run --only`` into its own
-folder, 26 minutes). Hold in shift then missed by 64.4, 67.5 and 76.3 ps at
-SS, TT and FF on 84, 123 and 258 endpoints, the func-mode figures; sdc and
-exceptions passed (14 exceptions), but constrained failed its port_hold item:
-``rst_n`` and ``reg_rst_n`` were timed for setup with hold cut and no maximum
-delay. The trial file was not committed. The stages up to global routing were not rerun for
+die's 468 windows only, as it draws them. The shift-mode hold figures above are those of
+the shift constraints at commit 55b3e9e. The stages up to global routing were not rerun for
 this run: their inputs' content was that of commit 4b29276, whose
 clean-checkout ``make signoff`` had saved them in the same build folder, and
 this ``make signoff`` began at detailed routing.

@@ -40,7 +40,7 @@ and below, and the final drop is not built.
 | Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -31.4 ps (TNS -0.33 ns) in the project's stage report | `runs/signoff_pass.rst`, commit 4b29276 |
 | Setup WNS with global-route parasitics, SS | 0 | -172.3 ps (TNS -55.03 ns), with no repair at that stage | `runs/signoff_pass.rst`, commit 4b29276 |
 | Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS (1,769 endpoints, TNS -165.72 ns), -94.4 ps at TT, -2.7 ps at FF | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Hold WNS with extracted parasitics | 0 in both modes | func: -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF; shift: -329.7 ps at SS, -247.3 ps at TT, -203.2 ps at FF | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Hold WNS with extracted parasitics | 0 in both modes | func: -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF; shift: the same after 69639bb (-329.7 ps at SS in the full run, before it) | sign-off slack check, `runs/signoff_run.rst`, commits 55b3e9e and 69639bb |
 | Setup WNS in shift | 0 | +4,794.6 ps at SS | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Utilization (cells over core less macros) | 49% | 50.4% synthesized, 61.4% placed | floorplan check on the final database, `runs/signoff_run.rst`, commit f7f984c |
 | Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
@@ -75,11 +75,10 @@ The block is one flat level, so the sign-off timing is the flat timing.
   -2.7 ps at FF) and hold by up to 76.3 ps in func. The flow runs no timing repair after global routing
   (`SKIP_INCREMENTAL_REPAIR = 1`, because on the routed pass its incremental global routing ran for over four hours),
   and there is no ECO stage on the routed database yet.
-- Hold in shift mode misses by 329.7 ps at SS, mostly on the register port's held data crossing from `reg_clk` into
-  `clk` and on `reg_rst_n`, which the shift constraints time as synchronous paths; the func constraints bound them by a
-  maximum delay and drop their hold checks. A trial shift constraint file that skips those hold checks left only the
-  func-mode misses, but the sign-off's constraint check then asked for a maximum delay on the reset ports, so it was
-  not taken (`runs/signoff_run.rst`).
+- Hold in shift mode missed by 329.7 ps at SS in the full run, mostly on the register port's crossings and the reset
+  inputs, which the shift constraints timed as synchronous paths. Commit 69639bb skips those hold checks, as the func
+  constraints do, and bounds the resets by one shift period; the sign-off's slack and constraint checks on the same
+  routed design then leave in shift only the func-mode hold misses (`runs/signoff_run.rst`).
 - The electrical check finds 3,928 pins over the 320 ps slew limit at SS (scan inputs, the clock gates' scan enables
   and logic inputs), 9 outputs over the capacitance limit and two scan ports with no input buffer.
 - The clock tree misses its insertion and skew targets: 199 ps of skew at SS on the routed design and up to 621 ps of
