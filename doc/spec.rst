@@ -604,8 +604,12 @@ and acknowledge pass through two-flop synchronizers, and address, write data
 and read data are held stable while they cross. These are the only paths
 between the clocks.
 
-Scan is full scan in eight chains, stitched by placement after global
-placement and balanced to within one flop. A chain that passes from one clock
+Scan is full scan in eight chains, balanced to within one flop. The chains
+are stitched once the clock tree is built, by clock leaf: the flops under one
+leaf buffer follow each other in placement order, and the leaves are visited in
+placement order, so that a hop's launch and capture flops mostly share a leaf
+and hops stay short. Each scan input and output has a buffer at its pin, and
+``scan_en`` gets a buffer tree to every scan flop and clock gate. A chain that passes from one clock
 domain to the other has a lockup latch, and no chain ends on the first stage
 of a synchronizer. A chain can invert its data, because the kit's scan flops
 have an inverted output only. Register groups of 32 bits or more with one
@@ -619,17 +623,23 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle 1.5 times wider than tall. It was fixed at the
-base RTL freeze, commit 8d4e1e2, together with the pin order in the flow's
-pin order file, and the sign-off configuration holds the die to it. The core area is the macro area plus the standard-cell
-area of the trial synthesis over 0.49. Utilization here means standard-cell
-area over the core area less the macros, and about 8% more logic in the final
-drop takes it from 49% to about 53%. With A as the core area, the core is
-sqrt(1.5 A) wide and sqrt(A / 1.5) tall. The core edges are rounded to the
-placement grid, and a 2.16 um ring lies between core and die. The utilization
-figures of the landed RTL come from the floorplan check of the run record
-Trial placement at 1.0 GHz. Scan flops and placement buffering add about six
-points between synthesis and placement.
+The outline is a rectangle 1.5 times wider than tall, with a 2.16 um ring
+between core and die. Utilization here means standard-cell area over the
+core area less the RAMs, where the standard cells are those of the routed
+design: scan flops, the clock tree and every repair and hold buffer count,
+and fill and tap cells do not. The base revision is held to 49% of that area,
+within 2 points, so that about 8% more logic in the final drop lands near
+53% in the same outline.
+
+The first outline was derived from the synthesized area and was too small.
+Scan flops, repair, the clock tree and hold buffers added 22% to the cell
+area, and the routed design filled 61.4% of it (run record Sign-off run of the
+frozen RTL after one routing round). The outline below is derived from that
+run's routed cell area. With C the routed cell area and R the RAM area, the
+core needs C / 0.49 + R. With the 2.16 um ring and the die 1.5 times wider
+than tall, the die height is the smallest multiple of 2.16 um (eight rows)
+whose core reaches that area. The outline and the pin order were declared
+together, and the sign-off configuration holds the die to them.
 
 .. list-table::
    :header-rows: 1
@@ -637,16 +647,19 @@ points between synthesis and placement.
 
    * - Quantity
      - Value
-   * - Macro area, 2 x 33.25 x 46.80 + 8 x 16.72 x 42.00
+   * - RAM area, 2 x 33.25 x 46.80 + 8 x 16.72 x 42.00
      - 8,730 um2
-   * - Standard-cell area at trial synthesis, 192 entries
-     - 18,220 um2
-   * - Core width x height
-     - 251.64 x 166.32 um (41,852 um2)
+   * - Routed standard-cell area of the first routed run
+     - 20,339 um2
+   * - Core area needed at 49%
+     - 50,238 um2
    * - Die width x height
-     - 255.96 x 170.64 um
+     - 278.64 x 185.76 um (51,760 um2)
+   * - Core width x height
+     - 274.32 x 181.44 um (49,773 um2)
    * - Utilization, base revision
-     - 49% target, 47.8% at synthesis and 53.9% placed
+     - 49.6% for the first run's cell area; the routed figure is in the
+       README's table of targets
 
 Macros
 ------
@@ -690,12 +703,58 @@ outline.
 Layers, grid and clock tree
 ---------------------------
 
-Signals route on M2 to M7, with M1 used inside cells. The power grid has M1
-and M2 rails, M5 and M6 straps that also pick up the RAMs' M4 supply pins,
-sparse M7 straps, and an M8 and M9 mesh. The block's supply pins are on M9.
-Static IR drop must stay within 3% on each rail at SS, with 3 mW for each line
-RAM and 5 mW for each tag RAM, which are estimates because the RAM models are
-abstract.
+Signals route on M2 to M7, with M1 used inside cells. The block's supply pins
+are on M9. Static IR drop must stay within 3% (18.9 mV) on each rail at SS,
+with 3 mW for each line RAM and 5 mW for each tag RAM, which are estimates
+because the RAM models are abstract.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Layer
+     - Width, pitch (um)
+     - Region
+     - Connects to
+   * - M1, M2
+     - 0.018 rails, 0.54
+     - every row
+     - M5 through a via stack at each strap of its net
+   * - M5
+     - 0.12, 10.8
+     - logic
+     - M2 rails and M6
+   * - M5
+     - 0.12, 5.4
+     - each RAM and its 2 um halo
+     - the RAM's M4 supply pins and M6
+   * - M6
+     - 0.288, 10.8
+     - whole core
+     - M5 and M7
+   * - M7
+     - 0.544, 21.6
+     - whole core
+     - M6 and M8
+   * - M8, M9
+     - 1.6, 21.6
+     - whole core, block pins on M9
+     - each other
+
+The strap pitch follows the current that each region draws. The RAMs draw 62
+of the 95 mW on the workload, and the first routed run, with 5.4 um straps
+everywhere, dropped 14.7 mV on VDD at line RAM 1 and no more than 5 mV in the
+logic band between the RAM rows (sign-off IR check, run record Sign-off run of
+the frozen RTL after one routing round). Every M5 strap puts a V2, V3 and V4
+stack onto each M2 rail of its net, 64,725 stacks in all, and these stacks
+block M3 and M4 exactly where the router's first round left most of its
+violations. Over the logic the straps therefore stand at 10.8 um. There the
+logic draws about 1.5 uA per um2, so a rail segment between two straps of its
+net carries about 9 uA, which adds about 0.4 mV in the rail and the via stack,
+and the M5 strap between two M6 straps adds about 0.9 mV. The logic's drop
+then stays near 6.5 mV, a third of the budget. The RAMs keep 5.4 um straps, so
+their drop does not change. The logic pitch halves the stacks per unit area
+(41,238 stacks in the larger core).
 
 The clock tree is rooted at the ``clk`` pin and estimated on M5, with its
 horizontal runs on M4 and M6. The ``reg_clk`` tree serves only the front end at

@@ -34,10 +34,12 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RAM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIB_FILES)
 
 # Floorplan
-# The core holds 8,730 um2 of RAM and 15,845 um2 of synthesized standard
-# cells at 49%, rounded up to a 1.5 : 1 die on the 2.16 um row grid.
-export DIE_AREA  ?= 0 0 255.96 170.64
-export CORE_AREA ?= 2.16 2.16 253.8 168.48
+# The core holds 8,730 um2 of RAM and the placed standard cells at 49%. The
+# first routed run placed 20,339 um2 of cells (scan flops, tree, repair and
+# hold buffers), so the core needs 50,238 um2, rounded to a 1.5 : 1 die on the
+# 2.16 um row grid. The final drop's 8% more logic lands near 53% in it.
+export DIE_AREA  ?= 0 0 278.64 185.76
+export CORE_AREA ?= 2.16 2.16 276.48 183.6
 export SFB_SCAN           ?= 1
 export FOOTPRINT_TCL       = $(SFB_FLOW_DIR)/pins.tcl
 export SFB_PIN_ORDER       = $(SFB_FLOW_DIR)/pin_order.txt
@@ -51,9 +53,13 @@ export POST_PDN_TCL        = $(SFB_FLOW_DIR)/post_pdn.tcl
 export MAX_ROUTING_LAYER   = M7
 
 # Placement
-export PLACE_DENSITY                 = 0.62
-export POST_GLOBAL_PLACE_TCL         = $(SFB_FLOW_DIR)/post_global_place.tcl
-export TNS_END_PERCENT               = 100
+# One site of padding on each side of every cell keeps neighbouring cells'
+# M1 pins apart for the router's pin access. It adds about a fifth to the
+# area that placement sees, so the density allows for it.
+export PLACE_DENSITY                      = 0.60
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export TNS_END_PERCENT                    = 100
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -65,26 +71,18 @@ export HOLD_SLACK_MARGIN      = 0
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
+export SFB_SCAN_STITCH        = $(SFB_FLOW_DIR)/scan_stitch.tcl
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
-# Global routing stops after 10 rounds of rip-up and hands any overflow to the
-# detailed router. The frozen RTL still had overflow after 30 rounds, and each
-# round takes about three minutes.
+# Global routing stops after 10 rounds of rip-up. Any overflow left goes to
+# the detailed router, and a run that has any is not taken on to it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# No repair with global-route parasitics. On the scan-group order it ran over
-# half an hour without finishing, and on the routed pass its incremental
-# routing looped for four hours. Timing after routing is left to the sign-off
-# figures and to a repair on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, capacitance, setup and hold with global-route parasitics. The
+# hold margin is set in the stage's hook.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Detailed routing and reports
-# Detailed routing stops after its first round to bound its run time. The
-# router runs rounds 0 to N for an end iteration of N, so 0 gives one round;
-# with 1, the sign-off pass ran a second full rip-up round after the first had
-# taken three hours at 12 threads. Violations left after the first round stand
-# in the sign-off routing check.
-export DETAILED_ROUTE_END_ITERATION = 0
 # Antenna repair after detailed routing is skipped. The repair can insert
 # jumpers even where the kit has no cell of class CORE ANTENNACELL (GRT-0246),
 # and any change sends the design through detailed routing again, which starts
@@ -98,7 +96,5 @@ export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 export SKIP_REPORT_METRICS ?= 1
 
 # Floorplan check
-# Synthesized utilization must stay within 2 points of the target, or the
-# outline needs deriving again. The ceiling applies to the placed design.
-export SFB_UTILIZATION     ?= 0.49
-export SFB_UTILIZATION_MAX ?= 0.62
+# The routed design must stay within 2 points of the target.
+export SFB_UTILIZATION ?= 0.49

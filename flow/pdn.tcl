@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Define the standard-cell grid with block pins on M9
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 
-# Add rails and the M5, M6 straps
+# Add rails and the M5, M6 straps over the logic
+# Each M5 strap drops a via stack onto every M2 rail of its net, and those
+# stacks block M3 and M4. The logic draws about a third of the power, so its
+# straps stand at 10.8 um, twice the pitch over the RAMs.
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.300
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Add sparse M7 straps and the M8, M9 mesh
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.448 -pitch 21.6 -offset 2.7
@@ -30,6 +33,9 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-# Reach the RAMs' M4 supply pins from the M5 straps
+# Strap the RAMs at 5.4 um and reach their M4 supply pins
+# The RAM grid replaces the logic straps on M5 over each RAM and its halo.
 define_pdn_grid -name ram_grid -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid ram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid ram_grid -layers {M4 M5}
+add_pdn_connect -grid ram_grid -layers {M5 M6}

@@ -57,6 +57,21 @@ foreach ram $::sfb_ram_clock {
 }
 estimate_parasitics -placement
 
+# Stitch the scan chains by clock leaf
+# Flops under one leaf buffer share their clock arrival, so a chain that stays
+# on a leaf needs no hold buffer on its hops.
+if {$::env(SFB_SCAN)} {
+    source $::env(SFB_SCAN_STITCH)
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Buffer the scan nets
+    # The stitched scan inputs and scan_en, which reaches every scan flop and
+    # clock gate, get their buffer trees here.
+    repair_design
+    estimate_parasitics -placement
+}
+
 # Report the tree before repair
 report_clock_skew -setup
 report_clock_min_period

@@ -257,58 +257,94 @@ if { [dict size $domains] > 1 && [dict size $crossing] == 0 } {
   utl::error FLW 7417 "scan_stitch: several clocks but no synchronizer found"
 }
 
-# Order each domain by clock group, then by placement
-# A group is the net on a flop's clock pin before the tree (the root or a
-# clock gate's output). Gated subtrees arrive up to 150 ps apart, so a hop
-# between groups needs hold buffers. Each group is entered from the end of
-# its serpentine nearer the previous flop. Small domains come first.
-set sized {}
-foreach {source members} $domains {
-  lappend sized [list [llength $members] $source]
+# Find the net that drove a clock leaf before the tree was built
+# That is the clock root or a clock gate's output, reached back through the
+# tree's buffers.
+proc scan_tree_group { net } {
+  while { 1 } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB|CKINV|INV)} [[$inst getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [[$inst getFirstInput] getNet]
+  }
 }
-set order {}
+
+# Order the flops of each domain group by group
+# Groups are visited along a serpentine of their centroids, and each group is
+# entered from the end of its own serpentine nearer the previous flop. Small
+# domains come first.
+proc scan_group_order { domains group_of } {
+  set sized {}
+  foreach {source members} $domains {
+    lappend sized [list [llength $members] $source]
+  }
+  set order {}
+  foreach item [lsort -index 0 -integer [lsort -index 1 $sized]] {
+    set source [lindex $item 1]
+    set groups {}
+    foreach inst [dict get $domains $source] {
+      lassign [$inst getLocation] x y
+      dict lappend groups [dict get $group_of $inst] [list $x $y $inst [$inst getName]]
+    }
+
+    # Place each group at its centroid
+    set centroids {}
+    dict for {group members} $groups {
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach point $members {
+        lassign $point x y
+        set x_sum [expr { $x_sum + $x }]
+        set y_sum [expr { $y_sum + $y }]
+      }
+      set count [llength $members]
+      lappend centroids [list [expr { $x_sum / $count }] [expr { $y_sum / $count }] $group $group]
+    }
+    puts "scan_stitch: clock $source has [dict size $groups] groups"
+
+    # Chain the groups
+    foreach group [scan_serpentine $centroids] {
+      set run [scan_serpentine [dict get $groups $group]]
+      if { [llength $order] > 0 } {
+        lassign [[lindex $order end] getLocation] x y
+        lassign [[lindex $run 0] getLocation] first_x first_y
+        lassign [[lindex $run end] getLocation] last_x last_y
+        if { abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y) } {
+          set run [lreverse $run]
+        }
+      }
+      lappend order {*}$run
+    }
+  }
+  return $order
+}
+
+# Order by clock leaf
+# A group is the net on a flop's clock pin. After the tree that is a leaf
+# buffer's net, whose flops share one arrival, so hops within a leaf need no
+# hold buffer. The order by tree group (the root or a clock gate's output) and
+# the plain placement order are measured for comparison.
+set tree_group_of {}
 set placement_order {}
-foreach item [lsort -index 0 -integer [lsort -index 1 $sized]] {
-  set source [lindex $item 1]
+foreach {source members} $domains {
   set points {}
-  set groups {}
-  foreach inst [dict get $domains $source] {
+  foreach inst $members {
     lassign [$inst getLocation] x y
-    set point [list $x $y $inst [$inst getName]]
-    lappend points $point
-    dict lappend groups [dict get $group_of $inst] $point
+    lappend points [list $x $y $inst [$inst getName]]
+    dict set tree_group_of $inst [scan_tree_group [[$inst findITerm CLK] getNet]]
   }
   lappend placement_order {*}[scan_serpentine $points]
-
-  # Place each group at its centroid
-  set centroids {}
-  dict for {group members} $groups {
-    set x_sum 0.0
-    set y_sum 0.0
-    foreach point $members {
-      lassign $point x y
-      set x_sum [expr { $x_sum + $x }]
-      set y_sum [expr { $y_sum + $y }]
-    }
-    set count [llength $members]
-    lappend centroids [list [expr { $x_sum / $count }] [expr { $y_sum / $count }] $group $group]
-  }
-  puts "scan_stitch: clock $source has [dict size $groups] clock groups"
-
-  # Chain the groups
-  foreach group [scan_serpentine $centroids] {
-    set run [scan_serpentine [dict get $groups $group]]
-    if { [llength $order] > 0 } {
-      lassign [[lindex $order end] getLocation] x y
-      lassign [[lindex $run 0] getLocation] first_x first_y
-      lassign [[lindex $run end] getLocation] last_x last_y
-      if { abs($last_x - $x) + abs($last_y - $y) < abs($first_x - $x) + abs($first_y - $y) } {
-        set run [lreverse $run]
-      }
-    }
-    lappend order {*}$run
-  }
 }
+set order [scan_group_order $domains $group_of]
+set tree_order [scan_group_order $domains $tree_group_of]
 
 # Cut the order into balanced chains
 set chains [scan_cut $order $chain_count]
@@ -347,10 +383,12 @@ set chains $fixed_chains
 # Compare the hops with those of the plain placement order
 set microns [$block getDbUnitsPerMicron]
 lassign [scan_hops [scan_cut $placement_order $chain_count] $group_of] placement_crossings placement_length
+lassign [scan_hops [scan_cut $tree_order $chain_count] $group_of] tree_crossings tree_length
 lassign [scan_hops $chains $group_of] crossings length
 set hop_count [expr { $flop_count - $chain_count }]
-puts [format "scan_stitch: %d of %d hops join different clock groups, %.0f um of hops (placement order: %d, %.0f um)" \
-  $crossings $hop_count [expr { $length / $microns }] $placement_crossings [expr { $placement_length / $microns }]]
+puts [format "scan_stitch: %d of %d hops join different clock leaves, %.0f um of hops (tree group order: %d, %.0f um; placement order: %d, %.0f um)" \
+  $crossings $hop_count [expr { $length / $microns }] $tree_crossings [expr { $tree_length / $microns }] \
+  $placement_crossings [expr { $placement_length / $microns }]]
 
 # Stitch each chain and drive its scan_out
 set scan_enable [scan_port_net $block scan_en]
@@ -359,6 +397,23 @@ set lockup_count 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lindex $chains $chain]
   set previous_net [scan_port_net $block "scan_in\[$chain\]"]
+
+  # Buffer the scan input at its port
+  # Port buffering skips scan_in, which the RTL leaves unread, so the chain's
+  # first flop would otherwise drive the port's wire from inside the core.
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  if { $previous_net == [$in_term getNet] } {
+    regexp {_ASAP7_75t_\w+$} [[[lindex $members 0] getMaster] getName] suffix
+    set buffer [scan_add_cell $block "BUFx2$suffix" "scan_in_buffer_$chain" [lindex $members 0]]
+    set pin_box [$in_term getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * [$block getDbUnitsPerMicron]) }]
+    set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * [$block getDbUnitsPerMicron]) }]
+    $buffer setLocation $x $y
+    [$buffer findITerm A] connect $previous_net
+    set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm Y] connect $previous_net
+  }
   set previous_inst NULL
   set lockups 0
   foreach inst $members {

@@ -35,14 +35,15 @@ RTL_SOURCES      := design.json $(shell jq -r '.files[]' design.json)
 SYNTH_INPUTS     := $(RTL_SOURCES) flow/sfb_clock_gate.v constraints/flow.sdc
 FLOORPLAN_INPUTS := constraints/func.sdc flow/pins.tcl flow/pin_order.txt flow/post_floorplan.tcl flow/scan_swap.tcl \
                     flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl
-GLOBAL_INPUTS    := flow/post_global_place.tcl flow/scan_stitch.tcl
+GLOBAL_INPUTS    :=
 PLACE_INPUTS     :=
-CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl
 GRT_INPUTS       := flow/pre_global_route.tcl
 ROUTE_INPUTS     :=
+ECO_INPUTS       := flow/eco.tcl flow/pre_global_route.tcl
 FINAL_INPUTS     := flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place-gp place cts grt route final gds views FORCE
+.PHONY: synth floorplan place-gp place cts grt route eco fill final gds views FORCE
 FORCE:
 
 $(STAMPS):
@@ -71,7 +72,8 @@ $(eval $(call stage_stamp,place,place_gp,$(PLACE_INPUTS),Placement))
 $(eval $(call stage_stamp,cts,place,$(CTS_INPUTS),Clock tree))
 $(eval $(call stage_stamp,grt,cts,$(GRT_INPUTS),Global routing, 'route cores $(ROUTE_CORES)'))
 $(eval $(call stage_stamp,route,grt,$(ROUTE_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
-$(eval $(call stage_stamp,final,route,$(FINAL_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
+$(eval $(call stage_stamp,eco,route,$(ECO_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
+$(eval $(call stage_stamp,final,eco,$(FINAL_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
 
 # Stages
 synth: $(FLOW_RESULT)/1_synth.odb
@@ -105,10 +107,24 @@ $(FLOW_RESULT)/5_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_RESULT)/4_cts.odb
 	@echo "Routing globally"
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_1_grt
 
-route: $(FLOW_RESULT)/5_route.odb
-$(FLOW_RESULT)/5_route.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/5_1_grt.odb
-	@echo "Routing in detail and filling"
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router's result is kept apart from the repaired one
+route: $(FLOW_RESULT)/5_2_route_drt.odb
+$(FLOW_RESULT)/5_2_route_drt.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/5_1_grt.odb
+	@echo "Routing in detail"
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route
+	mv $(FLOW_RESULT)/5_2_route.odb $@
+
+# Repair the routed design with extracted parasitics and route the changes
+eco: $(FLOW_RESULT)/5_2_route.odb
+$(FLOW_RESULT)/5_2_route.odb: $(STAMPS)/eco.sum $(FLOW_RESULT)/5_2_route_drt.odb
+	@echo "Repairing the routed design"
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+
+fill: $(FLOW_RESULT)/5_route.odb
+$(FLOW_RESULT)/5_route.odb: $(FLOW_RESULT)/5_2_route.odb
+	@echo "Filling the routed design"
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULT)/6_final.odb
 $(FLOW_RESULT)/6_final.odb: $(STAMPS)/final.sum $(FLOW_RESULT)/5_route.odb
@@ -144,8 +160,8 @@ synth-units: $(STAMPS)/synth.sum
 # The checks read whatever database the stages left, and never rebuild it.
 FLOORPLAN_ODB  ?= $(FLOW_RESULT)/3_3_place_gp.odb
 FLOORPLAN_EDIT ?=
-FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA REPORTS_DIR SFB_PIN_ORDER SFB_SCAN SFB_UTILIZATION \
-	SFB_UTILIZATION_MAX MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_SETTINGS := DIE_AREA CORE_AREA REPORTS_DIR SFB_PIN_ORDER SFB_SCAN SFB_SCAN_STITCH SFB_UTILIZATION \
+	MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 .PHONY: check-floorplan
 check-floorplan:

@@ -22,6 +22,26 @@ proc setting {name} {
 puts "Checking [file tail $::env(FLOORPLAN_ODB)]"
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
+
+# Stitch the chains of a database from before the clock stage
+# The flow stitches at the clock stage, so a placed database gets the same
+# script here and its chains are traced below.
+set stitched_here 0
+if {[setting SFB_SCAN]} {
+    set stitched_here 1
+    foreach inst [$block getInsts] {
+        set si [$inst findITerm SI]
+        if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+            set stitched_here 0
+            break
+        }
+    }
+    if {$stitched_here} {
+        puts "Stitching the chains with [file tail [setting SFB_SCAN_STITCH]], as the clock stage does"
+        source [setting SFB_SCAN_STITCH]
+    }
+}
+
 if {[info exists ::env(FLOORPLAN_EDIT)] && $::env(FLOORPLAN_EDIT) ne ""} {
     puts "Applying [file tail $::env(FLOORPLAN_EDIT)]"
     source $::env(FLOORPLAN_EDIT)
@@ -100,9 +120,10 @@ report outline $problems [format "die %.3f x %.3f um, core %.3f x %.3f um" \
     [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
     [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
 
-# Check utilization of the free core area, at synthesis and as placed
-# The outline is sized from the synthesized area, and the placed figure
-# includes scan flops, port buffers and placement repair.
+# Check utilization of the free core area
+# The target holds for the routed design, whose cells include scan flops, the
+# clock tree and every repair and hold buffer. An earlier database may only
+# lie below the target's upper bound.
 set problems {}
 set free_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $macro_area}]
 set placed_util [expr {$cell_area / $free_area}]
@@ -120,17 +141,26 @@ if {$synth_area == 0.0} {
 }
 set synth_util [expr {$synth_area / $free_area}]
 set target [setting SFB_UTILIZATION]
-set ceiling [setting SFB_UTILIZATION_MAX]
-if {abs($synth_util - $target) > 0.02} {
-    lappend problems [format "synthesized utilization is %.1f%%, the outline was sized for %.1f%%" \
-        [expr {100 * $synth_util}] [expr {100 * $target}]]
+
+# Tell a routed database by its signal wires
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
 }
-if {$placed_util > $ceiling} {
-    lappend problems [format "placed utilization is %.1f%%, above %.1f%%" \
-        [expr {100 * $placed_util}] [expr {100 * $ceiling}]]
+if {$routed && abs($placed_util - $target) > 0.02} {
+    lappend problems [format "routed utilization is %.1f%%, the outline was sized for %.1f%%" \
+        [expr {100 * $placed_util}] [expr {100 * $target}]]
 }
-report utilization $problems [format "%.1f%% synthesized, %.1f%% placed (%.0f um2 of cells in %.0f um2)" \
-    [expr {100 * $synth_util}] [expr {100 * $placed_util}] $cell_area $free_area]
+if {!$routed && $placed_util > $target + 0.02} {
+    lappend problems [format "placed utilization is %.1f%%, above %.1f%% before routing" \
+        [expr {100 * $placed_util}] [expr {100 * ($target + 0.02)}]]
+}
+report utilization $problems [format "%.1f%% synthesized, %.1f%% %s (%.0f um2 of cells in %.0f um2)" \
+    [expr {100 * $synth_util}] [expr {100 * $placed_util}] [expr {$routed ? "routed" : "placed, not routed"}] \
+    $cell_area $free_area]
 
 # Sort the RAMs by master and by the index in their names
 set rams {}
@@ -569,6 +599,9 @@ if {[setting SFB_SCAN]} {
         lappend problems "chain lengths $lengths differ by more than one"
     }
     set chain_summary "[dict size $scan_flops] scan flops in chains of $lengths"
+    if {$stitched_here} {
+        append chain_summary ", stitched by this check"
+    }
 } else {
     set chain_summary "scan is off in the settings"
 }

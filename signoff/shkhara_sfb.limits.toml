@@ -90,3 +90,17 @@ min = 3.0
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 7
+
+# Outline at base RTL freeze: 49% placed utilization, standard cells over the
+# core less the RAMs, from about 20,300 um2 of placed standard cells and
+# 8,730 um2 of RAM, with a 2.16 um ring, 1.5 times wider than tall
+[[goal]]
+figure = "die_area_um2"
+min = 51000
+max = 53500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51

@@ -43,7 +43,7 @@ load_ff = 4.0
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+reason = "scan flops are swapped in at the floorplan and stitched by clock leaf after the clock tree is built"
 
 # Chains that cross from clk to reg_clk pass a lockup latch
 [[allow]]
@@ -122,10 +122,10 @@ reason = "a latch and an AND on the clock; mutants reach the gate through its en
 # Outline fixed at the base RTL freeze
 [[goal]]
 figure = "die_width_um"
-min = 255.95
-max = 255.97
+min = 278.63
+max = 278.65
 
 [[goal]]
 figure = "die_height_um"
-min = 170.63
-max = 170.65
+min = 185.75
+max = 185.77
