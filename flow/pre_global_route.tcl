@@ -5,8 +5,8 @@
 # derate, yet its first detailed routing round ended with 423,187 violations,
 # most of them on M2 to M4 near cell pins. A derate steers the global routes
 # away from the tiles that the detailed router cannot finish.
-set_global_routing_layer_adjustment M2-M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -signal M2-M7
 
 # Repair hold with a margin for the routed clock tree
