@@ -465,6 +465,12 @@ module sfb_tb;
   bit fabric_prev_last = 0;
   logic [41:0] fabric_prev_addr = '0;
   logic [255:0] fabric_prev_data = '0;
+  bit fabric_beat1_due = 0;
+  bit fabric_beat1_late = 0;
+  longint fabric_beat0_cycle = 0;
+  int fabric_lines = 0;
+  int fabric_beat_gaps = 0;
+  longint fabric_gap_worst = 0;
 
   int reset_low_edges = 0;
   int reset_active_edges = 0;
@@ -489,6 +495,8 @@ module sfb_tb;
     flit_beat = 0;
     transmit_prev_valid = 1'b0;
     fabric_have_beat0 = 1'b0;
+    fabric_beat1_due = 1'b0;
+    fabric_beat1_late = 1'b0;
     fabric_prev_valid = 1'b0;
   endfunction
 
@@ -686,6 +694,24 @@ module sfb_tb;
       fail("fab_wr_valid before START");
     end
 
+    // Count lines whose beat 1 is not presented in the cycle after beat 0 is accepted
+    // A late beat 1 is counted and reported as the figure wr_beat_gaps, not failed, because the
+    // base revision's decline merger breaks this rule and a failing run would stop the sign-off's
+    // gate-level and mutant checks.
+    if (fabric_beat1_due) begin
+      fabric_beat1_due = 1'b0;
+      if (!(fab_wr_valid && fab_wr_last)) begin
+        fabric_beat_gaps++;
+        fabric_beat1_late = 1'b1;
+      end
+    end
+    if (fabric_beat1_late && fab_wr_valid && fab_wr_last) begin
+      fabric_beat1_late = 1'b0;
+      if (cycle - fabric_beat0_cycle - 1 > fabric_gap_worst) begin
+        fabric_gap_worst = cycle - fabric_beat0_cycle - 1;
+      end
+    end
+
     // Assemble whole writes
     if (fab_wr_valid && fab_wr_ready) begin
       if (!fabric_have_beat0) begin
@@ -695,6 +721,9 @@ module sfb_tb;
           fabric_addr = fab_wr_addr;
           fabric_data0 = fab_wr_data;
           fabric_have_beat0 = 1'b1;
+          fabric_beat1_due = 1'b1;
+          fabric_beat0_cycle = cycle;
+          fabric_lines++;
         end
       end else begin
         if (!fab_wr_last) begin
@@ -1147,6 +1176,9 @@ module sfb_tb;
     model.final_check();
     $display("[%0d] %0d flits, %0d lines accepted since reset, %0d errors", cycle,
              flit_start_log.size(), model.count[COUNT_ACCEPTED], model.errors);
+    $display("fab_wr beat 1 late for %0d of %0d declined lines, by up to %0d cycles", fabric_beat_gaps,
+             fabric_lines, fabric_gap_worst);
+    $display("FIGURE wr_beat_gaps %0d", fabric_beat_gaps);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin

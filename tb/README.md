@@ -6,6 +6,12 @@ every flit header, data beat, fabric write and counter read. The far die, the fa
 are models inside the testbench, with their answers, credit returns and ready signals set by each run. A run ends
 with `BENCH PASS` when the model found no error and every line has drained.
 
+Every run also counts the declined lines whose beat 1 on `fab_wr` is not presented in the cycle after beat 0 is
+accepted (Shkhara-SFB interface, Fabric write channel) and prints the count as `FIGURE wr_beat_gaps N`. The count
+does not fail the run, because the base revision's decline merger breaks that rule and a failing run would stop the
+sign-off's gate-level and mutant checks. The sign-off goal on `bench_max_wr_beat_gaps`, the largest count over the
+runs, carries the miss instead, and `signoff/pending` lists it.
+
 You choose a run with `+test=NAME` and `+seed=N`. The twelve runs that sign-off uses are listed in `design.json`,
 and the sign-off command builds and runs them all:
 
