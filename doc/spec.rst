@@ -495,6 +495,34 @@ retires it. A later write to the same line is linked behind the declined entry
 and becomes READY only at that retirement. The fabric therefore holds the
 declined data before the later write leaves for the far die.
 
+The merger finishes at most one line in three cycles, and three lines per flit
+needs one in 2.67. It asks for a line's header only after the previous line's
+beat 1 read has been accepted, and the request is looked up in the entry
+locators for one cycle before the header lane can grant it. Beat 0 is read
+with the header, and beat 1 in the next cycle. The beat 0 read is also refused
+about once for each line, because the line that ingress accepts into the
+entry just freed writes group 0 in that first cycle. The refusal falls in the
+cycle of the locator lookup, so it costs nothing beyond it.
+
+Traffic that the far die declines in full therefore gets less than three
+lines per flit in the base revision. Declined lines fill the tracker, ingress
+takes a new line only when the merger retires one, and many flits leave with
+fewer than three lines. The decline_all run measures 2.493 lines per flit on
+the frozen RTL (commit 49ce5ae), and 2.493 to 2.547 over seeds 1 to 8 (commit
+a33a083, with the same RTL and stimulus). In its
+measuring window of 1,784 cycles the merger finished 483 of 530 lines three
+cycles after the line before, and the group 0 write refused its beat 0 read
+in 505 cycles. A faster merger changes the RTL, so it belongs in the final
+revision's RTL patch and not in the base revision. The run record Decline
+merger on the frozen RTL gives the trace and the changes that were tried.
+
+The merger moves beat 0 to ``fab_wr`` as soon as beat 0 and the address are
+in, and does not wait for beat 1. Beat 1 can therefore come later than the
+cycle after beat 0 is accepted, which the interface document forbids (section
+Fabric write channel). The testbench counts these lines in every run as the
+figure ``wr_beat_gaps``, and the sign-off goal of 0 on its largest value over
+the runs is not met in the base revision.
+
 
 Registers
 =========
@@ -870,9 +898,10 @@ Each line RAM does one access a cycle. At three lines per flit each group
 takes three writes per eight cycles. Fresh lines are read from the store, so
 the group's other five cycles serve reissues, released successors, evicted
 lines and decline reads. When the far die declines all lines, a group does
-three writes and three decline reads per eight cycles. Note that the
-decline_all run still measures less than three lines per flit under this
-traffic (Shkhara-SFB design review, finding 4).
+three writes and three decline reads per eight cycles. That leaves room for
+three lines per flit (Shkhara-SFB design review, finding 4), but in the base
+revision the decline merger sets a lower rate, as section Decline merger
+describes.
 
 Cycle budgets
 -------------

@@ -153,3 +153,14 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 156,806 routing rule violations (sign-off), 12,367 DRC markers in 94
        of 468 windows
      - 61.4% placed utilization; 94.61 mW, IR drop 2.33%
+   * - Decline merger on the frozen RTL (``decline_merger.rst``)
+     - 49ce5ae (testbench), frozen RTL
+     - 192
+     - RTL bench only: decline_all 2.493 lines per flit, beat 1 late for
+       57 of 1,100 declined lines, 87 of 204 in reset_reg
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
