@@ -91,8 +91,16 @@ The block is one flat level, so the sign-off timing is the flat timing.
   overflow (`runs/scan_groups.rst`).
 - Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
   density of the tracker band was not lowered.
-- Decline-all traffic (review finding 4) runs at 2.493 lines per flit, below the 3.0 that the store was meant to
-  restore.
+- Decline-all traffic (review finding 4) runs at 2.493 lines per flit in the decline_all run, 2.493 to 2.547 over
+  seeds 1 to 8, below the 3.0 that the store was meant to restore. The decline merger finishes at most one line in
+  three cycles, because it asks for a line's header only after the previous line's beat 1 read and the header lane
+  grants the request one cycle after its locator lookup. The specification states this rate and its cause (section
+  Decline merger), since the base RTL is frozen. Merger changes tried on a branch reached 2.938 and were not taken, and
+  a faster merger belongs in the final revision's RTL patch (run record Decline merger on the frozen RTL).
+- The decline merger breaks the rule that beat 1 of a declined line follows on `fab_wr` in the cycle after beat 0 is
+  accepted (Shkhara-SFB interface, Fabric write channel). The testbench counts the late lines without failing: 57 of
+  1,100 in decline_all, 42 of 184 in random, 87 of 204 in reset_reg, up to 6 cycles late. The sign-off goal of 0 on
+  `bench_max_wr_beat_gaps` fails with 87 and is listed in `signoff/pending`.
 - The sign-off mutant check leaves three survivors that change nothing at the ports, by the reasons in `tb/README.md`
   (not proved).
 - The final drop (latency-critical class) is not built.
