@@ -507,9 +507,8 @@ cycle of the locator lookup, so it costs nothing beyond it.
 Traffic that the far die declines in full therefore gets less than three
 lines per flit in the base revision. Declined lines fill the tracker, ingress
 takes a new line only when the merger retires one, and many flits leave with
-fewer than three lines. The decline_all run measures 2.493 lines per flit on
-the frozen RTL (commit 49ce5ae), and 2.493 to 2.547 over seeds 1 to 8 (commit
-a33a083, with the same RTL and stimulus). In its
+fewer than three lines. The decline_all run measures 2.493 lines per flit,
+and 2.493 to 2.547 over seeds 1 to 8, on the frozen RTL (commit 49ce5ae). In its
 measuring window of 1,784 cycles the merger finished 483 of 530 lines three
 cycles after the line before, and the group 0 write refused its beat 0 read
 in 505 cycles. A faster merger changes the RTL, so it belongs in the final

@@ -3,7 +3,7 @@ Decline merger on the frozen RTL
 
 The decline_all bench run (``+test=decline_all +seed=5``) measures 2.493 lines
 per flit on the frozen RTL, where review finding 4 expects 3.0. Over seeds 1 to
-8 it gives 2.493 to 2.547. The trace figures below come from a probe that was
+8 it gives 2.493 to 2.547 (commit 49ce5ae). The trace figures below come from a probe that was
 bound into the testbench in a build folder and not committed. It recorded
 every line RAM request, header request and ingress stall of the run, and the
 counts are taken over the run's measuring window (phase 1 of the first part,
@@ -118,7 +118,9 @@ counts the late lines in every run and prints them as ``FIGURE wr_beat_gaps``
      - 0
      - 0
 
-The workload, latency, credits and hotline runs decline no line. The sign-off
+Over decline_all seeds 1 to 8, beat 1 is late for 49 to 74 of 1,100 lines, by
+up to 7 cycles (seed 4), and the rate is 2.493 to 2.547 lines per flit. The
+workload, latency, credits and hotline runs decline no line. The sign-off
 takes ``bench_wr_beat_gaps`` from the workload run, where it is 0, so the goal
 of at most 0 is set on ``bench_max_wr_beat_gaps``, the most over the runs. The
 goals check gives::
