@@ -60,6 +60,7 @@ opt -fast
 techmap
 dffunmap
 aigmap
+setundef -zero
 opt_clean
 stat
 write_aiger -zinit $work/miter.aig
