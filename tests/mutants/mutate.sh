@@ -57,14 +57,9 @@ a\
         edit sfb_line_buffer.v "$enable_line" \
             's/(read_p\[group\] | read_d\[group\])/(read_p[group] | ((group == 0) ? 1'"'"'b0 : read_d[group]))/'
         ;;
-    # alloc_target loads in every cycle
+    # alloc_target loads the port's target instead of the line's
     fault18)
-        edit sfb_ingress.v "$target_line" '/^ *alloc_target <= rec_target;$/{
-s/.*/        end/
-a\
-        alloc_target <= rec_target;\
-        if (alloc_load) begin
-}'
+        edit sfb_ingress.v "$target_line" 's/alloc_target <= rec_target;/alloc_target <= fab_req_target;/'
         ;;
     *)
         echo "mutate: unknown mutant $mutant" >&2
