@@ -78,7 +78,7 @@ elapsed=$(( $(date +%s) - start ))
 grep -E "i/o =|Invariant|Property proved|was asserted|Reached|timeout" "$work/abc.log" | sed 's/\x1b\[[0-9;]*m//g; s/^/prove:   /'
 
 if [ $status -eq 0 ] && grep -q "^Property proved" "$work/abc.log"; then
-    echo "mutant $mutant: PROVED, $module equal to its mutant at every output from an all-zero start ($elapsed s)"
+    echo "mutant $mutant: PROVED, no compared output of $module differs from its mutant, from an all-zero start ($elapsed s)"
 elif grep -q "was asserted in frame" "$work/abc.log"; then
     frame=$(sed -n 's/.*was asserted in frame \([0-9]*\).*/\1/p' "$work/abc.log" | head -1)
     echo "mutant $mutant: FAILED, $module differs from its mutant in cycle $frame ($elapsed s)"

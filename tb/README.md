@@ -29,14 +29,62 @@ and the sign-off command builds and runs them all:
 ## Mutants that no test can catch
 
 The sign-off mutant check draws its mutants from the RTL. Three of the survivors of its default draw change
-nothing at the ports, so no test is written for them. Each was applied by hand to a copy of the RTL and all twelve
-runs passed on it.
+nothing at the ports, so no test is written for them. Each is proved equal to the RTL instead, and you run the
+proofs with:
 
-| Mutant | Change | Why the ports cannot see it |
-|---|---|---|
-| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | In the RAM model, a line RAM output changes only at the edge that ends a read and holds through writes. The register, one cycle behind it, therefore loads the same value whether it is clocked every cycle or only after a read, so only the clock gate's power changes. |
-| 18 | the load condition of `alloc_target` in `sfb_ingress` inverted | The scheduler reads `alloc_target` only with `alloc_v`. The allocation cycle is a compare or wait cycle of the lookup, which never directly follows the acceptance of a first beat, so the target captured with that beat has not changed in the cycle before. The inverted register loads it there and holds it through the allocation cycle. |
-| 104 | the chip enable of line RAM 3 held at 1 | The RAM reads in idle cycles too. The read data register loads the RAM output only in the cycle after an accepted read, before an idle read can change it, and writes are unchanged, so only the RAM's power changes. |
+    make mutant-proofs
+
+The target prints one line per mutant with PROVED, FAILED or UNDECIDED and fails unless all three are proved.
+It runs outside CI, one proof at a time. Its run on the `mutants` build took 1,074 s in all, with 4.96 GB of
+memory at most, and the times below come from that run.
+
+| Mutant | Change | Unit | Compared at the unit's outputs | Result | Time |
+|---|---|---|---|---|---|
+| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | every output in every cycle, except `rd_p0_data` and `rd_d0_data`, which are compared while `rd_p0_data_v` or `rd_d0_data_v` is high | PROVED | 268 s |
+| 18 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 587 s |
+| 104 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 218 s |
+
+### How the proof works
+
+`tests/mutants/prove.sh` writes the mutated unit with `tests/mutants/mutate.sh`, which changes the mutant's line in a copy
+of the unit's RTL in the build folder. Yosys reads the unit and its mutant with their RAM models from
+`tb/models`, joins them in the miter of `tests/mutants/` (both copies get the same inputs), maps the RAMs to flops
+and writes the miter as an AIGER file. Yosys-abc then merges the flops that are equal in both copies by latch
+correspondence (`lcorr`) and runs PDR on what remains. PDR either finds an inductive invariant under which the
+miter's `differ` output never rises, which is a full proof for every cycle and every input sequence, or a trace
+in which it rises.
+
+Note the following conditions of the proofs:
+
+- Every flop and RAM bit of both copies starts at 0. The reset is a free input, so resets at any time, mid-traffic
+  ones too, are covered. A power-up state that cannot be reached from all zeros is not covered.
+- `scan_en` is held at 0, as in the `func` mode. The proofs say nothing about the `shift` mode.
+- Each clock gate is modelled as a clock enable on the flops that it clocks (`tests/mutants/ungate.awk`), which
+  is what the latch-based gate does when its enable settles while `clk` is low.
+- Every other input of the unit is free, so the proof does not rest on the rest of the block behaving well.
+
+`make mutant-proofs-fault` runs the same flow on two mutants that do change an output, and fails unless both are
+found. One holds the group 0 data register enable at `read_p[0]` alone, so a decline read returns stale data. The
+other loads `alloc_target` from `fab_req_target` instead of the line's record, so an allocation carries whatever
+target is on the port in its load cycle.
+
+In the run of both targets on the `mutants` build, the fault target found the first mutant in cycle 3 (289 s)
+and the second in cycle 6 (627 s).
+
+### Why equality at the unit's outputs is enough
+
+Mutant 104 changes no output of `sfb_line_buffer` in any cycle, so the rest of the block sees exactly the same
+inputs and the ports cannot differ.
+
+For mutant 6, the group 0 data bus can differ only in cycles in which neither valid is high. The packer loads
+`rd_p0_data` into a store slot or its hold register only when `rd0_arrive` is high, which needs
+`rd_p0_data_v`. A slot that is written for a fresh line (`fresh_alloc`) takes `fresh_data` instead, because
+`fresh_alloc` is set only with `fresh_first_write`. The decline merger loads `rd_d0_data` only under `slot_load`,
+which needs `rd_d0_data_v`. No other logic reads the bus.
+
+For mutant 18, `alloc_target` can differ only while `alloc_v` is low. The scheduler reads it in two places, the
+per-entry `line_target` registers, whose clock gates open on `alloc_select`, and the enqueue choice under
+`alloc_ready`. Both need `alloc_v`.
 
 Mutant 19, in the eviction choice of the packer's fresh-line store, makes a fresh line take two slots when an
 issue from a full store meets its arrival. The second slot never receives its last beat, so it stays locked and
