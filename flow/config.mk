@@ -78,9 +78,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
 # Global routing stops after 10 rounds of rip-up. Any overflow left goes to
 # the detailed router, and a run that has any is not taken on to it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# Repair slew, capacitance, setup and hold with global-route parasitics. The
-# hold margin is set in the stage's hook.
-export SKIP_INCREMENTAL_REPAIR = 0
+# No repair with global-route parasitics. On the 49% outline its setup repair
+# took 40 minutes for 446 endpoints, and its hold repair, with each buffer
+# routed again, placed 10 buffers in 16 minutes for 12,261 endpoints. Setup,
+# hold, slew and capacitance are repaired on the routed design instead, with
+# extracted parasitics, where the same repairs take minutes.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing and reports
 # Antenna repair after detailed routing is skipped. The repair can insert

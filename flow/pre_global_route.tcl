@@ -8,11 +8,3 @@
 set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -signal M2-M7
-
-# Repair hold with a margin for the routed clock tree
-# The repair after global routing sees the tree's wires only as estimates. On
-# the first routed run, hold at sign-off came out up to 66 ps below the flow's
-# last figure, mostly through routing faults on the clock leaves. The margin
-# covers the part that clean routing leaves, and the routed design's repair
-# stage closes the rest with extracted parasitics.
-set ::env(HOLD_SLACK_MARGIN) 20
