@@ -4,13 +4,14 @@ MODEL_DIR     := model/murphi
 MODEL_OUT     := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
-MODELS        := sfb_link sfb_ingress
+MODELS        := sfb_link sfb_ingress sfb_classes
 RUMUR_FLAGS   := --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CFLAGS  := -O2 -mcx16 -pthread
 
 # Planted faults that each model must report
 FAULTS_sfb_link    := 1 2 3
 FAULTS_sfb_ingress := 1 2 3 4 5 6 7 8
+FAULTS_sfb_classes := 1 2 3 4 5 6 7 8
 
 .PHONY: model model-faults model-tools
 
