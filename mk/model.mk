@@ -51,3 +51,18 @@ model-faults: model-tools
 	    echo "model-faults: $$name FAULT $$fault FAIL, not found"; exit 1; \
 	  fi; \
 	done
+
+# Build the final revision's reference model with its own cases, each bad case expected to fail
+REF_CHECK_OUT := $(BUILD)/model_check
+
+.PHONY: model-ref-check
+model-ref-check:
+	@command -v verilator >/dev/null || { echo "model-ref-check: verilator not found"; exit 1; }
+	@mkdir -p $(REF_CHECK_OUT)
+	@echo "model-ref-check: building sfb_ref_final_check"
+	@verilator --binary -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -j 2 --Mdir $(REF_CHECK_OUT) \
+		--top-module sfb_ref_final_check model/sfb_ref.sv model/sfb_ref_final.sv \
+		tests/model/sfb_ref_final_check.sv > $(REF_CHECK_OUT)/build.log 2>&1 || \
+		{ tail -20 $(REF_CHECK_OUT)/build.log; exit 1; }
+	@$(REF_CHECK_OUT)/Vsfb_ref_final_check | grep -v '^- ' | tee $(REF_CHECK_OUT)/run.log
+	@grep -q "MODEL CHECK PASS" $(REF_CHECK_OUT)/run.log

@@ -49,3 +49,59 @@ issue from a full store meets its arrival. The second slot never receives its la
 the store loses a slot for good. The `credits` run makes that meeting, sweeping the credit return that releases
 the issue across the arrival, and then stalls the adapter. With a slot lost, six lines issue instead of seven,
 and the credit count that it reads back is one too high.
+
+## Runs of the final revision
+
+The final revision's testbench is a patch to this one and is not written yet, so none of the runs below has been
+run. It compiles `model/sfb_ref_final.sv` after `model/sfb_ref.sv` and checks against the class `sfb_ref_final`,
+which extends the base model. The testbench calls it as follows:
+
+| Event at the pins | Call |
+|---|---|
+| first beat of a line accepted | `accept_line` with the sampled `fab_req_class` |
+| line header in beat 0 | `header_line` with bit 55 and the reissue bit |
+| credit field of a `d2d_rx` beat | `credit_return` with its class bit and the credits that the clamp discards |
+| CREDIT_LIMIT or CRITICAL_LIMIT write | `set_limit`, ignored by the model after START as by the bridge |
+| START written | `start` |
+| core reset | `restart_classes` |
+| CRITICAL_ACCEPTED or CRITICAL_ISSUED read | `check_critical_counter` |
+
+Responses, data beats, fabric writes and the base counters use the base model's calls. The model checks each
+header's class against the line's, each pool's sends against its limit and its returns, and the share count of a
+target. It judges an issue against the share only where the pins show whether the other class could issue: a line
+of that class accepted earlier with no older write, or accepted at least four cycles before the earliest possible
+issue while no tag set has been full, with the pool's credit returned before that issue. The exact share is checked only on targets for which
+the run calls `check_share`, because it needs the headers to that target in issue order. A run gets that order by
+sending every line to the target through a header read, with at least 16 later lines to a target without credit
+so that none of them is in the fresh-line store or among the recent addresses. `make model-ref-check` builds the
+model with a small set of good and bad header sequences and requires each bad one to be reported.
+
+Every base run is also run on the final revision, with all traffic in the base class, and must pass unchanged,
+except that the `credits` run checks class 1 returns and requests as the final revision takes them.
+
+| Run | What it covers | Pass condition |
+|---|---|---|
+| `latency` | lone lines of each class on an idle bridge, a critical line to a target whose base lines wait for base credit, and a base line while critical lines wait for critical credit | `FIGURE idle_latency_cycles` printed for each class, at most 7 |
+| `workload_mixed` | sustained traffic with one line in four critical, spread over all targets, both pools funded, at the covered round trip | `FIGURE lines_per_flit` of 3.0 |
+| `share` | a steady critical stream to one target with base lines queued and both pools funded, then base credits held at zero, then one base return | first sends to the target run critical, critical, critical, base exactly. With no base credit, critical lines go on at their credit rate and the share count holds. After the return the base line goes after 3 - count critical issues, so no base turn is lost |
+| `share_no_base_credit` | a critical stream to a target whose base pool is zero, with other targets running | critical lines issue at the rate of their returns, base lines to the target wait, other targets are not held |
+| `credits_final` | a credit of each pool returned in cycle n, back-to-back issues to one target in both pools, clamping in each pool, returns of one class with only lines of the other class waiting | a header that uses the return in n+3 (issue decision n+1), exactly one line of each class on one credit in each pool, CREDIT_COUNT and CRITICAL_COUNT read back exact, CREDIT_OVERFLOWS counts clamps of both pools |
+| `ordering_classes` | writes of both classes to one line in both orders, with the older write retried, declined and acknowledged, and the retirement swept across the later write's lookup as in `ordering` | each line delivered once, in acceptance order whatever its class, and every entry free at the end |
+| `retry_classes` | retried lines of both classes interleaved by age, a critical line taken to the retry limit and declined, and a reissue meeting a critical first send | reissues oldest first across classes, each with its class bit and a credit from its own pool, the declined critical line written to the fabric before a later write to it is sent |
+| `regs_final` | CRITICAL_LIMIT and CRITICAL_COUNT reset values and fields, the freeze at START, ID, CRITICAL_ACCEPTED and CRITICAL_ISSUED | ID reads 0x5FB00200, CRITICAL_LIMIT resets to 8 and ignores writes after START |
+| `reset_core_classes` | `rst_n` alone with lines of both classes in flight and a far die that keeps answering, then a `fab_req` line and a register access in the first cycle after release | no new line retires on an old answer, no count passes its limit in either pool, returns of both classes are discarded until START, critical limits read 8 again, the fabric sees only whole writes |
+| `reset_reg_classes` | `reg_rst_n` alone with lines of both classes in flight, then a register access in the first `reg_clk` cycle after release | traffic of both classes, both pools and the share counts untouched, the access served |
+| `protocol_classes` | the counterexamples of the class model below, driven at the pins | each case as stated |
+
+The planted faults of `sfb_classes` gave these counterexamples, and each is a directed case of `protocol_classes`.
+
+| Fault | Counterexample | Case at the pins |
+|---|---|---|
+| 1 | base line B1 issued and retried, base line B2 waiting without credit, three critical issues with B2 able, then B1's reissue takes the last base credit while the base turn is due | the next critical line still issues. It is not held for a base credit |
+| 2 | a base write waits behind a critical write to its line while critical lines issue, then is released | the share count does not advance while the base write waits, and after its release it issues after three critical issues |
+| 3 | a critical issue, then a base issue while the critical pool is empty, then critical lines return | the base issue clears the share count, so three critical issues come before the next base issue |
+| 4 | a critical line retried and reissued with credit in both pools | the reissue takes a critical credit, and CREDIT_COUNT is unchanged |
+| 5 | a critical write behind a base write to its line, released when the base write is acknowledged | the released line carries class 1 and takes a critical credit |
+| 6 | a critical write behind an unanswered base write to its line | the critical write is not sent until the base write retires |
+| 7 | a base line and a younger critical line both retried | the base line is reissued first |
+| 8 | a critical return to a target whose base pool is empty, with base lines waiting | CRITICAL_COUNT rises, CREDIT_COUNT does not, and no base line is sent on it |
