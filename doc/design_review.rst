@@ -13,8 +13,8 @@ same way.
 
 A status of pass means that the named bench runs pass at 192 tracker entries,
 and planned means that the covering test or run has not been run yet. The
-bench runs are named by their ``+test`` value, and ``make model`` runs the two
-Murphi models.
+bench runs are named by their ``+test`` value, and ``make model`` runs the
+three Murphi models.
 
 
 Plan review
@@ -114,7 +114,8 @@ Plan review
        target can issue. The base credit test then sits in the single-cycle
        issue loop, which is timed with it.
      - final-revision bench runs with base credits held at zero and with both
-       pools funded
+       pools funded (share, share_no_base_credit, protocol_classes). Class
+       model, which finds its fault 1 on this case.
      - planned
    * - 7
      - With 9-bit sequence numbers, lines A (100) and B (400) to a target

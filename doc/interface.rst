@@ -44,7 +44,8 @@ Fabric request, west edge
      - in
      - 1
      - stash class, sampled on the first beat (0 base, 1 latency-critical).
-       The base revision treats all writes as base class.
+       The base revision treats all writes as base class. The final revision
+       gives the line this class for all its sends.
    * - ``fab_req_last``
      - in
      - 1
@@ -295,7 +296,8 @@ oldest issue first.
      - tracker entry, returned in the response
    * - 55
      - class
-     - reserved for the final drop, 0 in the base revision
+     - 0 in the base revision. Final revision only: the line's class, 1 for
+       latency-critical, on every send of the line including reissues.
    * - 56
      - reissue
      - 1 when the line has been sent before
@@ -334,8 +336,9 @@ credit return and one response. The two are independent.
      - credits returned, 1 to 31 (0 returns none)
    * - 10
      - credit class
-     - reserved for the final drop. The base revision ignores a return with
-       this bit at 1.
+     - The base revision ignores a return with this bit at 1. Final revision
+       only: 0 returns the credits to the base pool of the credit target, 1 to
+       its critical pool.
    * - 15:11
      - zero
      -
@@ -442,11 +445,19 @@ C means that a write of any value clears the register.
      - RO
      - 0
      - Bits 7:0, base-class credit count of target t
-   * - 0x30 to 0x4F
-     - reserved
+   * - 0x30 + t
+     - CRITICAL_LIMIT[t]
+     - RW
+     - 8
+     - Final revision only, reads 0 in the base revision. Bits 7:0,
+       critical-class credit limit of target t. Writes are ignored after
+       START until the next core reset.
+   * - 0x40 + t
+     - CRITICAL_COUNT[t]
      - RO
      - 0
-     - critical-class limits and counts of the final drop
+     - Final revision only, reads 0 in the base revision. Bits 7:0,
+       critical-class credit count of target t
    * - 0x50
      - LINES_ACCEPTED
      - C
@@ -503,8 +514,23 @@ C means that a write of any value clears the register.
      - C
      - 0
      - ``fab_req`` beats dropped
+   * - 0x5B
+     - CRITICAL_ACCEPTED
+     - C
+     - 0
+     - Final revision only, reads 0 in the base revision. Lines accepted with
+       ``fab_req_class`` at 1.
+   * - 0x5C
+     - CRITICAL_ISSUED
+     - C
+     - 0
+     - Final revision only, reads 0 in the base revision. Issues of critical
+       lines, first sends and reissues.
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. In the final revision, CREDIT_LIMIT and
+CREDIT_COUNT are the base pool, and the counters at 0x50 to 0x5A count lines
+and events of both classes. CREDIT_OVERFLOWS counts clamped returns of either
+pool.
 
 
 Latency and throughput
@@ -515,7 +541,10 @@ at ``fab_req`` to the cycle in which the flit beat carrying its header is on
 ``d2d_tx_data`` with ``d2d_tx_valid``. It must be at most 7 cycles, and the
 design gives 6, when the bridge is started, the target has credit,
 ``d2d_tx_ready`` is 1 and no other line is in the bridge. Lines waiting for
-another target's credit do not count as other lines for this bound.
+another target's credit do not count as other lines for this bound. In the
+final revision the bound holds for both classes, the credit is one of the
+line's own class, and lines waiting for a credit of the other class on the
+same target do not count as other lines either.
 
 With no retries, the bridge sustains three lines per flit (three lines in
 eight ``clk`` cycles) while the round trip stays within the tracker's
@@ -604,6 +633,44 @@ Where requests meet
        they throttle all ingress. The limit is derived in the specification,
        section Throughput limit for hot lines.
 
+In the final revision, these cases are added, and the cases above hold for
+each class and each pool.
+
+.. list-table:: Final revision only
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Lines of both classes to one target
+     - Critical lines issue first, and the base class keeps one issue in four
+       from the target's queues. The share count that decides each issue is
+       given in the Shkhara-SFB specification, section Final revision.
+   * - Critical lines to a target with no base credit
+     - Critical lines issue at the rate of their own credits, and the base
+       lines to the target wait for a base return.
+   * - Critical write behind an older base write to the line, or the reverse
+     - The later write is not sent until the older one has retired, after
+       its reissues or its fabric write. Writes to a line are delivered in
+       acceptance order whatever their classes.
+   * - Back-to-back issues to one target in both pools
+     - Each issue sees the counts left by the one before, in each pool. With
+       one credit left in each pool and lines of both classes, one line of
+       each class is sent and the rest wait for returns.
+   * - Credit return of either class and an issue to its target in one cycle
+     - The pool of the return's class becomes count + returned - granted for
+       a grant of that class, and the other pool is not changed by the
+       return. A return at the pin in cycle n counts from the issue decision
+       of n+1 in its own pool.
+   * - Retried critical line
+     - Reissued oldest first among the retried lines of both classes, with
+       its class bit, taking a credit from the critical pool. A critical line
+       at the retry limit, or declined, is written to the fabric like a base
+       line.
+   * - Retry head and a critical first send in one cycle
+     - The retry head is sent first when its own pool has a credit, whatever
+       the classes.
+
 
 Resets
 ======
@@ -630,7 +697,9 @@ the release, and it is served once the register-port reset has released.
      - All lines in flight are dropped. In reset ``fab_req_ready``,
        ``fab_wr_valid`` and ``d2d_tx_valid`` are 0 and ``d2d_rx`` is ignored.
        Core registers and counters return to their reset values. The register
-       front end is untouched.
+       front end is untouched. In the final revision this holds for lines of
+       both classes and for both pools, and returns of either class are
+       discarded until START.
    * - ``fab_req`` beat in the first cycle after core release
      - Not accepted. ``fab_req_ready`` can rise in the second cycle.
    * - ``d2d_rx`` beat in the first cycle after core release
@@ -642,10 +711,12 @@ the release, and it is served once the register-port reset has released.
        registers as reset. A request that arrives in reset waits until
        release and is then served, and a read returns the value after reset.
    * - Register access in the first cycle after core release
-     - Served. CREDIT_LIMIT and QUIET_CYCLES writes take effect.
+     - Served. CREDIT_LIMIT and QUIET_CYCLES writes take effect, and in the
+       final revision CRITICAL_LIMIT writes too.
    * - ``reg_rst_n`` alone, in traffic
      - ``reg_ack`` is 0 and no request reaches the core. Traffic, core
-       registers and counters are untouched.
+       registers and counters are untouched, in the final revision for both
+       classes.
    * - Register access in the first ``reg_clk`` cycle after release
      - Served. A request held through the release is served too.
 

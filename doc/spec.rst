@@ -953,27 +953,254 @@ lets more hot writes stay live and leaves fewer entries to other lines, and
 which moves every later event.
 
 
-Latency-critical class
-======================
+Final revision
+==============
 
-The final drop reads ``fab_req_class`` and carries the class in the header bit
-and the credit class bit above. The critical class has a separate per-target
-credit pool and ready queues, with limits and counts in the reserved
-registers. It issues ahead of the base class, but the base class keeps one
-issue in four for each target. The base turn counts only in a cycle in which a
-base line for that target can issue, that is, one that is ready and has a
-credit. Otherwise the critical line issues and the count does not advance, so
-a target with no base credit does not hold its critical lines. The drop is a
-second revision with the base outline and pins. ID then reads 0x5FB00200.
+The final revision adds a latency-critical stash class. A critical line has
+its own credit pool and ready queue for each target, and it issues ahead of
+the base class, except that the base class keeps one issue in four for each
+target. The revision is built from the frozen base sources with an RTL and
+testbench patch, in the base outline and with the base pins, and it adds about
+8% more logic (about 53% utilization). ID reads 0x5FB00200.
+
+Every rule of the sections above holds in the final revision unless this
+section changes it, and the sections above describe the base revision as it
+is built. The final revision changes only the class of a write, the credit
+pools, the ready queues, the issue selection and the registers. Ingress, the
+tag array, the overflow table, the free list, retirement forwarding, the line
+buffer, the fresh-line store, flit assembly, the decline merger, the sequence
+window, the quiet period, START, the clocks, scan and the floorplan do not
+look at the class and work as in the base revision. For example, the store
+evicts the oldest resident line that has not issued whatever its class, and a
+flit takes complete issued lines oldest issue first.
+
+Class of a write
+----------------
+
+The class is sampled from ``fab_req_class`` on the first accepted beat of a
+line, together with its address and target. A 0 marks a base write and a 1 a
+latency-critical write, and the value on the second beat is not read. The
+entry's class field holds the class until the entry retires, and every send of
+the line carries it, whether it is a first send, a release behind an older
+write, a fetch after eviction or a reissue. A declined critical line is
+written to the fabric like a base line, because ``fab_wr`` has no class.
+
+.. list-table:: Class fields
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Field
+     - Base revision
+     - Final revision
+   * - ``fab_req_class``
+     - read and ignored
+     - class of the line, sampled on the first beat
+   * - line header bit 55 (beat 0 bits 55, 119 and 183)
+     - 0
+     - class of the line in that header slot, 1 for critical
+   * - ``d2d_rx_data`` bit 10, credit class
+     - a return with the bit at 1 is ignored
+     - 0 returns to the base pool, 1 to the critical pool
+   * - ``d2d_rx_data`` bits 26:16, response
+     - entry and code
+     - unchanged. The response carries no class, and it applies to the entry
+       whatever its class.
+
+Credit pools
+------------
+
+Each target t has a base pool and a critical pool. The base pool is the base
+revision's count, with limit CREDIT_LIMIT[t] and count CREDIT_COUNT[t]. The
+critical pool has limit CRITICAL_LIMIT[t], which resets to 8, and count
+CRITICAL_COUNT[t]. Each pool follows the base revision's credit rules on its
+own. Both counts reset to 0 and are loaded from their limits by START, both
+limits are frozen from START until the next core reset, and returns before
+START are discarded. A return with bit 10 at 0 is added to the base pool of
+its target and one with bit 10 at 1 to the critical pool, each as count +
+returned - granted and set to its own limit when the result is above it.
+CREDIT_OVERFLOWS counts one for each clamped return of either pool. A send of
+a line takes one credit from the pool of its class and never from the other
+pool. Sends of class k to target t since START, less returns of class k to t,
+never exceed the limit of that pool.
+
+A return at the pin in cycle n counts in the issue decision of n+1 for its
+pool, as in the base revision, so a header that uses it can be on
+``d2d_tx_data`` in n+3. Each issue decision sees the counts left by the one
+before, in both pools. With one credit left in each pool of a target and
+lines of both classes ready, exactly one line of each class is sent before
+both wait for returns.
+
+Ready queues
+------------
+
+Each target has two ready queues, one for each class, built like the base
+revision's queue with a head register and a tail register. A line joins the
+queue of its own class and target when it becomes READY, at allocation or
+when the older write that it waits behind retires. A released line joins the
+queue of its own class, not that of the line it waited behind. Lines in one
+queue issue in the order in which they became READY.
+
+Issue selection
+---------------
+
+The scheduler still issues at most one line a cycle, gated by START and
+``pk_room``. In each cycle a class k can issue on target t when the class-k
+queue of t holds a line, the head included while it is being refilled, and
+the count of the class-k pool of t plus the class-k return registered at the
+port in that cycle is above zero. Each target then picks one class:
+
+#. the base class, when it can issue and either the critical class cannot or
+   the target's share count is 3,
+#. otherwise the critical class, when it can issue,
+#. otherwise none.
+
+The head of the picked queue is the target's candidate. When that head is
+being refilled in this cycle, the target has no candidate, and the other
+class does not take its place. The retry head wins when it is eligible, as in
+the base revision, and otherwise a round-robin over targets picks among the
+candidates.
+
+Each target has a 2-bit share count, which the core reset sets to 0. It
+changes only when the target issues from one of its queues:
+
+.. list-table:: Share count
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Issue to target t in the cycle
+     - Share count of t
+   * - a critical line from its queue, in a cycle in which the base class can
+       issue on t
+     - count + 1
+   * - a critical line from its queue, in a cycle in which the base class
+       cannot issue on t
+     - unchanged
+   * - a base line from its queue
+     - 0
+   * - a reissue of either class, or no issue to t
+     - unchanged
+
+While both classes can issue on a target at each of its issues, its queue
+issues therefore run critical, critical, critical, base, and the first base
+issue comes after 3 - count critical issues. A cycle in which no base line can
+issue does not use up the base turn. With no base line ready or no base
+credit, critical lines issue at the rate of their own credits, the count stays
+where it is, and the next base line that can issue goes at the target's next
+issue when the count is 3. With no critical line that can issue, base lines
+issue as in the base revision. A base line that can issue waits for at most
+three critical issues from the queues of its target, besides reissues and the
+turns of other targets.
+
+The rule is stated in issue order, which the pins do not always show. A flit
+takes complete lines oldest issue first, so a line that is complete in the
+fresh-line store at its issue, or that needs no header read because its
+address is among the recent ones, can leave ahead of an older issue whose
+fetch has not finished (section Line buffer and fresh-line store). When every
+line to a target is fetched with a header read, each fetch port serves them
+oldest issue first, and their headers leave in issue order.
+
+Reissues
+--------
+
+Retried lines of both classes form one retried set with one retry head, and
+they are reissued oldest first by acceptance sequence, whatever their class.
+A reissued line keeps its class. Its header has bit 55 set to its class and
+the reissue bit at 1, and it takes a credit from the pool of its class. The
+retry head is eligible when the pool of its own class on its target has a
+credit, and it then wins over the queue heads of both classes, so each
+reissue can delay a critical first send by one cycle. A retry head that waits
+for a credit of its class does not hold queue issues, and an older retried
+line that a later sweep finds displaces it, as in the base revision. Reissues
+leave the share count unchanged.
+
+RETRY_LIMIT applies to both classes. A critical line that is answered with
+decline, or with retry after its last allowed send, is declined and written
+to the fabric, and it retires when the fabric accepts its last beat.
+
+Writes to one line
+------------------
+
+The ordering check does not look at the class. A write to a line with a live
+older write of either class is linked behind the youngest of them and waits
+until that write retires, by its acknowledge or by the last ``fab_wr`` beat of
+its decline. A critical write behind an older base write to its line is
+therefore not sent until the base write has retired, after all its reissues
+or its fabric write, and a base write behind a critical write waits in the
+same way. Writes to one line are delivered in acceptance order whatever their
+classes. A waiting critical write is not an idle line, and the latency bound
+does not apply to it.
+
+Resets
+------
+
+A core reset alone drops the lines of both classes. Both counts of every
+target return to 0, both limits to their reset values and every share count to
+0. Returns of either class are discarded in reset, in the quiet period and
+before START, and START loads both pools. A register-port reset alone leaves
+both classes' traffic, the critical limits and counts and the share counts
+untouched. A register access in the first cycle after either reset is served
+as in the base revision, and a CRITICAL_LIMIT write in the first ``clk`` cycle
+after core release takes effect.
+
+Latency
+-------
+
+A line of either class meets the 7-cycle bound, and the design gives 6, by the
+pipeline of a fresh line with no added stage. The issue decision with both
+pools, the class pick and the share count stays in c4. The bound applies when
+the bridge is started, the line's own pool on its target has credit,
+``d2d_tx_ready`` is 1 and no other line is in the bridge. Lines that wait for a
+credit of another target, or of the other class on the same target, do not
+count as other lines. The single-cycle credit loop is wider than in the base
+revision and is kept inside ``sfb_scheduler`` with no port on it. Its slack is
+not known until the final revision is synthesized, and the estimate of 610 to
+690 ps in section Sizes and margins is for the base revision only.
+
+Registers
+---------
+
+The final revision uses the indices that the base revision reserves and two
+indices past the base counters. The full map is in the interface document,
+section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Index
+     - Contents in the final revision
+   * - 0x04
+     - ID, 0x5FB00200
+   * - 0x30 to 0x3F
+     - CRITICAL_LIMIT, critical-pool limits, reset 8, frozen after START
+       until the next core reset
+   * - 0x40 to 0x4F
+     - CRITICAL_COUNT, critical-pool counts
+   * - 0x5B, 0x5C
+     - CRITICAL_ACCEPTED and CRITICAL_ISSUED, 32-bit event counters cleared by
+       any write
+
+The base counters at 0x50 to 0x5A count lines and events of both classes.
+
+Verification of the final revision
+----------------------------------
+
+The reference model of the final revision, ``sfb_ref_final``, extends the base
+model with the class of each line, the header class bit, both credit pools and
+the share count. The runs that the final revision needs are listed in the
+document Shkhara-SFB testbench, section Runs of the final revision. The
+protocol model ``sfb_classes`` checks the rules of this section (section
+Protocol model checking).
 
 
 Protocol model checking
 =======================
 
 The ordering and replay rules were checked in two Murphi models before the RTL
-was written. ``make model`` compiles them with Rumur and runs them outside CI.
-It fails on any error and on a model that runs past five minutes. Neither
-model gives a counterexample for the design as modelled.
+was written, and the stash classes of the final revision in a third before its
+RTL. ``make model`` compiles them with Rumur and runs them outside CI. It
+fails on any error and on a model that runs past five minutes. No model gives
+a counterexample for the design as modelled.
 
 .. list-table::
    :header-rows: 1
@@ -993,6 +1220,12 @@ model gives a counterexample for the design as modelled.
        queue, 1 header read port
      - 1,169,658
      - about 72 s
+   * - ``sfb_classes``
+     - 3 entries, 3 lines, 2 targets with 1 credit in each pool, one base
+       issue in four, retry limit 1, 1 receive beat in flight, decline queue
+       of 1
+     - 3,495,726
+     - 208 s on two threads
 
 ``sfb_link`` is the message model. It holds the tracker, the ready queue, the
 retry selection, the credit count, the decline merger and a far die that may
@@ -1041,8 +1274,55 @@ specification:
   holds at the sequence window, and every send, a reissue included, takes a
   credit.
 
+``sfb_classes`` is the message model of the final revision. It holds the
+tracker with the class of each entry, the ready lines of each class and
+target, the share counts, the retry head with oldest-first selection and
+displacement, both credit pools of each target, the decline merger, and a far
+die with a buffer for each pool that may answer in any order and return a
+credit with its response or later. A message that a state does not expect is
+an error, such as a response for an entry that is not awaiting one, a return
+past a pool's limit, or a send to a pool with no buffer free. It checks that
+each line is delivered once with its own data and class, that writes to one
+line are delivered in acceptance order whatever their classes, that each line
+has one owner, that each pool's credits match the far die's buffers of that
+pool, and that the tracker always drains. An observer counts the critical
+issues that each target makes while a base line to it can issue, since its
+last base issue. A critical issue when that count stands at 3, or a base issue
+while a critical line can issue and the count is below 3, is an error. A
+target with a line that can issue in either class must have a candidate. The
+model leaves out the core and register resets, the quiet period and START,
+sequence numbers and the sequence window (age is an exact order, and
+``sfb_link`` checks the window), the round-robin between targets and
+``pk_room`` (any target with a candidate may issue), the order inside a queue
+(a queue is a set, because the order of different lines is free), the cycle
+in which a head is refilled, pools of more than one credit, clamping (the far
+die returns only what it owes, so a return past the limit is an error),
+register writes, flit packing, the fresh-line store and all timing.
+
+Writing ``sfb_classes`` needed the following decisions, and each is a rule of
+section Final revision:
+
+* A class can issue on a target when a line of that class to the target is
+  ready and the pool of that class on the target has a credit. A ready line
+  without credit does not take the base turn (Shkhara-SFB design review,
+  finding 6).
+* A base issue from its queue clears the share count, also when no critical
+  line could issue. Reissues neither advance nor clear it.
+* One retried set serves both classes, oldest first, and an eligible retry
+  head goes ahead of both classes' queues. A reissue takes a credit from the
+  pool of its own class.
+* A released successor joins the queue of its own class.
+* The ordering check links a write behind a live write of either class.
+* A return is decoded by its class bit into one pool.
+* The model needs three lines. With two, three live writes always share a
+  line, one of them waits, and a base reissue can never take the last base
+  credit of a target whose base turn is due while a critical line to it is
+  ready. At two lines the checker did not find fault 1 below.
+* Entries, lines and targets are symmetric, and a write takes any free entry,
+  so that the checker can reduce the states by symmetry.
+
 ``make model-faults`` builds a copy of each model with one planted fault and
-requires the checker to report it. All 11 faults are found.
+requires the checker to report it. All 19 faults are found.
 
 .. list-table::
    :header-rows: 1
@@ -1084,6 +1364,35 @@ requires the checker to report it. All 11 faults are found.
    * - ``sfb_ingress``
      - 8
      - a header read has no write-queue bypass
+   * - ``sfb_classes``
+     - 1
+     - the base turn goes to a ready base line that has no credit
+   * - ``sfb_classes``
+     - 2
+     - the share count advances on a critical issue when no base line can
+       issue
+   * - ``sfb_classes``
+     - 3
+     - a base issue clears the share count only when a critical line could
+       have issued
+   * - ``sfb_classes``
+     - 4
+     - a reissue takes a base credit whatever its class
+   * - ``sfb_classes``
+     - 5
+     - a released successor joins the queue of its predecessor's class
+   * - ``sfb_classes``
+     - 6
+     - a write does not link behind a live write of the other class
+   * - ``sfb_classes``
+     - 7
+     - the retry selection takes critical lines ahead of older base lines
+   * - ``sfb_classes``
+     - 8
+     - a critical return is added to the base pool
 
-The counterexamples that the planted faults produce are the directed cases of
-the protocol run of the testbench.
+The counterexamples that the planted faults of ``sfb_link`` and
+``sfb_ingress`` produce are the directed cases of the protocol run of the
+testbench. Those of ``sfb_classes`` are cases of the final revision's runs,
+listed in the document Shkhara-SFB testbench, section Runs of the final
+revision.

@@ -103,7 +103,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
   `bench_max_wr_beat_gaps` fails with 87 and is listed in `signoff/pending`.
 - The sign-off mutant check leaves three survivors that change nothing at the ports, by the reasons in `tb/README.md`
   (not proved).
-- The final drop (latency-critical class) is not built.
+- The final drop (latency-critical class) is specified, with its reference model and a Murphi model, but its RTL
+  and testbench are not written and it is not built.
 
 ## Building and testing
 
@@ -140,6 +141,7 @@ bad floorplan, which must fail. Other targets:
 | `make early` | `signoff run --early` on the placed database |
 | `make picture`, `layout-picture` | pictures of a placed database and of the final GDS |
 | `make model`, `make model-faults` | the Murphi models, and the same models with planted faults, each of which must fail |
+| `make model-ref-check` | the final revision's reference model on good header sequences and on bad ones, each of which it must report |
 
 Each fault target passes only when its check fails on the broken input.
 
