@@ -94,7 +94,7 @@ var
   -- Critical issues made on a target while a base line to it could issue, since its last base issue
   share_seen: array[Target] of Turn;
 
--- Tracker helpers
+-- Tracker functions
 
 function live(e: Entry): boolean;
 begin
