@@ -11,7 +11,7 @@ MODEL_CFLAGS  := -O2 -mcx16 -pthread
 # Planted faults that each model must report
 FAULTS_sfb_link    := 1 2 3
 FAULTS_sfb_ingress := 1 2 3 4 5 6 7 8
-FAULTS_sfb_classes := 1 2 3 4 5 6 7 8
+FAULTS_sfb_classes := 1 2 3 4 5 6 7 8 9 10 11
 
 .PHONY: model model-faults model-tools
 

@@ -232,13 +232,9 @@ package sfb_ref_final_pkg;
       issue_low[target] = earliest;
       latest = cycle - HEADER_OFFSET;
 
-      // Reissues leave the share count alone
-      if (reissue) begin
-        return id;
-      end
-
-      // Follow the share count of the target. The credit of the issuing line is already counted,
-      // and the other pool's count is as it stood before this issue.
+      // Follow the share count of the target, in which a reissue counts as an issue of its class.
+      // The credit of the issuing line is already counted, and the other pool's count is as it
+      // stood before this issue.
       if (k == CLASS_CRITICAL) begin
         other_sure = ready_sure(CLASS_BASE, target, id, earliest) && credit_sure(CLASS_BASE, target, earliest);
         other_none = ready_none(CLASS_BASE, target, id, latest) || credit_none(CLASS_BASE, target, latest);
@@ -253,7 +249,8 @@ package sfb_ref_final_pkg;
           share_high[target] = share_high[target] < SHARE_TURN ? share_high[target] + 1 : SHARE_TURN;
         end
       end else begin
-        other_sure = ready_sure(CLASS_CRITICAL, target, id, earliest) &&
+        // A base reissue comes oldest first from the retry head and may go ahead of critical lines
+        other_sure = !reissue && ready_sure(CLASS_CRITICAL, target, id, earliest) &&
                      credit_sure(CLASS_CRITICAL, target, earliest);
         if (share_check[target] && other_sure && share_high[target] < SHARE_TURN) begin
           fail($sformatf("%s issued ahead of a critical line to target %0d with the share count at most %0d",

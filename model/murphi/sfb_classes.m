@@ -7,7 +7,9 @@ const
   -- have issued, 4 a reissue takes a base credit, 5 a released successor
   -- joins its predecessor's class queue, 6 a write does not link behind a
   -- live write of the other class, 7 the retry selection takes critical lines
-  -- first, 8 a critical credit return goes to the base pool
+  -- first, 8 a critical credit return goes to the base pool, 9 a reissue
+  -- leaves the share count unchanged, 10 a critical retry head does not give
+  -- way on the base turn, 11 a base reissue does not clear the count
   FAULT: 0;
   ENTRIES: 3;
   LINES: 3;
@@ -91,7 +93,8 @@ var
   decline_count: 0..DECLINE_DEPTH;
   fabric: FabricWrite;
 
-  -- Critical issues made on a target while a base line to it could issue, since its last base issue
+  -- Critical issues and reissues made on a target while a base line to it
+  -- could issue, since its last base issue or reissue
   share_seen: array[Target] of Turn;
 
 -- Tracker functions
@@ -110,14 +113,23 @@ begin
   end;
 end;
 
--- Issue rule as the specification states it
+-- Issue rule as the specification states it, the retry head included
 
-function can_issue(t: Target; k: StashClass): boolean;
+function retry_head_can_issue(t: Target; k: StashClass): boolean;
 begin
   return credit[t][k] > 0
     & exists e: Entry do
-        tracker[e].status = Ready & tracker[e].target = t & tracker[e].stash_class = k
+        tracker[e].status = Reissue & tracker[e].target = t & tracker[e].stash_class = k
       end;
+end;
+
+function can_issue(t: Target; k: StashClass): boolean;
+begin
+  return retry_head_can_issue(t, k)
+    | (credit[t][k] > 0
+       & exists e: Entry do
+           tracker[e].status = Ready & tracker[e].target = t & tracker[e].stash_class = k
+         end);
 end;
 
 -- Issue rule as the scheduler computes it, from the queue each line joined
@@ -134,20 +146,25 @@ begin
   return credit[t][k] > 0 & queue_ready(t, k);
 end;
 
+function class_can_issue(t: Target; k: StashClass): boolean;
+begin
+  return queue_can_issue(t, k) | retry_head_can_issue(t, k);
+end;
+
 function base_candidate(t: Target): boolean;
 begin
   if FAULT = 1 then
-    return queue_ready(t, Base);
+    return queue_ready(t, Base) | retry_head_can_issue(t, Base);
   else
-    return queue_can_issue(t, Base);
+    return class_can_issue(t, Base);
   end;
 end;
 
 function choose_class(t: Target): Choice;
 begin
-  if base_candidate(t) & (!queue_can_issue(t, Critical) | turn[t] = SHARE - 1) then
+  if base_candidate(t) & (!class_can_issue(t, Critical) | turn[t] = SHARE - 1) then
     return BaseClass;
-  elsif queue_can_issue(t, Critical) then
+  elsif class_can_issue(t, Critical) then
     return CriticalClass;
   else
     return NoClass;
@@ -158,6 +175,56 @@ function retry_head_eligible(): boolean;
 begin
   return exists e: Entry do
     tracker[e].status = Reissue & credit[tracker[e].target][tracker[e].stash_class] > 0
+  end;
+end;
+
+-- A critical retry head gives way to the base queue of its target on the base turn
+function retry_head_yields(t: Target): boolean;
+begin
+  return FAULT != 10
+    & retry_head_can_issue(t, Critical)
+    & turn[t] = SHARE - 1
+    & queue_can_issue(t, Base);
+end;
+
+function retry_head_yields_any(): boolean;
+begin
+  return exists t: Target do retry_head_yields(t) end;
+end;
+
+-- Follow one issue to a target in the observer and in the scheduler's count
+procedure count_issue(t: Target; k: StashClass; reissue: boolean);
+var base_can: boolean;
+var critical_can: boolean;
+begin
+  base_can := can_issue(t, Base);
+  critical_can := can_issue(t, Critical);
+
+  -- Hold the issue to the base share
+  if k = Critical then
+    if base_can then
+      assert share_seen[t] < SHARE - 1 "critical line issued on the base turn";
+      share_seen[t] := share_seen[t] + 1;
+    end;
+  else
+    if critical_can & !reissue then
+      assert share_seen[t] = SHARE - 1 "base line issued ahead of a critical line before its turn";
+    end;
+    share_seen[t] := 0;
+  end;
+
+  -- Advance or clear the scheduler's turn count
+  if reissue & FAULT = 9 then
+    return;
+  end;
+  if k = Critical then
+    if (base_can | FAULT = 2) & turn[t] < SHARE - 1 then
+      turn[t] := turn[t] + 1;
+    end;
+  elsif reissue & FAULT = 11 then
+    return;
+  elsif FAULT != 3 | critical_can then
+    turn[t] := 0;
   end;
 end;
 
@@ -375,41 +442,15 @@ ruleset e: Entry do
   rule "issue from a ready queue"
     tracker[e].status = Ready
     & credit[tracker[e].target][tracker[e].queue_class] > 0
-    & !retry_head_eligible()
+    & (!retry_head_eligible() | retry_head_yields(tracker[e].target))
     & class_name(tracker[e].queue_class) = choose_class(tracker[e].target)
   ==>
   var t: Target;
   var k: StashClass;
-  var base_can: boolean;
-  var critical_can: boolean;
   begin
     t := tracker[e].target;
     k := tracker[e].queue_class;
-    base_can := can_issue(t, Base);
-    critical_can := can_issue(t, Critical);
-
-    -- Hold the issue to the base share
-    if k = Critical then
-      if base_can then
-        assert share_seen[t] < SHARE - 1 "critical line issued on the base turn";
-        share_seen[t] := share_seen[t] + 1;
-      end;
-    else
-      if critical_can then
-        assert share_seen[t] = SHARE - 1 "base line issued ahead of a critical line before its turn";
-      end;
-      share_seen[t] := 0;
-    end;
-
-    -- Advance or clear the scheduler's turn count
-    if k = Critical then
-      if (base_can | FAULT = 2) & turn[t] < SHARE - 1 then
-        turn[t] := turn[t] + 1;
-      end;
-    elsif FAULT != 3 | critical_can then
-      turn[t] := 0;
-    end;
-
+    count_issue(t, k, false);
     credit[t][k] := credit[t][k] - 1;
     send(e, k);
   end;
@@ -418,10 +459,12 @@ endruleset;
 ruleset e: Entry do
   rule "reissue the retry head"
     tracker[e].status = Reissue & credit[tracker[e].target][tracker[e].stash_class] > 0
+    & !retry_head_yields_any()
   ==>
   var t: Target;
   begin
     t := tracker[e].target;
+    count_issue(t, tracker[e].stash_class, true);
     if FAULT = 4 & credit[t][Base] > 0 then
       credit[t][Base] := credit[t][Base] - 1;
     else
@@ -591,7 +634,9 @@ endruleset;
 invariant "target holds a line that can issue"
   forall t: Target do
     (can_issue(t, Base) | can_issue(t, Critical))
-      -> (choose_class(t) != NoClass & (choose_class(t) = BaseClass -> queue_can_issue(t, Base)))
+      -> (choose_class(t) != NoClass
+          & (choose_class(t) = BaseClass -> class_can_issue(t, Base))
+          & (choose_class(t) = CriticalClass -> class_can_issue(t, Critical)))
   end;
 
 invariant "entry waits behind exactly one live entry"

@@ -12,6 +12,8 @@ module sfb_ref_final_check;
   int serial = 0;
   int base_ids[$];
   int critical_ids[$];
+  int reissued_id[2] = '{-1, -1};
+  int reissued_entry[2] = '{-1, -1};
 
   // Start a model with both pools' limits of the target
   function automatic sfb_ref_final fresh(int base_limit, int critical_limit);
@@ -21,6 +23,8 @@ module sfb_ref_final_check;
     model.set_limit(CLASS_CRITICAL, TARGET, critical_limit);
     base_ids.delete();
     critical_ids.delete();
+    reissued_id = '{-1, -1};
+    reissued_entry = '{-1, -1};
     return model;
   endfunction
 
@@ -40,15 +44,29 @@ module sfb_ref_final_check;
     end
   endfunction
 
-  // Send first headers in a class pattern, three cycles apart
+  // Send headers in a class pattern, three cycles apart. An R sends the first critical line
+  // again as a reissue, and an S the first base line.
   function automatic void send(sfb_ref_final model, string pattern, ref longint cycle);
     foreach (pattern[i]) begin
       int id;
       bit line_class;
-      line_class = pattern[i] == "C";
-      id = line_class ? critical_ids.pop_front() : base_ids.pop_front();
-      void'(model.header_line(model.lines[id].addr, 4'(TARGET), serial % 256, line_class, 1'b0,
-                              cycle));
+      bit reissue;
+      int entry;
+      line_class = pattern[i] == "C" || pattern[i] == "R";
+      reissue = pattern[i] == "R" || pattern[i] == "S";
+      if (reissue) begin
+        id = reissued_id[line_class];
+        entry = reissued_entry[line_class];
+        model.response(entry, CODE_RETRY, cycle - 1);
+      end else begin
+        id = line_class ? critical_ids.pop_front() : base_ids.pop_front();
+        entry = serial % 256;
+        if (reissued_id[line_class] < 0) begin
+          reissued_id[line_class] = id;
+          reissued_entry[line_class] = entry;
+        end
+      end
+      void'(model.header_line(model.lines[id].addr, 4'(TARGET), entry, line_class, reissue, cycle));
       serial++;
       cycle += 3;
     end
@@ -111,6 +129,11 @@ module sfb_ref_final_check;
     funded_case("one base issue in four", "CCCBCCCBCCCB", 1'b0);
     funded_case("critical issue on the base turn", "CCCC", 1'b1);
     funded_case("base issue ahead of its turn", "CB", 1'b1);
+    funded_case("critical reissue counted in the share", "CRCBCCCB", 1'b0);
+    funded_case("critical issue after a counted reissue", "CCRC", 1'b1);
+    funded_case("critical reissue on the base turn", "CCCR", 1'b1);
+    funded_case("base reissue clears the share", "CCCBCCSCCCB", 1'b0);
+    funded_case("base issue after a base reissue, ahead of its turn", "CCCBCCSCB", 1'b1);
 
     $display("share with no base credit");
     no_base_credit_case("no base turn lost, queued lines", "CCCB", 1'b0, 1'b0);
