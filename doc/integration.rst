@@ -158,10 +158,10 @@ comparison between them shows no difference.
    * - registers 0x30 to 0x4F
      - read 0
      - critical credit limits and counts
-   * - ID
-     - 0x5FB00100
-     - 0x5FB00200
+   * - ID revision field
+     - 1
+     - 2
    * - logic
-     - 115,572 cells at trial synthesis with 192 tracker entries, 49%
-       utilization
-     - about 8% more, about 53% utilization
+     - 115,572 cells at trial synthesis with 192 tracker entries, held to 49%
+       routed utilization
+     - about 8% more, near 53% routed utilization in the same outline

@@ -428,11 +428,11 @@ rate of one line in 2.67 cycles that a single target needs at full load.
 
 The count of target t is updated each cycle as count + returned - granted. A
 result above ``CREDIT_LIMIT[t]`` is set to the limit and counts one credit
-overflow. A credit returned at the pin in cycle n is registered in n+1 and
-added in the issue decision of that cycle. The issue register is loaded at the
-end of the decision cycle, and a header that uses the credit can be on
-``d2d_tx_data`` in n+3 at the earliest. Credits return only through the credit
-field, never with a response. Before START no return is taken, and START loads
+overflow. A credit returned at the pin is registered at the port and added in
+the issue decision of the next cycle, and the issue register is loaded at the
+end of the decision cycle. The interface document gives the cycles at the pins
+in section Where requests meet. Credits return only through the credit field,
+never with a response. Before START no return is taken, and START loads
 each count from its limit.
 
 
@@ -960,8 +960,11 @@ The final revision adds a latency-critical stash class. A critical line has
 its own credit pool and ready queue for each target, and it issues ahead of
 the base class, except that the base class keeps one issue in four for each
 target. The revision is built from the frozen base sources with an RTL and
-testbench patch, in the base outline and with the base pins, and it adds about
-8% more logic (about 53% utilization). ID reads 0x5FB00200.
+testbench patch, in the base outline and with the base pins. It adds about 8%
+more logic. Measured as in section Outline, the first routed run's cell area
+grown by 8% fills 20,339 x 1.08 / (49,773 - 8,730) = 53.5% of the outline, so
+the final revision is expected to land near 53% routed. The ID register
+names the revision (interface document, section Registers).
 
 Every rule of the sections above holds in the final revision unless this
 section changes it, and the sections above describe the base revision as it
@@ -1011,11 +1014,11 @@ Credit pools
 
 Each target t has a base pool and a critical pool. The base pool is the base
 revision's count, with limit CREDIT_LIMIT[t] and count CREDIT_COUNT[t]. The
-critical pool has limit CRITICAL_LIMIT[t], which resets to 8, and count
-CRITICAL_COUNT[t]. Each pool follows the base revision's credit rules on its
-own. Both counts reset to 0 and are loaded from their limits by START, both
-limits are frozen from START until the next core reset, and returns before
-START are discarded. A return with bit 10 at 0 is added to the base pool of
+critical pool has limit CRITICAL_LIMIT[t] and count CRITICAL_COUNT[t], with
+the reset values and the freeze at START given in the interface document,
+section Registers. Each pool follows the base revision's credit rules on its
+own. Both counts reset to 0 and are loaded from their limits by START, and
+returns before START are discarded. A return with bit 10 at 0 is added to the base pool of
 its target and one with bit 10 at 1 to the critical pool, each as count +
 returned - granted and set to its own limit when the result is above it.
 CREDIT_OVERFLOWS counts one for each clamped return of either pool. A send of
@@ -1023,12 +1026,10 @@ a line takes one credit from the pool of its class and never from the other
 pool. Sends of class k to target t since START, less returns of class k to t,
 never exceed the limit of that pool.
 
-A return at the pin in cycle n counts in the issue decision of n+1 for its
-pool, as in the base revision, so a header that uses it can be on
-``d2d_tx_data`` in n+3. Each issue decision sees the counts left by the one
-before, in both pools. With one credit left in each pool of a target and
-lines of both classes ready, exactly one line of each class is sent before
-both wait for returns.
+A return counts for its own pool with the base revision's timing, and each
+issue decision sees the counts left by the one before, in both pools. The
+outcomes at the pins are given in the interface document, section Where
+requests meet.
 
 Ready queues
 ------------
@@ -1044,24 +1045,44 @@ Issue selection
 ---------------
 
 The scheduler still issues at most one line a cycle, gated by START and
-``pk_room``. In each cycle a class k can issue on target t when the class-k
-queue of t holds a line, the head included while it is being refilled, and
-the count of the class-k pool of t plus the class-k return registered at the
-port in that cycle is above zero. Each target then picks one class:
+``pk_room``. First sends and reissues both count as issues in this section.
+In each cycle, class k can issue on target t when the class-k pool of t has a
+credit and a class-k line to t is in one of these places:
+
+* the retry head register,
+* the class-k queue of t.
+
+The pool has a credit when its count plus the class-k return registered at
+the port in that cycle is above zero. A queue holds a line when its head
+register is valid. In the cycle after an issue from the queue, while its head
+is refilled from the queue-link table, the queue holds a line only if head and
+tail differed at that issue, because the queue link has no valid bit. These
+terms are all registers, so the single-cycle loop contains no table read.
+
+Each target picks one class in each cycle:
 
 #. the base class, when it can issue and either the critical class cannot or
    the target's share count is 3,
 #. otherwise the critical class, when it can issue,
 #. otherwise none.
 
-The head of the picked queue is the target's candidate. When that head is
-being refilled in this cycle, the target has no candidate, and the other
-class does not take its place. The retry head wins when it is eligible, as in
-the base revision, and otherwise a round-robin over targets picks among the
-candidates.
+The head of the picked class's queue is the target's candidate, unless that
+queue is empty or its head is being refilled in this cycle. The other class
+does not take its place. The line that issues is then chosen as follows:
+
+#. When the retry head holds a critical line to target t and is eligible, the
+   share count of t is 3 and the base class can issue on t, the base candidate
+   of t issues.
+#. Otherwise the retry head issues when it is eligible, that is when the pool
+   of its class on its target has a credit.
+#. Otherwise a round-robin over targets picks among the candidates.
+
+In the first case the base candidate is always present. Its queue cannot be
+refilling, because the base issue that starts a refill also clears the share
+count, and the count needs three more issues to reach 3.
 
 Each target has a 2-bit share count, which the core reset sets to 0. It
-changes only when the target issues from one of its queues:
+changes only when a line to its target issues:
 
 .. list-table:: Share count
    :header-rows: 1
@@ -1069,35 +1090,32 @@ changes only when the target issues from one of its queues:
 
    * - Issue to target t in the cycle
      - Share count of t
-   * - a critical line from its queue, in a cycle in which the base class can
-       issue on t
+   * - a critical line, first send or reissue, in a cycle in which the base
+       class can issue on t
      - count + 1
-   * - a critical line from its queue, in a cycle in which the base class
-       cannot issue on t
+   * - a critical line, first send or reissue, in a cycle in which the base
+       class cannot issue on t
      - unchanged
-   * - a base line from its queue
+   * - a base line, first send or reissue
      - 0
-   * - a reissue of either class, or no issue to t
+   * - no issue to t
      - unchanged
 
-While both classes can issue on a target at each of its issues, its queue
-issues therefore run critical, critical, critical, base, and the first base
-issue comes after 3 - count critical issues. A cycle in which no base line can
-issue does not use up the base turn. With no base line ready or no base
-credit, critical lines issue at the rate of their own credits, the count stays
-where it is, and the next base line that can issue goes at the target's next
-issue when the count is 3. With no critical line that can issue, base lines
-issue as in the base revision. A base line that can issue waits for at most
-three critical issues from the queues of its target, besides reissues and the
-turns of other targets.
+While both classes can issue on a target at each of its issues, the issues to
+it run critical, critical, critical, base, and the first base issue comes
+after 3 - count critical issues. A critical reissue takes a critical turn, so
+retries of critical lines do not reduce the base share. A cycle in which no
+base line can issue does not use up the base turn. With no base line ready or
+no base credit, critical lines issue at the rate of their own credits and the
+count stays where it is. With no critical line that can issue, base lines
+issue as in the base revision.
 
-The rule is stated in issue order, which the pins do not always show. A flit
-takes complete lines oldest issue first, so a line that is complete in the
-fresh-line store at its issue, or that needs no header read because its
-address is among the recent ones, can leave ahead of an older issue whose
-fetch has not finished (section Line buffer and fresh-line store). When every
-line to a target is fetched with a header read, each fetch port serves them
-oldest issue first, and their headers leave in issue order.
+A base reissue is the one exception to critical priority. The retry head keeps
+the base revision's oldest-first order across both classes, so an eligible
+base retry head issues ahead of critical lines whatever the count, and then
+clears it. Each base line is reissued at most RETRY_LIMIT times, so this bounds
+the base class's extra issues at a target by RETRY_LIMIT for each retried
+base line to it.
 
 Reissues
 --------
@@ -1105,13 +1123,10 @@ Reissues
 Retried lines of both classes form one retried set with one retry head, and
 they are reissued oldest first by acceptance sequence, whatever their class.
 A reissued line keeps its class. Its header has bit 55 set to its class and
-the reissue bit at 1, and it takes a credit from the pool of its class. The
-retry head is eligible when the pool of its own class on its target has a
-credit, and it then wins over the queue heads of both classes, so each
-reissue can delay a critical first send by one cycle. A retry head that waits
-for a credit of its class does not hold queue issues, and an older retried
-line that a later sweep finds displaces it, as in the base revision. Reissues
-leave the share count unchanged.
+the reissue bit at 1, and it takes a credit from the pool of its class. A
+retry head that waits for a credit of its class does not hold queue issues,
+and an older retried line that a later sweep finds displaces it, as in the
+base revision.
 
 RETRY_LIMIT applies to both classes. A critical line that is answered with
 decline, or with retry after its last allowed send, is declined and written
@@ -1127,60 +1142,39 @@ its decline. A critical write behind an older base write to its line is
 therefore not sent until the base write has retired, after all its reissues
 or its fabric write, and a base write behind a critical write waits in the
 same way. Writes to one line are delivered in acceptance order whatever their
-classes. A waiting critical write is not an idle line, and the latency bound
-does not apply to it.
+classes. A critical write that waits behind an older write is outside the
+conditions of the latency bound.
 
 Resets
 ------
 
-A core reset alone drops the lines of both classes. Both counts of every
-target return to 0, both limits to their reset values and every share count to
-0. Returns of either class are discarded in reset, in the quiet period and
-before START, and START loads both pools. A register-port reset alone leaves
-both classes' traffic, the critical limits and counts and the share counts
-untouched. A register access in the first cycle after either reset is served
-as in the base revision, and a CRITICAL_LIMIT write in the first ``clk`` cycle
-after core release takes effect.
+A core reset alone drops the lines of both classes and sets every share count
+to 0. The critical pool's count and limit reset with the other core registers.
+A register-port reset alone leaves the share counts untouched, like the rest
+of the core. The outcomes at the pins are in the interface document, section
+Resets.
 
 Latency
 -------
 
 A line of either class meets the 7-cycle bound, and the design gives 6, by the
 pipeline of a fresh line with no added stage. The issue decision with both
-pools, the class pick and the share count stays in c4. The bound applies when
-the bridge is started, the line's own pool on its target has credit,
-``d2d_tx_ready`` is 1 and no other line is in the bridge. Lines that wait for a
-credit of another target, or of the other class on the same target, do not
-count as other lines. The single-cycle credit loop is wider than in the base
-revision and is kept inside ``sfb_scheduler`` with no port on it. Its slack is
-not known until the final revision is synthesized, and the estimate of 610 to
-690 ps in section Sizes and margins is for the base revision only.
+pools, the class pick and the share count stays in c4. The conditions under
+which the bound applies are given in the interface document, section Latency
+and throughput. They keep every other line from issuing in c4, so a base line
+whose turn is due cannot take c4 from a critical line. The single-cycle
+credit loop is wider than in the base revision and is kept inside
+``sfb_scheduler`` with no port on it. Its slack is not known until the final
+revision is synthesized, and the estimate of 610 to 690 ps in section Sizes
+and margins is for the base revision only.
 
 Registers
 ---------
 
-The final revision uses the indices that the base revision reserves and two
-indices past the base counters. The full map is in the interface document,
-section Registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Index
-     - Contents in the final revision
-   * - 0x04
-     - ID, 0x5FB00200
-   * - 0x30 to 0x3F
-     - CRITICAL_LIMIT, critical-pool limits, reset 8, frozen after START
-       until the next core reset
-   * - 0x40 to 0x4F
-     - CRITICAL_COUNT, critical-pool counts
-   * - 0x5B, 0x5C
-     - CRITICAL_ACCEPTED and CRITICAL_ISSUED, 32-bit event counters cleared by
-       any write
-
-The base counters at 0x50 to 0x5A count lines and events of both classes.
+The final revision uses the indices that the base revision reserves for the
+critical pool's limits and counts, and two indices past the base counters for
+the critical counters. The map is given in the interface document, section
+Registers. The base counters count lines and events of both classes.
 
 Verification of the final revision
 ----------------------------------
@@ -1285,11 +1279,15 @@ past a pool's limit, or a send to a pool with no buffer free. It checks that
 each line is delivered once with its own data and class, that writes to one
 line are delivered in acceptance order whatever their classes, that each line
 has one owner, that each pool's credits match the far die's buffers of that
-pool, and that the tracker always drains. An observer counts the critical
-issues that each target makes while a base line to it can issue, since its
-last base issue. A critical issue when that count stands at 3, or a base issue
-while a critical line can issue and the count is below 3, is an error. A
-target with a line that can issue in either class must have a candidate. The
+pool, and that the tracker always drains. An observer follows the share
+count of each target from the rule as stated in section Issue selection,
+independently of the scheduler's own count. It counts the critical first
+sends and reissues to the target made while a base line to it can issue, and
+it restarts at 0 on each base first send or reissue. A critical issue while
+a base line can issue and the count stands at 3, or a base first send while a
+critical line can issue and the count is below 3, is an error. A base reissue
+is not judged, because the retry head keeps its oldest-first order. A target
+with a line that can issue in either class must have a candidate. The
 model leaves out the core and register resets, the quiet period and START,
 sequence numbers and the sequence window (age is an exact order, and
 ``sfb_link`` checks the window), the round-robin between targets and
@@ -1306,11 +1304,14 @@ section Final revision:
   ready and the pool of that class on the target has a credit. A ready line
   without credit does not take the base turn (Shkhara-SFB design review,
   finding 6).
-* A base issue from its queue clears the share count, also when no critical
-  line could issue. Reissues neither advance nor clear it.
+* A base issue clears the share count, also when no critical line could
+  issue. A reissue counts as an issue of its class.
 * One retried set serves both classes, oldest first, and an eligible retry
-  head goes ahead of both classes' queues. A reissue takes a credit from the
-  pool of its own class.
+  head goes ahead of both classes' queues, except a critical retry head on the
+  base turn of its target while a base line to it can issue. A reissue takes
+  a credit from the pool of its own class.
+* Whether a class can issue includes the retry head, so a base retry head
+  with a base credit makes the base class able to issue.
 * A released successor joins the queue of its own class.
 * The ordering check links a write behind a live write of either class.
 * A return is decoded by its class bit into one pool.
@@ -1322,7 +1323,7 @@ section Final revision:
   so that the checker can reduce the states by symmetry.
 
 ``make model-faults`` builds a copy of each model with one planted fault and
-requires the checker to report it. All 19 faults are found.
+requires the checker to report it. All 22 faults are found.
 
 .. list-table::
    :header-rows: 1
@@ -1390,6 +1391,15 @@ requires the checker to report it. All 19 faults are found.
    * - ``sfb_classes``
      - 8
      - a critical return is added to the base pool
+   * - ``sfb_classes``
+     - 9
+     - a reissue leaves the share count unchanged
+   * - ``sfb_classes``
+     - 10
+     - a critical retry head does not give way on the base turn
+   * - ``sfb_classes``
+     - 11
+     - a base reissue does not clear the share count
 
 The counterexamples that the planted faults of ``sfb_link`` and
 ``sfb_ingress`` produce are the directed cases of the protocol run of the
