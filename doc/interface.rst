@@ -428,7 +428,9 @@ C means that a write of any value clears the register.
      - ID
      - RO
      - 0x5FB00100
-     - block and revision, 0x5FB00200 in the final revision
+     - Bits 31:16 block, 0x5FB0. Bits 15:8 revision, 1 in the base revision
+       and 2 in the final revision, so the final revision reads 0x5FB00200.
+       Bits 7:0 read 0.
    * - 0x05
      - PARAMS
      - RO
@@ -439,7 +441,9 @@ C means that a write of any value clears the register.
      - RW
      - 16
      - Bits 7:0, base-class credit limit of target t. Writes are ignored after
-       START until the next core reset.
+       START until the next core reset. The limit must not exceed the far
+       die's buffers of this pool for target t, because the bridge sends up to
+       the limit without a return.
    * - 0x20 + t
      - CREDIT_COUNT[t]
      - RO
@@ -451,7 +455,9 @@ C means that a write of any value clears the register.
      - 8
      - Final revision only, reads 0 in the base revision. Bits 7:0,
        critical-class credit limit of target t. Writes are ignored after
-       START until the next core reset.
+       START until the next core reset. The limit must not exceed the far
+       die's critical buffers for target t, so you must program it before
+       START whenever the far die has fewer than 8.
    * - 0x40 + t
      - CRITICAL_COUNT[t]
      - RO
@@ -537,14 +543,24 @@ Latency and throughput
 ======================
 
 A line's latency is counted from the cycle in which its first beat is accepted
-at ``fab_req`` to the cycle in which the flit beat carrying its header is on
-``d2d_tx_data`` with ``d2d_tx_valid``. It must be at most 7 cycles, and the
-design gives 6, when the bridge is started, the target has credit,
-``d2d_tx_ready`` is 1 and no other line is in the bridge. Lines waiting for
-another target's credit do not count as other lines for this bound. In the
-final revision the bound holds for both classes, the credit is one of the
-line's own class, and lines waiting for a credit of the other class on the
-same target do not count as other lines either.
+at ``fab_req`` (c0) to the cycle in which the flit beat carrying its header is
+on ``d2d_tx_data`` with ``d2d_tx_valid``. It must be at most 7 cycles, and the
+design gives 6, for a line of either class when all of these hold:
+
+#. The bridge has been started, and ``d2d_tx_ready`` is 1 from c0 until the
+   line's header has been sent.
+#. In c0 the pool of the line's class on its target has at least one credit.
+   In the base revision every line uses the base pool.
+#. Every other line in the bridge waits for a credit. Such a line is ready or
+   retried, the pool of its own class on its own target has a count of 0 in
+   c0, and no return to that pool reaches ``d2d_rx`` from c0 to c3. A line
+   that waits behind an older write to its address counts as waiting too.
+
+A return that reaches the pin in c4 or later is too late to affect the line,
+so a testbench can release held returns once c3 has passed. Lines waiting for
+credit may be of either class and on any target, the line's own target
+included. Under these conditions they cannot issue in c4, so no base line of
+the target can take the issue on its turn, whatever the share count.
 
 With no retries, the bridge sustains three lines per flit (three lines in
 eight ``clk`` cycles) while the round trip stays within the tracker's
@@ -644,8 +660,11 @@ each class and each pool.
      - Outcome
    * - Lines of both classes to one target
      - Critical lines issue first, and the base class keeps one issue in four
-       from the target's queues. The share count that decides each issue is
-       given in the Shkhara-SFB specification, section Final revision.
+       at each target, first sends and reissues counted alike. Only an
+       eligible base reissue goes ahead of critical lines out of turn. The
+       share count that decides each issue is given in the Shkhara-SFB
+       specification, section Final revision, and below is how a testbench
+       sees it at the pins.
    * - Critical lines to a target with no base credit
      - Critical lines issue at the rate of their own credits, and the base
        lines to the target wait for a base return.
@@ -654,22 +673,32 @@ each class and each pool.
        its reissues or its fabric write. Writes to a line are delivered in
        acceptance order whatever their classes.
    * - Back-to-back issues to one target in both pools
-     - Each issue sees the counts left by the one before, in each pool. With
-       one credit left in each pool and lines of both classes, one line of
-       each class is sent and the rest wait for returns.
+     - With one credit left in each pool and lines of both classes, one line
+       of each class is sent and the rest wait for returns.
    * - Credit return of either class and an issue to its target in one cycle
-     - The pool of the return's class becomes count + returned - granted for
-       a grant of that class, and the other pool is not changed by the
-       return. A return at the pin in cycle n counts from the issue decision
-       of n+1 in its own pool.
+     - The pool of the return's class follows the base revision's case above
+       for a grant of that class, and the other pool is not changed by the
+       return.
    * - Retried critical line
      - Reissued oldest first among the retried lines of both classes, with
        its class bit, taking a credit from the critical pool. A critical line
        at the retry limit, or declined, is written to the fabric like a base
        line.
-   * - Retry head and a critical first send in one cycle
+   * - Retry head and a first send in one cycle
      - The retry head is sent first when its own pool has a credit, whatever
-       the classes.
+       the classes, except that a critical retry head to a target whose base
+       turn is due gives way to a base line of that target that can issue.
+
+The one-in-four rule orders issues, and the pins show issue order only in a
+set-up. A flit takes complete lines oldest issue first, so a line that is
+complete in the fresh-line store, or whose address is among the 16 most
+recent fresh lines, can leave ahead of an older issue whose header read has
+not finished. To see the rule at the pins, accept every line to the target
+while it has no credit in either pool, follow them with at least 16 lines to
+another target without credit, and then return the target's credits. None of
+the target's lines is then in the store or among the recent addresses, each
+is fetched with a header read, and their headers leave in issue order. The
+testbench checks the rule at the pins only on targets set up in this way.
 
 
 Resets
@@ -678,7 +707,10 @@ Resets
 Each reset pin passes through a two-flop synchronizer in its clock domain,
 and register outputs change on the third rising edge of that clock after the
 pin changes. For example, ``fab_req_ready`` can still be 1 in the third cycle
-after ``rst_n`` falls. Release below means the first cycle in which the
+after ``rst_n`` falls. A reset below begins at that third edge. A beat that
+completes a handshake at that edge (``fab_req``, ``fab_wr`` or ``d2d_tx``) is
+dropped with the lines in flight, and from then on no port accepts a transfer
+until release. Release below means the first cycle in which the
 synchronized reset is inactive. Hold ``rst_n`` low for at least three ``clk``
 cycles and ``reg_rst_n`` for at least three ``reg_clk`` cycles, with both
 clocks running. This holds at power-up too. Until the register front end has
@@ -717,6 +749,12 @@ the release, and it is served once the register-port reset has released.
      - ``reg_ack`` is 0 and no request reaches the core. Traffic, core
        registers and counters are untouched, in the final revision for both
        classes.
+   * - Register write in progress when ``reg_rst_n`` falls
+     - Free. The core may have taken the request before the register-port
+       reset reached its handshake flops, so the register holds either its
+       old value or the written one. Read it back after release and write it
+       again if needed. A write of START or a counter clear behaves the same
+       way.
    * - Register access in the first ``reg_clk`` cycle after release
      - Served. A request held through the release is served too.
 
