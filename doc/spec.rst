@@ -1218,8 +1218,8 @@ a counterexample for the design as modelled.
      - 3 entries, 3 lines, 2 targets with 1 credit in each pool, one base
        issue in four, retry limit 1, 1 receive beat in flight, decline queue
        of 1
-     - 3,495,726
-     - 208 s on two threads
+     - 3,281,756
+     - 204 s on two threads
 
 ``sfb_link`` is the message model. It holds the tracker, the ready queue, the
 retry selection, the credit count, the decline merger and a far die that may
