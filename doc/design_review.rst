@@ -8,8 +8,9 @@ recomputed its budgets, and each fault below was shown with a failing case.
 The plan was fixed before the RTL was written, and the specification carries
 the fixes. Throughput figures in the failing cases come from queue models of
 the plan's rules, not from the design. A second review of the refined plan
-found five more cases. A later change to the architecture is reviewed in the
-same way.
+found five more cases, and the final revision's specification was reviewed in
+the same way before its RTL. A later change to the architecture is reviewed
+in the same way.
 
 A status of pass means that the named bench runs pass at 192 tracker entries,
 and planned means that the covering test or run has not been run yet. The
@@ -235,3 +236,134 @@ Second review
        register-port reset synchronized into ``clk``, not by the core reset.
      - reset_reg, with ``rst_n`` during an acknowledged read
      - pass
+
+
+Final revision
+==============
+
+Cycles c0 to c6 are those of a fresh line, and the bound is the 7-cycle
+latency bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Base line B to target t waits for base credit, t's share count is 3,
+       and critical line C to t is accepted in c0. A base return on the pin
+       in c3 lets B issue in c4 on its turn. C issues in c5, misses B's flit
+       and has its header on the pins in c14 or c15. Whether B counts as
+       waiting for credit was not tied to a time, so a test could pass or
+       fail the bound on the same trace.
+     - medium
+     - The interface states the bound's conditions once: credit in the
+       line's own pool in c0, and every other line waiting for a credit of
+       its own pool with a count of 0 in c0 and no return to that pool on the
+       pin from c0 to c3. Such lines cannot issue in c4 whatever the share
+       count.
+     - latency, with a base line of the target waiting at share count 3
+       and its return released after c3
+     - planned
+   * - F2
+     - Reissues were outside the share count and an eligible retry head won
+       over both queues. With every critical line retried once, issues to t
+       ran C, R, C, R, C, R, B, one base issue in seven. With every base
+       line retried, base reissues took every other issue while critical
+       lines waited.
+     - medium
+     - A reissue counts as an issue of its class in the share count, and a
+       critical retry head gives way to a base line of its target that can
+       issue when the count is 3. Oldest-first reissue is kept, so a base
+       reissue still goes ahead of critical lines out of turn and clears the
+       count. This is accepted, because each base line is reissued at most
+       RETRY_LIMIT times.
+     - class model faults 9 to 11, reference model cases with reissues,
+       share run with retried lines
+     - model pass, run planned
+   * - F3
+     - The outline table gave three different standard-cell areas, and the
+       final revision's 53% had no stage. From the cell area given, the base
+       stood at 55% at synthesis and the final revision near 59%.
+     - medium
+     - The outline is derived from the routed cell area of the first routed
+       run (section Outline). The final revision's estimate is measured the
+       same way, 53.5% routed in that outline.
+     - floorplan check and sign-off of the final revision
+     - planned
+   * - F4
+     - The base queue of t held only B1. After B1 issued, its head was in the
+       refill cycle with no successor. Whether the base class could issue in
+       that cycle changed the share count and when a later base line went.
+     - low
+     - A refilling head counts only when head and tail differed at the issue
+       that started the refill, which the scheduler sees in registers.
+     - share run, a lone base line followed by a critical stream
+     - planned
+   * - F5
+     - The class model's observer counted every critical issue, while the
+       rule left reissues out. A checker copied from the observer would fail
+       a correct design after a critical reissue.
+     - low
+     - The rule now counts reissues, and the observer is written from the
+       rule, with base reissues not judged.
+     - class model
+     - pass
+   * - F6
+     - The one-in-four rule is in issue order, and lines complete in the
+       fresh-line store leave ahead of older issues. A wrong issue order and a
+       correct one could show the same headers at the pins.
+     - low
+     - The interface gives the set-up in which headers to a target leave in
+       issue order, and the testbench checks the rule at the pins only there.
+     - share and share_no_base_credit, on targets set up this way
+     - planned
+   * - F7
+     - A CRITICAL_LIMIT write is in flight when ``reg_rst_n`` falls, after its
+       request has reached the core side. The limit could end at the old or
+       the new value, and the outcome was not given.
+     - low
+     - The outcome is free and is listed in the interface's reset table.
+     - reset_reg_classes, with a write in flight at the reset, which accepts
+       either value
+     - planned
+   * - F8
+     - ``fab_req_ready`` can be 1 in the third cycle after ``rst_n`` falls,
+       so a beat can complete on the edge that resets the logic, which
+       contradicted the rule that no port accepts a transfer in reset.
+     - low
+     - Reset begins at the third edge, and a beat that completes on that
+       edge is dropped with the lines in flight.
+     - reset_core and reset_core_classes, with a beat offered on that edge
+     - planned
+   * - F9
+     - The far die has four critical buffers for a target and software
+       programs only the base limits. CRITICAL_LIMIT stays at 8, and the
+       fifth critical line overruns the far die.
+     - low
+     - Both limit rows state that a limit must not exceed the far die's
+       buffers of its pool, and that the critical limit must be programmed
+       before START when the far die has fewer than 8.
+     - regs_final
+     - planned
+   * - F10
+     - The ID register's fields had no bit positions, so a decode of the
+       revision could read 1, 0x01 or 0x0100.
+     - low
+     - The ID row gives bits 31:16 block and 15:8 revision.
+     - regs and regs_final
+     - planned
+   * - F11
+     - The ID value, the critical limit's reset and freeze, the return
+       timing, the latency conditions and the one-credit case were each given
+       in two or three places.
+     - low
+     - The port-visible numbers and rules are given in the interface only,
+       and the specification refers to them.
+     - none needed, a document change
+     - done

@@ -68,7 +68,8 @@ which extends the base model. The testbench calls it as follows:
 
 Responses, data beats, fabric writes and the base counters use the base model's calls. The model checks each
 header's class against the line's, each pool's sends against its limit and its returns, and the share count of a
-target. It judges an issue against the share only where the pins show whether the other class could issue: a line
+target. A critical reissue is judged like a critical first send, and a base reissue clears the count without being
+judged, because the retry head keeps its oldest-first order. It judges an issue against the share only where the pins show whether the other class could issue: a line
 of that class accepted earlier with no older write, or accepted at least four cycles before the earliest possible
 issue while no tag set has been full, with the pool's credit returned before that issue. The exact share is checked only on targets for which
 the run calls `check_share`, because it needs the headers to that target in issue order. A run gets that order by
@@ -81,9 +82,9 @@ except that the `credits` run checks class 1 returns and requests as the final r
 
 | Run | What it covers | Pass condition |
 |---|---|---|
-| `latency` | lone lines of each class on an idle bridge, a critical line to a target whose base lines wait for base credit, and a base line while critical lines wait for critical credit | `FIGURE idle_latency_cycles` printed for each class, at most 7 |
+| `latency` | lone lines of each class on an idle bridge, a critical line to a target whose base lines wait for base credit with its share count at 3, and a base line while critical lines wait for critical credit, each under the conditions of the interface document's section Latency and throughput, with held returns released after c3 | `FIGURE idle_latency_cycles` printed for each class, at most 7 |
 | `workload_mixed` | sustained traffic with one line in four critical, spread over all targets, both pools funded, at the covered round trip | `FIGURE lines_per_flit` of 3.0 |
-| `share` | a steady critical stream to one target with base lines queued and both pools funded, then base credits held at zero, then one base return | first sends to the target run critical, critical, critical, base exactly. With no base credit, critical lines go on at their credit rate and the share count holds. After the return the base line goes after 3 - count critical issues, so no base turn is lost |
+| `share` | a steady critical stream to one target with base lines queued and both pools funded, then base credits held at zero, then one base return | first sends to the target run critical, critical, critical, base exactly. With no base credit, critical lines go on at their credit rate and the share count holds. After the return the base line goes after 3 - count critical issues, so no base turn is lost. Then critical lines retried once each: their reissues count as critical issues, a critical retry head gives way to the base line on its turn, and a base reissue clears the count |
 | `share_no_base_credit` | a critical stream to a target whose base pool is zero, with other targets running | critical lines issue at the rate of their returns, base lines to the target wait, other targets are not held |
 | `credits_final` | a credit of each pool returned in cycle n, back-to-back issues to one target in both pools, clamping in each pool, returns of one class with only lines of the other class waiting | a header that uses the return in n+3 (issue decision n+1), exactly one line of each class on one credit in each pool, CREDIT_COUNT and CRITICAL_COUNT read back exact, CREDIT_OVERFLOWS counts clamps of both pools |
 | `ordering_classes` | writes of both classes to one line in both orders, with the older write retried, declined and acknowledged, and the retirement swept across the later write's lookup as in `ordering` | each line delivered once, in acceptance order whatever its class, and every entry free at the end |
