@@ -1315,10 +1315,15 @@ section Final revision:
 * A released successor joins the queue of its own class.
 * The ordering check links a write behind a live write of either class.
 * A return is decoded by its class bit into one pool.
-* The model needs three lines. With two, three live writes always share a
-  line, one of them waits, and a base reissue can never take the last base
-  credit of a target whose base turn is due while a critical line to it is
-  ready. At two lines the checker did not find fault 1 below.
+* The model has three lines. With two, three live writes always share a
+  line and one of them waits. A model of two lines has not been run against
+  the present faults.
+* Only a base issue takes a base credit, and every base issue clears the
+  share count, so a target whose count is 3 always has a base credit. A fault
+  that only lets a ready base line without credit take the base turn then
+  changes no behaviour, and the checker did not report it (3,281,756 states,
+  no error). Fault 1 below therefore also counts such a line toward the base
+  turn.
 * Entries, lines and targets are symmetric, and a write takes any free entry,
   so that the checker can reduce the states by symmetry.
 
@@ -1367,7 +1372,8 @@ requires the checker to report it. All 22 faults are found.
      - a header read has no write-queue bypass
    * - ``sfb_classes``
      - 1
-     - the base turn goes to a ready base line that has no credit
+     - a ready base line that has no credit counts toward the base turn and
+       takes it
    * - ``sfb_classes``
      - 2
      - the share count advances on a critical issue when no base line can

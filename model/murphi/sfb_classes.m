@@ -1,8 +1,8 @@
 -- Shkhara-SFB stash classes and base share
 
 const
-  -- Planted bugs for make model-faults: 1 the base turn is taken by a base
-  -- line without credit, 2 the base count advances when no base line can
+  -- Planted bugs for make model-faults: 1 the base turn is counted for and
+  -- taken by a base line without credit, 2 the base count advances when no base line can
   -- issue, 3 a base issue clears the count only when a critical line could
   -- have issued, 4 a reissue takes a base credit, 5 a released successor
   -- joins its predecessor's class queue, 6 a write does not link behind a
@@ -218,7 +218,7 @@ begin
     return;
   end;
   if k = Critical then
-    if (base_can | FAULT = 2) & turn[t] < SHARE - 1 then
+    if (base_can | FAULT = 2 | (FAULT = 1 & queue_ready(t, Base))) & turn[t] < SHARE - 1 then
       turn[t] := turn[t] + 1;
     end;
   elsif reissue & FAULT = 11 then

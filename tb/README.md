@@ -98,7 +98,7 @@ The planted faults of `sfb_classes` gave these counterexamples, and each is a di
 
 | Fault | Counterexample | Case at the pins |
 |---|---|---|
-| 1 | base line B1 issued and retried, base line B2 waiting without credit, three critical issues with B2 able, then B1's reissue takes the last base credit while the base turn is due | the next critical line still issues. It is not held for a base credit |
+| 1 | base line B1 issued and acknowledged with its credit held back, base line B2 to the same target waiting without base credit, then critical lines issued one at a time, each acknowledged with its credit | every critical line issues at its credit rate. B2 neither advances nor takes the base turn, and it waits for a base return |
 | 2 | a base write waits behind a critical write to its line while critical lines issue, then is released | the share count does not advance while the base write waits, and after its release it issues after three critical issues |
 | 3 | a critical issue, then a base issue while the critical pool is empty, then critical lines return | the base issue clears the share count, so three critical issues come before the next base issue |
 | 4 | a critical line retried and reissued with credit in both pools | the reissue takes a critical credit, and CREDIT_COUNT is unchanged |
