@@ -106,3 +106,6 @@ The planted faults of `sfb_classes` gave these counterexamples, and each is a di
 | 6 | a critical write behind an unanswered base write to its line | the critical write is not sent until the base write retires |
 | 7 | a base line and a younger critical line both retried | the base line is reissued first |
 | 8 | a critical return to a target whose base pool is empty, with base lines waiting | CRITICAL_COUNT rises, CREDIT_COUNT does not, and no base line is sent on it |
+| 9 | a base line ready with base credit, two critical first sends, one of them retried and reissued | the reissue takes the third critical turn, so the base line issues next |
+| 10 | a base line ready with base credit, three critical first sends, the third retried | the base line issues ahead of the critical reissue, which follows it |
+| 11 | base line B1 issued and retried, base line B2 ready, a critical issue, then B1's reissue | the reissue clears the share count, so three critical issues come before B2 |
