@@ -1,0 +1,4 @@
+# Turns design.json into the final revision's description, for make final-sources
+.files |= map($src + .)
+| .bench.files |= (map(if . == "model/sfb_ref.sv" then ., "model/sfb_ref_final.sv" else . end) | map($src + .))
+| .model = $src + "model/sfb_ref_final.sv"
