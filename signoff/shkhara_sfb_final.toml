@@ -131,3 +131,11 @@ max = 278.65
 figure = "die_height_um"
 min = 185.75
 max = 185.77
+
+# Declined lines whose fab_wr beat 1 is not presented in the cycle after beat 0
+# is accepted (Shkhara-SFB interface, Fabric write channel). The bound is on the
+# most in any run, because the workload run, which gives bench_wr_beat_gaps,
+# declines no line.
+[[goal]]
+figure = "bench_max_wr_beat_gaps"
+max = 0
