@@ -44,7 +44,8 @@ Fabric request, west edge
      - in
      - 1
      - stash class, sampled on the first beat (0 base, 1 latency-critical).
-       The base revision treats all writes as base class.
+       The base revision treats all writes as base class. The final revision
+       gives the line this class for all its sends.
    * - ``fab_req_last``
      - in
      - 1
@@ -295,7 +296,8 @@ oldest issue first.
      - tracker entry, returned in the response
    * - 55
      - class
-     - reserved for the final drop, 0 in the base revision
+     - 0 in the base revision. Final revision only: the line's class, 1 for
+       latency-critical, on every send of the line including reissues.
    * - 56
      - reissue
      - 1 when the line has been sent before
@@ -334,8 +336,9 @@ credit return and one response. The two are independent.
      - credits returned, 1 to 31 (0 returns none)
    * - 10
      - credit class
-     - reserved for the final drop. The base revision ignores a return with
-       this bit at 1.
+     - The base revision ignores a return with this bit at 1. Final revision
+       only: 0 returns the credits to the base pool of the credit target, 1 to
+       its critical pool.
    * - 15:11
      - zero
      -
@@ -425,7 +428,9 @@ C means that a write of any value clears the register.
      - ID
      - RO
      - 0x5FB00100
-     - block and revision, 0x5FB00200 in the final revision
+     - Bits 31:16 block, 0x5FB0. Bits 15:8 revision, 1 in the base revision
+       and 2 in the final revision, so the final revision reads 0x5FB00200.
+       Bits 7:0 read 0.
    * - 0x05
      - PARAMS
      - RO
@@ -436,17 +441,29 @@ C means that a write of any value clears the register.
      - RW
      - 16
      - Bits 7:0, base-class credit limit of target t. Writes are ignored after
-       START until the next core reset.
+       START until the next core reset. The limit must not exceed the far
+       die's buffers of this pool for target t, because the bridge sends up to
+       the limit without a return.
    * - 0x20 + t
      - CREDIT_COUNT[t]
      - RO
      - 0
      - Bits 7:0, base-class credit count of target t
-   * - 0x30 to 0x4F
-     - reserved
+   * - 0x30 + t
+     - CRITICAL_LIMIT[t]
+     - RW
+     - 8
+     - Final revision only, reads 0 in the base revision. Bits 7:0,
+       critical-class credit limit of target t. Writes are ignored after
+       START until the next core reset. The limit must not exceed the far
+       die's critical buffers for target t, so you must program it before
+       START whenever the far die has fewer than 8.
+   * - 0x40 + t
+     - CRITICAL_COUNT[t]
      - RO
      - 0
-     - critical-class limits and counts of the final drop
+     - Final revision only, reads 0 in the base revision. Bits 7:0,
+       critical-class credit count of target t
    * - 0x50
      - LINES_ACCEPTED
      - C
@@ -503,19 +520,47 @@ C means that a write of any value clears the register.
      - C
      - 0
      - ``fab_req`` beats dropped
+   * - 0x5B
+     - CRITICAL_ACCEPTED
+     - C
+     - 0
+     - Final revision only, reads 0 in the base revision. Lines accepted with
+       ``fab_req_class`` at 1.
+   * - 0x5C
+     - CRITICAL_ISSUED
+     - C
+     - 0
+     - Final revision only, reads 0 in the base revision. Issues of critical
+       lines, first sends and reissues.
 
-Counters are 32 bits and wrap.
+Counters are 32 bits and wrap. In the final revision, CREDIT_LIMIT and
+CREDIT_COUNT are the base pool, and the counters at 0x50 to 0x5A count lines
+and events of both classes. CREDIT_OVERFLOWS counts clamped returns of either
+pool.
 
 
 Latency and throughput
 ======================
 
 A line's latency is counted from the cycle in which its first beat is accepted
-at ``fab_req`` to the cycle in which the flit beat carrying its header is on
-``d2d_tx_data`` with ``d2d_tx_valid``. It must be at most 7 cycles, and the
-design gives 6, when the bridge is started, the target has credit,
-``d2d_tx_ready`` is 1 and no other line is in the bridge. Lines waiting for
-another target's credit do not count as other lines for this bound.
+at ``fab_req`` (c0) to the cycle in which the flit beat carrying its header is
+on ``d2d_tx_data`` with ``d2d_tx_valid``. It must be at most 7 cycles, and the
+design gives 6, for a line of either class when all of these hold:
+
+#. The bridge has been started, and ``d2d_tx_ready`` is 1 from c0 until the
+   line's header has been sent.
+#. In c0 the pool of the line's class on its target has at least one credit.
+   In the base revision every line uses the base pool.
+#. Every other line in the bridge waits for a credit. Such a line is ready or
+   retried, the pool of its own class on its own target has a count of 0 in
+   c0, and no return to that pool reaches ``d2d_rx`` from c0 to c3. A line
+   that waits behind an older write to its address counts as waiting too.
+
+A return that reaches the pin in c4 or later is too late to affect the line,
+so a testbench can release held returns once c3 has passed. Lines waiting for
+credit may be of either class and on any target, the line's own target
+included. Under these conditions they cannot issue in c4, so no base line of
+the target can take the issue on its turn, whatever the share count.
 
 With no retries, the bridge sustains three lines per flit (three lines in
 eight ``clk`` cycles) while the round trip stays within the tracker's
@@ -604,6 +649,57 @@ Where requests meet
        they throttle all ingress. The limit is derived in the specification,
        section Throughput limit for hot lines.
 
+In the final revision, these cases are added, and the cases above hold for
+each class and each pool.
+
+.. list-table:: Final revision only
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Lines of both classes to one target
+     - Critical lines issue first, and the base class keeps one issue in four
+       at each target, first sends and reissues counted alike. Only an
+       eligible base reissue goes ahead of critical lines out of turn. The
+       share count that decides each issue is given in the Shkhara-SFB
+       specification, section Final revision, and below is how a testbench
+       sees it at the pins.
+   * - Critical lines to a target with no base credit
+     - Critical lines issue at the rate of their own credits, and the base
+       lines to the target wait for a base return.
+   * - Critical write behind an older base write to the line, or the reverse
+     - The later write is not sent until the older one has retired, after
+       its reissues or its fabric write. Writes to a line are delivered in
+       acceptance order whatever their classes.
+   * - Back-to-back issues to one target in both pools
+     - With one credit left in each pool and lines of both classes, one line
+       of each class is sent and the rest wait for returns.
+   * - Credit return of either class and an issue to its target in one cycle
+     - The pool of the return's class follows the base revision's case above
+       for a grant of that class, and the other pool is not changed by the
+       return.
+   * - Retried critical line
+     - Reissued oldest first among the retried lines of both classes, with
+       its class bit, taking a credit from the critical pool. A critical line
+       at the retry limit, or declined, is written to the fabric like a base
+       line.
+   * - Retry head and a first send in one cycle
+     - The retry head is sent first when its own pool has a credit, whatever
+       the classes, except that a critical retry head to a target whose base
+       turn is due gives way to a base line of that target that can issue.
+
+The one-in-four rule orders issues, and the pins show issue order only in a
+set-up. A flit takes complete lines oldest issue first, so a line that is
+complete in the fresh-line store, or whose address is among the 16 most
+recent fresh lines, can leave ahead of an older issue whose header read has
+not finished. To see the rule at the pins, accept every line to the target
+while it has no credit in either pool, follow them with at least 16 lines to
+another target without credit, and then return the target's credits. None of
+the target's lines is then in the store or among the recent addresses, each
+is fetched with a header read, and their headers leave in issue order. The
+testbench checks the rule at the pins only on targets set up in this way.
+
 
 Resets
 ======
@@ -611,7 +707,10 @@ Resets
 Each reset pin passes through a two-flop synchronizer in its clock domain,
 and register outputs change on the third rising edge of that clock after the
 pin changes. For example, ``fab_req_ready`` can still be 1 in the third cycle
-after ``rst_n`` falls. Release below means the first cycle in which the
+after ``rst_n`` falls. A reset below begins at that third edge. A beat that
+completes a handshake at that edge (``fab_req``, ``fab_wr`` or ``d2d_tx``) is
+dropped with the lines in flight, and from then on no port accepts a transfer
+until release. Release below means the first cycle in which the
 synchronized reset is inactive. Hold ``rst_n`` low for at least three ``clk``
 cycles and ``reg_rst_n`` for at least three ``reg_clk`` cycles, with both
 clocks running. This holds at power-up too. Until the register front end has
@@ -630,7 +729,9 @@ the release, and it is served once the register-port reset has released.
      - All lines in flight are dropped. In reset ``fab_req_ready``,
        ``fab_wr_valid`` and ``d2d_tx_valid`` are 0 and ``d2d_rx`` is ignored.
        Core registers and counters return to their reset values. The register
-       front end is untouched.
+       front end is untouched. In the final revision this holds for lines of
+       both classes and for both pools, and returns of either class are
+       discarded until START.
    * - ``fab_req`` beat in the first cycle after core release
      - Not accepted. ``fab_req_ready`` can rise in the second cycle.
    * - ``d2d_rx`` beat in the first cycle after core release
@@ -642,10 +743,18 @@ the release, and it is served once the register-port reset has released.
        registers as reset. A request that arrives in reset waits until
        release and is then served, and a read returns the value after reset.
    * - Register access in the first cycle after core release
-     - Served. CREDIT_LIMIT and QUIET_CYCLES writes take effect.
+     - Served. CREDIT_LIMIT and QUIET_CYCLES writes take effect, and in the
+       final revision CRITICAL_LIMIT writes too.
    * - ``reg_rst_n`` alone, in traffic
      - ``reg_ack`` is 0 and no request reaches the core. Traffic, core
-       registers and counters are untouched.
+       registers and counters are untouched, in the final revision for both
+       classes.
+   * - Register write in progress when ``reg_rst_n`` falls
+     - Free. The core may have taken the request before the register-port
+       reset reached its handshake flops, so the register holds either its
+       old value or the written one. Read it back after release and write it
+       again if needed. A write of START or a counter clear behaves the same
+       way.
    * - Register access in the first ``reg_clk`` cycle after release
      - Served. A request held through the release is served too.
 
