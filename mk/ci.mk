@@ -1,9 +1,9 @@
 # Continuous integration
 
 CI_BUILD := $(BUILD)/ci
-CI_STEPS := ci-signoff place-gp early check-floorplan ci-floorplan-fault
+CI_STEPS := ci-signoff ci-final place-gp early check-floorplan ci-floorplan-fault
 
-.PHONY: ci ci-steps ci-signoff ci-floorplan-fault
+.PHONY: ci ci-steps ci-signoff ci-final ci-floorplan-fault
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -20,6 +20,10 @@ ci-steps:
 # Lock, design description, testbench, coverage and mutants
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff
+
+# Final revision: the patches apply, and its lock, design, testbench and coverage
+ci-final: final-sources
+	signoff run signoff/$(DESIGN)_final.toml --only lock,design,bench,coverage --out $(CI_BUILD)/signoff_final
 
 # Show that the floorplan check fails on a turned RAM, a misplaced pin and a
 # signal wire on M8

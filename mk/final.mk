@@ -25,7 +25,7 @@ final-sources:
 			{ echo "final-sources: $$patch_file does not apply"; exit 1; }; \
 	done
 	@echo "Writing $(FINAL_SRC)/design.json"
-	jq --arg src $(FINAL_SRC)/ -f eco/design_final.jq design.json > $(FINAL_SRC)/design.json
+	jq --arg src $(FINAL_SRC)/ --rawfile runs eco/final_runs.txt -f eco/design_final.jq design.json > $(FINAL_SRC)/design.json
 
 # Start an editable copy of the frozen RTL with the RTL patch applied
 final-edit:
@@ -55,8 +55,24 @@ final-rtl-patch:
 FINAL_FLOW_BUILD := $(FINAL_BUILD)/$(DESIGN)
 FINAL_RTL         = $(shell jq -r '.files[]' $(FINAL_SRC)/design.json 2>/dev/null)
 
-final-synth:
+FINAL_FLOW_ARGS = FLOW_BUILD=$(FINAL_FLOW_BUILD) \
+	RTL_SOURCES="$(FINAL_SRC)/design.json $(FINAL_RTL)" \
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(filter-out %/sfb_clock_gate.v,$(FINAL_RTL))) $(CURDIR)/flow/sfb_clock_gate.v"
+
+# Run a flow stage of the final revision, in the base outline and with the base's scripts
+FINAL_STAGES := final-synth final-floorplan final-place final-cts final-grt final-route final-eco final-gds final-report-timing
+.PHONY: $(FINAL_STAGES) signoff-final signoff-final-run
+$(FINAL_STAGES):
 	@test -f $(FINAL_SRC)/design.json || { echo "$(FINAL_SRC)/design.json is missing: run make final-sources first"; exit 1; }
-	$(MAKE) --no-print-directory synth FLOW_BUILD=$(FINAL_FLOW_BUILD) \
-		RTL_SOURCES="$(FINAL_SRC)/design.json $(FINAL_RTL)" \
-		VERILOG_FILES="$(addprefix $(CURDIR)/,$(filter-out %/sfb_clock_gate.v,$(FINAL_RTL))) $(CURDIR)/flow/sfb_clock_gate.v"
+	$(MAKE) --no-print-directory $(patsubst final-%,%,$@) $(FINAL_FLOW_ARGS)
+
+# Sign off the final revision: sources, flow to GDS, the sign-off command and the own checks
+signoff-final: final-sources
+	@$(MAKE) --no-print-directory final-gds
+	@$(MAKE) --no-print-directory signoff-final-run; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks $(FINAL_FLOW_ARGS) OWN_OUT=$(FINAL_BUILD)/own; own=$$?; \
+	test $$status -eq 0 -a $$own -eq 0
+
+signoff-final-run:
+	signoff run signoff/$(DESIGN)_final.toml -D results=$(FINAL_FLOW_BUILD)/results -D base_results=$(SIGNOFF_RESULTS) \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_final

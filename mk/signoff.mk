@@ -7,16 +7,22 @@ SIGNOFF_JOBS    ?= 10
 SIGNOFF_FLAGS   ?= --record
 OWN_OUT         ?= $(BUILD)/own
 
-.PHONY: signoff signoff-run own-checks scan-shift scan-shift-fault xcheck xcheck-fault
+.PHONY: signoff signoff-base signoff-run own-checks scan-shift scan-shift-fault xcheck xcheck-fault
 
-# Rebuild to GDS, sign off, then run the checks that the command does not make
+# Rebuild both revisions to GDS, sign each off, then run the checks that the command does not make
 signoff: gds
 	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
-	echo "Sign-off report:      $(SIGNOFF_OUT)/report.json"; \
-	echo "Own checks:           $(OWN_OUT)/*.log"; \
-	echo "Layout:               $(SIGNOFF_RESULTS)/6_final.gds"; \
-	echo "Flow reports:         $(FLOW_BUILD)/reports"; \
+	$(MAKE) --no-print-directory signoff-final; final=$$?; \
+	echo "Sign-off reports:     $(SIGNOFF_OUT)/report.json, $(BUILD)/signoff/$(DESIGN)_final/report.json"; \
+	echo "Own checks:           $(OWN_OUT)/*.log, $(BUILD)/final/own/*.log"; \
+	echo "Layouts:              $(SIGNOFF_RESULTS)/6_final.gds, $(BUILD)/final/$(DESIGN)/results/6_final.gds"; \
+	test $$status -eq 0 -a $$own -eq 0 -a $$final -eq 0
+
+# Rebuild the base revision alone
+signoff-base: gds
+	@$(MAKE) --no-print-directory signoff-run; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
 	test $$status -eq 0 -a $$own -eq 0
 
 signoff-run:
