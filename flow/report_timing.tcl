@@ -72,3 +72,23 @@ dict for {unit figures} $units {
 # Show the worst paths
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+
+# Report the issue loop
+# Target selection and the credit decrement close in one cycle at the
+# scheduler's credit counts and their nonzero flags.
+set loop_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match {u_scheduler.credit_count*} $name] || [string match {u_scheduler.credit_nonzero*} $name]} {
+        set pin [get_pins -quiet "$name/D"]
+        if {[llength $pin] > 0} {
+            lappend loop_pins $pin
+        }
+    }
+}
+if {[llength $loop_pins] == 0} {
+    error "No credit count register found for the issue loop report."
+}
+set loop_path [find_timing_paths -path_delay max -to $loop_pins -group_path_count 1]
+puts [format "Issue loop: worst setup slack %.1f ps over %d credit registers" [get_property $loop_path slack] [llength $loop_pins]]
+report_checks -path_delay max -to $loop_pins -group_path_count 1 -fields {fanout cap slew} -digits 1
