@@ -43,7 +43,7 @@ ROUTE_INPUTS     :=
 ECO_INPUTS       := flow/eco.tcl flow/pre_global_route.tcl
 FINAL_INPUTS     := flow/pre_final_report.tcl
 
-.PHONY: synth floorplan place-gp place cts grt route eco fill final gds views FORCE
+.PHONY: synth floorplan place-gp place cts grt route eco fill final gds FORCE
 FORCE:
 
 $(STAMPS):
@@ -135,16 +135,6 @@ gds: $(FLOW_RESULT)/6_final.gds
 $(FLOW_RESULT)/6_final.gds: $(FLOW_RESULT)/6_final.odb
 	@echo "Streaming out the GDS"
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-gds
-
-# Hand-off views
-# Each corner's Liberty is written in a session of its own, because with both
-# corners loaded the fast view gets the slow clock-to-output.
-views: $(FLOW_RESULT)/6_final.gds
-	@echo "Writing the abstract views"
-	$(ORFS) CORNERS=slow do-generate_abstract
-	$(ORFS) CORNERS=fast do-generate_abstract
-	@ls -l $(FLOW_RESULT)/$(DESIGN).lef $(FLOW_RESULT)/$(DESIGN)_slow.lib $(FLOW_RESULT)/$(DESIGN)_fast.lib \
-		$(FLOW_RESULT)/6_final.v $(FLOW_RESULT)/6_final.sdc $(FLOW_RESULT)/6_final.gds
 
 # Cells and area by unit, from a synthesis that keeps every module
 .PHONY: synth-units
