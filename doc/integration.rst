@@ -165,3 +165,50 @@ comparison between them shows no difference.
      - 115,572 cells at trial synthesis with 192 tracker entries, held to 49%
        routed utilization
      - about 8% more, near 53% routed utilization in the same outline
+
+
+Hand-off views
+==============
+
+``make views`` writes the views of each revision into a folder of its own,
+``build/views/base`` and ``build/views/final``. The views are written from the
+revision's final database and results, which the rule does not rebuild, so you
+must run ``make gds`` and ``make final-gds`` first. A missing database or a
+failed tool step stops the rule with a message. Each folder contains a
+``manifest.txt`` that lists every file with its corner or mode and the
+database it came from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - View
+   * - ``shkhara_sfb.gds``
+     - layout, copied from the final GDS
+   * - ``shkhara_sfb.v``
+     - netlist written from the routed database, without fill, tap and decap
+       cells
+   * - ``shkhara_sfb.lef``
+     - abstract with the signal pins and the VDD and VSS pins on M9
+   * - ``shkhara_sfb_ss.lib``, ``shkhara_sfb_tt.lib``, ``shkhara_sfb_ff.lib``
+     - timing models in the func mode at SS, TT and FF
+   * - ``shkhara_sfb_ss.spef``, ``shkhara_sfb_tt.spef``, ``shkhara_sfb_ff.spef``
+     - parasitics
+   * - ``shkhara_sfb_func.sdc``, ``shkhara_sfb_shift.sdc``
+     - constraints of the func and shift modes, copied from ``constraints/``
+
+The three SPEF files are one extraction under three names, because the kit's
+extraction rules have a single corner. The flow's SPEF is used where it
+exists, and otherwise the routed database is extracted with the same rules.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+that loads only its own corner's standard-cell libraries and the two RAM
+libraries. The session reads the routed database and the SPEF, then the func
+constraints with the clock tree taken as built, and propagates every clock, so
+the arcs include the clock insertion delay. The constraints are read without
+their ``set_driving_cell`` lines, because ``write_timing_model`` would
+otherwise add the clock port's driver to every arc. Output delays in the
+models are tables over the output load, and the setup and hold checks at the
+inputs are single values. The RAM libraries have one typical view for every
+corner, so arcs through a RAM are estimates at SS and FF.

@@ -137,6 +137,7 @@ bad floorplan, which must fail. Other targets:
 | `make check-clock`, `check-clock-fault` | clock insertion and skew at SS and FF, with the arrivals at the port registers, and the same check with a port register clocked late |
 | `make scan-shift`, `scan-shift-fault` | scan shift simulation through every chain of the routed netlist, and the same with a broken chain |
 | `make xcheck`, `xcheck-fault` | four-state reset check in Icarus, and the same with an output left unknown |
+| `make views`, `views-grt-test` | the hand-off views of both revisions in `build/views/base` and `build/views/final`, each with a `manifest.txt` (Shkhara-SFB integration notes, section Hand-off views), and a trial of the netlist, LEF and Liberty steps on a global-route database (`VIEWS_TEST_ODB=`), which fails unless one output's delay differs between SS and FF. `make views` has not yet run on a routed database |
 | `make synth-units` | synthesis with the unit hierarchy kept, for cell counts by unit |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture`, `layout-picture` | pictures of a placed database and of the final GDS |
