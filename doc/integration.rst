@@ -18,8 +18,16 @@ is asynchronous to ``clk``. No timing path between the two clocks needs a
 constraint from you. In scan shift both clocks run at 10 ns with ``scan_en``
 and ``test_mode`` at 1. In functional use you must tie both to 0.
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Their
-lengths are set when they are stitched after placement.
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 3,439 or
+3,440 flops each, stitched by clock leaf once the clock tree is built. Each
+chain may invert its data, because the kit's scan flops have an inverted
+output only.
+
+``clk`` reaches the registers on port paths 540.5 to 591.0 ps after its pin at
+SS (mean 557.6 ps) in the base revision's clock stage, with placement estimates
+(own clock check, run record Closure of the base revision on the 49% outline).
+The port budgets below count from the block's pins, and the block's own timing
+already allows for that insertion, so you need not add it.
 
 
 Resets
@@ -57,9 +65,11 @@ The fabric channels are on the west edge, with ``fab_req_*`` in the north half
 and ``fab_wr_*`` in the south half. The adapter channels are on the east edge,
 with ``d2d_tx_*`` in the north half and ``d2d_rx_*`` in the south half. The
 register port, ``clk``, ``rst_n`` and scan are on the south edge. The pin
-order is fixed at base RTL freeze and is the same in both revisions. Signals
-stay on M7 and below. The supply pins are on M9, where your grid connects to
-them.
+order is fixed at base RTL freeze and is the same in both revisions. The die
+is 278.64 x 185.76 um. Signals stay on M7 and below. The supply pins are the
+block's M9 straps, 1.6 um wide at a 21.6 um pitch, VDD and VSS alternating,
+where your grid connects to them. M8 runs under them at the same pitch, and
+nothing of yours may route on M8 or M9 over the block except that grid.
 
 
 Port budgets
@@ -162,9 +172,10 @@ comparison between them shows no difference.
      - 1
      - 2
    * - logic
-     - 115,572 cells at trial synthesis with 192 tracker entries, held to 49%
+     - 110,891 cells at flat synthesis with 192 tracker entries, held to 49%
        routed utilization
-     - about 8% more, near 53% routed utilization in the same outline
+     - 119,028 cells at flat synthesis (7.3% more, 1,080 more flops), planned
+       near 53% routed utilization in the same outline
 
 
 Hand-off views
