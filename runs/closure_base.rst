@@ -1,0 +1,143 @@
+Closure of the base revision on the 49% outline
+===============================================
+
+The first routed run (``signoff_run.rst``) filled 61.4% of its core and its
+detailed router ended its first round with 423,187 violations. This run takes
+the frozen RTL through the flow again on an outline sized for 49% of that
+run's routed cell area, with a sparser grid over the logic, scan stitched by
+clock leaf after the tree, padding for pin access, a global-route derate, and a
+repair stage on the routed database. Every stage ran at 8 threads in a clean
+build folder, detailed routing and the repair stage at 12.
+
+Outline and grid
+----------------
+
+The die is 278.64 x 185.76 um (commit de535e6), derived in the
+specification's Outline section from 20,339 um2 of routed cells. The logic's
+M5 and M6 straps moved from 5.4 to 10.8 um while each RAM keeps 5.4 um in its
+own grid. The grid's via stacks and the routing resources that the global
+router found on the two floorplans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First routed run
+     - This run
+   * - Core area (um2)
+     - 41,852
+     - 49,773
+   * - V2 cuts of the grid (one per M2-to-M5 stack)
+     - 64,725
+     - 41,238
+   * - M3 resource per um2 of core, global router
+     - 38.8
+     - 40.9
+   * - M4 resource per um2 of core, global router
+     - 29.9
+     - 31.1
+
+Placement and scan
+------------------
+
+Cells carry one site of padding on each side, at a placement density of 0.60.
+Global placement left 46.1% of the free core area in cells before the clock
+stage (floorplan check on ``3_3_place_gp.odb``, 7 of 7 passed). Scan is stitched
+after the tree, by leaf. The stitcher measures the other two orders on the same
+flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Hops between clock leaves, of 27,507
+     - Scan hop length
+   * - Placement order
+     - 21,515
+     - 51.2 mm
+   * - By clock group before the tree (the earlier order)
+     - 11,203
+     - 207.0 mm
+   * - By clock leaf (this run)
+     - 3,939
+     - 182.7 mm
+
+At the clock stage hold repair then found 1,711 endpoints and placed one hold
+buffer, against 5,637 for the placement order and 906 for the group order in
+earlier runs (``scan_groups.rst``). The leaf order is still 3.6 times the
+placement order's wire, because 3,932 leaves average seven flops and a leaf of
+a clock gate spreads as wide as the gate's registers.
+
+Clock tree
+----------
+
+The tree builder made 749 clock nets: the root and 748 gated nets. Setup after
+the clock stage's repair is met with the flow constraints (WNS 0, TNS 0), and
+hold repair found 1,711 endpoints and placed one buffer. The own clock check on
+``4_cts.odb`` (placement estimates) fails both its targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of ``clk``
+     - SS min, mean, max (ps)
+     - SS spread (ps)
+     - FF spread (ps)
+   * - 27,452 registers
+     - 449.6, 556.9, 609.9
+     - 160.3
+     - 105.5
+   * - 10 RAMs
+     - 582.4, 595.9, 617.9
+     - 35.6
+     - 36.0
+   * - 1,066 port registers
+     - 540.5, 557.6, 591.0
+     - 50.4
+     - 32.3
+
+Grouped by the gate (or the root) above each register, the earliest groups are
+the line buffer's two output stages (256 flops each, mean 506 to 509 ps) and
+the latest are 8-flop link and allocation gates of scheduler entries (about
+603 ps), which the tree builder gave two levels of buffers each; 384 gated nets
+have eight sinks. In a scratch session, driving every gate of at most 16 sinks
+straight from an ICGx3 removed 1,867 clock buffers from 576 gates and moved
+the registers' 1st and 99th percentiles from 509.3 and 601.8 ps to 505.7 and
+593.8 ps, with the earliest and latest register unchanged (449.6 and 609.9 ps,
+the latter under a 32-sink gate). The same step in the clock stage of the flow
+stopped the following repair with signal 11, so it was not kept.
+
+Global routing
+--------------
+
+Global routing ran from the clock-stage database with two derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derate (M2 and M3, M4 to M7)
+     - Result
+     - Clock rules dropped
+   * - 30%, 20%
+     - overflow left after two sets of ten rounds, stopped in the third set
+     - 103
+   * - 15%, 10% (kept, commit 9110309)
+     - no overflow after the first set, 2,057,043 um of wire; usage M2 56.4%,
+       M3 52.9%, M4 48.1%, M5 26.5%, M6 34.5%, M7 9.1% of the derated tracks
+     - 2
+  
+The overflow sat in the scheduler's blocks north of the south line RAMs
+(x 125 to 175 um, y 40 to 80 um), where each of 192 entries has gated clock
+nets with the tree's double-spacing rule; the dropped rules are all on
+scheduler ``alloc_clk`` nets.
+
+The repair with global-route parasitics that followed the kept run took 40
+minutes to bring 446 setup endpoints from -42.1 to -21.5 ps and then placed 10
+hold buffers in 16 minutes for 12,261 hold endpoints (worst -137.3 ps on a scan
+input, with the 20 ps margin), because each buffer is routed again as it goes
+in. It was stopped, and commit 13cdab3 moved all repair to the routed design.
+Global routing then ran again without repair and gave the same routes. Its
+timing in the stage report (SS, functional mode, global-route parasitics):
+setup WNS -271.3 ps, TNS -15.35 ns, hold -124.3 ps. The worst setup path leaves
+``u_scheduler.direct_v`` through an AO21x1 that drives 33.7 fF with a 377 ps
+slew, and its launch clock arrives 69 ps after its capture clock.

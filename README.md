@@ -8,114 +8,96 @@ to the fabric (`fab_wr`) ahead of any later write to that line. Writes to one li
 were accepted. The block is built in ASAP7 at 1.0 GHz as one flat level with ten SRAM macros, and a final RTL drop
 adds a latency-critical class in the same outline and pins.
 
-![Frozen RTL after the clock tree, cells coloured by unit](runs/full_pass_cts.png)
+![Base revision after the clock tree on the 49% outline, cells coloured by unit (red ingress, green scheduler, blue packer, orange decline merger, purple register port, grey buffers and other cells)](runs/closure_base_cts.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings and the tests that cover them.
 
 ## Status
 
-The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the pin order. Two RTL changes came
-after it: fa9f947 moves two declarations so that Icarus compiles the scheduler, and c7b0af5 adds a one-hot retire
-select because the placement timing report put 352 of 392 failing endpoints on the retirement's read of the locator
-table (`runs/retire_select.rst`). Neither changes behaviour at the ports. The RTL, testbench,
-protocol models, constraints and flow are in place. The latest run (`runs/signoff_run.rst`) took the sign-off pass's
-global-route database through one round of detailed routing, fill, the final database and the GDS, and ran the full
-sign-off in both modes: **SIGNOFF FAIL**, with 22 checks passed and routing, DRC, LVS, slack, clocks and electrical
-failed. The detailed router's one round leaves 156,806 rule violations, 108,024 of them shorts, and the routed design
-misses setup by 382.6 ps at SS. The design is **not signed off**. Every failing item is listed in `signoff/pending`
-and below, and the final drop is not built.
+Neither revision is signed off. The base revision's RTL is frozen (commit 8d4e1e2, with c7b0af5's one-hot retire
+select), and the outline was derived again from the first routed run: the die is now 278.64 x 185.76 um for 49%
+routed utilization, with the same pin order (commit de535e6). The closure run on that outline
+(`runs/closure_base.rst`) routed globally with no overflow and is in detailed routing; the first routed run on the
+old outline (`runs/signoff_run.rst`) is the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its
+figures below are marked with that run. The final revision is written as patches in `eco/` and passes its own
+testbench, coverage and mutant checks, but its issue loop misses at placement and it has not been taken through the
+flow (`runs/final_revision.rst`). Every failing item is listed in `signoff/pending` and below.
+
+### Base revision
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
 | Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
-| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 5bbc7ab |
-| Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit 63328b3 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors change nothing at the ports, by the reasons in `tb/README.md` (not proved) | sign-off mutant check, commit 63328b3 |
-| Cells | about 48,000 | 111,611 at flat synthesis of the frozen RTL (110,891 with c7b0af5), 127,462 after the clock tree with 5,637 hold buffers | `runs/routed_pass.rst`, commit 91fe6b3 |
+| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 3ca58bb |
+| Decline-all traffic | 3.0 lines per flit in review finding 4 | 2.493 (2.493 to 2.547 over seeds 1 to 8), the rate that the specification now states | bench, `runs/decline_merger.rst`, commit 49ce5ae |
+| Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
+| Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit 3ca58bb |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 18 and 104 proved equal to the RTL at the unit level | sign-off mutant check, commit 3ca58bb; `make mutant-proofs`, commit 0ad95df |
+| Cells | about 48,000 | 110,891 at flat synthesis of the frozen RTL, 121,695 standard cells after the clock tree on the 49% outline | `runs/closure_base.rst`, commit 13cdab3 |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
-| Setup WNS after placement, SS, ideal clocks | -50 ps | -47.1 ps (TNS -0.39 ns) | `runs/retire_select.rst`, commit c7b0af5 |
-| Setup WNS after the clock tree, SS, 1.0 GHz | 0 | -31.4 ps (TNS -0.33 ns) in the project's stage report | `runs/signoff_pass.rst`, commit 4b29276 |
-| Setup WNS with global-route parasitics, SS | 0 | -172.3 ps (TNS -55.03 ns), with no repair at that stage | `runs/signoff_pass.rst`, commit 4b29276 |
-| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS (1,769 endpoints, TNS -165.72 ns), -94.4 ps at TT, -2.7 ps at FF | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Hold WNS with extracted parasitics | 0 in both modes | func: -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF; shift: the same after 69639bb (-329.7 ps at SS in the full run, before it) | sign-off slack check, `runs/signoff_run.rst`, commits 55b3e9e and 69639bb |
-| Setup WNS in shift | 0 | +4,794.6 ps at SS | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Utilization (cells over core less macros) | 49% | 50.4% synthesized, 61.4% placed | floorplan check on the final database, `runs/signoff_run.rst`, commit f7f984c |
-| Outline | 1.5 : 1 | 255.96 x 170.64 um die | `flow/config.mk`, sign-off goals |
-| SLVT share | at most 28% | 7.72% on the final database | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
-| `clk` insertion delay at SS | at most 500 ps | 422 to 621 ps on the routed design (426 to 538 ps after the clock tree); 425 to 490 ps at the 1,066 port registers | own clock check on 6_final, `runs/signoff_run.rst`, commit 55b3e9e |
-| `clk` skew | at most 60 ps | 199 ps at SS and 159 ps at FF on the routed design (112 and 74 ps after the clock tree); the port registers spread 64.5 ps at SS own check, 55.4 ps in the sign-off (limit 50 ps) | own clock check and sign-off clocks check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Global routing overflow | none | none after three sets of rounds at full track count, 27 clock rules dropped | `runs/signoff_pass.rst`, commit 4b29276 |
-| Detailed routing violations | none | 156,806 rule violations in the sign-off routing check (423,187 as the router counts them) after its one round, 108,024 shorts; no open net | sign-off routing check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Power on the workload, SS | no limit; reported | 94.61 mW, 62.42 mW of it in the RAMs, an estimate since their models are abstract | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
-| DRC | clean | 12,367 judged markers in 21 rules, in the 94 of 468 windows that the deck drew | sign-off DRC check, `runs/signoff_run.rst`, commit 55b3e9e |
-| LVS (GDS traced to the database's nets) | clean | no open net, 2,658 shorts | sign-off LVS check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Slew and capacitance | the cells' limits (320 ps slew at SS) | 3,928 pins over 320 ps and 9 outputs over the capacitance limit at SS | sign-off electrical check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Outline | 1.5 : 1, 51,000 to 53,500 um2 | 278.64 x 185.76 um (51,760 um2) | `flow/config.mk`, commit de535e6 |
+| Utilization (routed cells over core less RAMs) | 49% within 2 points | 46.1% after global placement, 50.1% after the clock tree; routed figure pending | floorplan check, `runs/closure_base.rst`, commit 13cdab3 |
+| Setup WNS after the clock tree, SS | 0 | 0 (flow figure after repair, flow constraints) | `runs/closure_base.rst`, commit 13cdab3 |
+| Setup and hold with global-route parasitics, SS, no repair | 0 | setup -271.3 ps (TNS -15.35 ns), hold -124.3 ps (stage report) | `runs/closure_base.rst`, commit 13cdab3 |
+| Global routing overflow | none | none in the first set of rounds, 2 of 6,080 clock rules dropped | `runs/closure_base.rst`, commit 13cdab3 |
+| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS, -94.4 ps at TT, -2.7 ps at FF in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Hold WNS with extracted parasitics | 0 in both modes | -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF in both modes in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commits 55b3e9e and 69639bb |
+| SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
+| `clk` insertion delay at SS | at most 500 ps | 449.6 to 617.9 ps after the clock tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit 13cdab3 |
+| `clk` skew | at most 60 ps, port registers 50 ps | 168.3 ps at SS and 114.4 ps at FF after the clock tree; port registers 50.4 ps at SS | own clock check on the clock stage, `runs/closure_base.rst`, commit 13cdab3 |
+| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; the 49% run is routing | `runs/signoff_run.rst`, `runs/closure_base.rst` |
+| Power on the workload, SS | reported | 94.61 mW in the first routed run, 62.42 mW of it in the RAMs (an estimate, abstract RAM models) | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
+| Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS in the first routed run, with 5.4 um straps everywhere | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
+| DRC, LVS | clean | 12,367 DRC markers and 2,658 LVS shorts in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
+| Slew and capacitance | the cells' limits | 3,928 pins over 320 ps and 9 outputs over the capacitance limit at SS in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
 
-The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`
-(132,377 at 256). `runs/trial_synthesis.rst` gives the count by unit and the cause: the flip-flop count of the
-tracker, the overflow table and the fresh-line store, and three cells for each stored bit in this kit. Neither
-function nor storage was cut to reach the estimate, and 192 entries is the end of the range nearest to it. At 192
-entries the tracker covers a round trip of 470 cycles at full rate, not 640.
+### Final revision
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Testbench runs | 12 of 12 pass | 12 of 12 | sign-off bench check of `signoff/shkhara_sfb_final.toml`, commit bdf7fe2 |
+| Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdf7fe2 |
+| Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdf7fe2 |
+| Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdf7fe2 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 6, 15, 98 and 104 | sign-off mutant check, commit bdf7fe2 |
+| Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
+| Issue loop at placement, SS | met with no added stage | -101.8 ps (base +92.6 ps); whole design -137.9 ps (base -22.1 ps) | stage report, `runs/final_revision.rst` |
+| Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
+
+The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
+`runs/trial_synthesis.rst` gives the count by unit and the cause: the flip-flop count of the tracker, the overflow
+table and the fresh-line store, and three cells for each stored bit in this kit. Neither function nor storage was cut
+to reach the estimate, and 192 entries is the end of the range nearest to it. At 192 entries the tracker covers a
+round trip of 470 cycles at full rate, not 640.
 
 The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Detailed routing stops after one round (`DETAILED_ROUTE_END_ITERATION = 0`). That round took 2 h 36 min at 12
-  threads in the sign-off run and leaves 156,806 rule violations as the sign-off counts them, 108,024 of them shorts,
-  so routing, DRC and LVS fail (`runs/signoff_run.rst`). The router's markers repeat with a regular period of 8 um,
-  which suggests that later rounds would remove many of them; that was not tried, since a round takes most of a
-  session and a new router run on a saved route starts again from its first round. The cause of
-  the long round is the density: 61.4% placed utilization with every layer at full track count.
-- Timing with extracted parasitics misses setup by 382.6 ps at SS (1,769 endpoints, TNS -165.72 ns; -94.4 ps at TT,
-  -2.7 ps at FF) and hold by up to 76.3 ps in func. The flow runs no timing repair after global routing
-  (`SKIP_INCREMENTAL_REPAIR = 1`, because on the routed pass its incremental global routing ran for over four hours),
-  and there is no ECO stage on the routed database yet.
-- Hold in shift mode missed by 329.7 ps at SS in the full run, mostly on the register port's crossings and the reset
-  inputs, which the shift constraints timed as synchronous paths. Commit 69639bb skips those hold checks, as the func
-  constraints do, and bounds the resets by one shift period; the sign-off's slack and constraint checks on the same
-  routed design then leave in shift only the func-mode hold misses (`runs/signoff_run.rst`).
-- The electrical check finds 3,928 pins over the 320 ps slew limit at SS (scan inputs, the clock gates' scan enables
-  and logic inputs), 9 outputs over the capacitance limit and two scan ports with no input buffer.
-- The clock tree misses its insertion and skew targets: 199 ps of skew at SS on the routed design and up to 621 ps of
-  insertion, the latest sinks on gated clock leaf nets that the router left with shorts; the sign-off's port-register
-  skew is 55.4 ps at SS against 50 ps, and the clock slew reaches 354.9 ps at TT against 60 ps.
-- The detailed router's memory grows with its progress: it peaked at 47.7 GB and used swap on a 48 GB machine. The
-  flow does not create the swap file.
-- The scan order by clock group (065e068) cut hold buffers at the clock stage from 5,637 to 906 but made the scan
-  wire 4.3 times longer, and global routing then needed three sets of rounds and 27 dropped clock rules to clear
-  overflow (`runs/scan_groups.rst`).
-- Global routing needs every layer at its full track count (`runs/global_route_trials.rst`); the placement
-  density of the tracker band was not lowered.
-- Decline-all traffic (review finding 4) runs at 2.493 lines per flit in the decline_all run, 2.493 to 2.547 over
-  seeds 1 to 8, below the 3.0 that the store was meant to restore. The decline merger finishes at most one line in
-  three cycles, because it asks for a line's header only after the previous line's beat 1 read and the header lane
-  grants the request one cycle after its locator lookup. The specification states this rate and its cause (section
-  Decline merger), since the base RTL is frozen. Merger changes tried on a branch reached 2.938 and were not taken, and
-  a faster merger belongs in the final revision's RTL patch (run record Decline merger on the frozen RTL).
-- The decline merger breaks the rule that beat 1 of a declined line follows on `fab_wr` in the cycle after beat 0 is
-  accepted (Shkhara-SFB interface, Fabric write channel). The testbench counts the late lines without failing: 57 of
-  1,100 in decline_all, 42 of 184 in random, 87 of 204 in reset_reg, up to 6 cycles late. The sign-off goal of 0 on
-  `bench_max_wr_beat_gaps` fails with 87 and is listed in `signoff/pending`.
-- The sign-off mutant check leaves three survivors that change nothing at the ports, by the reasons in `tb/README.md`
-  (not proved).
-- The final drop (latency-critical class) is specified, with its reference model and a Murphi model, but its RTL
-  and testbench are not written and it is not built.
+- The base revision's closure run on the 49% outline has not reached sign-off (`runs/closure_base.rst`).
+- The clock tree misses its insertion and skew targets on the new outline already at the clock stage: 449.6 to 617.9
+  ps at SS, 168.3 ps of skew, with the port registers spread 50.4 ps against the sign-off's 50 ps. The latest groups
+  are gates with eight flops that the tree builder gave two levels of buffers. Driving those groups straight from
+  their gates (tried in a scratch session) moved the 99th percentile from 601.8 to 593.8 ps and left the spread as it
+  was, and the same step in the flow crashed the following repair (signal 11), so it was not kept.
+- With global-route parasitics and no repair, setup misses by 271.3 ps at SS and hold by 124.3 ps; the worst setup
+  path leaves the scheduler's `direct_v` through a weak gate with a 377 ps slew and 69 ps of adverse clock skew. The
+  repair with global-route parasitics was dropped because its hold repair placed 10 buffers in 16 minutes; repair now
+  runs on the routed design (`make eco`), which has run only as a trial on the first routed run's database.
+- Decline-all traffic runs at 2.493 lines per flit, and beat 1 of a declined line comes late on `fab_wr` (above); the
+  base RTL is frozen and a faster merger is left to a later patch.
+- Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
+- The final revision's issue loop misses by 101.8 ps at placement; survivors 15 and 98 have no test or proof; its pin
+  comparison, flow and sign-off have not run; `make views` has not run on a routed database.
 
 ## Building and testing
 
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
-`rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
-the full design peaked at 47.7 GB in its first round, which took 2 h 36 min at 12 threads (`runs/signoff_run.rst`),
-so on a 48 GB machine add swap before `make route` or `make signoff`, for example:
-
-    fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
-    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
+`rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout.
 
 The test command, which CI runs, is:
 
