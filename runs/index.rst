@@ -164,3 +164,27 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - not run
+   * - Closure of the base revision on the 49% outline (``closure_base.rst``)
+     - de535e6 (outline, grid, scan), 9110309 (derate, repair stage),
+       13cdab3 (no global-route repair)
+     - 192
+     - detailed routing, first round in progress at the time of writing
+     - 0 after the clock stage's repair (flow constraints); -271.3 with
+       global-route parasitics and no repair (stage report)
+     - 0 (clock stage); -15.35 (global route)
+     - -124.3 at SS with global-route parasitics (stage report)
+     - 0 after the first set of rounds at 15% and 10% derate, 2 clock
+       rules dropped; overflow left at 30% and 20%, 103 dropped
+     - 46,666 router violations at 30% of the first round
+     - 50.1% after the clock stage (121,695 cells)
+   * - Final revision before the flow (``final_revision.rst``)
+     - bdf7fe2
+     - 192
+     - placement; bench, coverage and mutants of the final configuration
+       passed
+     - -137.9 at placement, ideal clocks; issue loop -101.8
+     - -16.04 at placement
+     - not run
+     - not run
+     - not run
+     - 119,028 cells at synthesis (+7.3%)
