@@ -26,7 +26,13 @@ made. Commit fa9f947 moves two declarations in the scheduler so that Icarus
 compiles it, and changes no logic. Commit c7b0af5 adds the one-hot retire
 select described under retirement forwarding, because the placement timing
 report put 352 of the 392 failing endpoints on the retirement's binary read of
-the locator table. Neither changes behaviour at the ports.
+the locator table. Neither changes behaviour at the ports. The outline was
+derived again from the first routed run's cell area and declared at commit
+de535e6 with the same pin order (section Outline). The decline merger's rate
+under decline-all traffic and its late second beat on ``fab_wr`` were traced
+before the closure run on that outline, and the RTL was left as it is: the
+merger changes that were tried did not reach three lines per flit, and the
+rate is stated under Decline merger instead.
 
 
 Units
