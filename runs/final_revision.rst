@@ -3,7 +3,7 @@ Final revision before the flow
 
 The final revision is built from the frozen sources with ``eco/rtl.patch`` and
 ``eco/tb.patch`` (``make final-sources``). This record covers its function
-checks, its synthesis and its placement timing, all at commit bdf7fe2 or
+checks, its synthesis and its placement timing, all at commit bdc4fea or
 later with the same patches. No flow stage after placement has run on it.
 
 Function

@@ -178,7 +178,7 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 46,666 router violations at 30% of the first round
      - 50.1% after the clock stage (121,695 cells)
    * - Final revision before the flow (``final_revision.rst``)
-     - bdf7fe2
+     - bdc4fea
      - 192
      - placement; bench, coverage and mutants of the final configuration
        passed

@@ -58,11 +58,11 @@ flow (`runs/final_revision.rst`). Every failing item is listed in `signoff/pendi
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Testbench runs | 12 of 12 pass | 12 of 12 | sign-off bench check of `signoff/shkhara_sfb_final.toml`, commit bdf7fe2 |
-| Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdf7fe2 |
-| Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdf7fe2 |
-| Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdf7fe2 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 6, 15, 98 and 104 | sign-off mutant check, commit bdf7fe2 |
+| Testbench runs | 12 of 12 pass | 12 of 12 | sign-off bench check of `signoff/shkhara_sfb_final.toml`, commit bdc4fea |
+| Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdc4fea |
+| Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
+| Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 6, 15, 98 and 104 | sign-off mutant check, commit bdc4fea |
 | Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
 | Issue loop at placement, SS | met with no added stage | -101.8 ps (base +92.6 ps); whole design -137.9 ps (base -22.1 ps) | stage report, `runs/final_revision.rst` |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
