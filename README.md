@@ -104,14 +104,19 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants
-(`signoff run signoff/shkhara_sfb.toml --only lock,design,bench,coverage,mutants`), the flow through global
+(`signoff run signoff/shkhara_sfb.toml --only lock,design,bench,coverage,mutants`), the same on the final revision's
+patched sources without mutants (`make final-sources`, then `signoff/shkhara_sfb_final.toml`), the flow through global
 placement, the early sign-off run on the placed database, the floorplan and scan-target check, and that check on a
 bad floorplan, which must fail. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
-| `make signoff` | the flow to GDS from a clean checkout, the full sign-off run and the own checks, and where each result is |
+| `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
+| `make signoff` | both revisions to GDS from a clean checkout, each with the repair stage, the full sign-off run and the own checks, and where each result is |
+| `make signoff-base`, `signoff-final` | the same for one revision |
+| `make eco` | the repair stage on the routed database: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again |
+| `make final-sources`, `final-<stage>` | the final revision's sources from the frozen ones and the patches in `eco/`, and any flow stage on them in `build/final/shkhara_sfb` |
+| `make mutant-proofs`, `mutant-proofs-fault` | the unit-level equivalence proofs of the three surviving mutants, and the same method on two mutants that change an output, which it must find |
 | `make signoff-run` | the full sign-off run alone, on the flow results that exist (`SIGNOFF_RESULTS=` names another folder) |
 | `make own-checks` | the own checks below on the routed database |
 | `make check-floorplan` | outline, utilization, macros, keep-outs, pin edges and order, layers and scan chains |
