@@ -144,7 +144,8 @@ A stage is rebuilt when the content of its inputs changes, not their dates.
 | `model/murphi/` | the protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | the ORFS configuration and the floorplan, pin, macro, grid, scan and clock hooks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | the final revision as patches to the frozen RTL and testbench, its run list and the description that `make final-sources` writes |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
