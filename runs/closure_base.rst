@@ -141,3 +141,50 @@ timing in the stage report (SS, functional mode, global-route parasitics):
 setup WNS -271.3 ps, TNS -15.35 ns, hold -124.3 ps. The worst setup path leaves
 ``u_scheduler.direct_v`` through an AO21x1 that drives 33.7 fF with a 377 ps
 slew, and its launch clock arrives 69 ps after its capture clock.
+
+Detailed routing
+----------------
+
+Detailed routing runs without a round limit at 8 threads (``make gds
+FLOW_CORES=8 ROUTE_CORES=8`` from the global-route database of commit
+13cdab3). Pin access took under a minute. The router's progress through its
+first round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the first round
+     - Elapsed
+     - Violations so far
+     - Memory
+   * - 10%
+     - 4 min 21 s
+     - 0
+     - 16.3 GB
+   * - 20%
+     - 10 min 28 s
+     - 0
+     - 26.2 GB
+   * - 30%
+     - 15 min 11 s
+     - 46,666
+     - 33.9 GB
+   * - 40%
+     - 39 min 38 s
+     - 46,666
+     - 34.1 GB
+   * - 50%
+     - 48 min 56 s
+     - 46,666
+     - 37.6 GB
+   * - 60%
+     - 1 h 10 min
+     - 90,020
+     - 39.1 GB
+
+The violations come in two parts of the round, each about a tenth of it, and
+each took over 20 minutes where the other tenths took five to ten. The router
+writes where its violations lie only at the end of a round, so which tiles they
+are in was not read; the global router's hot spot was the scheduler's two
+blocks. The first routed run counted 423,187 violations at the end of its
+first round at 61.4%.
