@@ -188,3 +188,20 @@ writes where its violations lie only at the end of a round, so which tiles they
 are in was not read; the global router's hot spot was the scheduler's two
 blocks. The first routed run counted 423,187 violations at the end of its
 first round at 61.4%.
+
+Trial: lower density and root-only clock rules
+----------------------------------------------
+
+While the router ran, a trial from the floorplan lowered the placement density
+from 0.60 to 0.55 and built the tree with ``-apply_ndr root_only``, and was
+judged at the derate that had overflowed (30% and 20%). It was no better:
+global routing still had overflow after its first set of ten rounds and had
+dropped 68 clock rules, against 67 at the same point with the kept settings,
+and it was stopped. Reading its logs showed why. In both runs the placer's
+routability passes raised its target density to 0.6741 (GPL-0063), whatever
+the setting below that, and the default tree already put its rule on nearly
+the same nets (1,520 nets with a rule, against 1,509 with ``root_only``).
+Neither setting therefore reached the scheduler's blocks. The scheduler's
+density is set by the placer's routability passes, and a next run has to
+bound those (their maximum density, or the passes themselves) rather than the
+target density.
