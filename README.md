@@ -18,7 +18,8 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 Neither revision is signed off. The base revision's RTL is frozen (commit 8d4e1e2, with c7b0af5's one-hot retire
 select), and the outline was derived again from the first routed run: the die is now 278.64 x 185.76 um for 49%
 routed utilization, with the same pin order (commit de535e6). The closure run on that outline
-(`runs/closure_base.rst`) routed globally with no overflow and is in detailed routing; the first routed run on the
+(`runs/closure_base.rst`) routed globally with no overflow, and its detailed routing had not finished its first
+round when this revision of the README was written; the first routed run on the
 old outline (`runs/signoff_run.rst`) is the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its
 figures below are marked with that run. The final revision is written as patches in `eco/` and passes its own
 testbench, coverage and mutant checks, but its issue loop misses at placement and it has not been taken through the
@@ -77,7 +78,11 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The base revision's closure run on the 49% outline has not reached sign-off (`runs/closure_base.rst`).
+- The base revision's closure run on the 49% outline has not reached sign-off (`runs/closure_base.rst`). Its first
+  detailed routing round was at 70% after 1 h 42 min at 8 threads with 90,020 violations, in two slow parts of the
+  round, and its memory had reached 41 GB, with 9 GB of swap in use while other runs shared the machine. Whether the
+  router converges, and inside 48 GB, is not shown. The placer's routability passes raised its target density to
+  0.674 whatever the setting below that, so the scheduler's blocks stay dense; a trial at 0.55 changed nothing.
 - The clock tree misses its insertion and skew targets on the new outline already at the clock stage: 449.6 to 617.9
   ps at SS, 168.3 ps of skew, with the port registers spread 50.4 ps against the sign-off's 50 ps. The latest groups
   are gates with eight flops that the tree builder gave two levels of buffers. Driving those groups straight from
