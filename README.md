@@ -102,7 +102,12 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
-`rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout.
+`rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
+the base revision passed 41 GB in its first round on the 49% outline (`runs/closure_base.rst`), so on a 48 GB
+machine add swap before `make route` or `make signoff`, for example:
+
+    fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
+    mkswap /var/cache/swapfile && swapon /var/cache/swapfile
 
 The test command, which CI runs, is:
 
