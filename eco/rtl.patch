@@ -208,7 +208,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
      input      [2:0]   cfg_retry_limit,
      input      [15:0]  cfg_quiet_cycles,
      input              ctl_start,
-@@ -49,8 +50,10 @@
+@@ -49,13 +50,15 @@
      output reg         sts_started,
      output reg         sts_quiet_done,
      output     [127:0] sts_credit_count,
@@ -219,6 +219,12 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
      output reg         ev_ack,
      output reg         ev_retry,
      output reg         ev_decline,
+     output reg         ev_unexpected,
+-    output reg         ev_credit_overflow,
++    output             ev_credit_overflow,
+ 
+     output reg         cfg_run
+ );
 @@ -70,6 +73,7 @@
      integer i;
      integer j;
@@ -282,7 +288,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
      reg        offer_v;
      reg [7:0]  offer_entry;
      reg [11:0] offer_seq;
-@@ -224,28 +229,29 @@
+@@ -224,29 +229,35 @@
      end
  
      // Receive port register, closed while quiet
@@ -296,12 +302,19 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
      reg [15:0] rx_resp_high;
      reg [15:0] rx_resp_low;
      reg        rx_credit_ok;
++    reg [31:0] rx_credit_next;
      integer    pin_target;
 +    integer    pin_pool;
  
++    // Close the credit field until the start from the run flag's next value
++    // The pool flags then need no gate by sts_started, which kept the flag's fanout out of the
++    // issue loop.
      always @(*) begin
 -        rx_credit_ok = rx_v && sts_quiet_done && rx_data[0] && !rx_data[10] && (rx_data[9:5] != 5'd0);
-+        rx_credit_ok = rx_v && sts_quiet_done && rx_data[0] && (rx_data[9:5] != 5'd0);
++        rx_credit_ok = rx_v && sts_quiet_done && (sts_started || start_now) && rx_data[0] && (rx_data[9:5] != 5'd0);
++        for (pin_pool = 0; pin_pool < 32; pin_pool = pin_pool + 1) begin
++            rx_credit_next[pin_pool] = rx_credit_ok && (rx_data[4:1] == pin_pool[3:0]) && (rx_data[10] == pin_pool[4]);
++        end
      end
  
      always @(posedge clk) begin
@@ -313,21 +326,21 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              rx_valid_q <= rx_v && sts_quiet_done;
 -            for (pin_target = 0; pin_target < 16; pin_target = pin_target + 1) begin
 -                rx_credit_hit[pin_target] <= rx_credit_ok && (rx_data[4:1] == pin_target[3:0]);
-+            for (pin_pool = 0; pin_pool < 32; pin_pool = pin_pool + 1) begin
-+                rx_credit_hit[pin_pool] <= rx_credit_ok && (rx_data[4:1] == pin_pool[3:0]) && (rx_data[10] == pin_pool[4]);
-             end
+-            end
++            rx_credit_hit <= rx_credit_next;
          end
          rx_credit_amount <= rx_data[9:5];
-@@ -258,7 +264,7 @@
+         rx_resp_q <= rx_data[26:16];
+@@ -258,7 +269,7 @@
  
      // Decode the credit field
      always @(*) begin
 -        credit_hit = sts_started ? rx_credit_hit : 16'd0;
-+        credit_hit = sts_started ? rx_credit_hit : 32'd0;
++        credit_hit = rx_credit_hit;
          credit_amount = rx_credit_amount;
      end
  
-@@ -476,7 +482,7 @@
+@@ -476,7 +487,7 @@
              reg  [3:0]  line_target;
              reg         line_class;
              reg  [11:0] line_seq;
@@ -336,7 +349,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              reg  [7:0]  line_succ;
  
              sfb_clock_gate u_alloc_gate (
-@@ -517,7 +523,7 @@
+@@ -517,7 +528,7 @@
              assign entry_target[4*entry_index +: 4] = line_target;
              assign entry_class[entry_index] = line_class;
              assign entry_seq[12*entry_index +: 12] = line_seq;
@@ -345,7 +358,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              assign entry_succ[8*entry_index +: 8] = line_succ;
          end
      endgenerate
-@@ -652,41 +658,43 @@
+@@ -652,41 +663,50 @@
      end
  
      // Choose one enqueue a cycle, allocation first
@@ -384,13 +397,20 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    reg [7:0]  tail_entry [0:31];
 +    reg [8:0]  queue_rest [0:31];
 +    reg [7:0]  refill_link;
++    reg [7:0]  refill_entry;
      reg [15:0] refill_high;
      reg [15:0] refill_low;
  
      // Count the linked entries behind each head, so that a refill knows whether more follow
      // without comparing the link it has just read.
++    // The issued entry is registered whole and split into halves here, to keep the split off the
++    // issue decision.
      always @(*) begin
 -        refill_link = 9'd0;
++        for (t = 0; t < 16; t = t + 1) begin
++            refill_high[t] = refill_entry[7:4] == t[3:0];
++            refill_low[t] = refill_entry[3:0] == t[3:0];
++        end
 +        refill_link = 8'd0;
          for (i = 0; i < ENTRIES; i = i + 1) begin
 -            refill_link = refill_link | ({9{refill_high[i / 16] && refill_low[i % 16]}} & entry_link[9*i +: 9]);
@@ -406,7 +426,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
          end
      end
  
-@@ -699,85 +707,109 @@
+@@ -699,162 +719,300 @@
              link_write_q <= link_write;
          end
          link_index_q <= link_index;
@@ -507,13 +527,13 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    // Check credit per pool, counting this cycle's return
 +    reg [7:0]  credit_count [0:31];
 +    reg [1:0]  share_count [0:15];
++    reg [15:0] share_due;
 +    reg [31:0] credit_nonzero;
-+    reg [31:0] credit_avail;
-+    reg [31:0] queue_holds;
 +    reg [31:0] class_can;
++    reg        retry_nonzero;
++    reg        retry_hit;
 +    reg [15:0] base_can;
 +    reg [15:0] critical_can;
-+    reg [15:0] share_due;
 +    reg [15:0] pick_base;
 +    reg [15:0] pick_critical;
      reg [15:0] queue_request;
@@ -521,21 +541,18 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    // Pick one class per target
 +    // A refilling queue still counts as holding a line, so its class can be picked and leave the
 +    // target without a candidate for a cycle. The pick then needs no read of the link table.
++    // class_can, share_due and the retry head's credit flags are registers that hold the
++    // decision of the next cycle, written with the credit counts further down.
      always @(*) begin
-         credit_avail = credit_nonzero | credit_hit;
+-        credit_avail = credit_nonzero | credit_hit;
 -        queue_request = head_valid & credit_avail;
 -        retry_avail = credit_avail[retry_target];
-+        queue_holds = head_valid | refill_hit;
-+        class_can = credit_avail & (queue_holds | ({32{retry_valid}} & retry_pool));
 +        base_can = class_can[15:0];
 +        critical_can = class_can[31:16];
-+        for (t = 0; t < 16; t = t + 1) begin
-+            share_due[t] = share_count[t] == 2'd3;
-+        end
 +        pick_base = base_can & (~critical_can | share_due);
 +        pick_critical = critical_can & ~pick_base;
 +        queue_request = (pick_base & head_valid[15:0]) | (pick_critical & head_valid[31:16]);
-+        retry_avail = (credit_avail & retry_pool) != 32'd0;
++        retry_avail = retry_nonzero || retry_hit;
 +        retry_yield = (retry_pool[31:16] & share_due & base_can) != 16'd0;
      end
  
@@ -550,7 +567,9 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    reg [15:0] retry_target_hit;
 +    reg [15:0] target_onehot;
 +    reg [31:0] queue_onehot;
++    reg [31:0] retry_grant;
 +    reg [31:0] grant_target;
++    reg [7:0]  target_entry [0:15];
      reg [7:0]  queue_entry;
      reg [3:0]  queue_target;
      reg        queue_class;
@@ -558,12 +577,26 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    reg        retry_ready;
 +    reg        yield_go;
 +    reg        rr_go;
++
++    // Find the lowest request by log-depth prefix ORs
++    function automatic [15:0] above_first;
++        input [15:0] bits;
++        integer step;
++        begin
++            above_first = bits << 1;
++            for (step = 1; step < 16; step = step * 2) begin
++                above_first = above_first | (above_first << step);
++            end
++        end
++    endfunction
  
      always @(*) begin
          issue_gate = sts_started && pk_room;
-@@ -785,76 +817,98 @@
-         rr_masked_first = rr_masked & (~rr_masked + 16'd1);
-         rr_plain_first = queue_request & (~queue_request + 16'd1);
+         rr_masked = queue_request & rr_mask;
+-        rr_masked_first = rr_masked & (~rr_masked + 16'd1);
+-        rr_plain_first = queue_request & (~queue_request + 16'd1);
++        rr_masked_first = rr_masked & ~above_first(rr_masked);
++        rr_plain_first = queue_request & ~above_first(queue_request);
          rr_onehot = (rr_masked != 16'd0) ? rr_masked_first : rr_plain_first;
 -        retry_go = issue_gate && retry_valid && retry_avail;
 -        queue_go = issue_gate && !(retry_valid && retry_avail) && (queue_request != 16'd0);
@@ -571,7 +604,6 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 -        grant_target = queue_grant;
 -        if (retry_go) begin
 -            grant_target[retry_target] = 1'b1;
--        end
 +        retry_ready = retry_valid && retry_avail;
 +        retry_target_hit = retry_pool[15:0] | retry_pool[31:16];
 +        target_onehot = retry_ready ? retry_target_hit : rr_onehot;
@@ -580,18 +612,30 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +        yield_go = issue_gate && retry_ready && retry_yield;
 +        rr_go = issue_gate && !retry_ready && (queue_request != 16'd0);
 +        queue_go = yield_go || rr_go;
-+        queue_grant = queue_go ? queue_onehot : 32'd0;
-+        grant_target = queue_grant | ({32{retry_go}} & retry_pool);
++
++        // Grant from the round robin's one-hot without its any-request term
++        // A one-hot bit implies a request, so only the gate and the retry head's terms are
++        // added behind the round robin.
++        if (retry_ready) begin
++            queue_grant = {32{yield_go}} & queue_onehot;
++        end else begin
++            queue_grant = {32{issue_gate}} & {rr_onehot & pick_critical, rr_onehot & pick_base};
++        end
++        retry_grant = {32{retry_go}} & retry_pool;
++        grant_target = queue_grant | retry_grant;
++
++        // Select the picked class's head per target ahead of the one-hot
++        for (t = 0; t < 16; t = t + 1) begin
++            target_entry[t] = ({8{pick_base[t]}} & head_entry[t]) | ({8{pick_critical[t]}} & head_entry[16 + t]);
+         end
          queue_entry = 8'd0;
          queue_target = 4'd0;
 -        queue_class = 1'b0;
-+        for (q = 0; q < 32; q = q + 1) begin
-+            queue_entry = queue_entry | ({8{queue_onehot[q]}} & head_entry[q]);
-+        end
          for (t = 0; t < 16; t = t + 1) begin
 -            queue_entry = queue_entry | ({8{rr_onehot[t]}} & head_entry[t]);
 -            queue_target = queue_target | ({4{rr_onehot[t]}} & t[3:0]);
 -            queue_class = queue_class | (rr_onehot[t] & head_class[t]);
++            queue_entry = queue_entry | ({8{target_onehot[t]}} & target_entry[t]);
 +            queue_target = queue_target | ({4{target_onehot[t]}} & t[3:0]);
 +        end
 +        queue_class = (target_onehot & pick_critical) != 16'd0;
@@ -603,12 +647,15 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +            for (t = 0; t < 16; t = t + 1) begin
 +                share_count[t] <= 2'd0;
 +            end
++            share_due <= 16'd0;
 +        end else begin
 +            for (t = 0; t < 16; t = t + 1) begin
 +                if (grant_target[t]) begin
 +                    share_count[t] <= 2'd0;
++                    share_due[t] <= 1'b0;
 +                end else if (grant_target[16 + t] && base_can[t]) begin
 +                    share_count[t] <= share_count[t] + 2'd1;
++                    share_due[t] <= share_count[t] == 2'd2;
 +                end
 +            end
          end
@@ -616,7 +663,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
  
      // Update credit counts, clamped at the limit
      // Both outcomes, with and without a grant, are worked out from flops alongside the
-     // arbitration, and the grant only picks one at the end.
+-    // arbitration, and the grant only picks one at the end.
 -    reg [8:0]  credit_sum [0:15];
 -    reg [8:0]  credit_less [0:15];
 -    reg [8:0]  credit_limit_above [0:15];
@@ -627,6 +674,8 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 -    reg [7:0]  credit_next [0:15];
 -    reg [15:0] credit_clamp;
 -    reg [15:0] credit_next_nonzero;
++    // arbitration, and the grant only picks one at the end. START loads the limits in a cycle
++    // without a grant, so it joins the outcome without one.
 +    wire [255:0] pool_limit = {cfg_critical_limit, cfg_credit_limit};
 +    reg [8:0]  credit_sum [0:31];
 +    reg [8:0]  credit_less [0:31];
@@ -637,8 +686,59 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    reg [31:0] credit_less_clamp;
 +    reg [7:0]  credit_next [0:31];
 +    reg [31:0] credit_clamp;
++    reg [31:0] limit_nonzero;
++    reg [31:0] keep_nonzero;
++    reg [31:0] less_nonzero;
 +    reg [31:0] credit_next_nonzero;
++    reg [31:0] avail_kept;
++    reg [31:0] avail_taken;
++    reg [31:0] held_kept;
++    reg [31:0] held_taken;
++    reg [31:0] retry_held;
++    reg [31:0] class_next;
++    reg [31:0] offer_pool;
++    reg [3:0]  retry_target_next;
++    reg        retry_class_next;
++    reg [31:0] overflow_pool;
++
++    // Work out each nonzero flag of the next cycle without the adders
++    // credit_nonzero always equals a nonzero count. A granted pool always has a count or a
++    // return above zero, so the count left after the grant is nonzero exactly when the sum is
++    // at least 2 and the limit is nonzero.
++    always @(*) begin
++        for (q = 0; q < 32; q = q + 1) begin
++            credit_sum[q] = {1'b0, credit_count[q]} + {4'd0, credit_hit[q] ? credit_amount : 5'd0};
++            credit_less[q] = credit_sum[q] - 9'd1;
++            credit_limit_above[q] = {1'b0, pool_limit[8*q +: 8]} + 9'd1;
++            credit_keep_clamp[q] = credit_sum[q] > {1'b0, pool_limit[8*q +: 8]};
++            credit_less_clamp[q] = credit_sum[q] > credit_limit_above[q];
++            credit_less_next[q] = credit_less_clamp[q] ? pool_limit[8*q +: 8] : credit_less[q][7:0];
++            limit_nonzero[q] = pool_limit[8*q +: 8] != 8'd0;
++            less_nonzero[q] = limit_nonzero[q] && ((credit_count[q][7:1] != 7'd0)
++                || (credit_hit[q] && (credit_amount[4:1] != 4'd0))
++                || (credit_hit[q] && (credit_amount != 5'd0) && credit_nonzero[q]));
++            if (start_now) begin
++                credit_keep_next[q] = pool_limit[8*q +: 8];
++                keep_nonzero[q] = limit_nonzero[q];
++            end else begin
++                credit_keep_next[q] = credit_keep_clamp[q] ? pool_limit[8*q +: 8] : credit_sum[q][7:0];
++                keep_nonzero[q] = limit_nonzero[q] && (credit_nonzero[q] || (credit_hit[q] && (credit_amount != 5'd0)));
++            end
++            if (grant_target[q]) begin
++                credit_clamp[q] = credit_less_clamp[q];
++                credit_next[q] = credit_less_next[q];
++                credit_next_nonzero[q] = less_nonzero[q];
++            end else begin
++                credit_clamp[q] = credit_keep_clamp[q] && !start_now;
++                credit_next[q] = credit_keep_next[q];
++                credit_next_nonzero[q] = keep_nonzero[q];
++            end
++        end
++    end
  
++    // Work out the class check of the next cycle for both outcomes of the grant
++    // The terms follow the credit flags, the head and refill updates of the ready queues and the
++    // retry head's load and issue. A queue grant and a retry grant never meet on one pool.
      always @(*) begin
 -        for (t = 0; t < 16; t = t + 1) begin
 -            credit_sum[t] = {1'b0, credit_count[t]} + {4'd0, credit_hit[t] ? credit_amount : 5'd0};
@@ -652,25 +752,23 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 -                credit_clamp[t] = credit_less_clamp[t];
 -                credit_next[t] = credit_less_next[t];
 -                credit_next_nonzero[t] = credit_less_next[t] != 8'd0;
++        retry_target_next = publish_retry ? offer_target : retry_target;
++        retry_class_next = publish_retry ? offer_class : retry_class;
 +        for (q = 0; q < 32; q = q + 1) begin
-+            credit_sum[q] = {1'b0, credit_count[q]} + {4'd0, credit_hit[q] ? credit_amount : 5'd0};
-+            credit_less[q] = credit_sum[q] - 9'd1;
-+            credit_limit_above[q] = {1'b0, pool_limit[8*q +: 8]} + 9'd1;
-+            credit_keep_clamp[q] = credit_sum[q] > {1'b0, pool_limit[8*q +: 8]};
-+            credit_less_clamp[q] = credit_sum[q] > credit_limit_above[q];
-+            credit_keep_next[q] = credit_keep_clamp[q] ? pool_limit[8*q +: 8] : credit_sum[q][7:0];
-+            credit_less_next[q] = credit_less_clamp[q] ? pool_limit[8*q +: 8] : credit_less[q][7:0];
-+            if (grant_target[q]) begin
-+                credit_clamp[q] = credit_less_clamp[q];
-+                credit_next[q] = credit_less_next[q];
-+                credit_next_nonzero[q] = credit_less_next[q] != 8'd0;
++            avail_kept[q] = keep_nonzero[q] || rx_credit_next[q];
++            avail_taken[q] = less_nonzero[q] || rx_credit_next[q];
++            held_kept[q] = refill_hit[q] || enq_hit[q] || head_valid[q];
++            held_taken[q] = refill_hit[q] || head_more[q] || (enq_hit[q] && head_valid[q]);
++            retry_held[q] = publish_retry ? offer_pool[q] : (retry_valid && retry_pool[q]);
++            if (queue_grant[q]) begin
++                class_next[q] = avail_taken[q] && (held_taken[q] || retry_held[q]);
++            end else if (retry_grant[q]) begin
++                class_next[q] = avail_taken[q] && held_kept[q];
              end else begin
 -                credit_clamp[t] = credit_keep_clamp[t];
 -                credit_next[t] = credit_keep_next[t];
 -                credit_next_nonzero[t] = credit_keep_next[t] != 8'd0;
-+                credit_clamp[q] = credit_keep_clamp[q];
-+                credit_next[q] = credit_keep_next[q];
-+                credit_next_nonzero[q] = credit_keep_next[q] != 8'd0;
++                class_next[q] = avail_kept[q] && (held_kept[q] || retry_held[q]);
              end
          end
      end
@@ -683,29 +781,50 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +                credit_count[q] <= 8'd0;
              end
 -            credit_nonzero <= 16'd0;
+-            ev_credit_overflow <= 1'b0;
 +            credit_nonzero <= 32'd0;
-             ev_credit_overflow <= 1'b0;
++            class_can <= 32'd0;
++            overflow_pool <= 32'd0;
          end else begin
 -            for (t = 0; t < 16; t = t + 1) begin
-+            for (q = 0; q < 32; q = q + 1) begin
-                 if (start_now) begin
+-                if (start_now) begin
 -                    credit_count[t] <= cfg_credit_limit[8*t +: 8];
 -                    credit_nonzero[t] <= cfg_credit_limit[8*t +: 8] != 8'd0;
-+                    credit_count[q] <= pool_limit[8*q +: 8];
-+                    credit_nonzero[q] <= pool_limit[8*q +: 8] != 8'd0;
-                 end else begin
+-                end else begin
 -                    credit_count[t] <= credit_next[t];
 -                    credit_nonzero[t] <= credit_next_nonzero[t];
-+                    credit_count[q] <= credit_next[q];
-+                    credit_nonzero[q] <= credit_next_nonzero[q];
-                 end
+-                end
++            for (q = 0; q < 32; q = q + 1) begin
++                credit_count[q] <= credit_next[q];
              end
 -            ev_credit_overflow <= !start_now && (credit_clamp != 16'd0);
-+            ev_credit_overflow <= !start_now && (credit_clamp != 32'd0);
++            credit_nonzero <= credit_next_nonzero;
++            class_can <= class_next;
++            overflow_pool <= credit_clamp;
++        end
++    end
++
++    assign ev_credit_overflow = overflow_pool != 32'd0;
++
++    // Follow the retry head's pool in two flags
++    // A queue grant never takes the pool of a waiting retry head, and the head's own issue
++    // empties it, so the flag of a held head follows its count without a grant. A newly loaded
++    // head takes its pool's flag after this cycle's grant.
++    always @(posedge clk) begin
++        if (rst) begin
++            retry_nonzero <= 1'b0;
++            retry_hit <= 1'b0;
++        end else begin
++            if (publish_retry) begin
++                retry_nonzero <= (offer_pool & credit_next_nonzero) != 32'd0;
++            end else begin
++                retry_nonzero <= (retry_pool & keep_nonzero) != 32'd0;
++            end
++            retry_hit <= rx_credit_ok && (rx_data[4:1] == retry_target_next) && (rx_data[10] == retry_class_next);
          end
      end
  
-@@ -862,6 +916,7 @@
+@@ -862,6 +1020,7 @@
      generate
          for (target_index = 0; target_index < 16; target_index = target_index + 1) begin : g_status
              assign sts_credit_count[8*target_index +: 8] = credit_count[target_index];
@@ -713,17 +832,18 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
          end
      endgenerate
  
-@@ -875,7 +930,8 @@
+@@ -875,14 +1034,15 @@
              iss_reissue <= 1'b0;
              ev_issue <= 1'b0;
              ev_reissue <= 1'b0;
 -            refill_hit <= 16'd0;
+-            refill_high <= 16'd0;
+-            refill_low <= 16'd0;
 +            ev_critical_issue <= 1'b0;
 +            refill_hit <= 32'd0;
-             refill_high <= 16'd0;
-             refill_low <= 16'd0;
++            refill_entry <= 8'd0;
              rr_mask <= 16'd0;
-@@ -883,6 +939,7 @@
+         end else begin
              iss_v <= retry_go || queue_go;
              ev_issue <= retry_go || queue_go;
              ev_reissue <= retry_go;
@@ -731,16 +851,31 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              if (retry_go) begin
                  iss_entry <= retry_entry;
                  iss_target <= retry_target;
-@@ -899,7 +956,7 @@
-                 refill_high[t] <= queue_entry[7:4] == t[3:0];
-                 refill_low[t] <= queue_entry[3:0] == t[3:0];
+@@ -895,12 +1055,9 @@
+                 iss_reissue <= 1'b0;
              end
+             refill_hit <= queue_grant & head_more;
+-            for (t = 0; t < 16; t = t + 1) begin
+-                refill_high[t] <= queue_entry[7:4] == t[3:0];
+-                refill_low[t] <= queue_entry[3:0] == t[3:0];
+-            end
 -            if (queue_go) begin
+-                rr_mask <= ~((rr_onehot << 1) - 16'd1);
++            refill_entry <= queue_entry;
 +            if (rr_go) begin
-                 rr_mask <= ~((rr_onehot << 1) - 16'd1);
++                rr_mask <= above_first(rr_onehot);
              end
          end
-@@ -1217,12 +1274,14 @@
+     end
+@@ -1206,6 +1363,7 @@
+         offer_seq <= merge_retry_seq;
+         offer_target <= merge_retry_target;
+         offer_class <= merge_retry_class;
++        offer_pool <= 32'd1 << {merge_retry_class, merge_retry_target};
+         offer_beats_head <= merge_beats_head;
+     end
+ 
+@@ -1217,12 +1375,14 @@
              retry_seq <= 12'd0;
              retry_target <= 4'd0;
              retry_class <= 1'b0;
@@ -751,7 +886,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              retry_seq <= offer_seq;
              retry_target <= offer_target;
              retry_class <= offer_class;
-+            retry_pool <= 32'd1 << {offer_class, offer_target};
++            retry_pool <= offer_pool;
          end else if (retry_go) begin
              retry_valid <= 1'b0;
          end
