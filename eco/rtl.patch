@@ -242,16 +242,16 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
      reg  [2:0]  entry_retries [0:ENTRIES-1];
      reg [ENTRIES-1:0] entry_succ_v;
      reg [ENTRIES-1:0] entry_live;
-@@ -143,7 +147,7 @@
+@@ -143,8 +147,6 @@
      reg [ENTRIES-1:0] entry_retire;
  
      // Signals shared between sections
 -    reg [15:0] credit_hit;
-+    reg [31:0] credit_hit;
-     reg [4:0]  credit_amount;
+-    reg [4:0]  credit_amount;
      reg        resp_take;
      reg        resp_ack;
-@@ -167,30 +171,31 @@
+     reg        resp_keep;
+@@ -167,30 +169,31 @@
      reg        ready_class;
      reg        ready_drain;
      reg [7:0]  enq_entry;
@@ -288,16 +288,17 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
      reg        offer_v;
      reg [7:0]  offer_entry;
      reg [11:0] offer_seq;
-@@ -224,29 +229,35 @@
+@@ -224,31 +227,40 @@
      end
  
      // Receive port register, closed while quiet
 -    // The credit target is decoded ahead of the register to take two levels out of the issue loop.
-+    // The credit pool is decoded ahead of the register to take two levels out of the issue loop.
++    // Each pool's returned amount is decoded ahead of a register of its own. This keeps the pool
++    // decode and the fanout of one amount register to 32 adders out of the issue loop.
      reg        rx_valid_q;
 -    reg [15:0] rx_credit_hit;
-+    reg [31:0] rx_credit_hit;
-     reg [4:0]  rx_credit_amount;
+-    reg [4:0]  rx_credit_amount;
++    reg [4:0]  credit_add [0:31];
      reg [10:0] rx_resp_q;
      reg [15:0] rx_resp_high;
      reg [15:0] rx_resp_low;
@@ -321,26 +322,35 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
          if (rst) begin
              rx_valid_q <= 1'b0;
 -            rx_credit_hit <= 16'd0;
-+            rx_credit_hit <= 32'd0;
++            for (pin_pool = 0; pin_pool < 32; pin_pool = pin_pool + 1) begin
++                credit_add[pin_pool] <= 5'd0;
++            end
          end else begin
              rx_valid_q <= rx_v && sts_quiet_done;
 -            for (pin_target = 0; pin_target < 16; pin_target = pin_target + 1) begin
 -                rx_credit_hit[pin_target] <= rx_credit_ok && (rx_data[4:1] == pin_target[3:0]);
--            end
-+            rx_credit_hit <= rx_credit_next;
++            for (pin_pool = 0; pin_pool < 32; pin_pool = pin_pool + 1) begin
++                credit_add[pin_pool] <= rx_credit_next[pin_pool] ? rx_data[9:5] : 5'd0;
+             end
          end
-         rx_credit_amount <= rx_data[9:5];
+-        rx_credit_amount <= rx_data[9:5];
          rx_resp_q <= rx_data[26:16];
-@@ -258,7 +269,7 @@
- 
-     // Decode the credit field
-     always @(*) begin
--        credit_hit = sts_started ? rx_credit_hit : 16'd0;
-+        credit_hit = rx_credit_hit;
-         credit_amount = rx_credit_amount;
+         for (pin_target = 0; pin_target < 16; pin_target = pin_target + 1) begin
+             rx_resp_high[pin_target] <= rx_data[24:21] == pin_target[3:0];
+@@ -256,12 +268,6 @@
+         end
      end
  
-@@ -476,7 +487,7 @@
+-    // Decode the credit field
+-    always @(*) begin
+-        credit_hit = sts_started ? rx_credit_hit : 16'd0;
+-        credit_amount = rx_credit_amount;
+-    end
+-
+     // Read the entry state for a response
+     reg        resp_v;
+     reg [1:0]  resp_code;
+@@ -476,7 +482,7 @@
              reg  [3:0]  line_target;
              reg         line_class;
              reg  [11:0] line_seq;
@@ -349,7 +359,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              reg  [7:0]  line_succ;
  
              sfb_clock_gate u_alloc_gate (
-@@ -517,7 +528,7 @@
+@@ -517,7 +523,7 @@
              assign entry_target[4*entry_index +: 4] = line_target;
              assign entry_class[entry_index] = line_class;
              assign entry_seq[12*entry_index +: 12] = line_seq;
@@ -358,7 +368,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              assign entry_succ[8*entry_index +: 8] = line_succ;
          end
      endgenerate
-@@ -652,41 +663,50 @@
+@@ -652,41 +658,50 @@
      end
  
      // Choose one enqueue a cycle, allocation first
@@ -397,19 +407,19 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    reg [7:0]  tail_entry [0:31];
 +    reg [8:0]  queue_rest [0:31];
 +    reg [7:0]  refill_link;
-+    reg [7:0]  refill_entry;
++    reg [3:0]  refill_pair [0:3];
      reg [15:0] refill_high;
      reg [15:0] refill_low;
  
      // Count the linked entries behind each head, so that a refill knows whether more follow
      // without comparing the link it has just read.
-+    // The issued entry is registered whole and split into halves here, to keep the split off the
-+    // issue decision.
++    // The issued entry is registered as four one-hot bit pairs, which splits its decode into
++    // halves between the issue decision and the link read.
      always @(*) begin
 -        refill_link = 9'd0;
 +        for (t = 0; t < 16; t = t + 1) begin
-+            refill_high[t] = refill_entry[7:4] == t[3:0];
-+            refill_low[t] = refill_entry[3:0] == t[3:0];
++            refill_high[t] = refill_pair[3][t / 4] && refill_pair[2][t % 4];
++            refill_low[t] = refill_pair[1][t / 4] && refill_pair[0][t % 4];
 +        end
 +        refill_link = 8'd0;
          for (i = 0; i < ENTRIES; i = i + 1) begin
@@ -426,7 +436,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
          end
      end
  
-@@ -699,162 +719,300 @@
+@@ -699,162 +714,299 @@
              link_write_q <= link_write;
          end
          link_index_q <= link_index;
@@ -566,8 +576,9 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 -    reg [15:0] grant_target;
 +    reg [15:0] retry_target_hit;
 +    reg [15:0] target_onehot;
-+    reg [31:0] queue_onehot;
 +    reg [31:0] retry_grant;
++    reg [31:0] yield_grant;
++    reg [15:0] rr_request;
 +    reg [31:0] grant_target;
 +    reg [7:0]  target_entry [0:15];
      reg [7:0]  queue_entry;
@@ -590,13 +601,19 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +        end
 +    endfunction
  
++    // Close the round robin's requests while the gate is shut or the retry head is ready
++    // The gate and the retry head's check then stay off the end of the loop, and a one-hot bit
++    // is an issue.
      always @(*) begin
          issue_gate = sts_started && pk_room;
-         rr_masked = queue_request & rr_mask;
+-        rr_masked = queue_request & rr_mask;
 -        rr_masked_first = rr_masked & (~rr_masked + 16'd1);
 -        rr_plain_first = queue_request & (~queue_request + 16'd1);
++        retry_ready = retry_valid && retry_avail;
++        rr_request = {16{issue_gate && !retry_ready}} & queue_request;
++        rr_masked = rr_request & rr_mask;
 +        rr_masked_first = rr_masked & ~above_first(rr_masked);
-+        rr_plain_first = queue_request & ~above_first(queue_request);
++        rr_plain_first = rr_request & ~above_first(rr_request);
          rr_onehot = (rr_masked != 16'd0) ? rr_masked_first : rr_plain_first;
 -        retry_go = issue_gate && retry_valid && retry_avail;
 -        queue_go = issue_gate && !(retry_valid && retry_avail) && (queue_request != 16'd0);
@@ -604,25 +621,18 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 -        grant_target = queue_grant;
 -        if (retry_go) begin
 -            grant_target[retry_target] = 1'b1;
-+        retry_ready = retry_valid && retry_avail;
 +        retry_target_hit = retry_pool[15:0] | retry_pool[31:16];
-+        target_onehot = retry_ready ? retry_target_hit : rr_onehot;
-+        queue_onehot = {target_onehot & pick_critical, target_onehot & pick_base};
++        target_onehot = rr_onehot | ({16{retry_ready}} & retry_target_hit);
 +        retry_go = issue_gate && retry_ready && !retry_yield;
 +        yield_go = issue_gate && retry_ready && retry_yield;
-+        rr_go = issue_gate && !retry_ready && (queue_request != 16'd0);
++        rr_go = rr_request != 16'd0;
 +        queue_go = yield_go || rr_go;
 +
-+        // Grant from the round robin's one-hot without its any-request term
-+        // A one-hot bit implies a request, so only the gate and the retry head's terms are
-+        // added behind the round robin.
-+        if (retry_ready) begin
-+            queue_grant = {32{yield_go}} & queue_onehot;
-+        end else begin
-+            queue_grant = {32{issue_gate}} & {rr_onehot & pick_critical, rr_onehot & pick_base};
-+        end
++        // Grant behind the round robin with one AND-OR
 +        retry_grant = {32{retry_go}} & retry_pool;
-+        grant_target = queue_grant | retry_grant;
++        yield_grant = {32{yield_go}} & {retry_target_hit & pick_critical, retry_target_hit & pick_base};
++        queue_grant = yield_grant | ({rr_onehot, rr_onehot} & {pick_critical, pick_base});
++        grant_target = retry_grant | queue_grant;
 +
 +        // Select the picked class's head per target ahead of the one-hot
 +        for (t = 0; t < 16; t = t + 1) begin
@@ -707,7 +717,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +    // at least 2 and the limit is nonzero.
 +    always @(*) begin
 +        for (q = 0; q < 32; q = q + 1) begin
-+            credit_sum[q] = {1'b0, credit_count[q]} + {4'd0, credit_hit[q] ? credit_amount : 5'd0};
++            credit_sum[q] = {1'b0, credit_count[q]} + {4'd0, credit_add[q]};
 +            credit_less[q] = credit_sum[q] - 9'd1;
 +            credit_limit_above[q] = {1'b0, pool_limit[8*q +: 8]} + 9'd1;
 +            credit_keep_clamp[q] = credit_sum[q] > {1'b0, pool_limit[8*q +: 8]};
@@ -715,14 +725,14 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +            credit_less_next[q] = credit_less_clamp[q] ? pool_limit[8*q +: 8] : credit_less[q][7:0];
 +            limit_nonzero[q] = pool_limit[8*q +: 8] != 8'd0;
 +            less_nonzero[q] = limit_nonzero[q] && ((credit_count[q][7:1] != 7'd0)
-+                || (credit_hit[q] && (credit_amount[4:1] != 4'd0))
-+                || (credit_hit[q] && (credit_amount != 5'd0) && credit_nonzero[q]));
++                || (credit_add[q][4:1] != 4'd0)
++                || ((credit_add[q] != 5'd0) && credit_nonzero[q]));
 +            if (start_now) begin
 +                credit_keep_next[q] = pool_limit[8*q +: 8];
 +                keep_nonzero[q] = limit_nonzero[q];
 +            end else begin
 +                credit_keep_next[q] = credit_keep_clamp[q] ? pool_limit[8*q +: 8] : credit_sum[q][7:0];
-+                keep_nonzero[q] = limit_nonzero[q] && (credit_nonzero[q] || (credit_hit[q] && (credit_amount != 5'd0)));
++                keep_nonzero[q] = limit_nonzero[q] && (credit_nonzero[q] || (credit_add[q] != 5'd0));
 +            end
 +            if (grant_target[q]) begin
 +                credit_clamp[q] = credit_less_clamp[q];
@@ -796,8 +806,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 -                end
 +            for (q = 0; q < 32; q = q + 1) begin
 +                credit_count[q] <= credit_next[q];
-             end
--            ev_credit_overflow <= !start_now && (credit_clamp != 16'd0);
++            end
 +            credit_nonzero <= credit_next_nonzero;
 +            class_can <= class_next;
 +            overflow_pool <= credit_clamp;
@@ -819,12 +828,13 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 +                retry_nonzero <= (offer_pool & credit_next_nonzero) != 32'd0;
 +            end else begin
 +                retry_nonzero <= (retry_pool & keep_nonzero) != 32'd0;
-+            end
+             end
+-            ev_credit_overflow <= !start_now && (credit_clamp != 16'd0);
 +            retry_hit <= rx_credit_ok && (rx_data[4:1] == retry_target_next) && (rx_data[10] == retry_class_next);
          end
      end
  
-@@ -862,6 +1020,7 @@
+@@ -862,6 +1014,7 @@
      generate
          for (target_index = 0; target_index < 16; target_index = target_index + 1) begin : g_status
              assign sts_credit_count[8*target_index +: 8] = credit_count[target_index];
@@ -832,7 +842,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
          end
      endgenerate
  
-@@ -875,14 +1034,15 @@
+@@ -875,14 +1028,17 @@
              iss_reissue <= 1'b0;
              ev_issue <= 1'b0;
              ev_reissue <= 1'b0;
@@ -841,7 +851,9 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
 -            refill_low <= 16'd0;
 +            ev_critical_issue <= 1'b0;
 +            refill_hit <= 32'd0;
-+            refill_entry <= 8'd0;
++            for (j = 0; j < 4; j = j + 1) begin
++                refill_pair[j] <= 4'd0;
++            end
              rr_mask <= 16'd0;
          end else begin
              iss_v <= retry_go || queue_go;
@@ -851,23 +863,24 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
              if (retry_go) begin
                  iss_entry <= retry_entry;
                  iss_target <= retry_target;
-@@ -895,12 +1055,9 @@
+@@ -895,12 +1051,11 @@
                  iss_reissue <= 1'b0;
              end
              refill_hit <= queue_grant & head_more;
 -            for (t = 0; t < 16; t = t + 1) begin
 -                refill_high[t] <= queue_entry[7:4] == t[3:0];
 -                refill_low[t] <= queue_entry[3:0] == t[3:0];
--            end
++            for (j = 0; j < 4; j = j + 1) begin
++                refill_pair[j] <= 4'd1 << queue_entry[2*j +: 2];
+             end
 -            if (queue_go) begin
 -                rr_mask <= ~((rr_onehot << 1) - 16'd1);
-+            refill_entry <= queue_entry;
 +            if (rr_go) begin
 +                rr_mask <= above_first(rr_onehot);
              end
          end
      end
-@@ -1206,6 +1363,7 @@
+@@ -1206,6 +1361,7 @@
          offer_seq <= merge_retry_seq;
          offer_target <= merge_retry_target;
          offer_class <= merge_retry_class;
@@ -875,7 +888,7 @@ diff -ruN frozen/rtl/sfb_scheduler.v edit/rtl/sfb_scheduler.v
          offer_beats_head <= merge_beats_head;
      end
  
-@@ -1217,12 +1375,14 @@
+@@ -1217,12 +1373,14 @@
              retry_seq <= 12'd0;
              retry_target <= 4'd0;
              retry_class <= 1'b0;
