@@ -164,3 +164,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - not run
+   * - Final revision's issue loop at placement (``final_issue_loop.rst``)
+     - 845b3a1
+     - 192
+     - detailed placement of the final revision
+     - -21.8 (issue loop +36.8, was -137.9 and -101.8)
+     - -0.027
+     - not run
+     - not run
+     - not run
+     - 119,251 instances
