@@ -175,7 +175,7 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - -124.3 at SS with global-route parasitics (stage report)
      - 0 after the first set of rounds at 15% and 10% derate, 2 clock
        rules dropped; overflow left at 30% and 20%, 103 dropped
-     - 46,666 router violations at 30% of the first round
+     - 90,020 router violations at 70% of the first round
      - 50.1% after the clock stage (121,695 cells)
    * - Final revision before the flow (``final_revision.rst``)
      - bdc4fea
@@ -188,3 +188,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - 119,028 cells at synthesis (+7.3%)
+   * - Final revision's issue loop at placement (``final_issue_loop.rst``)
+     - 845b3a1
+     - 192
+     - detailed placement of the final revision
+     - -21.8 (issue loop +36.8, was -137.9 and -101.8)
+     - -0.027
+     - not run
+     - not run
+     - not run
+     - 119,251 instances
