@@ -85,5 +85,6 @@ The final revision's worst loop path starts at ``u_scheduler.sts_started``,
 which reaches the issue logic of every target through three placement buffers
 (217 ps before the first gate), and then passes the class pick, the share
 count and the credit check in about 16 levels to ``credit_count[23][4]``. The
-loop therefore misses at placement by 101.8 ps, and the final revision is not
-taken on through the flow until its issue logic is restructured.
+loop therefore missed at placement by 101.8 ps with the first patch. The
+restructured patch of ``final_issue_loop.rst`` (commit 845b3a1) meets with
++36.8 ps; its bench and coverage pass again, and its mutants were not rerun.

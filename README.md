@@ -22,8 +22,9 @@ routed utilization, with the same pin order (commit de535e6). The closure run on
 round when this revision of the README was written; the first routed run on the
 old outline (`runs/signoff_run.rst`) is the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its
 figures below are marked with that run. The final revision is written as patches in `eco/` and passes its own
-testbench, coverage and mutant checks, but its issue loop misses at placement and it has not been taken through the
-flow (`runs/final_revision.rst`). Every failing item is listed in `signoff/pending` and below.
+testbench, coverage and mutant checks; its issue loop, which first missed by 101.8 ps at placement, was restructured
+and meets with +36.8 ps there, and it has not been taken through the flow (`runs/final_revision.rst`,
+`runs/final_issue_loop.rst`). Every failing item is listed in `signoff/pending` and below.
 
 ### Base revision
 
@@ -59,13 +60,13 @@ flow (`runs/final_revision.rst`). Every failing item is listed in `signoff/pendi
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Testbench runs | 12 of 12 pass | 12 of 12 | sign-off bench check of `signoff/shkhara_sfb_final.toml`, commit bdc4fea |
+| Testbench runs | 12 of 12 pass | 12 of 12, also with the restructured issue loop | sign-off bench check of `signoff/shkhara_sfb_final.toml`, commits bdc4fea and 8a11f63 |
 | Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdc4fea |
 | Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 6, 15, 98 and 104 | sign-off mutant check, commit bdc4fea |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 6, 15, 98 and 104; not rerun on the restructured issue loop | sign-off mutant check, commit bdc4fea |
 | Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
-| Issue loop at placement, SS | met with no added stage | -101.8 ps (base +92.6 ps); whole design -137.9 ps (base -22.1 ps) | stage report, `runs/final_revision.rst` |
+| Issue loop at placement, SS | met with no added stage | +36.8 ps after the loop was restructured (was -101.8 ps; base +92.6 ps); whole design -21.8 ps (base -22.1 ps) | stage report, `runs/final_issue_loop.rst`, commit 845b3a1 |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
@@ -95,8 +96,9 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - Decline-all traffic runs at 2.493 lines per flit, and beat 1 of a declined line comes late on `fab_wr` (above); the
   base RTL is frozen and a faster merger is left to a later patch.
 - Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
-- The final revision's issue loop misses by 101.8 ps at placement; survivors 15 and 98 have no test or proof; its pin
-  comparison, flow and sign-off have not run; `make views` has not run on a routed database.
+- The final revision's issue loop meets at placement with +36.8 ps, short of the +50 ps aimed for; survivors 15 and 98
+  have no test or proof, and mutants were not rerun on the restructured loop; its pin comparison, flow and sign-off
+  have not run; `make views` has not run on a routed database.
 
 ## Building and testing
 
