@@ -175,7 +175,7 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - -124.3 at SS with global-route parasitics (stage report)
      - 0 after the first set of rounds at 15% and 10% derate, 2 clock
        rules dropped; overflow left at 30% and 20%, 103 dropped
-     - 90,020 router violations at 70% of the first round
+     - 123,411 router violations at 80% of the first round
      - 50.1% after the clock stage (121,695 cells)
    * - Final revision before the flow (``final_revision.rst``)
      - bdc4fea
