@@ -186,16 +186,16 @@ first round:
      - 90,020
      - 40.3 GB
    * - 80%
-     - about 2 h 13 min
+     - 1 h 51 min
      - 123,411
-     - about 41 GB
+     - 41.0 GB
 
 The violations come in three parts of the round, each about a tenth of it,
 and each took over 20 minutes where the other tenths took five to ten. From
 about 1 h 45 min other runs shared the machine and up to 9 GB of swap was in
-use, so the later times are not the router's alone. The session ended with the
-round at 80%, so the round's end, its later rounds and everything after them
-did not run. The router
+use, so the later times are not the router's alone. The round had not reached 90%
+another 34 minutes later, when the session ended, so the round's end, its
+later rounds and everything after them did not run. The router
 writes where its violations lie only at the end of a round, so which tiles they
 are in was not read; the global router's hot spot was the scheduler's two
 blocks. The first routed run counted 423,187 violations at the end of its

@@ -80,8 +80,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
 ## Open items
 
 - The base revision's closure run on the 49% outline has not reached sign-off (`runs/closure_base.rst`). Its first
-  detailed routing round was at 80% after about 2 h 13 min at 8 threads with 123,411 violations, in three slow parts
-  of the round, and its memory had reached 41 GB, with 9 GB of swap in use while other runs shared the machine. Whether the
+  detailed routing round was at 80% after 1 h 51 min at 8 threads with 123,411 violations, in three slow parts
+  of the round, and had not reached 90% 34 minutes later, and its memory had reached 41 GB, with 9 GB of swap in use while other runs shared the machine. Whether the
   router converges, and inside 48 GB, is not shown. The placer's routability passes raised its target density to
   0.674 whatever the setting below that, so the scheduler's blocks stay dense; a trial at 0.55 changed nothing.
 - The clock tree misses its insertion and skew targets on the new outline already at the clock stage: 449.6 to 617.9
