@@ -60,6 +60,11 @@ export PLACE_DENSITY                      = 0.60
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export TNS_END_PERCENT                    = 100
+# The placer's routability passes are off. On the 49% outline they raised the
+# target density to 0.674 (GPL-0063) whatever the setting below it, so the
+# scheduler's blocks packed past the density set here and held the global
+# router's hot spot and the detailed router's slowest tiles.
+export GPL_ROUTABILITY_DRIVEN             = 0
 
 # Clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -93,6 +98,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # check after global routing found no violation; antenna violations left after
 # detailed routing stand in the sign-off routing check and in drt_antennas.log.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router writes its violations after every round, so that the tiles that
+# hold them can be read while it still runs.
+export DETAILED_ROUTE_ARGS = -drc_report_iter_step 1 -verbose 1
 export PRE_FINAL_REPORT_TCL = $(SFB_FLOW_DIR)/pre_final_report.tcl
 # The stock metrics take about ten minutes a stage at this size, and the
 # project's own timing report and the sign-off give the same figures.

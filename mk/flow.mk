@@ -174,3 +174,31 @@ report-timing:
 	@test -f $(FLOW_RESULT)/$(SFB_REPORT_STAGE).odb || { echo "$(SFB_REPORT_STAGE).odb is missing"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(SFB_REPORT_STAGE) \
 		SFB_REPORT_STAGE=$(SFB_REPORT_STAGE)
+
+# Clock tree trials
+# A trial builds the clock stage again from the placed database in a folder of
+# its own, with the tree builder's arguments in CTS_TRIAL_ARGS (they replace
+# the stock ones, so -sink_clustering_enable and -repair_clock_nets are given
+# again), then runs the own clock check on it. It bypasses the stamps, since
+# a setting on make's command line would otherwise start over at synthesis.
+CTS_TRIAL      ?= trial
+CTS_TRIAL_ARGS ?=
+CTS_TRIAL_SETTINGS ?=
+CTS_TRIAL_CORES ?= 4
+CTS_TRIAL_DIR  := $(FLOW_BUILD)/trials/$(CTS_TRIAL)
+
+.PHONY: cts-trial
+cts-trial:
+	@test -f $(FLOW_RESULT)/3_place.odb || { echo "$(FLOW_RESULT)/3_place.odb is missing: run make place first"; exit 1; }
+	rm -rf $(CTS_TRIAL_DIR)
+	mkdir -p $(CTS_TRIAL_DIR)/results $(CTS_TRIAL_DIR)/logs $(CTS_TRIAL_DIR)/reports
+	cp $(FLOW_RESULT)/3_place.odb $(FLOW_RESULT)/3_place.sdc $(CTS_TRIAL_DIR)/results/
+	cp -r $(FLOW_BUILD)/objects $(CTS_TRIAL_DIR)/objects
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(abspath $(CTS_TRIAL_DIR)) RESULTS_DIR=$(abspath $(CTS_TRIAL_DIR))/results \
+		LOG_DIR=$(abspath $(CTS_TRIAL_DIR))/logs REPORTS_DIR=$(abspath $(CTS_TRIAL_DIR))/reports \
+		OBJECTS_DIR=$(abspath $(CTS_TRIAL_DIR))/objects NUM_CORES=$(CTS_TRIAL_CORES) \
+		DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' $(if $(CTS_TRIAL_ARGS),CTS_ARGS='$(CTS_TRIAL_ARGS)') \
+		$(CTS_TRIAL_SETTINGS) do-cts
+	$(MAKE) --no-print-directory check-clock CHECK_CLOCK_ODB=$(CTS_TRIAL_DIR)/results/4_cts.odb \
+		CHECK_BUILD=$(CTS_TRIAL_DIR)/checks
