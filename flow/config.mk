@@ -73,7 +73,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # buffers where the placement is most congested, so repair works to the 8 ps
 # uncertainty of the constraints alone.
 export HOLD_SLACK_MARGIN      = 0
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# A tree of BUFx12 alone spread the registers 116.0 ps at SS and the port
+# registers 46.3 ps, against 153.5 and 58.5 ps with BUFx4 and BUFx8 as well,
+# in trials from one placed database (runs/closure_base.rst).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
 export SFB_SCAN_STITCH        = $(SFB_FLOW_DIR)/scan_stitch.tcl

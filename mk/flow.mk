@@ -7,7 +7,7 @@ STAMPS      := $(FLOW_BUILD)/stamps
 FLOW_CORES  ?= 8
 # Routing takes its own thread count, so that a database saved at the clock
 # stage can be routed with more threads. Both counts are pinned in the stamps.
-ROUTE_CORES ?= $(FLOW_CORES)
+ROUTE_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full
 # list goes on make's command line. DFFHQx4 has no scan twin.

@@ -217,3 +217,78 @@ Neither setting therefore reached the scheduler's blocks. The scheduler's
 density is set by the placer's routability passes, and a next run has to
 bound those (their maximum density, or the passes themselves) rather than the
 target density.
+
+Second run: placement without routability passes, clock tree trials
+--------------------------------------------------------------------
+
+The second run restarts from synthesis (commit after 2b1872d) with the
+placer's routability passes off, because the first run's passes raised the
+target density over the scheduler's blocks. Timing-driven placement still
+raised its target to 0.640 (GPL-0110). Global placement again left 46.1% of
+the free core area in cells (floorplan check on ``3_3_place_gp.odb``, 7 of 7
+passed), and synthesis to placement took 13 minutes at 8 threads.
+
+The clock stage log shows why the gated registers arrive late. The tree
+builder puts the 743 clock gates on a tree of their own, which it clusters as
+macros (groups of up to 4, up to 93.6 um across), and the 8,638 ungated
+registers on a second tree; below each gate it builds one more tree, with a
+root and a sink level even for 8 registers. Each trial below rebuilt the
+clock stage from the same placed database (``make cts-trial``) and was judged
+by the own clock check at SS with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree builder arguments
+     - Registers min to max (ps)
+     - RAMs max (ps)
+     - Register spread (ps)
+     - Port registers spread (ps)
+     - Hold buffers
+     - Setup WNS after repair (ps)
+   * - BUFx4, BUFx8 and BUFx12 (first run's setting)
+     - 455.6 to 609.1
+     - 614.8
+     - 153.5
+     - 58.5
+     - 158
+     - -8.5
+   * - BUFx12 only (kept)
+     - 460.1 to 576.1
+     - 597.4
+     - 116.0
+     - 46.3
+     - 1,626
+     - -8.3
+   * - BUFx12, gates clustered by 16 within 50 um
+     - 418.8 to 570.0
+     - 558.9
+     - 151.2
+     - 80.6
+     - 1,733
+     - -37.3
+   * - BUFx12, register clusters of 10 within 30 um
+     - 455.6 to 570.8
+     - 598.7
+     - 115.2
+     - 90.2
+     - 1,512
+     - -5.6
+
+A fifth setting, ``-balance_levels``, is obsolete in this tree builder
+(CTS-0132) and gave the first run's tree exactly, so it is not counted as an
+attempt. The BUFx12 tree is kept, since only it brings the port registers
+under the sign-off's 50 ps; it misses the own check's 60 ps skew (137.3 ps
+over registers and RAMs at SS, 94.4 ps at FF) and 500 ps insertion (460.1 to
+597.4 ps). The gate tree with larger clusters moved every arrival about 40 ps
+earlier but spread the port registers further. The latest sink in every
+trial is a line or tag RAM, which the clock stage hangs on the leaf that
+matches its driving registers.
+
+Global routing of the first tree's database (15% and 10% derate) ended with
+no overflow after 13 min 37 s: 2,072,437 um of wire, M2 58.7%, M3 56.1% and
+M4 48.6% of the derated tracks. It dropped the rule on 57 clock nets to clear
+its last overflow, all of them first-level nets of scheduler ``alloc_clk``
+gates, against 2 with the routability passes on. Without those passes the
+scheduler packs more tightly, so the trade is open: detailed routing of this
+run has not been measured.
