@@ -83,15 +83,19 @@ export SFB_SCAN_STITCH        = $(SFB_FLOW_DIR)/scan_stitch.tcl
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
+# Clock nets shorter than this lose the tree's double-spacing rule before
+# global routing (flow/clock_rules.tcl).
+export SFB_CLOCK_RULE_MIN_UM = 40
 # Global routing stops after 10 rounds of rip-up. Any overflow left goes to
 # the detailed router, and a run that has any is not taken on to it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# No repair with global-route parasitics. On the 49% outline its setup repair
-# took 40 minutes for 446 endpoints, and its hold repair, with each buffer
-# routed again, placed 10 buffers in 16 minutes for 12,261 endpoints. Setup,
-# hold, slew and capacitance are repaired on the routed design instead, with
-# extracted parasitics, where the same repairs take minutes.
+# The stock repair after global routing is skipped, because its hold repair
+# routes each buffer again as it goes in (10 buffers in 16 minutes on the 49%
+# outline). The hook repairs slew, capacitance and setup with global-route
+# parasitics, and hold is repaired on the routed design.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(SFB_FLOW_DIR)/post_global_route.tcl
+export SFB_GRT_SETUP_MARGIN    = 10
 
 # Detailed routing and reports
 # Antenna repair after detailed routing is skipped. The repair can insert

@@ -8,3 +8,5 @@
 set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -signal M2-M7
+
+source $::env(SFB_FLOW_DIR)/clock_rules.tcl

@@ -38,9 +38,9 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/pins.tcl flow/pin_order.txt flow/p
 GLOBAL_INPUTS    :=
 PLACE_INPUTS     :=
 CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl
-GRT_INPUTS       := flow/pre_global_route.tcl
+GRT_INPUTS       := flow/pre_global_route.tcl flow/clock_rules.tcl flow/post_global_route.tcl
 ROUTE_INPUTS     :=
-ECO_INPUTS       := flow/eco.tcl flow/pre_global_route.tcl
+ECO_INPUTS       := flow/eco.tcl flow/pre_global_route.tcl flow/clock_rules.tcl
 FINAL_INPUTS     := flow/pre_final_report.tcl
 
 .PHONY: synth floorplan place-gp place cts grt route eco fill final gds FORCE
@@ -202,3 +202,72 @@ cts-trial:
 		$(CTS_TRIAL_SETTINGS) do-cts
 	$(MAKE) --no-print-directory check-clock CHECK_CLOCK_ODB=$(CTS_TRIAL_DIR)/results/4_cts.odb \
 		CHECK_BUILD=$(CTS_TRIAL_DIR)/checks
+
+# Global routing trials
+# A trial routes the clock-stage database again in a folder of its own, with
+# the layer derates in GRT_TRIAL_ADJUST (pairs of layer range and derate) in
+# place of those of flow/pre_global_route.tcl, and the clock rule length in
+# GRT_TRIAL_RULE_MIN_UM (0 keeps every rule).
+GRT_TRIAL        ?= trial
+GRT_TRIAL_ADJUST ?= M2-M3 0.15 M4-M7 0.10
+GRT_TRIAL_CORES  ?= 4
+GRT_TRIAL_POST   ?=
+GRT_TRIAL_MARGIN ?= 10
+GRT_TRIAL_RULE_MIN_UM ?= 40
+GRT_TRIAL_DIR    := $(FLOW_BUILD)/trials/$(GRT_TRIAL)
+
+.PHONY: grt-trial
+grt-trial:
+	@test -f $(FLOW_RESULT)/4_cts.odb || { echo "$(FLOW_RESULT)/4_cts.odb is missing: run make cts first"; exit 1; }
+	rm -rf $(GRT_TRIAL_DIR)
+	mkdir -p $(GRT_TRIAL_DIR)/results $(GRT_TRIAL_DIR)/logs $(GRT_TRIAL_DIR)/reports
+	cp $(FLOW_RESULT)/4_cts.odb $(FLOW_RESULT)/4_cts.sdc $(GRT_TRIAL_DIR)/results/
+	cp -r $(FLOW_BUILD)/objects $(GRT_TRIAL_DIR)/objects
+	@{ echo "# Layer derates of global routing trial $(GRT_TRIAL), written by make grt-trial"; \
+		echo "$(GRT_TRIAL_ADJUST)" | xargs -n 2 echo set_global_routing_layer_adjustment; \
+		echo "set_routing_layers -signal M2-M7"; \
+		echo "source $(CURDIR)/flow/clock_rules.tcl"; } > $(GRT_TRIAL_DIR)/pre_global_route.tcl
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(abspath $(GRT_TRIAL_DIR)) RESULTS_DIR=$(abspath $(GRT_TRIAL_DIR))/results \
+		LOG_DIR=$(abspath $(GRT_TRIAL_DIR))/logs REPORTS_DIR=$(abspath $(GRT_TRIAL_DIR))/reports \
+		OBJECTS_DIR=$(abspath $(GRT_TRIAL_DIR))/objects NUM_CORES=$(GRT_TRIAL_CORES) \
+		DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' PRE_GLOBAL_ROUTE_TCL=$(abspath $(GRT_TRIAL_DIR))/pre_global_route.tcl SFB_CLOCK_RULE_MIN_UM=$(GRT_TRIAL_RULE_MIN_UM) \
+		$(if $(GRT_TRIAL_POST),POST_GLOBAL_ROUTE_TCL=$(abspath $(GRT_TRIAL_POST)) SFB_GRT_SETUP_MARGIN=$(GRT_TRIAL_MARGIN)) \
+		do-5_1_grt
+
+# Detailed routing of a window
+# The router's time and violations on one region of the clock-stage database,
+# with the cells outside it dropped, in minutes rather than hours.
+WINDOW_ODB     ?= $(FLOW_RESULT)/4_cts.odb
+WINDOW_BOX     ?= 125 40 175 80
+WINDOW_ADJUST  ?= M2-M3 0.15 M4-M7 0.10
+WINDOW_THREADS ?= 4
+WINDOW_ITERS   ?= 64
+WINDOW_NAME    ?= window
+WINDOW_OUT     := $(FLOW_BUILD)/windows/$(WINDOW_NAME)
+
+.PHONY: route-window
+route-window:
+	@test -f $(WINDOW_ODB) || { echo "$(WINDOW_ODB) is missing"; exit 1; }
+	rm -rf $(WINDOW_OUT)
+	mkdir -p $(WINDOW_OUT)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/route_window.tcl RUN_LOG_NAME_STEM=window_$(WINDOW_NAME) \
+		NUM_CORES=$(WINDOW_THREADS) WINDOW_ODB=$(abspath $(WINDOW_ODB)) WINDOW_BOX='$(WINDOW_BOX)' \
+		WINDOW_ADJUST='$(WINDOW_ADJUST)' WINDOW_THREADS=$(WINDOW_THREADS) WINDOW_ITERS=$(WINDOW_ITERS) \
+		WINDOW_OUT=$(abspath $(WINDOW_OUT)) > $(WINDOW_OUT)/route.log 2>&1
+	@grep -q "DRT-0198" $(WINDOW_OUT)/route.log || { tail -n 20 $(WINDOW_OUT)/route.log; exit 1; }
+	@grep -E "^Window|DRT-0199|DRT-0267|violations" $(WINDOW_OUT)/route.log | tail -n 40
+
+# Detailed routing of a global routing trial
+ROUTE_TRIAL       ?= trial
+ROUTE_TRIAL_CORES ?= 8
+ROUTE_TRIAL_DIR   := $(FLOW_BUILD)/trials/$(ROUTE_TRIAL)
+
+.PHONY: route-trial
+route-trial:
+	@test -f $(ROUTE_TRIAL_DIR)/results/5_1_grt.odb || { echo "$(ROUTE_TRIAL_DIR)/results/5_1_grt.odb is missing: run make grt-trial first"; exit 1; }
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(abspath $(ROUTE_TRIAL_DIR)) RESULTS_DIR=$(abspath $(ROUTE_TRIAL_DIR))/results \
+		LOG_DIR=$(abspath $(ROUTE_TRIAL_DIR))/logs REPORTS_DIR=$(abspath $(ROUTE_TRIAL_DIR))/reports \
+		OBJECTS_DIR=$(abspath $(ROUTE_TRIAL_DIR))/objects NUM_CORES=$(ROUTE_TRIAL_CORES) \
+		DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route

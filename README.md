@@ -48,8 +48,8 @@ and meets with +36.8 ps there, and it has not been taken through the flow (`runs
 | Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS, -94.4 ps at TT, -2.7 ps at FF in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Hold WNS with extracted parasitics | 0 in both modes | -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF in both modes in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commits 55b3e9e and 69639bb |
 | SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
-| `clk` insertion delay at SS | at most 500 ps | 449.6 to 617.9 ps after the clock tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit 13cdab3 |
-| `clk` skew | at most 60 ps, port registers 50 ps | 168.3 ps at SS and 114.4 ps at FF after the clock tree; port registers 50.4 ps at SS | own clock check on the clock stage, `runs/closure_base.rst`, commit 13cdab3 |
+| `clk` insertion delay at SS | at most 500 ps | 460.1 to 597.4 ps after the clock stage of the BUFx12 tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
+| `clk` skew | at most 60 ps, port registers 50 ps | 137.3 ps at SS and 94.4 ps at FF after the clock stage; port registers 46.3 ps at SS and 25.4 ps at FF | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
 | Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; the 49% run is routing | `runs/signoff_run.rst`, `runs/closure_base.rst` |
 | Power on the workload, SS | reported | 94.61 mW in the first routed run, 62.42 mW of it in the RAMs (an estimate, abstract RAM models) | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS in the first routed run, with 5.4 um straps everywhere | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
