@@ -244,6 +244,7 @@ WINDOW_ADJUST  ?= M2-M3 0.15 M4-M7 0.10
 WINDOW_THREADS ?= 4
 WINDOW_ITERS   ?= 64
 WINDOW_NAME    ?= window
+WINDOW_DROP    ?=
 WINDOW_OUT     := $(FLOW_BUILD)/windows/$(WINDOW_NAME)
 
 .PHONY: route-window
@@ -253,7 +254,7 @@ route-window:
 	mkdir -p $(WINDOW_OUT)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/route_window.tcl RUN_LOG_NAME_STEM=window_$(WINDOW_NAME) \
 		NUM_CORES=$(WINDOW_THREADS) WINDOW_ODB=$(abspath $(WINDOW_ODB)) WINDOW_BOX='$(WINDOW_BOX)' \
-		WINDOW_ADJUST='$(WINDOW_ADJUST)' WINDOW_THREADS=$(WINDOW_THREADS) WINDOW_ITERS=$(WINDOW_ITERS) \
+		WINDOW_ADJUST='$(WINDOW_ADJUST)' WINDOW_DROP='$(WINDOW_DROP)' WINDOW_THREADS=$(WINDOW_THREADS) WINDOW_ITERS=$(WINDOW_ITERS) \
 		WINDOW_OUT=$(abspath $(WINDOW_OUT)) > $(WINDOW_OUT)/route.log 2>&1
 	@grep -q "DRT-0198" $(WINDOW_OUT)/route.log || { tail -n 20 $(WINDOW_OUT)/route.log; exit 1; }
 	@grep -E "^Window|DRT-0199|DRT-0267|violations" $(WINDOW_OUT)/route.log | tail -n 40

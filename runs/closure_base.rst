@@ -292,3 +292,122 @@ its last overflow, all of them first-level nets of scheduler ``alloc_clk``
 gates, against 2 with the routability passes on. Without those passes the
 scheduler packs more tightly, so the trade is open: detailed routing of this
 run has not been measured.
+
+Third run: clock rules, repair after global routing, detailed routing
+----------------------------------------------------------------------
+
+The third run starts from the second run's clock stage (BUFx12 tree, commit
+f5afc95, rebuilt in a clean build folder with the same result: registers
+460.1 to 576.1 ps, RAMs up to 597.4 ps, port registers spread 46.3 ps at SS).
+Global routing with every rule that the tree builder set still cleared its
+overflow only by dropping the rule on the scheduler's allocation clocks, so
+the derates and the rules were tried from the clock-stage database
+(``make grt-trial``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derates (M2 and M3, M4, M5 to M7)
+     - Nets that keep the rule
+     - Result of global routing
+   * - 15%, 10%, 10%
+     - all 1,515
+     - overflow after the first set of rounds; the base revision's run
+       was stopped with 33 rules dropped, the final revision's with 48
+   * - 30%, 20%, 5%
+     - all 1,515
+     - overflow after the first set, 42 rules dropped when stopped
+   * - 40% and 35%, 25%, 5%
+     - all 1,515
+     - overflow after the first set, 55 rules dropped when stopped
+   * - 15%, 10%, 10%
+     - 571 of 20 um or more
+     - overflow after the first set, 18 rules dropped when stopped
+   * - 30%, 20%, 5%
+     - 571 of 20 um or more
+     - overflow after the first set, 20 rules dropped when stopped
+   * - 15%, 10%, 10% (kept, commit 74ade54)
+     - 161 of 40 um or more
+     - no overflow after 5 rounds of the first set, no rule dropped;
+       1,933,372 um; M2 53.9%, M3 50.1%, M4 45.7%, M5 23.4%, M6 34.8%,
+       M7 7.5% of the derated tracks; 7 min 42 s
+
+The tree builder gives its double-spacing rule to every net of each gate's
+own tree, 1,515 nets of which 1,152 lie in the scheduler and 780 span under
+10 um. The rule is now removed before global routing from clock nets that
+span under 40 um (``flow/clock_rules.tcl``). Higher derates on the lower
+layers overflowed sooner, because the scheduler's pins hold those layers
+whatever the derate.
+
+Repair after global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slew, capacitance and setup are now repaired with global-route parasitics
+after global routing (``flow/post_global_route.tcl``, 10 ps setup margin),
+and hold is left to the routed design. Global routing and repair took
+12 min 27 s at 12 threads with a peak of 5.0 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow figure, global-route parasitics
+     - Before repair
+     - After repair
+   * - Setup WNS, TNS
+     - -95.5 ps, -7.49 ns
+     - -36.0 ps, -0.064 ns
+   * - Hold WNS (flow constraints, both corners)
+     - -35.1 ps
+     - -35.1 ps
+   * - Pins over the 320 ps slew limit
+     - 31 nets found
+     - 8 pins (3 at 443 ps, 5 clock gate scan enables up to 322.7 ps)
+
+Repair inserted 49 buffers on 31 slew violations, then worked on 505
+setup endpoints (33 buffers, 392 cells resized, 290 of them to another
+threshold voltage, 5 cloned). The stage report with the functional
+constraints at SS (``make report-timing SFB_REPORT_STAGE=5_1_grt``) gives
+setup -32.1 ps on 2 endpoints and hold -3.4 ps. Both failing endpoints are
+the decline merger's clock gates (``u_decline.out_data_gate`` and
+``out_addr_gate``), whose enables come from ``fab_wr_ready``: the port's
+input delay is counted from the port registers' clock at 562.2 ps, while the
+gates' own clock pins, high in the tree, see the edge at 312.0 and 359.1 ps.
+
+.. image:: closure_base_grt.png
+
+Why detailed routing is slow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing of a window of the scheduler (x 125 to 175 um, y 40 to
+80 um), with the cells outside it dropped (``make route-window``), measured
+the router's work per cell on each database at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database of the window
+     - Cells
+     - First round: violations, CPU time, elapsed
+   * - Placement, before the tree and scan stitching
+     - 4,601
+     - 3,715, 5 min 15 s, 1 min 29 s (0 violations after 5 rounds,
+       5 min 43 s in all)
+   * - Clock stage, every rule
+     - 5,546
+     - stopped at 30% of the round after 13 minutes
+   * - Global route, rules of 40 um and more
+     - 5,546
+     - 6,851, 39 min 37 s, 11 min 52 s
+   * - The same without the scan connections
+     - 5,546
+     - 4,495, 28 min 28 s, 7 min 41 s
+   * - The same without the clock nets
+     - 5,546
+     - 4,227, 24 min 52 s, 6 min 44 s
+
+The window routes clock nets on the signal layers, since it loads no
+timing, and the later windows ran on a busier machine than the first. The
+rule on short clock nets made the router slowest, and once it was removed
+the scan connections and the clock nets each still took about a third of
+the round's CPU time. The scan order by clock leaf makes 183.3 mm of hops,
+against 51.3 mm in placement order (stitcher report of this run).

@@ -28,6 +28,26 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# Drop the scan or clock nets when asked
+# A scan flop's scan input is disconnected, and a clock net is any net that
+# reaches a clock pin.
+set window_drop [expr {[info exists ::env(WINDOW_DROP)] ? $::env(WINDOW_DROP) : ""}]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {"scan" in $window_drop && $pin eq "SI" && [string match "SDF*" [[$inst getMaster] getName]]} {
+            $iterm disconnect
+        }
+        if {"clock" in $window_drop && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
 # Drop nets left with fewer than two pins
 set nets 0
 foreach net [$block getNets] {
