@@ -58,6 +58,7 @@ module ingress_miter #(
     wire gold_ev_accept;
     wire gold_ev_drop;
     wire [8:0] gold_sts_live_count;
+    wire gold_ev_critical_accept;
 
     wire gate_fab_req_ready;
     wire gate_lb_wr0_v;
@@ -91,6 +92,7 @@ module ingress_miter #(
     wire gate_ev_accept;
     wire gate_ev_drop;
     wire [8:0] gate_sts_live_count;
+    wire gate_ev_critical_accept;
 
     // Hold scan_en at 0 as in the func mode
     gold_ingress #(
@@ -147,6 +149,9 @@ module ingress_miter #(
         .hdr_d_rsp_addr   (gold_hdr_d_rsp_addr),
         .ev_accept        (gold_ev_accept),
         .ev_drop          (gold_ev_drop),
+`ifdef FINAL_REVISION
+        .ev_critical_accept(gold_ev_critical_accept),
+`endif
         .sts_live_count   (gold_sts_live_count)
     );
 
@@ -204,6 +209,9 @@ module ingress_miter #(
         .hdr_d_rsp_addr   (gate_hdr_d_rsp_addr),
         .ev_accept        (gate_ev_accept),
         .ev_drop          (gate_ev_drop),
+`ifdef FINAL_REVISION
+        .ev_critical_accept(gate_ev_critical_accept),
+`endif
         .sts_live_count   (gate_sts_live_count)
     );
 
@@ -215,6 +223,13 @@ module ingress_miter #(
     wire target_valid = gold_alloc_v || (TARGET_WHEN_VALID == 0);
     wire target_differ = target_valid && (gold_alloc_target != gate_alloc_target);
 
-    assign differ = others_differ || target_differ;
+    // Compare the critical accept event of the final revision
+`ifdef FINAL_REVISION
+    wire class_differ = gold_ev_critical_accept != gate_ev_critical_accept;
+`else
+    wire class_differ = 1'b0;
+`endif
+
+    assign differ = others_differ || target_differ || class_differ;
 
 endmodule

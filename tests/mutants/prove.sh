@@ -1,33 +1,43 @@
 #!/bin/sh
 # Mutant equivalence proof
-# Usage: prove.sh MUTANT WORKDIR
+# Usage: prove.sh MUTANT WORKDIR [SOURCES]
 
 set -e
 mutant=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(mkdir -p "$2" && cd "$2" && pwd)
+sources=$(cd "${3:-$root}" && pwd)
 here=$root/tests/mutants
 seconds=${PROOF_SECONDS:-600}
 
 # Pick the unit, its RAM model and the miter setting of each mutant
+# The final revision's ingress has one more output, which its miter compares too.
+defines=
 case $mutant in
-    6|fault6)
+    6|fault6|final6)
         unit=line_buffer
         file=sfb_line_buffer.v
-        models="$root/tb/models/fakeram_256x64.v $root/rtl/sfb_line_ram.v"
+        models="$sources/tb/models/fakeram_256x64.v $sources/rtl/sfb_line_ram.v"
         setting="-chparam DATA_WHEN_VALID 1"
         ;;
-    104)
+    104|final105)
         unit=line_buffer
         file=sfb_line_buffer.v
-        models="$root/tb/models/fakeram_256x64.v $root/rtl/sfb_line_ram.v"
+        models="$sources/tb/models/fakeram_256x64.v $sources/rtl/sfb_line_ram.v"
         setting="-chparam DATA_WHEN_VALID 0"
         ;;
     18|fault18)
         unit=ingress
         file=sfb_ingress.v
-        models="$root/tb/models/fakeram7_64x256.v $root/rtl/sfb_tag_ram.v"
+        models="$sources/tb/models/fakeram7_64x256.v $sources/rtl/sfb_tag_ram.v"
         setting="-chparam TARGET_WHEN_VALID 1"
+        ;;
+    final16|finalfault16)
+        unit=ingress
+        file=sfb_ingress.v
+        models="$sources/tb/models/fakeram7_64x256.v $sources/rtl/sfb_tag_ram.v"
+        setting="-chparam TARGET_WHEN_VALID 1"
+        defines="-DFINAL_REVISION"
         ;;
     *)
         echo "mutant $mutant: UNDECIDED, no proof set up for it"
@@ -37,9 +47,9 @@ esac
 module=sfb_$unit
 
 # Write the mutated unit and ungate both copies
-echo "prove: mutant $mutant, $module against its mutant, in $work"
-"$here/mutate.sh" "$mutant" "$work/mutated"
-awk -f "$here/ungate.awk" "$root/rtl/$file" > "$work/gold_$file"
+echo "prove: mutant $mutant, $module of $sources against its mutant, in $work"
+"$here/mutate.sh" "$mutant" "$work/mutated" "$sources"
+awk -f "$here/ungate.awk" "$sources/rtl/$file" > "$work/gold_$file"
 awk -f "$here/ungate.awk" "$work/mutated/$file" > "$work/gate_$file"
 
 # Build the miter with every flop and RAM bit at 0 to start
@@ -48,7 +58,7 @@ read_verilog -sv $models $work/gold_$file
 rename $module gold_$unit
 read_verilog -sv $work/gate_$file
 rename $module gate_$unit
-read_verilog -sv $here/${unit}_miter.v
+read_verilog -sv $defines $here/${unit}_miter.v
 hierarchy -check -top ${unit}_miter $setting
 proc
 flatten
