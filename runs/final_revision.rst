@@ -37,8 +37,9 @@ level (``tb/README.md``). Survivor 15 is the inverted load of
 the base revision's mutant 18; its proof was not repeated on the patched unit.
 Survivor 98 holds the packer's issue match at 0 for a used slot; the base
 revision's ``workload`` and ``hotline`` runs catch it, and the final run list
-leaves both out to keep to twelve runs. Neither 15 nor 98 has a test or proof
-for the final revision yet.
+leaves both out to keep to twelve runs. Neither 15 nor 98 had a test or proof
+for the final revision at that commit. Section Mutants on the restructured
+issue loop gives both.
 
 Synthesis
 ---------
@@ -87,4 +88,97 @@ which reaches the issue logic of every target through three placement buffers
 count and the credit check in about 16 levels to ``credit_count[23][4]``. The
 loop therefore missed at placement by 101.8 ps with the first patch. The
 restructured patch of ``final_issue_loop.rst`` (commit 845b3a1) meets with
-+36.8 ps; its bench and coverage pass again, and its mutants were not rerun.
++36.8 ps. Its bench, coverage and mutants are in the next section.
+
+Mutants on the restructured issue loop
+--------------------------------------
+
+The function checks were run again on the restructured loop, from
+``make final-sources`` and then
+``signoff run signoff/shkhara_sfb_final.toml --only lock,design,bench,coverage,mutants``
+(``-j 4`` for the first run, ``-j 3`` for the second). Both ended SIGNOFF
+PARTIAL with design, bench, coverage and mutants passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit f5afc95
+     - Commit afaacf1
+   * - bench
+     - 16 of 16 items, 3.0 lines per flit, 6 cycles idle latency for each class
+     - the same
+   * - coverage, lines
+     - 99.04% (1,653 of 1,669)
+     - 99.04% (1,653 of 1,669)
+   * - coverage, branches
+     - 98.49% (587 of 596)
+     - 98.49% (587 of 596)
+   * - mutants, all (bar 26 of 30)
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - mutants, control (bar 14 of 20)
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+   * - survivors
+     - 6, 16, 98, 105
+     - 6, 16, 105
+   * - mutant check time
+     - 572 s
+     - 774 s
+
+The restructured scheduler moved the draw's numbers, so the inverted load of
+``alloc_target`` is now mutant 16 and the chip enable of line RAM 3 is mutant
+105. Mutant 6 kept its number. ``bench_max_wr_beat_gaps`` was 71 in both runs
+and stays a listed miss of the decline merger.
+
+Mutant 98 holds the packer's issue match at 0 for every slot, so every issue
+is fetched from the line RAMs and the line stays behind in its slot. The
+record above said that the base revision's ``workload`` and ``hotline`` runs
+catch it. On the final sources they do not: both runs pass with mutant 98 on,
+at 3.0 lines per flit, because under sustained load most lines are evicted
+before they issue and are fetched anyway. An idle line also meets the 6-cycle
+latency and the credit return of cycle n still gives its header in n + 3,
+because an idle fetch is as fast as the store.
+
+The test that kills it is a new case in ``credits_final`` (commit 88d3e51).
+A line waits in the fresh-line store for a credit while a full-rate stream of
+lines to a target without credit writes the line RAMs around it, and the
+credit is returned in cycle n with n swept over four cycles, for each class.
+The header must be on ``d2d_tx_data`` in n + 3, since a line in the store
+needs no line RAM read (Shkhara-SFB specification, Line buffer and fresh-line
+store). The design met n + 3 in all eight cases. With mutant 98 on, the header
+came in n + 8 in three of them (``credit returned in cycle 15061 gave a header
+in cycle 15069 amid the stream, expected 15064``), and the mutant check of
+commit afaacf1 lists mutant 98 as caught by ``test=credits_final,seed=5``.
+The run list keeps its twelve runs, which is the sign-off's limit.
+
+The three survivors change no output of their unit. ``make
+mutant-proofs-final`` proves them on the patched units of ``build/final/src``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit
+     - Result
+     - Time
+   * - 6
+     - ``sfb_line_buffer``
+     - PROVED
+     - 197 s
+   * - 16
+     - ``sfb_ingress``, with ``ev_critical_accept`` compared as well
+     - PROVED
+     - 524 s
+   * - 105
+     - ``sfb_line_buffer``
+     - PROVED
+     - 151 s
+
+``make mutant-proofs-final-fault`` runs the same flow on the patched ingress
+with ``alloc_target`` loaded from ``fab_req_target``, a change that does reach
+an output, and it found the difference in cycle 6 (441 s). This shows that
+the miter of the patched ingress sees a change of ``alloc_target`` that
+reaches its outputs. The proofs ran one at a time, beside the second mutant
+check.

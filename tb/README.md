@@ -98,10 +98,43 @@ the store loses a slot for good. The `credits` run makes that meeting, sweeping 
 the issue across the arrival, and then stalls the adapter. With a slot lost, six lines issue instead of seven,
 and the credit count that it reads back is one too high.
 
+### Final revision
+
+The final revision's mutants come from a draw of its own patched RTL, so their numbers differ from the base
+revision's. Its survivors are 6, 16 and 105, and each is the base revision's proved mutant of the same line
+(6, 18 and 104) on a unit that the patch leaves unchanged (`sfb_line_buffer`) or extends (`sfb_ingress`). You
+prove them on the patched units with:
+
+    make final-sources
+    make mutant-proofs-final
+
+The target runs `tests/mutants/prove.sh` on `build/final/src` in place of the checkout's `rtl/` and
+`tb/models/`, one proof at a time, and fails unless all three are proved. The ingress miter also compares
+`ev_critical_accept`, the one output that the patch adds to `sfb_ingress`, in every cycle.
+
+| Mutant | Change | Unit | Compared at the unit's outputs | Result | Time |
+|---|---|---|---|---|---|
+| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | as for the base revision's mutant 6 | PROVED | 197 s |
+| 16 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 524 s |
+| 105 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 151 s |
+
+`make mutant-proofs-final-fault` runs the same flow on the patched ingress with `alloc_target` loaded from
+`fab_req_target`, and it found the difference in cycle 6 (441 s). The argument for mutant 16 is the one given for
+mutant 18 above, because the patched scheduler still reads `alloc_target` only in the `line_target` registers,
+whose clock gates open on `alloc_select`, and in the enqueue choice under `alloc_ready`. Both need `alloc_v`.
+
+Mutant 98 of the final draw holds the packer's issue match at 0 for every slot, so every issued line is fetched
+from the line RAMs as if it had been evicted. On an idle bridge the fetch is as fast as the store, and under
+sustained load most lines are fetched anyway, so the `workload` and `hotline` runs do not catch it. The
+`credits_final` run does. It returns a credit in cycle n to a line that waits in the fresh-line store while a
+full-rate stream of lines to a target without credit writes the line RAMs, with n swept over four cycles for each
+class, and requires the header in n + 3. With the mutant on, the header came five cycles late in three of the
+eight cases.
+
 ## Runs of the final revision
 
-The final revision's testbench is a patch to this one and is not written yet, so none of the runs below has been
-run. It compiles `model/sfb_ref_final.sv` after `model/sfb_ref.sv` and checks against the class `sfb_ref_final`,
+The final revision's testbench is a patch to this one (`eco/tb.patch`, written by `make final-tb-patch`), and its
+twelve runs are listed in `eco/final_runs.txt`. It compiles `model/sfb_ref_final.sv` after `model/sfb_ref.sv` and checks against the class `sfb_ref_final`,
 which extends the base model. The testbench calls it as follows:
 
 | Event at the pins | Call |
@@ -134,7 +167,7 @@ except that the `credits` run checks class 1 returns and requests as the final r
 | `workload_mixed` | sustained traffic with one line in four critical, spread over all targets, both pools funded, at the covered round trip | `FIGURE lines_per_flit` of 3.0 |
 | `share` | a steady critical stream to one target with base lines queued and both pools funded, then base credits held at zero, then one base return | first sends to the target run critical, critical, critical, base exactly. With no base credit, critical lines go on at their credit rate and the share count holds. After the return the base line goes after 3 - count critical issues, so no base turn is lost. Then critical lines retried once each: their reissues count as critical issues, a critical retry head gives way to the base line on its turn, and a base reissue clears the count |
 | `share_no_base_credit` | a critical stream to a target whose base pool is zero, with other targets running | critical lines issue at the rate of their returns, base lines to the target wait, other targets are not held |
-| `credits_final` | a credit of each pool returned in cycle n, back-to-back issues to one target in both pools, clamping in each pool, returns of one class with only lines of the other class waiting | a header that uses the return in n+3 (issue decision n+1), exactly one line of each class on one credit in each pool, CREDIT_COUNT and CRITICAL_COUNT read back exact, CREDIT_OVERFLOWS counts clamps of both pools |
+| `credits_final` | a credit of each pool returned in cycle n, also to a line held in the fresh-line store while a full-rate stream of lines to a target without credit writes the line RAMs (return swept over four cycles, both classes), back-to-back issues to one target in both pools, clamping in each pool, returns of one class with only lines of the other class waiting | a header that uses the return in n+3 (issue decision n+1), exactly one line of each class on one credit in each pool, CREDIT_COUNT and CRITICAL_COUNT read back exact, CREDIT_OVERFLOWS counts clamps of both pools |
 | `ordering_classes` | writes of both classes to one line in both orders, with the older write retried, declined and acknowledged, and the retirement swept across the later write's lookup as in `ordering` | each line delivered once, in acceptance order whatever its class, and every entry free at the end |
 | `retry_classes` | retried lines of both classes interleaved by age, a critical line taken to the retry limit and declined, and a reissue meeting a critical first send | reissues oldest first across classes, each with its class bit and a credit from its own pool, the declined critical line written to the fabric before a later write to it is sent |
 | `regs_final` | CRITICAL_LIMIT and CRITICAL_COUNT reset values and fields, the freeze at START, ID, CRITICAL_ACCEPTED and CRITICAL_ISSUED | ID reads 0x5FB00200, CRITICAL_LIMIT resets to 8 and ignores writes after START |
