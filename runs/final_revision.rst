@@ -182,3 +182,8 @@ an output, and it found the difference in cycle 6 (441 s). This shows that
 the miter of the patched ingress sees a change of ``alloc_target`` that
 reaches its outputs. The proofs ran one at a time, beside the second mutant
 check.
+
+The base targets were run again on the changed scripts at commit afaacf1.
+``make mutant-proofs`` proved mutants 6, 18 and 104 (190 s, 418 s and
+139 s), and ``make mutant-proofs-fault`` found fault6 in cycle 3 (200 s) and
+fault18 in cycle 4 (417 s).
