@@ -187,3 +187,48 @@ The base targets were run again on the changed scripts at commit afaacf1.
 ``make mutant-proofs`` proved mutants 6, 18 and 104 (190 s, 418 s and
 139 s), and ``make mutant-proofs-fault`` found fault6 in cycle 3 (200 s) and
 fault18 in cycle 4 (417 s).
+
+Clock stage and global routing
+------------------------------
+
+The final revision was taken through the clock stage and global routing in
+the base outline with the base's scripts (``make final-grt FLOW_CORES=6``,
+commit 74ade54). The own clock check on its clock-stage database, with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks of ``clk``
+     - SS min, mean, max (ps)
+     - SS spread (ps)
+     - FF spread (ps)
+   * - 28,755 registers
+     - 455.8, 514.1, 576.8
+     - 121.0
+     - 73.0
+   * - 10 RAMs
+     - 519.1, 537.9, 556.1
+     - 37.0
+     - 28.3
+   * - 1,240 port registers
+     - 461.9, 496.8, 521.2
+     - 59.3
+     - 34.3
+
+The latest register is in scheduler entry 160 and the earliest in the line
+buffer's output stage 0. The port registers spread further than the base's
+(46.3 ps at SS), over the sign-off's 50 ps.
+
+With the tree's rule kept on the clock nets of 40 um and more (308 nets, against
+161 in the base), global routing cleared its overflow only by dropping the
+rule on 15 of the scheduler's allocation clocks, in 15 min 19 s, with
+2,061,209 um of wire and M2 at 57.2% of its derated tracks (base 53.9%).
+Before repair, setup was -388.1 ps (TNS -16.53 ns) and hold -114.5 ps with
+global-route parasitics, against -95.5 ps and -35.1 ps in the base. The
+repair of the global-route stage was stopped before it ended, to leave the
+machine's memory to the base revision's detailed routing, and its
+incremental routing had by then dropped the rule on 32 more allocation
+clocks. The rule length that serves the base does not serve the final
+revision, so the final revision has no global-route database yet, and its
+issue loop has not been timed after placement.

@@ -43,8 +43,8 @@ and meets with +36.8 ps there, and it has not been taken through the flow (`runs
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 278.64 x 185.76 um (51,760 um2) | `flow/config.mk`, commit de535e6 |
 | Utilization (routed cells over core less RAMs) | 49% within 2 points | 46.1% after global placement, 50.1% after the clock tree; routed figure pending | floorplan check, `runs/closure_base.rst`, commit 13cdab3 |
 | Setup WNS after the clock tree, SS | 0 | 0 (flow figure after repair, flow constraints) | `runs/closure_base.rst`, commit 13cdab3 |
-| Setup and hold with global-route parasitics, SS, no repair | 0 | setup -271.3 ps (TNS -15.35 ns), hold -124.3 ps (stage report) | `runs/closure_base.rst`, commit 13cdab3 |
-| Global routing overflow | none | none in the first set of rounds, 2 of 6,080 clock rules dropped | `runs/closure_base.rst`, commit 13cdab3 |
+| Setup and hold with global-route parasitics | 0 | setup -95.5 ps before and -36.0 ps after the repair of the global-route stage (TNS -7.49 and -0.064 ns, flow figures); at SS in the functional mode -32.1 ps on 2 endpoints and hold -3.4 ps after it | stage log and stage report, `runs/closure_base.rst`, commit 74ade54 |
+| Global routing overflow | none, every clock rule kept | none after 5 rounds, no rule dropped, with the tree's rule kept on the 161 clock nets of 40 um and more | `runs/closure_base.rst`, commit 74ade54 |
 | Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS, -94.4 ps at TT, -2.7 ps at FF in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Hold WNS with extracted parasitics | 0 in both modes | -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF in both modes in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commits 55b3e9e and 69639bb |
 | SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
@@ -64,9 +64,11 @@ and meets with +36.8 ps there, and it has not been taken through the flow (`runs
 | Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdc4fea |
 | Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; survivors 6, 15, 98 and 104; not rerun on the restructured issue loop | sign-off mutant check, commit bdc4fea |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the restructured issue loop; survivors 6, 16 and 105 proved equal to the RTL on the patched units | sign-off mutant check, commit afaacf1; `make mutant-proofs-final`, `runs/final_revision.rst` |
 | Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
 | Issue loop at placement, SS | met with no added stage | +36.8 ps after the loop was restructured (was -101.8 ps; base +92.6 ps); whole design -21.8 ps (base -22.1 ps) | stage report, `runs/final_issue_loop.rst`, commit 845b3a1 |
+| `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
+| Global routing | no overflow, every clock rule kept | overflow cleared only by dropping the rule on 15 scheduler allocation clocks (308 rules kept on nets of 40 um and more), 2,061,209 um; setup -388.1 ps and hold -114.5 ps before repair | stage log, `runs/final_revision.rst`, commit 74ade54 |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
