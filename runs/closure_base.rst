@@ -411,3 +411,47 @@ rule on short clock nets made the router slowest, and once it was removed
 the scan connections and the clock nets each still took about a third of
 the round's CPU time. The scan order by clock leaf makes 183.3 mm of hops,
 against 51.3 mm in placement order (stitcher report of this run).
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+Detailed routing runs from the repaired global-route database at 12 threads
+(``make route ROUTE_CORES=12``, commit 74ade54) with the router's
+violations written after every round. Each round so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations at its end
+     - Elapsed
+     - CPU time
+   * - 0
+     - 110,852
+     - 39 min 37 s
+     - 7 h 34 min
+   * - 1
+     - 48,067
+     - 55 min 14 s
+     - 10 h 24 min
+   * - 2
+     - 46,592
+     - 47 min 46 s
+     - 9 h 9 min
+
+The first round took 39 min 37 s, against well over two hours on the first
+run of this outline, in which the tree's rule stayed on every clock net and
+global routing had to drop it on the congested nets. The router's own peak
+was 47.8 GB in the first round. The machine then had no free memory, and
+from the second round on up to 17.8 GB of swap was in use, so the router
+does not yet fit the 48 GB machine at 12 threads, and the later rounds ran
+slower than they would have in memory.
+
+The report after round 1 keeps 10,000 markers of each kind, 36,752 of the
+48,067. They lie on M2 (11,498), M3 (9,980) and M4 (8,445), mostly
+end-of-line keep-out, shorts and metal spacing, and they gather in two
+places: the ingress west of the south-west line RAMs and the scheduler's
+block north of the south line RAMs, where the window runs above also found
+the router slowest.
+
+.. image:: closure_base_drt.png
