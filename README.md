@@ -16,15 +16,19 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 ## Status
 
 Neither revision is signed off. The base revision's RTL is frozen (commit 8d4e1e2, with c7b0af5's one-hot retire
-select), and the outline was derived again from the first routed run: the die is now 278.64 x 185.76 um for 49%
-routed utilization, with the same pin order (commit de535e6). The closure run on that outline
-(`runs/closure_base.rst`) routed globally with no overflow, and its detailed routing had not finished its first
-round when this revision of the README was written; the first routed run on the
-old outline (`runs/signoff_run.rst`) is the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its
-figures below are marked with that run. The final revision is written as patches in `eco/` and passes its own
-testbench, coverage and mutant checks; its issue loop, which first missed by 101.8 ps at placement, was restructured
-and meets with +36.8 ps there, and it has not been taken through the flow (`runs/final_revision.rst`,
-`runs/final_issue_loop.rst`). Every failing item is listed in `signoff/pending` and below.
+select), and the die is 278.64 x 185.76 um for 49% routed utilization, with the same pin order (commit de535e6). On
+that outline the third closure run (`runs/closure_base.rst`, commit 74ade54) ended global routing with no overflow
+and every clock rule kept, once the tree's double-spacing rule was taken off the clock nets under 40 um, and its new
+repair after global routing brought setup to -36.0 ps with global-route parasitics. Its detailed routing ended round 0
+with 110,852 violations in 39 min 37 s at 12 threads, rounds 1 and 2 with 48,067 and 46,592, and had not converged
+when this revision of the README was written; its memory reached the machine's 48 GB and swap was in use. The repair of
+the routed design, the final database and the sign-off have not run on this outline, so the first routed run on the
+old outline (`runs/signoff_run.rst`) is still the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its
+figures below are marked with that run. The final revision is written as patches in `eco/`, passes its own
+testbench and coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal
+to the RTL on its patched unit. It has been through the clock stage and global routing, where the 40 um rule length
+still drops 15 clock rules, and it has no routed database (`runs/final_revision.rst`). Every failing item is listed in
+`signoff/pending` and below.
 
 ### Base revision
 
@@ -50,7 +54,7 @@ and meets with +36.8 ps there, and it has not been taken through the flow (`runs
 | SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
 | `clk` insertion delay at SS | at most 500 ps | 460.1 to 597.4 ps after the clock stage of the BUFx12 tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
 | `clk` skew | at most 60 ps, port registers 50 ps | 137.3 ps at SS and 94.4 ps at FF after the clock stage; port registers 46.3 ps at SS and 25.4 ps at FF | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
-| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; the 49% run is routing | `runs/signoff_run.rst`, `runs/closure_base.rst` |
+| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count was 110,852, 48,067 and 46,592 after rounds 0 to 2, not converged | `runs/signoff_run.rst`; `runs/closure_base.rst`, commit 74ade54 |
 | Power on the workload, SS | reported | 94.61 mW in the first routed run, 62.42 mW of it in the RAMs (an estimate, abstract RAM models) | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS in the first routed run, with 5.4 um straps everywhere | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
 | DRC, LVS | clean | 12,367 DRC markers and 2,658 LVS shorts in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
@@ -81,34 +85,33 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The base revision's closure run on the 49% outline has not reached sign-off (`runs/closure_base.rst`). Its first
-  detailed routing round was at 80% after 1 h 51 min at 8 threads with 123,411 violations, in three slow parts
-  of the round, and had not reached 90% 34 minutes later, and its memory had reached 41 GB, with 9 GB of swap in use while other runs shared the machine. Whether the
-  router converges, and inside 48 GB, is not shown. The placer's routability passes raised its target density to
-  0.674 whatever the setting below that, so the scheduler's blocks stay dense; a trial at 0.55 changed nothing.
-- The clock tree misses its insertion and skew targets on the new outline already at the clock stage: 449.6 to 617.9
-  ps at SS, 168.3 ps of skew, with the port registers spread 50.4 ps against the sign-off's 50 ps. The latest groups
-  are gates with eight flops that the tree builder gave two levels of buffers. Driving those groups straight from
-  their gates (tried in a scratch session) moved the 99th percentile from 601.8 to 593.8 ps and left the spread as it
-  was, and the same step in the flow crashed the following repair (signal 11), so it was not kept.
-- With global-route parasitics and no repair, setup misses by 271.3 ps at SS and hold by 124.3 ps; the worst setup
-  path leaves the scheduler's `direct_v` through a weak gate with a 377 ps slew and 69 ps of adverse clock skew. The
-  repair with global-route parasitics was dropped because its hold repair placed 10 buffers in 16 minutes; repair now
-  runs on the routed design (`make eco`), which has run only as a trial on the first routed run's database.
+- Detailed routing of the base revision on the 49% outline had not converged after three rounds (46,592 violations
+  after round 2, mostly end-of-line keep-out, shorts and spacing on M2 to M4 in the ingress and the scheduler). Each
+  round took 40 to 55 minutes at 12 threads, and the router peaked at 47.8 GB with up to 17.8 GB of swap in use, so
+  it neither converges within a session nor fits 48 GB yet. Windows of the scheduler routed alone show that the scan
+  connections and the clock nets each take about a third of the router's time there (`runs/closure_base.rst`).
+- The clock tree misses its insertion and skew targets already at the clock stage: 460.1 to 597.4 ps and 137.3 ps at
+  SS for the base, 455.8 to 576.8 ps and 121.0 ps for the final revision, whose port registers spread 59.3 ps against
+  the sign-off's 50 ps. Three tree settings were tried on the base (`runs/closure_base.rst`).
+- With global-route parasitics the base misses setup by 36.0 ps after repair (flow figure), on the decline merger's two
+  clock gates, whose enables come from `fab_wr_ready` while their clock pins see the edge early, and hold by 35.1 ps.
+  Hold, slew and capacitance are left to the repair of the routed design (`make eco`), which has not run on this
+  outline.
 - Decline-all traffic runs at 2.493 lines per flit, and beat 1 of a declined line comes late on `fab_wr` (above); the
   base RTL is frozen and a faster merger is left to a later patch.
 - Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
-- The final revision's issue loop meets at placement with +36.8 ps, short of the +50 ps aimed for; survivors 15 and 98
-  have no test or proof, and mutants were not rerun on the restructured loop; its pin comparison, flow and sign-off
-  have not run; `make views` has not run on a routed database.
+- The final revision's issue loop meets at placement with +36.8 ps, short of the +50 ps aimed for, and has not been
+  timed after global routing; its global routing drops 15 clock rules at the base's rule length and misses setup by
+  388.1 ps before repair; its pin comparison, routing and sign-off have not run, and `make views` has not run on a
+  routed database. Release 1.0 is not declared.
 
 ## Building and testing
 
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
 `rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
-the base revision passed 41 GB in its first round on the 49% outline (`runs/closure_base.rst`), so on a 48 GB
-machine add swap before `make route` or `make signoff`, for example:
+the base revision peaks at 47.8 GB at 12 threads on the 49% outline (`runs/closure_base.rst`), so on a 48 GB
+machine add swap before `make route` or `make signoff` until that is brought down, for example:
 
     fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
@@ -130,7 +133,9 @@ bad floorplan, which must fail. Other targets:
 | `make signoff-base`, `signoff-final` | the same for one revision |
 | `make eco` | the repair stage on the routed database: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again |
 | `make final-sources`, `final-<stage>` | the final revision's sources from the frozen ones and the patches in `eco/`, and any flow stage on them in `build/final/shkhara_sfb` |
+| `make grt-trial`, `route-trial`, `route-window` | global routing of the clock-stage database with other derates or clock rule lengths, detailed routing of such a trial, and detailed routing of one window of the design with the cells outside it dropped |
 | `make mutant-proofs`, `mutant-proofs-fault` | the unit-level equivalence proofs of the three surviving mutants, and the same method on two mutants that change an output, which it must find |
+| `make mutant-proofs-final`, `mutant-proofs-final-fault` | the same proofs for the final revision's three survivors on its patched units in `build/final/src`, and the method on a patched-ingress mutant that changes an output, which it must find |
 | `make signoff-run` | the full sign-off run alone, on the flow results that exist (`SIGNOFF_RESULTS=` names another folder) |
 | `make own-checks` | the own checks below on the routed database |
 | `make check-floorplan` | outline, utilization, macros, keep-outs, pin edges and order, layers and scan chains |
