@@ -198,3 +198,24 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - 119,251 instances
+   * - Base revision, third run on the 49% outline (``closure_base.rst``)
+     - 74ade54
+     - 192
+     - detailed routing, round 3 in progress at the time of writing
+     - -36.0 after the repair with global-route parasitics (flow figure);
+       -32.1 at SS in the stage report
+     - -0.064 (global route, after repair)
+     - -35.1 with global-route parasitics (flow constraints)
+     - 0 after 5 rounds, no clock rule dropped (161 rules kept)
+     - router violations 110,852, 48,067 and 46,592 after rounds 0 to 2
+     - 120,585 standard cells at global route, taps left out
+   * - Final revision, clock stage and global route (``final_revision.rst``)
+     - 74ade54
+     - 192
+     - global routing; its repair stopped
+     - -388.1 with global-route parasitics before repair
+     - -16.53 before repair
+     - -114.5 before repair
+     - 0 after dropping 15 clock rules
+     - not run
+     - not counted
