@@ -450,7 +450,8 @@ The first round took 39 min 37 s, against well over two hours on the first
 run of this outline, in which the tree's rule stayed on every clock net and
 global routing had to drop it on the congested nets. The router's own peak
 was 47.8 GB in the first round. The machine then had no free memory, and
-from the second round on up to 17.8 GB of swap was in use, so the router
+from the second round on up to 17.9 GB of swap was in use with the router
+alone, and up to 24.4 GB while a CI run shared the machine in round 3, so the router
 does not yet fit the 48 GB machine at 12 threads, and the later rounds ran
 slower than they would have in memory.
 

@@ -87,7 +87,7 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 - Detailed routing of the base revision on the 49% outline had not converged after four rounds (26,533 violations
   after round 3, mostly end-of-line keep-out, shorts and spacing on M2 to M4 in the ingress and the scheduler). Each
-  round took 40 to 58 minutes at 12 threads, and the router peaked at 47.8 GB with up to 17.8 GB of swap in use, so
+  round took 40 to 58 minutes at 12 threads, and the router peaked at 47.8 GB with up to 17.9 GB of swap (24.4 GB while a CI run shared the machine) in use, so
   it neither converges within a session nor fits 48 GB yet. Windows of the scheduler routed alone show that the scan
   connections and the clock nets each take about a third of the router's time there (`runs/closure_base.rst`).
 - The clock tree misses its insertion and skew targets already at the clock stage: 460.1 to 597.4 ps and 137.3 ps at
