@@ -442,10 +442,14 @@ violations written after every round. Each round so far:
      - 26,533
      - 57 min 39 s
      - 9 h 40 min
+   * - 4
+     - 22,749
+     - 48 min 43 s
+     - 7 h 27 min
 
-Round 4 was at 30% with 25,290 violations when this record was written,
-and the run ended there with the session, so the router had not converged
-after about four and a half hours.
+Round 5 had just started when this record was written, and the run ended
+there with the session, so the router had not converged after about four
+hours and ten minutes.
 The first round took 39 min 37 s, against well over two hours on the first
 run of this outline, in which the tree's rule stayed on every clock net and
 global routing had to drop it on the congested nets. The router's own peak

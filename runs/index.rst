@@ -201,13 +201,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
    * - Base revision, third run on the 49% outline (``closure_base.rst``)
      - 74ade54
      - 192
-     - detailed routing, round 4 in progress at the time of writing
+     - detailed routing, round 5 in progress at the time of writing
      - -36.0 after the repair with global-route parasitics (flow figure);
        -32.1 at SS in the stage report
      - -0.064 (global route, after repair)
      - -35.1 with global-route parasitics (flow constraints)
      - 0 after 5 rounds, no clock rule dropped (161 rules kept)
-     - router violations 110,852, 48,067, 46,592 and 26,533 after rounds 0 to 3
+     - router violations 110,852, 48,067, 46,592, 26,533 and 22,749 after rounds 0 to 4
      - 120,585 standard cells at global route, taps left out
    * - Final revision, clock stage and global route (``final_revision.rst``)
      - 74ade54

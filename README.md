@@ -20,7 +20,7 @@ select), and the die is 278.64 x 185.76 um for 49% routed utilization, with the 
 that outline the third closure run (`runs/closure_base.rst`, commit 74ade54) ended global routing with no overflow
 and every clock rule kept, once the tree's double-spacing rule was taken off the clock nets under 40 um, and its new
 repair after global routing brought setup to -36.0 ps with global-route parasitics. Its detailed routing ended round 0
-with 110,852 violations in 39 min 37 s at 12 threads, rounds 1 to 3 with 48,067, 46,592 and 26,533, and had not converged
+with 110,852 violations in 39 min 37 s at 12 threads, rounds 1 to 4 with 48,067, 46,592, 26,533 and 22,749, and had not converged
 when this revision of the README was written; its memory reached the machine's 48 GB and swap was in use. The repair of
 the routed design, the final database and the sign-off have not run on this outline, so the first routed run on the
 old outline (`runs/signoff_run.rst`) is still the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its
@@ -54,7 +54,7 @@ still drops 15 clock rules, and it has no routed database (`runs/final_revision.
 | SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
 | `clk` insertion delay at SS | at most 500 ps | 460.1 to 597.4 ps after the clock stage of the BUFx12 tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
 | `clk` skew | at most 60 ps, port registers 50 ps | 137.3 ps at SS and 94.4 ps at FF after the clock stage; port registers 46.3 ps at SS and 25.4 ps at FF | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
-| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count was 110,852, 48,067, 46,592 and 26,533 after rounds 0 to 3, not converged | `runs/signoff_run.rst`; `runs/closure_base.rst`, commit 74ade54 |
+| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count was 110,852, 48,067, 46,592, 26,533 and 22,749 after rounds 0 to 4, not converged | `runs/signoff_run.rst`; `runs/closure_base.rst`, commit 74ade54 |
 | Power on the workload, SS | reported | 94.61 mW in the first routed run, 62.42 mW of it in the RAMs (an estimate, abstract RAM models) | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS in the first routed run, with 5.4 um straps everywhere | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
 | DRC, LVS | clean | 12,367 DRC markers and 2,658 LVS shorts in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
@@ -85,8 +85,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Detailed routing of the base revision on the 49% outline had not converged after four rounds (26,533 violations
-  after round 3, mostly end-of-line keep-out, shorts and spacing on M2 to M4 in the ingress and the scheduler). Each
+- Detailed routing of the base revision on the 49% outline had not converged after five rounds (22,749 violations
+  after round 4, mostly end-of-line keep-out, shorts and spacing on M2 to M4 in the ingress and the scheduler). Each
   round took 40 to 58 minutes at 12 threads, and the router peaked at 47.8 GB with up to 17.9 GB of swap (24.4 GB while a CI run shared the machine) in use, so
   it neither converges within a session nor fits 48 GB yet. Windows of the scheduler routed alone show that the scan
   connections and the clock nets each take about a third of the router's time there (`runs/closure_base.rst`).
