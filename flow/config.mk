@@ -80,6 +80,13 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
 export SFB_SCAN_STITCH        = $(SFB_FLOW_DIR)/scan_stitch.tcl
+# Scan is stitched after the tree by nearest neighbour, with a penalty of 4 um
+# for a hop onto another clock leaf and 0.1 um more for each ps by which that
+# leaf's clock comes later. The order by whole leaves made 3.6 times the hop
+# length of the placement order (runs/closure_base.rst).
+export SFB_SCAN_ORDER           ?= near
+export SFB_SCAN_LEAF_PENALTY    ?= 4
+export SFB_SCAN_SKEW_UM_PER_PS  ?= 0.1
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl

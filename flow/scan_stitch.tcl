@@ -327,11 +327,140 @@ proc scan_group_order { domains group_of } {
   return $order
 }
 
-# Order by clock leaf
+# Order the flops of each domain by nearest neighbour, staying on a leaf
+# From the current flop the chain goes to the remaining flop of least cost: the
+# hop length, plus a penalty when the next flop sits on another clock leaf.
+# The penalty is SFB_SCAN_LEAF_PENALTY um, and SFB_SCAN_SKEW_UM_PER_PS more for
+# each ps by which the next leaf's clock arrives after the current one's, since
+# a later capture clock is what makes a hop miss hold. A leaf whose flops lie
+# close together is so taken in one run, while a leaf spread as wide as its
+# clock gate's registers is taken in pieces. Flops are kept in bins of 5 um so
+# that the search looks only at nearby bins. Small domains come first.
+proc scan_near_order { domains group_of arrival_of penalty_um skew_um_per_ps microns } {
+  set bin [expr { 5.0 * $microns }]
+  set penalty [expr { $penalty_um * $microns }]
+  set skew_weight [expr { $skew_um_per_ps * $microns }]
+  set sized {}
+  foreach {source members} $domains {
+    lappend sized [list [llength $members] $source]
+  }
+  set order {}
+  foreach item [lsort -index 0 -integer [lsort -index 1 $sized]] {
+    set source [lindex $item 1]
+    set members [dict get $domains $source]
+    array unset bins
+    array unset leaf_left
+    array unset xy
+    set bx_max 0
+    set by_max 0
+    set points {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set xy($inst) [list $x $y]
+      set bx [expr { int($x / $bin) }]
+      set by [expr { int($y / $bin) }]
+      set bx_max [expr { max($bx_max, $bx) }]
+      set by_max [expr { max($by_max, $by) }]
+      dict set bins($bx,$by) $inst 1
+      dict set leaf_left([dict get $group_of $inst]) $inst 1
+      lappend points [list $x $y $inst [$inst getName]]
+    }
+    set rings [expr { max($bx_max, $by_max) + 1 }]
+    set current [lindex [scan_serpentine $points] 0]
+    set left [llength $members]
+    while { 1 } {
+      lassign $xy($current) cx cy
+      set leaf [dict get $group_of $current]
+      set arrival [dict get $arrival_of $leaf]
+      dict unset bins([expr { int($cx / $bin) }],[expr { int($cy / $bin) }]) $current
+      dict unset leaf_left($leaf) $current
+      lappend order $current
+      incr left -1
+      if { $left == 0 } {
+        break
+      }
+      set best NULL
+      set best_cost 1e18
+      # Flops of the same leaf cost their hop alone
+      dict for {candidate one} $leaf_left($leaf) {
+        lassign $xy($candidate) x y
+        set cost [expr { abs($x - $cx) + abs($y - $cy) }]
+        if { $cost < $best_cost || ($cost == $best_cost && [$candidate getName] < [$best getName]) } {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      # Flops of other leaves, ring by ring, until no ring can do better
+      set cbx [expr { int($cx / $bin) }]
+      set cby [expr { int($cy / $bin) }]
+      for { set ring 0 } { $ring <= $rings } { incr ring } {
+        if { $ring > 0 && ($ring - 1) * $bin + $penalty >= $best_cost } {
+          break
+        }
+        for { set bx [expr { $cbx - $ring }] } { $bx <= $cbx + $ring } { incr bx } {
+          for { set by [expr { $cby - $ring }] } { $by <= $cby + $ring } { incr by } {
+            if { max(abs($bx - $cbx), abs($by - $cby)) != $ring || ![info exists bins($bx,$by)] } {
+              continue
+            }
+            dict for {candidate one} $bins($bx,$by) {
+              set other_leaf [dict get $group_of $candidate]
+              if { $other_leaf eq $leaf } {
+                continue
+              }
+              lassign $xy($candidate) x y
+              set late [expr { max(0.0, [dict get $arrival_of $other_leaf] - $arrival) }]
+              set cost [expr { abs($x - $cx) + abs($y - $cy) + $penalty + $skew_weight * $late }]
+              if { $cost < $best_cost || ($cost == $best_cost && [$candidate getName] < [$best getName]) } {
+                set best $candidate
+                set best_cost $cost
+              }
+            }
+          }
+        }
+      }
+      if { $best == "NULL" } {
+        utl::error FLW 7420 "scan_stitch: nearest-neighbour order found no next flop with $left left"
+      }
+      set current $best
+    }
+  }
+  return $order
+}
+
+# Clock arrival of each leaf, at the latest corner, from the first flop on it
+proc scan_leaf_arrivals { group_of } {
+  set arrival_of {}
+  set missing 0
+  # Bring the timing graph up to date before reading arrivals
+  sta::find_timing_cmd 1
+  dict for {inst leaf} $group_of {
+    if { [dict exists $arrival_of $leaf] } {
+      continue
+    }
+    set arrival 0.0
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if { [llength $pin] == 1 } {
+      set value [get_property $pin arrival_max_rise]
+      if { [string is double -strict $value] } {
+        set arrival [expr { double($value) }]
+      } else {
+        incr missing
+      }
+    } else {
+      incr missing
+    }
+    dict set arrival_of $leaf $arrival
+  }
+  return [list $arrival_of $missing]
+}
+
+# Order by clock leaf, or by nearest neighbour with a leaf penalty
 # A group is the net on a flop's clock pin. After the tree that is a leaf
 # buffer's net, whose flops share one arrival, so hops within a leaf need no
-# hold buffer. The order by tree group (the root or a clock gate's output) and
-# the plain placement order are measured for comparison.
+# hold buffer. SFB_SCAN_ORDER picks the order: leaf takes each leaf whole,
+# near takes the nearest flop with a penalty for leaving the leaf. The order by
+# tree group (the root or a clock gate's output), the leaf order and the plain
+# placement order are measured for comparison.
 set tree_group_of {}
 set placement_order {}
 foreach {source members} $domains {
@@ -343,8 +472,24 @@ foreach {source members} $domains {
   }
   lappend placement_order {*}[scan_serpentine $points]
 }
-set order [scan_group_order $domains $group_of]
+set scan_order [expr { [info exists ::env(SFB_SCAN_ORDER)] ? $::env(SFB_SCAN_ORDER) : "leaf" }]
+set leaf_order [scan_group_order $domains $group_of]
 set tree_order [scan_group_order $domains $tree_group_of]
+if { $scan_order eq "leaf" } {
+  set order $leaf_order
+} elseif { $scan_order eq "near" } {
+  lassign [scan_leaf_arrivals $group_of] arrival_of missing_arrivals
+  if { $missing_arrivals > 0 } {
+    utl::error FLW 7421 "scan_stitch: $missing_arrivals clock leaves have no arrival; load timing before stitching"
+  }
+  set order [scan_near_order $domains $group_of $arrival_of $::env(SFB_SCAN_LEAF_PENALTY) \
+    $::env(SFB_SCAN_SKEW_UM_PER_PS) [$block getDbUnitsPerMicron]]
+  if { [llength $order] != $flop_count || [llength [lsort -unique $order]] != $flop_count } {
+    utl::error FLW 7422 "scan_stitch: nearest-neighbour order holds [llength $order] flops of $flop_count"
+  }
+} else {
+  utl::error FLW 7423 "scan_stitch: SFB_SCAN_ORDER is $scan_order, not leaf or near"
+}
 
 # Cut the order into balanced chains
 set chains [scan_cut $order $chain_count]
@@ -384,11 +529,12 @@ set chains $fixed_chains
 set microns [$block getDbUnitsPerMicron]
 lassign [scan_hops [scan_cut $placement_order $chain_count] $group_of] placement_crossings placement_length
 lassign [scan_hops [scan_cut $tree_order $chain_count] $group_of] tree_crossings tree_length
+lassign [scan_hops [scan_cut $leaf_order $chain_count] $group_of] leaf_crossings leaf_length
 lassign [scan_hops $chains $group_of] crossings length
 set hop_count [expr { $flop_count - $chain_count }]
-puts [format "scan_stitch: %d of %d hops join different clock leaves, %.0f um of hops (tree group order: %d, %.0f um; placement order: %d, %.0f um)" \
-  $crossings $hop_count [expr { $length / $microns }] $tree_crossings [expr { $tree_length / $microns }] \
-  $placement_crossings [expr { $placement_length / $microns }]]
+puts [format "scan_stitch: %s order: %d of %d hops join different clock leaves, %.0f um of hops (leaf order: %d, %.0f um; tree group order: %d, %.0f um; placement order: %d, %.0f um)" \
+  $scan_order $crossings $hop_count [expr { $length / $microns }] $leaf_crossings [expr { $leaf_length / $microns }] \
+  $tree_crossings [expr { $tree_length / $microns }] $placement_crossings [expr { $placement_length / $microns }]]
 
 # Stitch each chain and drive its scan_out
 set scan_enable [scan_port_net $block scan_en]
