@@ -467,3 +467,125 @@ block north of the south line RAMs, where the window runs above also found
 the router slowest.
 
 .. image:: closure_base_drt.png
+
+Fourth run: scan order by nearest neighbour
+-------------------------------------------
+
+The window runs above showed the scan connections taking about a third of the
+router's time in the scheduler, and the order by whole clock leaves made 3.6
+times the hop length of the placement order, because a leaf of a clock gate
+spreads as wide as the gate's registers. The stitcher's new order (commit
+551ded8, ``SFB_SCAN_ORDER = near``) goes from each flop to the remaining flop
+of least cost: the hop length, plus 4 um for a hop onto another clock leaf
+and 0.1 um for each ps by which that leaf's clock arrives later than the
+current one (slow corner, placement estimates), since a later capture clock
+is what makes a hop miss hold. A compact leaf is so taken in one run, and a
+wide one in pieces. The whole flow was rebuilt from synthesis in a new build
+folder with the settings of commit 551ded8 (8 threads to the clock stage, 10
+for global and detailed routing). The stitcher measures the other orders on
+the same flops after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Hops between clock leaves, of 27,507
+     - Scan hop length
+     - Hold buffers at the clock stage
+   * - Placement order
+     - 21,094
+     - 51.3 mm
+     - 5,637 in an earlier run (``scan_groups.rst``)
+   * - By clock group before the tree
+     - 10,208
+     - 207.4 mm
+     - 906 in an earlier run
+   * - By whole clock leaf (third run)
+     - 3,500
+     - 183.3 mm
+     - 1 in the third run
+   * - Nearest neighbour, 4 um and 0.1 um/ps (this run)
+     - 10,728
+     - 56.7 mm
+     - 3,965
+   * - Nearest neighbour, 4 um and 1 um/ps (clock-stage trial, ``make cts-trial``)
+     - 9,478
+     - 71.6 mm
+     - 2,706
+
+The hold buffers at the clock stage are counted with placement estimates and
+the flow constraints; the worst hold endpoints before repair were scan inputs
+in the packer's read hold registers (-32.0 ps). The trial with the larger
+skew weight saved 1,259 buffers for 14.9 mm more hop wire, and the run went on
+with the first setting. The clock stage took 9 min 9 s; its repair left setup
+at -8.3 ps (flow figure), and the own clock check gave the same tree as the
+third run: registers 460.1 to 576.1 ps, RAMs to 597.4 ps, spread 137.3 ps at
+SS and 94.4 ps at FF, port registers 46.3 ps at SS and 25.3 ps at FF.
+
+Global routing, with the clock rule kept on the 161 nets of 40 um and more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run (commit 74ade54)
+     - Fourth run (commit 551ded8)
+   * - Rounds to clear overflow
+     - 5 extra rounds
+     - 3 extra rounds, no rule dropped
+   * - Global routing time
+     - 7 min 42 s
+     - 1 min 48 s
+   * - Wire
+     - 1,933,372 um
+     - 1,801,192 um
+   * - M2, M3, M4, M5, M6, M7 of the derated tracks
+     - 53.9, 50.1, 45.7, 23.4, 34.8, 7.5%
+     - 51.3, 48.4, 43.1, 20.2, 29.9, 5.3%
+   * - Setup before and after repair (flow figure)
+     - -95.5 and -36.0 ps
+     - -94.2 and -30.5 ps
+   * - Pins over the slew limit after repair
+     - 8
+     - 4 (up to 345.8 ps)
+   * - Stage report, SS, functional mode
+     - -32.1 ps on 2 endpoints, hold -3.4 ps
+     - -38.6 ps on 50 endpoints (TNS -0.856 ns), hold -4.1 ps
+
+The whole global-route stage with its repair took 7 min 39 s at 10 threads
+with a peak of 4.7 GB, and left 122,922 standard cells (R 68,065, L 44,476,
+SL 10,381). The worst path now runs from ``u_scheduler.ret_onehot[172]`` to
+the ingress ``way_valid`` registers, through a BUFx3 that drives 69.1 fF with
+a 260.6 ps slew; the decline merger's clock gates follow at -11.5 ps.
+
+.. image:: closure_base_near_grt.png
+
+Window routing of the same scheduler window (x 125 to 175 um, y 40 to 80 um,
+4 threads, ``make route-window``) on this global-route database kept 5,862
+cells, 316 more than in the third run's window because of the hold buffers,
+and its first round ended with 4,457 violations in 25 min 30 s of CPU time
+and 6 min 51 s elapsed, against 6,851, 39 min 37 s and 11 min 52 s on the
+third run's database: 35% fewer violations and 36% less CPU time.
+
+Detailed routing at 10 threads from the repaired global-route database
+(``make route ROUTE_CORES=10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations at its end
+     - Elapsed
+     - CPU time
+   * - 0
+     - 85,833 (third run: 110,852)
+     - 37 min 12 s
+     - 5 h 58 min (third run: 7 h 34 min)
+
+The router's memory rose with the round's progress, not with its threads: 16.4
+GB at 10% of round 0, 26.4 GB at 20%, 33.8 GB at 30%, 37.6 GB at 60%, 44.6 GB
+at 80%, and a peak of 47.4 GB in round 0 at 10 threads, against 47.8 GB at 12
+threads in the third run, so the memory follows the routed design rather than
+the thread count (the window above grew from 1.5 GB before routing to 4.6 GB
+for 5,862 cells at 4 threads). Fewer threads therefore do not bring the router
+inside 48 GB, and swap was in use again from the end of round 0.
