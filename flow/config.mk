@@ -93,6 +93,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(SFB_FLOW_DIR)/pre_global_route.tcl
 # Clock nets shorter than this lose the tree's double-spacing rule before
 # global routing (flow/clock_rules.tcl).
 export SFB_CLOCK_RULE_MIN_UM = 40
+# Nets below a clock gate lose the rule too, so that it stays on the trunk from
+# the root to the gates and on the ungated registers' nets.
+export SFB_CLOCK_RULE_SCOPE ?= trunk
 # Global routing stops after 10 rounds of rip-up. Any overflow left goes to
 # the detailed router, and a run that has any is not taken on to it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

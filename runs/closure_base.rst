@@ -581,6 +581,11 @@ Detailed routing at 10 threads from the repaired global-route database
      - 85,833 (third run: 110,852)
      - 37 min 12 s
      - 5 h 58 min (third run: 7 h 34 min)
+   * - 1
+     - 26,471 (third run: 48,067)
+     - 55 min 14 s, with up to 16.6 GB of swap in use and the window
+       runs below beside it
+     - 8 h 36 min (third run: 10 h 24 min)
 
 The router's memory rose with the round's progress, not with its threads: 16.4
 GB at 10% of round 0, 26.4 GB at 20%, 33.8 GB at 30%, 37.6 GB at 60%, 44.6 GB
@@ -589,3 +594,65 @@ threads in the third run, so the memory follows the routed design rather than
 the thread count (the window above grew from 1.5 GB before routing to 4.6 GB
 for 5,862 cells at 4 threads). Fewer threads therefore do not bring the router
 inside 48 GB, and swap was in use again from the end of round 0.
+
+The run was stopped after round 1 to start the fifth run below. The report of
+round 1 keeps 25,055 markers (end-of-line keep-out capped at 10,000, 4,934
+shorts, 4,306 metal spacing, 2,732 end-of-line spacing, 1,420 cut spacing):
+9,405 on M2, 6,894 on M3 and 5,450 on M4. Half of them lie in two places, as
+in the third run: the ingress between x 20 and 80 um and y 40 and 80 um, just
+north of the south-west line RAM (17.2% of the markers in the 20 um square at
+x 40, y 60 alone), and the scheduler at x 120 to 180 um, y 60 to 80 um, north
+of the south line RAMs.
+
+.. image:: closure_base_near_drt.png
+
+Router memory
+~~~~~~~~~~~~~
+
+Two more window runs of the same scheduler window and database, each stopped
+after its first round, tried the C library's heaps as the cause of the growth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Allocator
+     - Round 0 violations
+     - CPU time, elapsed
+     - Memory at the end of round 0, peak
+   * - C library, default heaps
+     - 4,457
+     - 25 min 30 s, 6 min 51 s
+     - 3,471 MB, 4,557 MB
+   * - C library, two heaps (``MALLOC_ARENA_MAX=2``)
+     - 4,457
+     - 27 min 36 s, 7 min 38 s
+     - 2,485 MB, 3,364 MB
+   * - jemalloc (``LD_PRELOAD``)
+     - 4,457
+     - 26 min 28 s, 7 min 8 s
+     - 1,626 MB, 3,635 MB
+
+The routing is the same with each allocator, and the growth over the 1.5 GB
+that the window holds before routing falls from 3.1 GB to 1.9 GB with two
+heaps. The later two ran while the full router was swapping, so their times
+are not comparable with the first. The stages that run the detailed router
+(``make route``, ``eco``, ``fill``, ``final`` and ``gds``) now set
+``MALLOC_ARENA_MAX=2``, which needs no package beyond the C library.
+
+Fifth run: clock rule on the trunk alone, two heaps
+---------------------------------------------------
+
+The final revision still dropped one clock rule at the 40 um length with this
+scan order (``final_revision.rst``), so the rule is now also removed from
+every clock net below a clock gate (``SFB_CLOCK_RULE_SCOPE = trunk``): 12 nets
+of the trunk keep it and 1,490 nets below gates lose it. From the fourth
+run's clock stage, global routing at 10 threads ended with no overflow after
+3 extra rounds and no rule dropped, in 1 min 57 s, with 1,801,256 um, M2
+51.4%, M3 48.5%, M4 43.2%, M5 19.8%, M6 29.0% and M7 4.9% of the derated
+tracks. Its repair took setup from -108.0 to -6.4 ps (flow figures, TNS
+-0.007 ns) with 40 slew buffers, 34 setup buffers and 355 cells resized, 236
+of them to another threshold voltage; the stage took 8 min 37 s with a peak of
+4.7 GB. The stage report (SS, functional mode) gives setup -8.4 ps on 3
+endpoints (the decline merger's two clock gate enables and
+``u_regs.read_hold[6]``, TNS -0.015 ns), hold -15.2 ps, and 122,908 standard
+cells (R 68,125, L 44,488, SL 10,295).

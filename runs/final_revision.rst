@@ -232,3 +232,54 @@ incremental routing had by then dropped the rule on 32 more allocation
 clocks. The rule length that serves the base does not serve the final
 revision, so the final revision has no global-route database yet, and its
 issue loop has not been timed after placement.
+
+Global routing with the nearest-neighbour scan order and the trunk rule
+------------------------------------------------------------------------
+
+The final revision was built again from synthesis with the base's new scan
+order (commit 551ded8, ``make final-cts FLOW_CORES=6``). The clock stage took
+10 min 15 s and gave the same tree as before (own clock check: registers
+455.8 to 576.8 ps, spread 121.0 ps at SS and 73.0 ps at FF, port registers
+59.3 ps at SS and 34.3 ps at FF). The stitcher made 57.5 mm of scan hops with
+10,762 leaf crossings, against 182.5 mm and 3,629 by whole leaves and 52.5 mm
+in placement order, and hold repair at the clock stage placed 3,931 buffers.
+
+Global routing was run twice from that clock stage, at 10 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule on clock nets of 40 um and more
+     - Rule on the trunk alone (``SFB_CLOCK_RULE_SCOPE = trunk``)
+   * - Nets that keep the rule
+     - 308
+     - 10 (1,494 nets below a clock gate lose it)
+   * - Rules dropped by global routing
+     - 1 (``clknet_0_u_scheduler.g_entry[97].alloc_clk``)
+     - none
+   * - Global routing time, wire
+     - 6 min 44 s, 1,843,776 um
+     - 1 min 53 s, 1,809,213 um
+   * - M2, M3, M4 of the derated tracks
+     - 52.8, 48.9, 45.6%
+     - 51.5, 46.8, 44.6%
+   * - Setup and hold before repair (flow figures)
+     - -116.1 ps (TNS -5.98 ns), hold -41.1 ps
+     - -67.9 ps (TNS -5.28 ns), hold -43.1 ps
+   * - After repair
+     - the repair's incremental routing ended with overflow (GRT-0116) and
+       the stage stopped
+     - -38.7 ps (TNS -0.086 ns), no overflow; 31 slew buffers, 219 cells
+       resized
+
+Before this run the same stage had dropped 15 rules and started at -388.1 ps;
+the shorter scan wires account for most of the change. The stage report of
+the trunk run (``make final-report-timing SFB_REPORT_STAGE=5_1_grt``, SS,
+functional mode, global-route parasitics) gives setup -29.4 ps on 7
+endpoints (TNS -0.067 ns) and hold -3.7 ps, with 130,798 standard cells (R
+68,318, L 46,511, SL 15,969, 12.2% SLVT). The two worst endpoints are the
+decline merger's clock gate enables (-29.4 and -21.5 ps), as in the base; the
+scheduler's ``head_entry`` registers follow at -8.3 and -4.9 ps. The whole
+stage took 13 min 8 s with a peak of 4.4 GB. Detailed routing of the final
+revision has not run.
