@@ -8,13 +8,6 @@ FLOW_CORES  ?= 8
 # Routing takes its own thread count, so that a database saved at the clock
 # stage can be routed with more threads. Both counts are pinned in the stamps.
 ROUTE_CORES ?= 12
-# The detailed router's memory grows with the routed design, and most of the
-# growth was the C library's per-thread heaps: in a window of the scheduler at
-# 4 threads, two heaps took the router's peak from 4.6 to 3.4 GB with the same
-# violations (runs/closure_base.rst). The stages that run the detailed router
-# are given two.
-ROUTE_MALLOC_ARENAS ?= 2
-ROUTE_ENV = MALLOC_ARENA_MAX=$(ROUTE_MALLOC_ARENAS)
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full
 # list goes on make's command line. DFFHQx4 has no scan twin.
@@ -78,7 +71,7 @@ $(eval $(call stage_stamp,place_gp,floorplan,$(GLOBAL_INPUTS),Placement))
 $(eval $(call stage_stamp,place,place_gp,$(PLACE_INPUTS),Placement))
 $(eval $(call stage_stamp,cts,place,$(CTS_INPUTS),Clock tree))
 $(eval $(call stage_stamp,grt,cts,$(GRT_INPUTS),Global routing, 'route cores $(ROUTE_CORES)'))
-$(eval $(call stage_stamp,route,grt,$(ROUTE_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES) heaps $(ROUTE_MALLOC_ARENAS)'))
+$(eval $(call stage_stamp,route,grt,$(ROUTE_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
 $(eval $(call stage_stamp,eco,route,$(ECO_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
 $(eval $(call stage_stamp,final,eco,$(FINAL_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
 
@@ -118,30 +111,30 @@ $(FLOW_RESULT)/5_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_RESULT)/4_cts.odb
 route: $(FLOW_RESULT)/5_2_route_drt.odb
 $(FLOW_RESULT)/5_2_route_drt.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/5_1_grt.odb
 	@echo "Routing in detail"
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route
 	mv $(FLOW_RESULT)/5_2_route.odb $@
 
 # Repair the routed design with extracted parasitics and route the changes
 eco: $(FLOW_RESULT)/5_2_route.odb
 $(FLOW_RESULT)/5_2_route.odb: $(STAMPS)/eco.sum $(FLOW_RESULT)/5_2_route_drt.odb
 	@echo "Repairing the routed design"
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' run \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 fill: $(FLOW_RESULT)/5_route.odb
 $(FLOW_RESULT)/5_route.odb: $(FLOW_RESULT)/5_2_route.odb
 	@echo "Filling the routed design"
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULT)/6_final.odb
 $(FLOW_RESULT)/6_final.odb: $(STAMPS)/final.sum $(FLOW_RESULT)/5_route.odb
 	@echo "Filling and writing the final database"
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
 
 gds: $(FLOW_RESULT)/6_final.gds
 $(FLOW_RESULT)/6_final.gds: $(FLOW_RESULT)/6_final.odb
 	@echo "Streaming out the GDS"
-	$(ROUTE_ENV) $(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-gds
 
 # Cells and area by unit, from a synthesis that keeps every module
 .PHONY: synth-units

@@ -632,15 +632,19 @@ after its first round, tried the C library's heaps as the cause of the growth:
      - 26 min 28 s, 7 min 8 s
      - 1,626 MB, 3,635 MB
 
-The routing is the same with each allocator, and the growth over the 1.5 GB
-that the window holds before routing falls from 3.1 GB to 1.9 GB with two
-heaps. The later two ran while the full router was swapping, so their times
-are not comparable with the first. The stages that run the detailed router
-(``make route``, ``eco``, ``fill``, ``final`` and ``gds``) now set
-``MALLOC_ARENA_MAX=2``, which needs no package beyond the C library.
+The routing is the same with each allocator, and in the window the growth
+over the 1.5 GB held before routing fell from 3.1 GB to 1.9 GB with two heaps.
+The later two ran while the full router was swapping, so their times are not
+comparable with the first. The full design did not follow the window: with
+two heaps at 10 threads (commit a79c9ed) the router held 16.5 GB at 10% of
+round 0 and 26.4 GB at 20%, as without them (16.4 and 26.4 GB), and reached
+10% in 7 min 26 s against 2 min 12 s, at 592% of CPU with 16% of it in the
+kernel, the heaps' locks serialising its threads. That run was stopped after
+14 minutes and the setting taken out again, so the router's memory grows with
+the routed design itself, and a window is no judge of it.
 
-Fifth run: clock rule on the trunk alone, two heaps
----------------------------------------------------
+Fifth run: clock rule on the trunk alone
+----------------------------------------
 
 The final revision still dropped one clock rule at the 40 um length with this
 scan order (``final_revision.rst``), so the rule is now also removed from
