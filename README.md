@@ -16,19 +16,21 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 ## Status
 
 Neither revision is signed off. The base revision's RTL is frozen (commit 8d4e1e2, with c7b0af5's one-hot retire
-select), and the die is 278.64 x 185.76 um for 49% routed utilization, with the same pin order (commit de535e6). On
-that outline the third closure run (`runs/closure_base.rst`, commit 74ade54) ended global routing with no overflow
-and every clock rule kept, once the tree's double-spacing rule was taken off the clock nets under 40 um, and its new
-repair after global routing brought setup to -36.0 ps with global-route parasitics. Its detailed routing ended round 0
-with 110,852 violations in 39 min 37 s at 12 threads, rounds 1 to 4 with 48,067, 46,592, 26,533 and 22,749, and had not converged
-when this revision of the README was written; its memory reached the machine's 48 GB and swap was in use. The repair of
-the routed design, the final database and the sign-off have not run on this outline, so the first routed run on the
-old outline (`runs/signoff_run.rst`) is still the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its
-figures below are marked with that run. The final revision is written as patches in `eco/`, passes its own
-testbench and coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal
-to the RTL on its patched unit. It has been through the clock stage and global routing, where the 40 um rule length
-still drops 15 clock rules, and it has no routed database (`runs/final_revision.rst`). Every failing item is listed in
-`signoff/pending` and below.
+select), and the die is 278.64 x 185.76 um for 49% routed utilization, with the same pin order (commit de535e6). Scan
+is now stitched after the tree by nearest neighbour with a penalty for leaving a clock leaf (commit 551ded8), which
+cut the scan wire from 183.3 mm to 56.7 mm, and the tree's double-spacing rule is kept on the clock trunk alone
+(commit a79c9ed). On that basis global routing of both revisions ends with no overflow and no clock rule dropped, and
+its repair leaves the base at -6.4 ps and the final revision at -38.7 ps with global-route parasitics (flow
+figures). Detailed routing of the base still does not converge within a session: the fourth run
+(`runs/closure_base.rst`, commit 551ded8) ended round 0 with 85,833 violations and round 1 with 26,471 (the third run:
+110,852 and 48,067), and the router's memory reached the machine's 48 GB again, at 10 threads as at 12. The fifth
+run (commit a79c9ed) was still routing when this revision of the README was written. The repair of the routed
+design, the final database and the sign-off have not run on this outline, so the first routed run on the old outline
+(`runs/signoff_run.rst`) is still the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its figures
+below are marked with that run. The final revision is written as patches in `eco/`, passes its own testbench and
+coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
+on its patched unit. It has been through global routing and its repair (`runs/final_revision.rst`) and has no
+routed database. Every failing item is listed in `signoff/pending` and below.
 
 ### Base revision
 
@@ -41,20 +43,20 @@ still drops 15 clock rules, and it has no routed database (`runs/final_revision.
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
 | Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit 3ca58bb |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 18 and 104 proved equal to the RTL at the unit level | sign-off mutant check, commit 3ca58bb; `make mutant-proofs`, commit 0ad95df |
-| Cells | about 48,000 | 110,891 at flat synthesis of the frozen RTL, 121,695 standard cells after the clock tree on the 49% outline | `runs/closure_base.rst`, commit 13cdab3 |
+| Cells | about 48,000 | 110,891 at flat synthesis of the frozen RTL, 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 278.64 x 185.76 um (51,760 um2) | `flow/config.mk`, commit de535e6 |
 | Utilization (routed cells over core less RAMs) | 49% within 2 points | 46.1% after global placement, 50.1% after the clock tree; routed figure pending | floorplan check, `runs/closure_base.rst`, commit 13cdab3 |
 | Setup WNS after the clock tree, SS | 0 | 0 (flow figure after repair, flow constraints) | `runs/closure_base.rst`, commit 13cdab3 |
-| Setup and hold with global-route parasitics | 0 | setup -95.5 ps before and -36.0 ps after the repair of the global-route stage (TNS -7.49 and -0.064 ns, flow figures); at SS in the functional mode -32.1 ps on 2 endpoints and hold -3.4 ps after it | stage log and stage report, `runs/closure_base.rst`, commit 74ade54 |
-| Global routing overflow | none, every clock rule kept | none after 5 rounds, no rule dropped, with the tree's rule kept on the 161 clock nets of 40 um and more | `runs/closure_base.rst`, commit 74ade54 |
+| Setup and hold with global-route parasitics | 0 | setup -108.0 ps before and -6.4 ps after the repair of the global-route stage (flow figures); at SS in the functional mode -8.4 ps on 3 endpoints (the decline merger's two clock gate enables and one register-port register) and hold -15.2 ps after it | stage log and stage report, `runs/closure_base.rst` (fifth run), commit a79c9ed |
+| Global routing overflow | none, every clock rule kept | none after 3 rounds, no rule dropped, with the tree's rule on the 12 trunk nets of 40 um and more; 1,801,256 um | `runs/closure_base.rst` (fifth run), commit a79c9ed |
 | Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS, -94.4 ps at TT, -2.7 ps at FF in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Hold WNS with extracted parasitics | 0 in both modes | -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF in both modes in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commits 55b3e9e and 69639bb |
 | SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
 | `clk` insertion delay at SS | at most 500 ps | 460.1 to 597.4 ps after the clock stage of the BUFx12 tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
 | `clk` skew | at most 60 ps, port registers 50 ps | 137.3 ps at SS and 94.4 ps at FF after the clock stage; port registers 46.3 ps at SS and 25.4 ps at FF | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
-| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count was 110,852, 48,067, 46,592, 26,533 and 22,749 after rounds 0 to 4, not converged | `runs/signoff_run.rst`; `runs/closure_base.rst`, commit 74ade54 |
+| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count was 110,852, 48,067, 46,592, 26,533 and 22,749 after rounds 0 to 4 of the third run, and 85,833 and 26,471 after rounds 0 and 1 of the fourth; none converged | `runs/signoff_run.rst`; `runs/closure_base.rst`, commits 74ade54 and 551ded8 |
 | Power on the workload, SS | reported | 94.61 mW in the first routed run, 62.42 mW of it in the RAMs (an estimate, abstract RAM models) | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS in the first routed run, with 5.4 um straps everywhere | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
 | DRC, LVS | clean | 12,367 DRC markers and 2,658 LVS shorts in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
@@ -72,7 +74,7 @@ still drops 15 clock rules, and it has no routed database (`runs/final_revision.
 | Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
 | Issue loop at placement, SS | met with no added stage | +36.8 ps after the loop was restructured (was -101.8 ps; base +92.6 ps); whole design -21.8 ps (base -22.1 ps) | stage report, `runs/final_issue_loop.rst`, commit 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
-| Global routing | no overflow, every clock rule kept | overflow cleared only by dropping the rule on 15 scheduler allocation clocks (308 rules kept on nets of 40 um and more), 2,061,209 um; setup -388.1 ps and hold -114.5 ps before repair | stage log, `runs/final_revision.rst`, commit 74ade54 |
+| Global routing | no overflow, every clock rule kept | none after 3 rounds, no rule dropped (10 trunk nets keep the rule), 1,809,213 um; setup -67.9 ps before and -38.7 ps after repair (flow figures), -29.4 ps on 7 endpoints and hold -3.7 ps at SS in the stage report, worst on the decline merger's clock gate enables | stage log and stage report, `runs/final_revision.rst`, commit a79c9ed |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
@@ -85,33 +87,38 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Detailed routing of the base revision on the 49% outline had not converged after five rounds (22,749 violations
-  after round 4, mostly end-of-line keep-out, shorts and spacing on M2 to M4 in the ingress and the scheduler). Each
-  round took 40 to 58 minutes at 12 threads, and the router peaked at 47.8 GB with up to 17.9 GB of swap (24.4 GB while a CI run shared the machine) in use, so
-  it neither converges within a session nor fits 48 GB yet. Windows of the scheduler routed alone show that the scan
-  connections and the clock nets each take about a third of the router's time there (`runs/closure_base.rst`).
+- Detailed routing of the base revision on the 49% outline does not converge within a session. With the shorter scan
+  wires the fourth run's rounds 0 and 1 ended with 85,833 and 26,471 violations (third run 110,852 and 48,067), still
+  mostly end-of-line keep-out, shorts and spacing on M2 to M4, half of them in two places: the ingress just north of
+  the south-west line RAM, where the cells are no denser in pins than the average, and the scheduler's block north of
+  the south line RAMs, the block with the most pins per area. FIFTH_RUN_PLACEHOLDER The router's memory grows
+  with the routed design, to 47.4 GB at 10 threads and 47.8 GB at 12, so it does not fit the 48 GB machine without
+  swap, and a smaller C library heap count did not change that at full size (`runs/closure_base.rst`).
 - The clock tree misses its insertion and skew targets already at the clock stage: 460.1 to 597.4 ps and 137.3 ps at
   SS for the base, 455.8 to 576.8 ps and 121.0 ps for the final revision, whose port registers spread 59.3 ps against
   the sign-off's 50 ps. Three tree settings were tried on the base (`runs/closure_base.rst`).
-- With global-route parasitics the base misses setup by 36.0 ps after repair (flow figure), on the decline merger's two
-  clock gates, whose enables come from `fab_wr_ready` while their clock pins see the edge early, and hold by 35.1 ps.
-  Hold, slew and capacitance are left to the repair of the routed design (`make eco`), which has not run on this
-  outline.
+- With global-route parasitics the base misses setup by 8.4 ps at SS after repair (stage report), on the decline
+  merger's two clock gates, whose enables come from `fab_wr_ready` while their clock pins see the edge early, and one
+  register-port register; hold misses by 15.2 ps at SS and 35.7 ps in the flow's figure. Hold, slew and capacitance
+  on the routed design are left to its repair (`make eco`), which has not run on this outline.
+- The scan order by nearest neighbour costs 3,965 hold buffers at the clock stage, against 1 for whole clock leaves;
+  a trial with a larger penalty for later capture clocks placed 2,706 for 14.9 mm more scan wire
+  (`runs/closure_base.rst`).
 - Decline-all traffic runs at 2.493 lines per flit, and beat 1 of a declined line comes late on `fab_wr` (above); the
   base RTL is frozen and a faster merger is left to a later patch.
 - Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
-- The final revision's issue loop meets at placement with +36.8 ps, short of the +50 ps aimed for, and has not been
-  timed after global routing; its global routing drops 15 clock rules at the base's rule length and misses setup by
-  388.1 ps before repair; its pin comparison, routing and sign-off have not run, and `make views` has not run on a
-  routed database. Release 1.0 is not declared.
+- The final revision's issue loop meets at placement with +36.8 ps, short of the +50 ps aimed for; after the repair
+  of its global-route stage the design misses setup by 29.4 ps at SS on 7 endpoints, the worst on the decline
+  merger's clock gates, with the scheduler's `head_entry` registers at -8.3 ps. Its detailed routing, pin comparison
+  and sign-off have not run, and `make views` has not run on a routed database. Release 1.0 is not declared.
 
 ## Building and testing
 
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
 `rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
-the base revision peaks at 47.8 GB at 12 threads on the 49% outline (`runs/closure_base.rst`), so on a 48 GB
-machine add swap before `make route` or `make signoff` until that is brought down, for example:
+the base revision peaks at 47.4 GB at 10 threads and 47.8 GB at 12 on the 49% outline (`runs/closure_base.rst`), so
+on a 48 GB machine add swap before `make route` or `make signoff` until that is brought down, for example:
 
     fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
     mkswap /var/cache/swapfile && swapon /var/cache/swapfile
