@@ -71,3 +71,50 @@ foreach inst [$block getInsts] {
     $ram_pin disconnect
     puts "RAM [$inst getName] off [$root getName]: [llength $drivers] driving registers, nearest register at [expr {[lindex $neighbours 0 0] / 1000.0}] um"
 }
+
+# Leave the trees of small clock gates out
+# The tree builder gives every clock gate's output a tree of its own, with a
+# root and a sink level even under a gate of 8 registers: 3 BUFx12 cells for
+# 8 flops. With SFB_CTS_GATE_MIN_SINKS set, a gate with fewer sinks than that
+# drives its registers itself, sized up to SFB_CTS_SMALL_GATE, and only the
+# clock roots and the larger gates' outputs are given to the tree builder.
+if {[info exists ::env(SFB_CTS_GATE_MIN_SINKS)] && $::env(SFB_CTS_GATE_MIN_SINKS) > 0} {
+    set small_master [[ord::get_db] findMaster $::env(SFB_CTS_SMALL_GATE)]
+    if {$small_master eq "NULL"} {
+        error "SFB_CTS_SMALL_GATE $::env(SFB_CTS_SMALL_GATE) is not a loaded cell"
+    }
+    set tree_nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            foreach sink [$net getITerms] {
+                if {[[$sink getMTerm] getSigType] eq "CLOCK" || [[$sink getMTerm] getName] eq "CLK"} {
+                    lappend tree_nets [$net getName]
+                    break
+                }
+            }
+        }
+    }
+    set small_gates 0
+    set small_sinks 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set sinks [expr {[llength [$gated getITerms]] - 1}]
+        if {$sinks >= $::env(SFB_CTS_GATE_MIN_SINKS)} {
+            lappend tree_nets [$gated getName]
+        } else {
+            $inst swapMaster $small_master
+            incr small_gates
+            incr small_sinks $sinks
+        }
+    }
+    set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+        -clk_nets [join $tree_nets " "]]
+    puts "Clock tree: [llength $tree_nets] nets given to the tree builder; $small_gates gates with $small_sinks registers drive them directly as $::env(SFB_CTS_SMALL_GATE)"
+}

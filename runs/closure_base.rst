@@ -660,3 +660,77 @@ of them to another threshold voltage; the stage took 8 min 37 s with a peak of
 endpoints (the decline merger's two clock gate enables and
 ``u_regs.read_hold[6]``, TNS -0.015 ns), hold -15.2 ps, and 122,908 standard
 cells (R 68,125, L 44,488, SL 10,295).
+
+Detailed routing at 10 threads from this global-route database (``make route
+ROUTE_CORES=10``, commit ea9df8a, the same settings as a79c9ed for this
+stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations at its end
+     - Elapsed
+     - CPU time
+     - Router's peak memory
+   * - 0
+     - 74,884 (fourth run 85,833, third run 110,852)
+     - 26 min 56 s (fourth run 37 min 12 s)
+     - 4 h 12 min (fourth run 5 h 58 min)
+     - 44.9 GB (fourth run 47.4 GB)
+
+Clock stage trials on the tree's size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between placement and global routing the design gains 11,346 cells and 1,857
+um2: 6,801 clock buffers (1,258 um2, all BUFx12), 3,965 hold buffers (404
+um2) and 580 repair buffers. In the scheduler's block north of the south line
+RAMs (x 120 to 160 um, y 60 to 80 um) 528 clock buffers and 194 hold buffers
+join, and the 10 um squares there go from 49 to 55% cell area after
+placement to 70 to 78% after the clock stage, with about 1,600 pins each
+against 1,238 on average: the block with most pins per area on the die. In
+the ingress hot spot the square at x 40, y 60 goes from 53 to 66%. The
+busiest nets of the ingress hot spot in the fourth run's round 1 report are
+the overflow table's write buses (``u_ingress.overflow[*].addr``, one buffer
+driving 14 to 16 entries' D pins over about 25 by 18 um) and its scan enable
+and clock gate enable trees. Under each of the scheduler's 576 small clock
+gates (8 or 16 registers) the tree builder puts a root and a sink level of
+BUFx12, 3 or more buffers for 8 flops. Two trials rebuilt the clock stage
+from the same placed database (``make cts-trial``, 4 threads), judged by
+the own clock check at SS with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Buffers the tree builder created
+     - Registers min to max (ps)
+     - Spread over registers and RAMs, SS and FF (ps)
+     - Port registers, SS (ps)
+     - Hold buffers
+   * - BUFx12, every gate's own tree (this run)
+     - 4,687
+     - 460.1 to 576.1
+     - 137.3 and 94.4
+     - 46.3
+     - 3,965
+   * - The 576 gates of fewer than 24 registers drive them unbuffered as
+       ICGx4 (``SFB_CTS_GATE_MIN_SINKS = 24``, ``SFB_CTS_SMALL_GATE``)
+     - 2,959
+     - 356.2 to 580.8
+     - 224.6 and 149.6
+     - 99.5
+     - 4,691
+   * - BUFx4 at the sink level (``-sink_clustering_buffer``)
+     - 6,350
+     - 468.6 to 622.8
+     - 174.5 and 118.6
+     - 73.3
+     - 42
+
+Leaving the small gates unbuffered takes 1,728 buffers out, but the tree
+builder does not balance the unbuffered gates against the rest, so their
+registers arrive about 100 ps early and the spread grows. The BUFx4 sink level
+needs more buffers and a later tree, yet nearly no hold buffers. Neither is
+kept; the first stays in ``flow/pre_cts.tcl`` as an option that is off
+unless ``SFB_CTS_GATE_MIN_SINKS`` is set.
