@@ -663,7 +663,7 @@ cells (R 68,125, L 44,488, SL 10,295).
 
 Detailed routing at 10 threads from this global-route database (``make route
 ROUTE_CORES=10``, commit ea9df8a, the same settings as a79c9ed for this
-stage):
+stage), with the result read below:
 
 .. list-table::
    :header-rows: 1
@@ -672,12 +672,46 @@ stage):
      - Violations at its end
      - Elapsed
      - CPU time
-     - Router's peak memory
    * - 0
      - 74,884 (fourth run 85,833, third run 110,852)
-     - 26 min 56 s (fourth run 37 min 12 s)
-     - 4 h 12 min (fourth run 5 h 58 min)
-     - 44.9 GB (fourth run 47.4 GB)
+     - 26 min 56 s
+     - 4 h 12 min
+   * - 1
+     - 17,950 (fourth run 26,471, third run 48,067)
+     - 28 min 42 s
+     - 4 h 26 min
+   * - 2
+     - 15,803 (third run 46,592)
+     - 19 min 35 s
+     - 3 h 1 min
+   * - 3
+     - 2,038 (third run 26,533)
+     - 9 min 48 s
+     - 1 h 29 min
+   * - 4
+     - 921 (third run 22,749)
+     - 2 min 47 s
+     - 18 min
+   * - 5 to 11
+     - 614, 503, 442, 358, 351, 158, 93
+     - 17 min 16 s in all
+     - 39 min
+   * - 12 to 15
+     - 60, 23, 23, 23
+     - 19 min 32 s in all
+     - 21 min
+   * - 16 to 20
+     - 4, 4, 9, 3, 3
+     - 10 min 54 s in all
+     - 57 min
+   * - 21 to 26
+     - 1 after each
+     - 4 min 0 s in all
+     - 17 min
+   * - 27
+     - 0
+     - 59 s
+     - 6 min 42 s
 
 Clock stage trials on the tree's size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,3 +768,22 @@ registers arrive about 100 ps early and the spread grows. The BUFx4 sink level
 needs more buffers and a later tree, yet nearly no hold buffers. Neither is
 kept; the first stays in ``flow/pre_cts.tcl`` as an option that is off
 unless ``SFB_CTS_GATE_MIN_SINKS`` is set.
+
+The fifth run's routing result
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing converged: round 27 ended with no violation, and the router's
+own antenna check found none, 2 h 22 min 43 s after the stage started (CPU
+15 h 18 min, 665% of the 10 threads). Rounds 0 to 3 took 85 minutes; from
+round 4 on each round took seconds to 10 minutes. The router's own peak was
+47.7 GB, in round 1; the machine had up to 5.3 GB of swap in use during the
+run, while two clock-stage trials shared it, so the router still does not fit
+48 GB without swap. Against the fourth run the fifth differs only in the
+clock rule (12 nets keep it, 161 before), and its round 0 fell from 85,833 to
+74,884 violations and from 5 h 58 min to 4 h 12 min of CPU.
+
+The repair of the routed design (``flow/eco.tcl``) was started on this
+database at the end of the session and read, with OpenROAD's own extraction,
+setup -92.1 ps (TNS -3.70 ns) and hold -33.1 ps before repair (flow figures);
+it had not finished when this record was written, so the routed design has no
+repaired figures, no final database and no sign-off run.

@@ -219,3 +219,37 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 after dropping 15 clock rules
      - not run
      - not counted
+   * - Base revision, fourth run: scan by nearest neighbour (``closure_base.rst``)
+     - 551ded8
+     - 192
+     - detailed routing, stopped after round 1
+     - -30.5 after the repair with global-route parasitics (flow figure);
+       -38.6 at SS in the stage report
+     - -0.856 (stage report)
+     - -4.1 at SS (stage report)
+     - 0 after 3 rounds, no clock rule dropped (161 rules kept)
+     - router violations 85,833 and 26,471 after rounds 0 and 1
+     - 122,922 standard cells at global route, taps left out
+   * - Base revision, fifth run: clock rule on the trunk alone (``closure_base.rst``)
+     - a79c9ed, ea9df8a
+     - 192
+     - detailed routing converged; repair of the routed design started
+     - -6.4 after the repair with global-route parasitics (flow figure);
+       -8.4 at SS in the stage report; -92.1 with extracted parasitics
+       before the routed repair (flow figure)
+     - -0.015 (stage report)
+     - -15.2 at SS (stage report); -33.1 extracted, before repair
+     - 0 after 3 rounds, no clock rule dropped (12 rules kept)
+     - router violations 74,884 after round 0, none after round 27
+       (2 h 22 min at 10 threads)
+     - 122,908 standard cells at global route, taps left out
+   * - Final revision, global route with the trunk rule (``final_revision.rst``)
+     - a79c9ed
+     - 192
+     - global routing and its repair
+     - -38.7 after repair (flow figure); -29.4 at SS in the stage report
+     - -0.067 (stage report)
+     - -3.7 at SS (stage report)
+     - 0 after 3 rounds, no clock rule dropped (10 rules kept)
+     - not run
+     - 130,798 standard cells at global route

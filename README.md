@@ -21,11 +21,11 @@ is now stitched after the tree by nearest neighbour with a penalty for leaving a
 cut the scan wire from 183.3 mm to 56.7 mm, and the tree's double-spacing rule is kept on the clock trunk alone
 (commit a79c9ed). On that basis global routing of both revisions ends with no overflow and no clock rule dropped, and
 its repair leaves the base at -6.4 ps and the final revision at -38.7 ps with global-route parasitics (flow
-figures). Detailed routing of the base still does not converge within a session: the fourth run
-(`runs/closure_base.rst`, commit 551ded8) ended round 0 with 85,833 violations and round 1 with 26,471 (the third run:
-110,852 and 48,067), and the router's memory reached the machine's 48 GB again, at 10 threads as at 12. The fifth
-run (commit a79c9ed) was still routing when this revision of the README was written. The repair of the routed
-design, the final database and the sign-off have not run on this outline, so the first routed run on the old outline
+figures). Detailed routing of the base now converges: the fifth run (`runs/closure_base.rst`, commits a79c9ed and ea9df8a)
+ended round 0 with 74,884 violations and round 27 with none, in 2 h 22 min at 10 threads (the third run had 22,749
+left after five rounds and four hours), but the router peaked at 47.7 GB and swap was in use. The repair of the routed
+design had only started when this revision of the README was written, and the final database and the sign-off have
+not run on this outline, so the first routed run on the old outline
 (`runs/signoff_run.rst`) is still the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its figures
 below are marked with that run. The final revision is written as patches in `eco/`, passes its own testbench and
 coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
@@ -56,7 +56,7 @@ routed database. Every failing item is listed in `signoff/pending` and below.
 | SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
 | `clk` insertion delay at SS | at most 500 ps | 460.1 to 597.4 ps after the clock stage of the BUFx12 tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
 | `clk` skew | at most 60 ps, port registers 50 ps | 137.3 ps at SS and 94.4 ps at FF after the clock stage; port registers 46.3 ps at SS and 25.4 ps at FF | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
-| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count was 110,852, 48,067, 46,592, 26,533 and 22,749 after rounds 0 to 4 of the third run, and 85,833 and 26,471 after rounds 0 and 1 of the fourth; none converged | `runs/signoff_run.rst`; `runs/closure_base.rst`, commits 74ade54 and 551ded8 |
+| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count fell from 74,884 after round 0 to none after round 27 in the fifth run (2 h 22 min at 10 threads, peak 47.7 GB); the sign-off's routing check has not run on it | `runs/signoff_run.rst`; `runs/closure_base.rst`, commits a79c9ed and ea9df8a |
 | Power on the workload, SS | reported | 94.61 mW in the first routed run, 62.42 mW of it in the RAMs (an estimate, abstract RAM models) | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
 | Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS in the first routed run, with 5.4 um straps everywhere | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
 | DRC, LVS | clean | 12,367 DRC markers and 2,658 LVS shorts in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
@@ -87,13 +87,14 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Detailed routing of the base revision on the 49% outline does not converge within a session. With the shorter scan
-  wires the fourth run's rounds 0 and 1 ended with 85,833 and 26,471 violations (third run 110,852 and 48,067), still
-  mostly end-of-line keep-out, shorts and spacing on M2 to M4, half of them in two places: the ingress just north of
-  the south-west line RAM, where the cells are no denser in pins than the average, and the scheduler's block north of
-  the south line RAMs, the block with the most pins per area. FIFTH_RUN_PLACEHOLDER The router's memory grows
-  with the routed design, to 47.4 GB at 10 threads and 47.8 GB at 12, so it does not fit the 48 GB machine without
-  swap, and a smaller C library heap count did not change that at full size (`runs/closure_base.rst`).
+- Detailed routing of the base revision converged in the fifth run (none left after round 27, 2 h 22 min at 10
+  threads), but the router's memory grows with the routed design, to 47.7 GB, so it does not fit the 48 GB machine
+  without swap (up to 5.3 GB in use while two clock-stage trials shared the machine), and a smaller C library heap
+  count did not change that at full size. The slowest rounds were in the ingress's overflow table north of the
+  south-west line RAM and the scheduler's block north of the south line RAMs, where the clock stage's buffers take the
+  cell area from about 50% to 70 to 78% (`runs/closure_base.rst`).
+- The routed base design has not been repaired to the end, filled, streamed out or signed off: with OpenROAD's
+  extraction it misses setup by 92.1 ps and hold by 33.1 ps before repair (flow figures, fifth run).
 - The clock tree misses its insertion and skew targets already at the clock stage: 460.1 to 597.4 ps and 137.3 ps at
   SS for the base, 455.8 to 576.8 ps and 121.0 ps for the final revision, whose port registers spread 59.3 ps against
   the sign-off's 50 ps. Three tree settings were tried on the base (`runs/closure_base.rst`).
