@@ -785,5 +785,10 @@ clock rule (12 nets keep it, 161 before), and its round 0 fell from 85,833 to
 The repair of the routed design (``flow/eco.tcl``) was started on this
 database at the end of the session and read, with OpenROAD's own extraction,
 setup -92.1 ps (TNS -3.70 ns) and hold -33.1 ps before repair (flow figures);
-it had not finished when this record was written, so the routed design has no
-repaired figures, no final database and no sign-off run.
+it then placed 95 slew buffers and 2,438 hold buffers and resized 143 cells,
+and sent 5,482 nets to be routed again. Its detailed routing, run on the whole
+routed database, counted 2,951,113 violations at 30 to 50% of its round 0,
+so the incremental routing did not start from the existing routes as the
+script intends; it was stopped at the end of the session. The routed design
+therefore has no repaired figures, no final database and no sign-off run, and
+the ECO stage's routing step needs rework before it can serve.

@@ -24,8 +24,8 @@ its repair leaves the base at -6.4 ps and the final revision at -38.7 ps with gl
 figures). Detailed routing of the base now converges: the fifth run (`runs/closure_base.rst`, commits a79c9ed and ea9df8a)
 ended round 0 with 74,884 violations and round 27 with none, in 2 h 22 min at 10 threads (the third run had 22,749
 left after five rounds and four hours), but the router peaked at 47.7 GB and swap was in use. The repair of the routed
-design had only started when this revision of the README was written, and the final database and the sign-off have
-not run on this outline, so the first routed run on the old outline
+design did not finish (its incremental routing counted 2.95 million violations and was stopped), and the final
+database and the sign-off have not run on this outline, so the first routed run on the old outline
 (`runs/signoff_run.rst`) is still the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its figures
 below are marked with that run. The final revision is written as patches in `eco/`, passes its own testbench and
 coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
@@ -94,7 +94,9 @@ The block is one flat level, so the sign-off timing is the flat timing.
   south-west line RAM and the scheduler's block north of the south line RAMs, where the clock stage's buffers take the
   cell area from about 50% to 70 to 78% (`runs/closure_base.rst`).
 - The routed base design has not been repaired to the end, filled, streamed out or signed off: with OpenROAD's
-  extraction it misses setup by 92.1 ps and hold by 33.1 ps before repair (flow figures, fifth run).
+  extraction it misses setup by 92.1 ps and hold by 33.1 ps before repair (flow figures, fifth run). The repair
+  stage's own detailed routing counted 2,951,113 violations in its first round on that database, so `make eco` does
+  not yet route its changes incrementally and was stopped (`runs/closure_base.rst`).
 - The clock tree misses its insertion and skew targets already at the clock stage: 460.1 to 597.4 ps and 137.3 ps at
   SS for the base, 455.8 to 576.8 ps and 121.0 ps for the final revision, whose port registers spread 59.3 ps against
   the sign-off's 50 ps. Three tree settings were tried on the base (`runs/closure_base.rst`).
