@@ -766,8 +766,9 @@ Leaving the small gates unbuffered takes 1,728 buffers out, but the tree
 builder does not balance the unbuffered gates against the rest, so their
 registers arrive about 100 ps early and the spread grows. The BUFx4 sink level
 needs more buffers and a later tree, yet nearly no hold buffers. Neither is
-kept; the first stays in ``flow/pre_cts.tcl`` as an option that is off
-unless ``SFB_CTS_GATE_MIN_SINKS`` is set.
+kept. The first was an option of ``flow/pre_cts.tcl`` at commit e979e2e and
+was taken out again, so that the clock stage's inputs are those of the routed
+database of the fifth run.
 
 The fifth run's routing result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
