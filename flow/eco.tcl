@@ -25,10 +25,25 @@ proc eco_report {when} {
 }
 eco_report "before repair"
 
-# Note every cell's master and place
+# Note every cell's master and place, and every net's pins
+# Pin swaps and removed buffers change a net's pins without moving a cell, so
+# the pins are compared as well.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 
 # Repair slew, capacitance, setup and hold
@@ -77,6 +92,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+        dict set touched [$net getName] $net
+    }
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -84,6 +107,124 @@ dict for {name net} $touched {
 }
 puts "ECO: $changed_cells new or resized cells, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Hold the routed wires of every other net
+# The router routes every net that has a guide, and wires already in the
+# database stay beside the new ones: on this design's routed database that gave
+# 2,951,113 violations a third of the way through the first round. So each
+# net that keeps its wires becomes, while the router runs, a special net with
+# its shapes as special wires and without pins, guides or ordinary wire; the
+# router then sees those shapes as fixed and routes the changed nets alone.
+# Afterwards each held net gets its pins and its own wire back. Nets that
+# reach a port are routed again rather than held, since the router stops on a
+# port without a net. A held wire within SFB_ECO_CLEARANCE_UM of a new or
+# changed cell, on M1 to M3, is routed again too, so that the new cells' pins
+# can be reached.
+set dbu [$block getDbUnitsPerMicron]
+set clearance_um [expr {[env_var_exists_and_non_empty SFB_ECO_CLEARANCE_UM] ? $::env(SFB_ECO_CLEARANCE_UM) : 0.3}]
+set clearance [expr {round($clearance_um * $dbu)}]
+set bucket [expr {2 * $dbu}]
+set near_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    lassign $area ax0 ay0 ax1 ay1
+    for {set bx [expr {$ax0 / $bucket}]} {$bx <= $ax1 / $bucket} {incr bx} {
+        for {set by [expr {$ay0 / $bucket}]} {$by <= $ay1 / $bucket} {incr by} {
+            dict lappend near_cells "$bx,$by" $area
+        }
+    }
+}
+set pin_layers {M1 M2 M3}
+
+proc wire_shapes {wire} {
+    set shapes {}
+    set path_itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list via $via [$point getX] [$point getY]]
+            } else {
+                lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+proc near_changed_cell {shapes} {
+    upvar near_cells near_cells bucket bucket pin_layers pin_layers
+    foreach shape $shapes {
+        lassign $shape kind layer x0 y0 x1 y1
+        if {$kind ne "rect" || [$layer getName] ni $pin_layers} {
+            continue
+        }
+        for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+            for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+                if {![dict exists $near_cells "$bx,$by"]} {
+                    continue
+                }
+                foreach area [dict get $near_cells "$bx,$by"] {
+                    lassign $area ax0 ay0 ax1 ay1
+                    if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set held {}
+set held_shapes 0
+set near_nets 0
+set port_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        odb::dbWire_destroy [$net getWire]
+        incr port_nets
+        continue
+    }
+    set wire [$net getWire]
+    set shapes [wire_shapes $wire]
+    if {[near_changed_cell $shapes]} {
+        odb::dbWire_destroy $wire
+        incr near_nets
+        continue
+    }
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        odb::dbSBox_create $special_wire {*}[lrange $shape 1 end] NONE
+    }
+    incr held_shapes [llength $shapes]
+    $wire detach
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+    }
+    $net setSpecial
+    $net clearGuides
+    lappend held [list $net $wire $special_wire $iterms]
+}
+puts "ECO: [llength $held] nets held with $held_shapes shapes; routed again: [dict size $touched] changed, $near_nets near a changed cell, $port_nets at a port"
 
 # Route the changed nets with the flow's router settings
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
@@ -96,6 +237,18 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+
+# Give the held nets their pins and wires back
+foreach entry $held {
+    lassign $entry net wire special_wire iterms
+    odb::dbSWire_destroy $special_wire
+    $net clearSpecial
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $wire attach $net
+}
+puts "ECO: wires given back to [llength $held] nets"
 if {![design_is_routed]} {
     error "The repaired design has unrouted nets."
 }
