@@ -8,6 +8,11 @@ FLOW_CORES  ?= 8
 # Routing takes its own thread count, so that a database saved at the clock
 # stage can be routed with more threads. Both counts are pinned in the stamps.
 ROUTE_CORES ?= 12
+# SFB_ECO=skip takes the router's database on to the fill, the final database
+# and the sign-off without the repair of the routed design, to judge the
+# routed design as it stands. The setting is in the repair stage's stamp, so
+# the next run without it repairs the design again.
+SFB_ECO ?= repair
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full
 # list goes on make's command line. DFFHQx4 has no scan twin.
@@ -60,7 +65,7 @@ config_sections = awk -v want='$(1)' 'NR == 1 { keep = (want ~ /top/) } \
 
 define stage_stamp
 $(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) $(3) flow/config.mk FORCE | $(STAMPS)
-	@{ $(if $(2),cat $(STAMPS)/$(2).sum;) echo '$(FLOW_DONT_USE) $(FLOW_DONT_USE_LATE) $(FLOW_CORES) $(filter-out FLOORPLAN_% SFB_UTILIZATION% SFB_REPORT_STAGE% ROUTE_CORES%,$(MAKEOVERRIDES))'$(5); \
+	@{ $(if $(2),cat $(STAMPS)/$(2).sum;) echo '$(FLOW_DONT_USE) $(FLOW_DONT_USE_LATE) $(FLOW_CORES) $(filter-out FLOORPLAN_% SFB_UTILIZATION% SFB_REPORT_STAGE% ROUTE_CORES% SFB_ECO%,$(MAKEOVERRIDES))'$(5); \
 		cat $(3) /dev/null; $$(call config_sections,$(4)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
 endef
@@ -72,7 +77,7 @@ $(eval $(call stage_stamp,place,place_gp,$(PLACE_INPUTS),Placement))
 $(eval $(call stage_stamp,cts,place,$(CTS_INPUTS),Clock tree))
 $(eval $(call stage_stamp,grt,cts,$(GRT_INPUTS),Global routing, 'route cores $(ROUTE_CORES)'))
 $(eval $(call stage_stamp,route,grt,$(ROUTE_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
-$(eval $(call stage_stamp,eco,route,$(ECO_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
+$(eval $(call stage_stamp,eco,route,$(ECO_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES) eco $(SFB_ECO)'))
 $(eval $(call stage_stamp,final,eco,$(FINAL_INPUTS),Detailed routing and reports, 'route cores $(ROUTE_CORES)'))
 
 # Stages
@@ -117,9 +122,16 @@ $(FLOW_RESULT)/5_2_route_drt.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/5_1_grt.odb
 # Repair the routed design with extracted parasitics and route the changes
 eco: $(FLOW_RESULT)/5_2_route.odb
 $(FLOW_RESULT)/5_2_route.odb: $(STAMPS)/eco.sum $(FLOW_RESULT)/5_2_route_drt.odb
+ifeq ($(SFB_ECO),skip)
+	@echo "Taking the routed design on without repair (SFB_ECO=skip)"
+	cp $(FLOW_RESULT)/5_2_route_drt.odb $@
+else ifeq ($(SFB_ECO),repair)
 	@echo "Repairing the routed design"
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+else
+	@echo "SFB_ECO is $(SFB_ECO); it takes repair or skip"; exit 1
+endif
 
 fill: $(FLOW_RESULT)/5_route.odb
 $(FLOW_RESULT)/5_route.odb: $(FLOW_RESULT)/5_2_route.odb
