@@ -793,3 +793,91 @@ so the incremental routing did not start from the existing routes as the
 script intends; it was stopped at the end of the session. The routed design
 therefore has no repaired figures, no final database and no sign-off run, and
 the ECO stage's routing step needs rework before it can serve.
+
+Sixth run: the fifth rebuilt, and the repair with held wires
+------------------------------------------------------------
+
+The machine was replaced between sessions, so the base was rebuilt from
+synthesis at commit b017d38, whose stage inputs are the fifth run's, with
+``make route ROUTE_CORES=10 FLOW_CORES=8``. Synthesis to the end of global
+routing took 33 minutes. Global routing gave the same 1,801,256 um and the same
+repair, setup -108.0 ps to -6.4 ps (flow figures), and detailed routing the
+same 74,884, 17,950 and 15,803 violations after rounds 0 to 2 and none after
+round 27, so the flow repeats exactly at these thread counts. The router took
+2 h 43 min 31 s this time (2 h 22 min 43 s in the fifth run), with the same
+peak of 47.8 GB and up to 2.7 GB of swap in use with nothing else running. It
+left 1,542,020 um of wire, and its own antenna check found no violation.
+
+The repair of the routed design (``make eco``, commit ba84873) read setup
+-92.1 ps (TNS -3.70 ns) and hold -33.1 ps before repair with OpenROAD's
+extraction, as in the fifth run, and repaired in about 8 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result (flow figures)
+   * - Slew and capacitance
+     - 95 buffers on 100 nets over the slew limit
+   * - Setup, 193 endpoints
+     - 143 cells resized, 2 cloned, 7 pin swaps; -92.1 ps to -27.9 ps, 2
+       endpoints left, both ``u_decline.out_data_gate.u_icg/ENA`` from
+       ``fab_wr_ready``
+   * - Hold, 2,457 endpoints at -33.1 ps
+     - 2,438 hold buffers, none left below the 5 ps margin
+   * - Legalization
+     - 2,669 new or resized cells, every other cell locked
+   * - Wires kept and dropped
+     - 5,489 nets with changed pins; 93,299 nets held as special wires with
+       1,732,030 shapes; 24,470 nets routed again because their M1 to M3
+       wires pass within 0.3 um of a new or changed cell, and 968 because
+       they reach a port
+
+The held-wire method routed the kit's gcd design to no violation after four
+rounds (12 hold buffers, 24 changed nets, 276 held, 143 routed again). On this
+design the nets routed again carry 781,380 um, half of the routed wire, and
+round 0 ended with more violations than a whole new route, in 21 min 49 s with
+a peak of 47.8 GB and up to 8.3 GB of swap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 0 violations
+     - M2
+     - M3
+     - M4
+     - M5 to M7
+     - Vias
+   * - Short
+     - 14,076
+     - 7,906
+     - 4,134
+     - 1,238
+     - 1,102
+   * - End-of-line keep-out and end-of-line
+     - 20,167
+     - 8,627
+     - 8,157
+     - 2,037
+     - 0
+   * - Spacing and recheck
+     - 8,870
+     - 8,132
+     - 2,636
+     - 880
+     - 2,775
+
+With 215 spacing violations on M1, 90,952 in all (the whole route's round 0:
+74,884). Round 1 had reached 20%
+after 4 minutes when the run was stopped: at the pace of the whole route it
+would have ended near the end of the session's landing time, with the fill,
+the final database and the sign-off still to run. The held wires block the
+tracks that the 30,927 nets need, so the method does not save the router work
+at this size. What the next attempt needs: a much smaller set of nets routed
+again (the 24,470 neighbours come from the 0.3 um clearance round 2,669 cells;
+the new cells' pins need only the tracks over them), or hold buffers placed
+where the routed design has free tracks.
+
+So that the routed design could be judged at all, ``make gds SFB_ECO=skip``
+(commit 5983c4e) took the router's database on to the fill, the final database
+and the GDS without the repair, and ``make signoff-run`` judged it.
