@@ -23,11 +23,16 @@ The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 3,439 or
 chain may invert its data, because the kit's scan flops have an inverted
 output only.
 
-``clk`` reaches the registers on port paths 540.5 to 591.0 ps after its pin at
-SS (mean 557.6 ps) in the base revision's clock stage, with placement estimates
-(own clock check, run record Closure of the base revision on the 49% outline).
-The port budgets below count from the block's pins, and the block's own timing
-already allows for that insertion, so you need not add it.
+``clk`` reaches the 1,081 registers on port paths at a mean of 479.7 ps after
+its pin at SS, and none lies farther than 35.2 ps from that mean at SS, 24.4
+ps at TT and 19.3 ps at FF (the farthest, u_ingress.in_data[81], at 444.5 ps
+at SS), with extracted parasitics on the base revision's routed design
+(sign-off clocks check, run record Closure of the base revision on the 49%
+outline, sixth run, whose routed design was not repaired). The mean is 352.5
+ps at TT and 280.7 ps at FF. ``reg_clk`` reaches its 59 port registers at a
+mean of 172.2 ps at SS, none farther than 11.3 ps from it. The port budgets below count from the
+block's pins, and the block's own timing already allows for that insertion,
+so you need not add it.
 
 
 Resets

@@ -881,3 +881,70 @@ where the routed design has free tracks.
 So that the routed design could be judged at all, ``make gds SFB_ECO=skip``
 (commit 5983c4e) took the router's database on to the fill, the final database
 and the GDS without the repair, and ``make signoff-run`` judged it.
+
+The sixth run's sign-off, without the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill, the final database and the GDS took 7 minutes, and ``make
+signoff-run SIGNOFF_JOBS=12`` 38 minutes: **SIGNOFF FAIL**, 20 checks passed;
+failed routing, IR, DRC, LVS, clocks and electrical; open slack and goals.
+Routing, DRC and LVS failed only on rows of the pending list under which
+nothing fails any more, so those rows are gone from it. Sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Routing
+     - 0 of 122,248 signal nets open, 0 shorts, 0 rule violations,
+       1,540,359 um of wire, 1,767,325 vias
+   * - DRC
+     - 258 rules of the kit's deck on 107 of 532 windows: no judged marker
+       (52,496 markers in 17 rules that stock blocks break too, not judged)
+   * - LVS
+     - 0 shorts, 0 of 122,250 nets open, 0 of 1,030 ports without a label
+       (the kit has no LVS deck: metal and vias traced to the cells' pins)
+   * - Setup, func
+     - -92.1 ps at SS (191 of 56,590 endpoints, 3.517 ns in all; worst
+       u_ingress.hb_slot_index[0] to u_ingress.rsp_addr[9]), +105.3 ps at
+       TT, +166.5 ps at FF
+   * - Hold, func and shift
+     - -26.8 ps at SS (27 endpoints), -25.5 ps at TT (115), -33.1 ps at FF
+       (787, worst u_ingress.in_data[191] to the line RAM 2's wd_in[63])
+   * - Clocks
+     - port registers of clk within 35.2 ps of their mean at SS, 24.4 ps
+       at TT, 19.3 ps at FF (limit 50 ps), mean arrival 479.7 ps at SS; clock slew 157 ps at TT
+       on 119 of 27,516 pins against 60 ps
+   * - Electrical
+     - capacitance within the limits; every scan input has its port buffer;
+       slew over 320 ps at 855 pins at SS, 735 at TT, 1,218 at FF, worst
+       440.6 ps on the ingress overflow table's scan enables
+   * - IR (static)
+     - VDD 3.04% (19.2 mV) at the line RAM line_ram[6], VSS 2.99% at
+       line_ram[2], against 3%
+   * - Power, workload at SS
+     - 94.25 mW, 62.41 mW of it in the RAMs (estimate, abstract RAM models)
+   * - Equivalence, gate simulation, bench, coverage, mutants, crossings,
+       grid, macros, placement, structure, constraints
+     - passed
+
+The own checks on the same final database (``make own-checks``): floorplan 7
+of 7, with 50.7% routed utilization (20,795 um2 of cells in 41,043 um2 of
+core less RAMs), 1,028 pins in order and 27,515 scan flops in eight chains;
+SLVT share 8.38% (10,295 of 122,908 cells); the clock check fails, with clk
+at 437.4 to 577.8 ps and 140.3 ps of spread at SS (100.2 ps at FF) over
+registers and RAMs and 44.4 ps over the port registers. The hand-off views of
+the base (``make views-revision VIEWS_NAME=base``) were written from this
+database in 6 minutes.
+
+Against the first routed run on the old outline, this one has no routing
+short or open, no judged DRC marker and no LVS short (were 108,024 shorts,
+12,367 markers and 2,658 shorted nets), port registers within 50 ps of their mean (were
+55.4 ps), and setup at SS -92.1 ps (was -382.6 ps) without any repair after
+the router. What fails is what the repair stage would address (setup at SS,
+hold, slew), the clock tree's slew and spread, and the VDD drop, 0.04 points
+over at a line RAM after the straps over the logic were spread to 10.8 um.
+
+.. image:: closure_base_routed.png
+   :alt: Base revision after detailed routing in the sixth run, cells coloured by unit

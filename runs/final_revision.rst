@@ -281,5 +281,15 @@ endpoints (TNS -0.067 ns) and hold -3.7 ps, with 130,798 standard cells (R
 68,318, L 46,511, SL 15,969, 12.2% SLVT). The two worst endpoints are the
 decline merger's clock gate enables (-29.4 and -21.5 ps), as in the base; the
 scheduler's ``head_entry`` registers follow at -8.3 and -4.9 ps. The whole
-stage took 13 min 8 s with a peak of 4.4 GB. Detailed routing of the final
-revision has not run.
+stage took 13 min 8 s with a peak of 4.4 GB.
+
+Detailed routing of the final revision was started once from this database
+(``make final-route FLOW_CORES=6 ROUTE_CORES=10``, commit a79c9ed's settings).
+Its round 0 stood at 66,236 violations and 46.7 GB at 30%, after 7 min 30 s,
+and at 40% after 9 min 54 s with 45.2 GB, with about 16 GB of swap in use; the
+base's router stood at 17,690 violations and 33.7 GB at 30% of its round 0
+(sixth run, ``closure_base.rst``). The run was stopped there to leave the
+machine to the base's repair, and its log was lost with that machine, so these
+figures are the ones read from the log while it ran. The final revision's
+router does not fit 48 GB as the flow stands; its detailed routing has not
+finished.

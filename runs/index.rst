@@ -243,6 +243,19 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - router violations 74,884 after round 0, none after round 27
        (2 h 22 min at 10 threads)
      - 122,908 standard cells at global route, taps left out
+   * - Base revision, sixth run: the fifth rebuilt, signed off without the
+       routed repair (``closure_base.rst``)
+     - b017d38, ba84873, 5983c4e
+     - 192
+     - sign-off of the router's database (SIGNOFF FAIL); repair's routing
+       stopped after round 0
+     - -92.1 at SS, +105.3 at TT, +166.5 at FF (sign-off)
+     - -3.517 at SS (sign-off)
+     - -26.8 at SS, -33.1 at FF (sign-off)
+     - 0 after 3 rounds, as the fifth run
+     - router none after round 27 (2 h 44 min); sign-off routing 0, DRC no
+       judged marker, LVS no short; repair's routing 90,952 after round 0
+     - 20,795 um2 of cells, 50.7% routed utilization
    * - Final revision, global route with the trunk rule (``final_revision.rst``)
      - a79c9ed
      - 192

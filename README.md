@@ -8,7 +8,7 @@ to the fabric (`fab_wr`) ahead of any later write to that line. Writes to one li
 were accepted. The block is built in ASAP7 at 1.0 GHz as one flat level with ten SRAM macros, and a final RTL drop
 adds a latency-critical class in the same outline and pins.
 
-![Base revision after the clock tree on the 49% outline, cells coloured by unit (red ingress, green scheduler, blue packer, orange decline merger, purple register port, grey buffers and other cells)](runs/closure_base_cts.png)
+![Base revision after detailed routing on the 49% outline (sixth run), cells coloured by unit (red ingress, green scheduler, blue packer, orange decline merger, purple register port, grey buffers and other cells)](runs/closure_base_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings and the tests that cover them.
@@ -17,20 +17,20 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 
 Neither revision is signed off. The base revision's RTL is frozen (commit 8d4e1e2, with c7b0af5's one-hot retire
 select), and the die is 278.64 x 185.76 um for 49% routed utilization, with the same pin order (commit de535e6). Scan
-is now stitched after the tree by nearest neighbour with a penalty for leaving a clock leaf (commit 551ded8), which
-cut the scan wire from 183.3 mm to 56.7 mm, and the tree's double-spacing rule is kept on the clock trunk alone
-(commit a79c9ed). On that basis global routing of both revisions ends with no overflow and no clock rule dropped, and
-its repair leaves the base at -6.4 ps and the final revision at -38.7 ps with global-route parasitics (flow
-figures). Detailed routing of the base now converges: the fifth run (`runs/closure_base.rst`, commits a79c9ed and ea9df8a)
-ended round 0 with 74,884 violations and round 27 with none, in 2 h 22 min at 10 threads (the third run had 22,749
-left after five rounds and four hours), but the router peaked at 47.7 GB and swap was in use. The repair of the routed
-design did not finish (its incremental routing counted 2.95 million violations and was stopped), and the final
-database and the sign-off have not run on this outline, so the first routed run on the old outline
-(`runs/signoff_run.rst`) is still the last full sign-off, **SIGNOFF FAIL** with 22 checks passed, and its figures
-below are marked with that run. The final revision is written as patches in `eco/`, passes its own testbench and
+is stitched after the tree by nearest neighbour with a penalty for leaving a clock leaf (commit 551ded8), and the
+tree's double-spacing rule is kept on the clock trunk alone (commit a79c9ed). The sixth run (`runs/closure_base.rst`)
+rebuilt the base from synthesis on a new machine and repeated the fifth run exactly: global routing with no overflow,
+and detailed routing with no violation after round 27 (2 h 44 min at 10 threads, peak 47.8 GB). The repair of the
+routed design (`make eco`) takes setup to -27.9 ps and clears hold with OpenROAD's extraction, but its routing of the
+changes, with the other nets' wires held, counted 90,952 violations after its first round and was stopped, so the
+router's database was filled, streamed out and signed off without the repair (`make gds SFB_ECO=skip`, commit
+5983c4e): **SIGNOFF FAIL**, 20 checks passed, with routing, DRC and LVS clean, and setup -92.1 ps at SS, hold -33.1 ps,
+slew, clock slew and the VDD drop (3.04%) failing. The figures marked "sixth run" below come from that sign-off run;
+older figures name their run. The final revision is written as patches in `eco/`, passes its own testbench and
 coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
 on its patched unit. It has been through global routing and its repair (`runs/final_revision.rst`) and has no
-routed database. Every failing item is listed in `signoff/pending` and below.
+routed database: its detailed router passed 46 GB within the first third of its first round. Every failing item is
+listed in `signoff/pending` and below.
 
 ### Base revision
 
@@ -47,20 +47,20 @@ routed database. Every failing item is listed in `signoff/pending` and below.
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 278.64 x 185.76 um (51,760 um2) | `flow/config.mk`, commit de535e6 |
-| Utilization (routed cells over core less RAMs) | 49% within 2 points | 46.1% after global placement, 50.1% after the clock tree; routed figure pending | floorplan check, `runs/closure_base.rst`, commit 13cdab3 |
+| Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.7% (20,795 um2 of cells in 41,043 um2), sixth run | floorplan check on the final database, `runs/closure_base.rst`, commit a6e29d1 |
 | Setup WNS after the clock tree, SS | 0 | 0 (flow figure after repair, flow constraints) | `runs/closure_base.rst`, commit 13cdab3 |
 | Setup and hold with global-route parasitics | 0 | setup -108.0 ps before and -6.4 ps after the repair of the global-route stage (flow figures); at SS in the functional mode -8.4 ps on 3 endpoints (the decline merger's two clock gate enables and one register-port register) and hold -15.2 ps after it | stage log and stage report, `runs/closure_base.rst` (fifth run), commit a79c9ed |
 | Global routing overflow | none, every clock rule kept | none after 3 rounds, no rule dropped, with the tree's rule on the 12 trunk nets of 40 um and more; 1,801,256 um | `runs/closure_base.rst` (fifth run), commit a79c9ed |
-| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -382.6 ps at SS, -94.4 ps at TT, -2.7 ps at FF in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Hold WNS with extracted parasitics | 0 in both modes | -64.4 ps at SS, -67.5 ps at TT, -76.3 ps at FF in both modes in the first routed run | sign-off slack check, `runs/signoff_run.rst`, commits 55b3e9e and 69639bb |
-| SLVT share | at most 28% | 7.72% in the first routed run | own Vt check, `runs/signoff_run.rst`, commit 55b3e9e |
-| `clk` insertion delay at SS | at most 500 ps | 460.1 to 597.4 ps after the clock stage of the BUFx12 tree on the 49% outline | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
-| `clk` skew | at most 60 ps, port registers 50 ps | 137.3 ps at SS and 94.4 ps at FF after the clock stage; port registers 46.3 ps at SS and 25.4 ps at FF | own clock check on the clock stage, `runs/closure_base.rst`, commit f5afc95 |
-| Detailed routing violations | none | 156,806 in the sign-off's routing check of the first routed run after one round; on the 49% outline the router's own count fell from 74,884 after round 0 to none after round 27 in the fifth run (2 h 22 min at 10 threads, peak 47.7 GB); the sign-off's routing check has not run on it | `runs/signoff_run.rst`; `runs/closure_base.rst`, commits a79c9ed and ea9df8a |
-| Power on the workload, SS | reported | 94.61 mW in the first routed run, 62.42 mW of it in the RAMs (an estimate, abstract RAM models) | sign-off power check, `runs/signoff_run.rst`, commit 55b3e9e |
-| Static IR drop | 3% per rail | 2.33% on VDD, 1.97% on VSS in the first routed run, with 5.4 um straps everywhere | sign-off IR check, `runs/signoff_run.rst`, commit 55b3e9e |
-| DRC, LVS | clean | 12,367 DRC markers and 2,658 LVS shorts in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
-| Slew and capacitance | the cells' limits | 3,928 pins over 320 ps and 9 outputs over the capacitance limit at SS in the first routed run | `runs/signoff_run.rst`, commit 55b3e9e |
+| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -92.1 ps at SS (191 endpoints, TNS -3.517 ns), +105.3 ps at TT, +166.5 ps at FF, sixth run, no repair after the router (first routed run: -382.6 ps at SS) | sign-off slack check, `runs/closure_base.rst`, commits b017d38 and 5983c4e |
+| Hold WNS with extracted parasitics | 0 in both modes | -26.8 ps at SS (27 endpoints), -25.5 ps at TT (115), -33.1 ps at FF (787) in both modes, sixth run, no repair after the router | sign-off slack check, `runs/closure_base.rst`, commits b017d38 and 5983c4e |
+| SLVT share | at most 28% | 8.38% (10,295 of 122,908 cells), sixth run | own Vt check, `runs/closure_base.rst`, commit a6e29d1 |
+| `clk` insertion delay at SS | at most 500 ps | 437.4 to 577.8 ps, mean 511.7 ps, on the routed design, sixth run | own clock check, `runs/closure_base.rst`, commit a6e29d1 |
+| `clk` skew | at most 60 ps, port registers 50 ps | 140.3 ps at SS and 100.2 ps at FF over registers and RAMs (own check); port registers within 35.2 ps of their mean at SS, 24.4 ps at TT, 19.3 ps at FF (sign-off), sixth run | own clock check and sign-off clocks check, `runs/closure_base.rst`, commit a6e29d1 |
+| Detailed routing violations | none | 0 rule violations, 0 shorts, 0 of 122,248 nets open in the sign-off's routing check, 1,540,359 um, sixth run (router: 74,884 after round 0, none after round 27) | sign-off routing check, `runs/closure_base.rst`, commits b017d38 and 5983c4e |
+| Power on the workload, SS | reported | 94.25 mW, 62.41 mW of it in the RAMs (an estimate, abstract RAM models), sixth run | sign-off power check, `runs/closure_base.rst`, commit 5983c4e |
+| Static IR drop | 3% per rail | 3.04% on VDD at a line RAM, 2.99% on VSS, with 10.8 um straps over the logic, sixth run (first routed run, 5.4 um straps everywhere: 2.33%) | sign-off IR check, `runs/closure_base.rst`, commit 5983c4e |
+| DRC, LVS | clean | no judged DRC marker in 258 rules on 107 of 532 windows; no LVS short or open, 1,030 ports labelled (the kit has no LVS deck: wiring traced to the cells' pins), sixth run | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit 5983c4e |
+| Slew and capacitance | the cells' limits | 855 pins over 320 ps at SS (1,218 at FF), worst 440.6 ps on the ingress overflow table's scan enables; capacitance within the limits; clock slew 157 ps at TT on 119 clock pins against 60 ps, sixth run, no repair after the router | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit 5983c4e |
 
 ### Final revision
 
@@ -87,23 +87,27 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Detailed routing of the base revision converged in the fifth run (none left after round 27, 2 h 22 min at 10
-  threads), but the router's memory grows with the routed design, to 47.7 GB, so it does not fit the 48 GB machine
-  without swap (up to 5.3 GB in use while two clock-stage trials shared the machine), and a smaller C library heap
-  count did not change that at full size. The slowest rounds were in the ingress's overflow table north of the
-  south-west line RAM and the scheduler's block north of the south line RAMs, where the clock stage's buffers take the
-  cell area from about 50% to 70 to 78% (`runs/closure_base.rst`).
-- The routed base design has not been repaired to the end, filled, streamed out or signed off: with OpenROAD's
-  extraction it misses setup by 92.1 ps and hold by 33.1 ps before repair (flow figures, fifth run). The repair
-  stage's own detailed routing counted 2,951,113 violations in its first round on that database, so `make eco` does
-  not yet route its changes incrementally and was stopped (`runs/closure_base.rst`).
-- The clock tree misses its insertion and skew targets already at the clock stage: 460.1 to 597.4 ps and 137.3 ps at
-  SS for the base, 455.8 to 576.8 ps and 121.0 ps for the final revision, whose port registers spread 59.3 ps against
-  the sign-off's 50 ps. Three tree settings were tried on the base (`runs/closure_base.rst`).
-- With global-route parasitics the base misses setup by 8.4 ps at SS after repair (stage report), on the decline
-  merger's two clock gates, whose enables come from `fab_wr_ready` while their clock pins see the edge early, and one
-  register-port register; hold misses by 15.2 ps at SS and 35.7 ps in the flow's figure. Hold, slew and capacitance
-  on the routed design are left to its repair (`make eco`), which has not run on this outline.
+- The repair of the routed design is not in the signed-off database. `make eco` repairs timing and slew (setup
+  -92.1 to -27.9 ps, 2,438 hold buffers, 95 slew buffers, flow figures of the sixth run), but its routing of the
+  30,927 nets that it sends to the router again, with the other 93,299 nets' wires held in place, counted 90,952
+  violations after round 0, more than a whole new route (74,884), and was stopped. The next attempt needs far fewer
+  nets routed again, or hold buffers placed where the routed design has free tracks (`runs/closure_base.rst`).
+- On the router's database the sign-off fails setup at SS by 92.1 ps (worst in the ingress, `hb_slot_index` to
+  `rsp_addr`), hold by up to 33.1 ps at FF, slew at 855 pins at SS (the ingress overflow table's scan enables), and
+  clock slew at 157 ps on 119 clock pins at TT (sixth run).
+- The VDD drop is 3.04% at a line RAM against 3% (VSS 2.99%), after the straps over the logic were spread to 10.8 um;
+  the grid round the line RAMs needs more straps (sixth run).
+- Detailed routing of the base converges in one run, but the router peaks at 47.8 GB, so it does not fit the 48 GB
+  machine without swap (up to 2.7 GB in use with nothing else running, sixth run), and it took 2 h 44 min against
+  2 h 23 min in the fifth run. The slowest rounds were in the ingress's overflow table north of the south-west line
+  RAM and the scheduler's block north of the south line RAMs, where the clock stage's buffers take the cell area from
+  about 50% to 70 to 78% (`runs/closure_base.rst`).
+- The clock tree misses its insertion and skew targets: 437.4 to 577.8 ps and 140.3 ps at SS on the routed base
+  (sixth run), 455.8 to 576.8 ps and 121.0 ps at the clock stage for the final revision, whose port registers spread
+  59.3 ps there against the sign-off's 50 ps; the base's port registers pass, within 35.2 ps of their mean. Five tree settings were
+  tried on the base (`runs/closure_base.rst`).
+- The decline merger's two clock gate enables from `fab_wr_ready` stay at -27.9 ps after the routed repair (flow
+  figure), since their clock pins see the edge early; they need a later clock at those gates or a budget change.
 - The scan order by nearest neighbour costs 3,965 hold buffers at the clock stage, against 1 for whole clock leaves;
   a trial with a larger penalty for later capture clocks placed 2,706 for 14.9 mm more scan wire
   (`runs/closure_base.rst`).
@@ -112,15 +116,17 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
 - The final revision's issue loop meets at placement with +36.8 ps, short of the +50 ps aimed for; after the repair
   of its global-route stage the design misses setup by 29.4 ps at SS on 7 endpoints, the worst on the decline
-  merger's clock gates, with the scheduler's `head_entry` registers at -8.3 ps. Its detailed routing, pin comparison
-  and sign-off have not run, and `make views` has not run on a routed database. Release 1.0 is not declared.
+  merger's clock gates, with the scheduler's `head_entry` registers at -8.3 ps. Its detailed router passed 46 GB
+  within the first third of its first round (66,236 violations at 30%, against the base's 17,690), so it does not
+  fit this machine as the flow stands; its pin comparison, sign-off and views have not run. The base's views were
+  written from the sixth run's unrepaired database. Release 1.0 is not declared.
 
 ## Building and testing
 
 You need the tools that this machine carries: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and `jq`. `make model` also needs
 `rumur` (`apt-get install rumur`). `build/` may be a link to a folder outside the checkout. Detailed routing of
-the base revision peaks at 47.4 GB at 10 threads and 47.8 GB at 12 on the 49% outline (`runs/closure_base.rst`), so
+the base revision peaks at 47.8 GB at 10 and at 12 threads on the 49% outline (`runs/closure_base.rst`), so
 on a 48 GB machine add swap before `make route` or `make signoff` until that is brought down, for example:
 
     fallocate -l 64G /var/cache/swapfile && chmod 600 /var/cache/swapfile
@@ -141,7 +147,7 @@ bad floorplan, which must fail. Other targets:
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
 | `make signoff` | both revisions to GDS from a clean checkout, each with the repair stage, the full sign-off run and the own checks, and where each result is |
 | `make signoff-base`, `signoff-final` | the same for one revision |
-| `make eco` | the repair stage on the routed database: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again |
+| `make eco` | the repair stage on the routed database: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held; with `SFB_ECO=skip` on the command line of `make eco`, `fill`, `final` or `gds`, the router's database goes on without repair, and the next run without it repairs again |
 | `make final-sources`, `final-<stage>` | the final revision's sources from the frozen ones and the patches in `eco/`, and any flow stage on them in `build/final/shkhara_sfb` |
 | `make grt-trial`, `route-trial`, `route-window` | global routing of the clock-stage database with other derates or clock rule lengths, detailed routing of such a trial, and detailed routing of one window of the design with the cells outside it dropped |
 | `make mutant-proofs`, `mutant-proofs-fault` | the unit-level equivalence proofs of the three surviving mutants, and the same method on two mutants that change an output, which it must find |
@@ -153,7 +159,7 @@ bad floorplan, which must fail. Other targets:
 | `make check-clock`, `check-clock-fault` | clock insertion and skew at SS and FF, with the arrivals at the port registers, and the same check with a port register clocked late |
 | `make scan-shift`, `scan-shift-fault` | scan shift simulation through every chain of the routed netlist, and the same with a broken chain |
 | `make xcheck`, `xcheck-fault` | four-state reset check in Icarus, and the same with an output left unknown |
-| `make views`, `views-grt-test` | the hand-off views of both revisions in `build/views/base` and `build/views/final`, each with a `manifest.txt` (Shkhara-SFB integration notes, section Hand-off views), and a trial of the netlist, LEF and Liberty steps on a global-route database (`VIEWS_TEST_ODB=`), which fails unless one output's delay differs between SS and FF. `make views` has not yet run on a routed database |
+| `make views`, `views-grt-test` | the hand-off views of both revisions in `build/views/base` and `build/views/final`, each with a `manifest.txt` (Shkhara-SFB integration notes, section Hand-off views), and a trial of the netlist, LEF and Liberty steps on a global-route database (`VIEWS_TEST_ODB=`), which fails unless one output's delay differs between SS and FF. The base's views were written from the sixth run's routed database (`make views-revision VIEWS_NAME=base VIEWS_RESULTS=build/shkhara_sfb/results`); the final revision has no routed database |
 | `make synth-units` | synthesis with the unit hierarchy kept, for cell counts by unit |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture`, `layout-picture` | pictures of a placed database and of the final GDS |
