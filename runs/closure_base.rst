@@ -873,10 +873,33 @@ after 4 minutes when the run was stopped: at the pace of the whole route it
 would have ended near the end of the session's landing time, with the fill,
 the final database and the sign-off still to run. The held wires block the
 tracks that the 30,927 nets need, so the method does not save the router work
-at this size. What the next attempt needs: a much smaller set of nets routed
-again (the 24,470 neighbours come from the 0.3 um clearance round 2,669 cells;
-the new cells' pins need only the tracks over them), or hold buffers placed
-where the routed design has free tracks.
+at this size. A count on the same repair (the script up to the choice of nets,
+at 10 threads, which again gave 2,669 cells and 5,489 changed nets) shows how
+many of the 117,769 other nets without a port have M1 to M3 wire within each
+clearance of a new or changed cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clearance (um)
+     - 0
+     - 0.05
+     - 0.1
+     - 0.2
+     - 0.3
+   * - Nets near a changed cell
+     - 11,147
+     - 13,804
+     - 15,831
+     - 20,920
+     - 24,470
+
+Even with no clearance, 16,636 nets would be routed again, because 2,438
+hold buffers sit among wired cells all over the die. So the next attempt has
+to cut the hold buffers after routing before it cuts the clearance. The
+global-route stage repairs setup only, and its flow figure for hold was
+already -35.7 ps (-33.1 ps extracted here), so hold repaired at that stage,
+before the router, would leave the routed repair little to add.
 
 So that the routed design could be judged at all, ``make gds SFB_ECO=skip``
 (commit 5983c4e) took the router's database on to the fill, the final database
@@ -928,6 +951,13 @@ nothing fails any more, so those rows are gone from it. Sign-off figures:
    * - Equivalence, gate simulation, bench, coverage, mutants, crossings,
        grid, macros, placement, structure, constraints
      - passed
+
+With the pending list brought up to date (seven rows removed, the VDD drop
+added, commit a6e29d1), a second ``make signoff-run`` on the same database
+gave **SIGNOFF OPEN**, 23 checks passed, with ir, slack, clocks, electrical
+and goals open and every failing item on the pending list. That is not a
+sign-off: the open items have not had the three attempts each that the
+closure asks for.
 
 The own checks on the same final database (``make own-checks``): floorplan 7
 of 7, with 50.7% routed utilization (20,795 um2 of cells in 41,043 um2 of

@@ -25,7 +25,9 @@ routed design (`make eco`) takes setup to -27.9 ps and clears hold with OpenROAD
 changes, with the other nets' wires held, counted 90,952 violations after its first round and was stopped, so the
 router's database was filled, streamed out and signed off without the repair (`make gds SFB_ECO=skip`, commit
 5983c4e): **SIGNOFF FAIL**, 20 checks passed, with routing, DRC and LVS clean, and setup -92.1 ps at SS, hold -33.1 ps,
-slew, clock slew and the VDD drop (3.04%) failing. The figures marked "sixth run" below come from that sign-off run;
+slew, clock slew and the VDD drop (3.04%) failing. With the pending list brought up to date, a second run on the same
+database gives **SIGNOFF OPEN**, 23 checks passed, open ir, slack, clocks, electrical and goals. The figures marked
+"sixth run" below come from those sign-off runs;
 older figures name their run. The final revision is written as patches in `eco/`, passes its own testbench and
 coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
 on its patched unit. It has been through global routing and its repair (`runs/final_revision.rst`) and has no
