@@ -99,13 +99,17 @@ export SFB_CLOCK_RULE_SCOPE ?= trunk
 # Global routing stops after 10 rounds of rip-up. Any overflow left goes to
 # the detailed router, and a run that has any is not taken on to it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The stock repair after global routing is skipped, because its hold repair
-# routes each buffer again as it goes in (10 buffers in 16 minutes on the 49%
-# outline). The hook repairs slew, capacitance and setup with global-route
-# parasitics, and hold is repaired on the routed design.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(SFB_FLOW_DIR)/post_global_route.tcl
-export SFB_GRT_SETUP_MARGIN    = 10
+# The stock repair after global routing is replaced by the hook, which
+# repairs slew, capacitance and setup with the first routes, routes the
+# repaired design again in full, and repairs setup and hold against that.
+# Setup gets 30 ps there for the gap between a full global route and
+# extraction (-58.5 against -92.1 ps on the sixth run). Hold gets 5 ps: the
+# global-route figure at FF read 2.6 ps worse than the routed design's.
+export SKIP_INCREMENTAL_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL      = $(SFB_FLOW_DIR)/post_global_route.tcl
+export SFB_GRT_SETUP_MARGIN       = 10
+export SFB_GRT_SETUP_MARGIN_FULL  = 30
+export SFB_GRT_HOLD_MARGIN        = 5
 
 # Detailed routing and reports
 # Antenna repair after detailed routing is skipped. The repair can insert

@@ -1,28 +1,51 @@
 # Repair after global routing
 
-# Repair slew, capacitance and setup with global-route parasitics
-# Hold is left to the routed design's repair, because each hold buffer placed
-# here is routed again as it goes in (10 buffers in 16 minutes on this block).
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-puts "Timing before repair, global-route parasitics"
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -min -digits 1
+proc sfb_grt_report {when} {
+    estimate_parasitics -global_routing
+    puts "Timing $when, global-route parasitics"
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -min -digits 1
+}
 
+# Repair slew, capacitance and setup with the first global routes
+set_propagated_clock [all_clocks]
+sfb_grt_report "before repair"
 global_route -start_incremental
 repair_design -verbose
 set ::env(SETUP_SLACK_MARGIN) $::env(SFB_GRT_SETUP_MARGIN)
 repair_timing_helper -setup
 detailed_placement
+global_route -end_incremental
+sfb_grt_report "after the first repair, incremental routes"
+
+# Route the repaired design again in full and repair against those routes
+# The incremental routes read setup 52 ps better than a full global route of
+# the same repaired placement (-6.4 against -58.5 ps), and the routed design
+# missed by 92.1 ps, so the second repair works from a full route, with a
+# margin for the 34 ps that remained between that route and extraction.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+sfb_grt_report "after a full global route of the repaired design"
+
+# Repair setup again, then hold
+# Hold is repaired here, before detailed routing, so that the routed design's
+# repair adds few cells: on the sixth run it added 2,438 hold buffers after
+# routing, and routing them beside the wires that stayed did not converge.
+# Each hold buffer goes in with its own incremental route (1,441 buffers to
+# the 5 ps margin took 16 minutes on the sixth run's global-route database).
+global_route -start_incremental
+repair_design -verbose
+set ::env(SETUP_SLACK_MARGIN) $::env(SFB_GRT_SETUP_MARGIN_FULL)
+repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) $::env(SFB_GRT_HOLD_MARGIN)
+repair_timing_helper -hold
+detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Report and write the guides of the repaired routes
-estimate_parasitics -global_routing
-puts "Timing after repair, global-route parasitics"
-report_tns -digits 1
-report_wns -digits 1
-report_worst_slack -min -digits 1
+sfb_grt_report "after repair"
+report_worst_slack -max -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_guides $::env(RESULTS_DIR)/route.guide
