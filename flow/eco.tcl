@@ -46,6 +46,57 @@ foreach net [$block getNets] {
     }
 }
 
+# A cell whose master changed to one with the same size, pins and routing
+# obstructions, as in a threshold-voltage swap, keeps its wires: the kit's
+# threshold-voltage flavours differ only in their implant layers.
+set footprints {}
+proc master_footprint {master} {
+    set key [list [$master getWidth] [$master getHeight]]
+    foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+        lappend key [$mterm getName]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+                    lappend key [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend key [list obs [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $key
+}
+proc same_footprint {old new} {
+    global footprints
+    if {$old eq $new} {
+        return 1
+    }
+    if {![dict exists $footprints "$old $new"]} {
+        set db [ord::get_db]
+        dict set footprints "$old $new" [expr {[master_footprint [$db findMaster $old]] eq [master_footprint [$db findMaster $new]]}]
+    }
+    return [dict get $footprints "$old $new"]
+}
+
+# A cell is kept when it stands where it stood with the same footprint
+proc cell_kept {inst {moved_ok 0}} {
+    global before
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        return 0
+    }
+    lassign [dict get $before $name] master location
+    if {!$moved_ok && $location ne [$inst getLocation]} {
+        return 0
+    }
+    return [same_footprint $master [[$inst getMaster] getName]]
+}
+
 # Repair slew, capacitance, setup and hold
 # Hold gets 5 ps beyond the constraints' uncertainty, because the sign-off's
 # extraction sets its own via resistances. Setup gets no margin.
@@ -66,7 +117,7 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} {
         continue
     }
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[cell_kept $inst 1]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     } else {
@@ -82,7 +133,7 @@ foreach inst $locked {
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[cell_kept $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -105,7 +156,14 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: $changed_cells new or resized cells, [dict size $touched] nets to route again"
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] && [cell_kept $inst]} {
+        incr swapped
+    }
+}
+puts "ECO: $changed_cells new or resized cells, $swapped cells swapped to a master of the same footprint, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Hold the routed wires of every other net
@@ -127,7 +185,7 @@ set bucket [expr {2 * $dbu}]
 set near_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[cell_kept $inst]} {
         continue
     }
     set box [$inst getBBox]
