@@ -759,11 +759,15 @@ because the RAM models are abstract.
      - M2 rails and M6
    * - M5
      - 0.12, 5.4
-     - each RAM and its 2 um halo
+     - each RAM and its 1.8 um halo
      - the RAM's M4 supply pins and M6
    * - M6
      - 0.288, 10.8
-     - whole core
+     - logic
+     - M5 and M7
+   * - M6
+     - 0.288, 5.4
+     - each RAM and its 1.8 um halo
      - M5 and M7
    * - M7
      - 0.544, 21.6
@@ -785,9 +789,17 @@ violations. Over the logic the straps therefore stand at 10.8 um. There the
 logic draws about 1.5 uA per um2, so a rail segment between two straps of its
 net carries about 9 uA, which adds about 0.4 mV in the rail and the via stack,
 and the M5 strap between two M6 straps adds about 0.9 mV. The logic's drop
-then stays near 6.5 mV, a third of the budget. The RAMs keep 5.4 um straps, so
-their drop does not change. The logic pitch halves the stacks per unit area
-(41,238 stacks in the larger core).
+then stays near 6.5 mV, a third of the budget. The logic pitch halves the
+stacks per unit area (41,238 stacks in the larger core).
+
+Over the RAMs both M5 and M6 stand at 5.4 um. A RAM draws 3 to 5 mW through
+its M4 pins, and with M6 at 10.8 um that current ran along M5 for up to 5.4 um
+to an M6 strap; with this grid the sixth routed run dropped 19.2 mV (3.04%)
+at line RAM 6. M6 at 5.4 um over the RAMs cut the RAMs' drop by a third in a
+grid trial on that run's database (run record Closure of the base revision,
+Power grid trials). The RAM grid's halo is 1.8 um so that it ends between
+rails: at 2.0 um it began 0.075 um beyond the rails along the tag RAMs, and
+the grid generator dropped those rails' via stacks over the tag RAMs' width.
 
 The clock tree is rooted at the ``clk`` pin and estimated on M5, with its
 horizontal runs on M4 and M6. The ``reg_clk`` tree serves only the front end at

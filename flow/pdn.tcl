@@ -33,9 +33,18 @@ add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
-# Strap the RAMs at 5.4 um and reach their M4 supply pins
-# The RAM grid replaces the logic straps on M5 over each RAM and its halo.
-define_pdn_grid -name ram_grid -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+# Strap the RAMs at 5.4 um on M5 and M6 and reach their M4 supply pins
+# The RAM grid replaces the logic straps on M5 and M6 over each RAM and its
+# halo. The RAMs draw two thirds of the power, and with M6 at 10.8 um their
+# M4 pins reached M6 through M5 runs of up to 5.4 um; M6 at 5.4 um over them
+# cut their drop by a third in a trial on the sixth run's database. The
+# halo is 1.8 um: at 2.0 um the region began 0.075 um beyond the rails along
+# the tag RAMs, the logic's M5 straps stopped short of those rails' via
+# stacks, and the grid generator removed eight stacks (PDN-0195), which left
+# that row the worst standard-cell drop of the sixth run's sign-off.
+define_pdn_grid -name ram_grid -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x64} -halo {1.8 1.8 1.8 1.8}
 add_pdn_stripe -grid ram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid ram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid ram_grid -layers {M4 M5}
 add_pdn_connect -grid ram_grid -layers {M5 M6}
+add_pdn_connect -grid ram_grid -layers {M6 M7} -cut_pitch 0.078
