@@ -978,3 +978,165 @@ over at a line RAM after the straps over the logic were spread to 10.8 um.
 
 .. image:: closure_base_routed.png
    :alt: Base revision after detailed routing in the sixth run, cells coloured by unit
+
+Power grid trials on the sixth run's final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's drop map of the sixth run has two kinds of hot spot: the RAMs
+themselves (19.2 mV at line RAM 6) and the standard-cell row along the tag
+RAMs' halo edges (18.4 mV at (37.58, 134.73) um), while the rest of the logic
+stays under about 10 mV. The floorplan stage's log explains the second: the
+grid generator warned eight times (PDN-0195) that it removed the M2-to-M5 via
+stacks at x = 24.25, 35.05, 45.85 and 56.65 um on the rails at y = 51.035 and
+134.725 um. The RAM grid's region starts 2.0 um from each tag RAM, 0.075 um
+beyond those rails, and cuts the logic's M5 straps short of the stacks'
+enclosure, so these rails are fed from stacks about 35 um apart. For the
+first, the RAMs' M4 supply pins reach the M6 straps through M5 runs of up to
+5.4 um, since M6 stands at 10.8 um over the RAMs as over the logic.
+
+Each variant of ``flow/pdn.tcl`` was built by the grid generator on a copy of
+the sixth run's final database, with the old grid removed, and analysed with
+OpenROAD's static drop analysis with every M9 strap as a source. The load is
+an own one and heavier than the sign-off's (a toggle rate of 0.2 on every net
+and 6 mW for each RAM, 145 mW in all), so the figures compare the variants
+with each other and are not sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop at a RAM
+     - Worst drop at a standard cell
+     - Stacks removed (PDN-0195)
+   * - Sixth run (RAM grid halo 2.0 um, M6 at 10.8 um everywhere)
+     - 28.4 mV
+     - 41.3 mV
+     - 8
+   * - RAM grid halo 1.8 um
+     - 28.4 mV
+     - 26.8 mV
+     - 0
+   * - M6 at 5.4 um over the RAMs
+     - 18.6 mV
+     - 41.0 mV
+     - 8
+   * - Both
+     - 18.6 mV
+     - 26.8 mV
+     - 0
+   * - M6 at 5.4 um and M7 at 10.8 um over the RAMs
+     - 23.5 mV
+     - 40.9 mV
+     - 8
+
+The halo of 1.8 um gives the rails their stacks back and the M6 straps at
+5.4 um over the RAMs cut the RAMs' drop by a third; M7 straps in the RAM grid
+made the RAMs' drop worse, since they replace the logic's M7 there and meet
+M8 at fewer points. Both accepted changes are in ``flow/pdn.tcl`` for the next
+run. They change the floorplan, so the seventh run, which restarted at global
+routing, still has the sixth run's grid.
+
+Seventh run: hold and a second setup repair before detailed routing
+-------------------------------------------------------------------
+
+The sixth run showed two things about the global-route stage. Its repair
+read setup -6.4 ps on the incremental routes, but a full global route of the
+same repaired placement, run in a trial on its database, read -58.5 ps
+(TNS -0.40 ns) and the routed design -92.1 ps; and the stage repaired no hold,
+so 2,438 hold buffers were left to the routed design, where routing them did
+not converge. The same trial then repaired hold on the full route to the
+5 ps margin in 16 minutes (+2.4 ps after legalizing and routing the buffers
+incrementally), so the old note that hold repair there routes each buffer at
+a rate of 10 in 16 minutes no longer holds on this outline, which has no
+overflow.
+
+``flow/post_global_route.tcl`` (commit 1302741) now repairs slew,
+capacitance and setup on the first routes as before, routes the repaired
+design again in full, and repairs slew, setup (30 ps margin, for the gap
+between a full route and extraction) and hold (5 ps margin) against that
+route before it writes the guides. The seventh run restarted at global
+routing from the sixth run's clock-stage database (``make route
+ROUTE_CORES=10 FLOW_CORES=8``; synthesis to the clock tree unchanged) and the
+stage took 35 min 17 s with a peak of 4.9 GB. Flow figures at SS with
+global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS
+     - Hold WNS
+     - Changes
+   * - First routes, before repair
+     - -108.0 ps (TNS -5.24 ns)
+     - -35.7 ps
+     -
+   * - First repair, incremental routes
+     - -6.4 ps
+     - -35.7 ps
+     - 40 slew buffers on 29 nets; 343 setup endpoints
+   * - Full global route of the repaired design (1,802,549 um)
+     - -58.5 ps (TNS -0.40 ns)
+     - -33.4 ps
+     -
+   * - Second repair
+     - -3.9 ps, 2 endpoints
+     - -11.5 ps
+     - 18 slew buffers on 11 nets; 389 setup endpoints: 367 cells resized
+       (283 of them to another threshold voltage), 86 buffers, 4 clones,
+       37 pin swaps, 3 buffers removed; 2,479 hold endpoints: 2,477 hold
+       buffers in 19 min 17 s
+
+Detailed routing from these guides (10 threads, from 13:12) counted, after
+each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 10
+     - 20
+     - 27 to 42
+     - 43 to the limit
+   * - Violations
+     - 76,879
+     - 19,144
+     - 17,148
+     - 2,972
+     - 342
+     - 12
+     - 2
+     - 1
+
+The first rounds followed the sixth run's (74,884, 17,950 and 15,803), with
+2,656 more cells, but the last violations did not clear. From round 27 two
+remained: a metal spacing fault on M3 between a signal net and tag RAM 0's
+obstruction on the RAM's lower edge, near (28.2, 136.8) um, and an M4 spacing
+fault between a signal net and a VDD strap at (56.60, 61.27) um. From then on
+each stubborn-tile round took 2 to 7 minutes on one or two workers. The router
+stopped at its round limit after 3 h 26 min 24 s with one violation left, the
+M3 fault at the tag RAM edge ((28.73, 136.79) um, net24133), and 1,551,232 um
+of wire. It peaked at 47.85 GB, with 1.1 GB of swap in use before a CI run on
+a clean clone started beside it and up to 4.4 GB after. The routed database
+therefore carries one router violation; it was neither repaired nor signed
+off within the session, and the sixth run's sign-off stays the latest. The
+RAM-edge fault sits where the new grid's 1.8 um halo changes the straps, so
+the next run, which starts at the floorplan with the new grid, is judged on
+it again.
+
+OpenROAD's extraction of this routed database, with both corners loaded and
+the flow's constraints (the repair stage's first report, run on its own),
+reads setup -97.6 ps (TNS -2.25 ns) and hold -14.8 ps, against -92.1 ps
+(TNS -3.70 ns) and -33.1 ps on the sixth run's. Hold before routing cut the
+hold miss by more than half and the setup repair against the full route cut
+the total setup miss by 39%, but not the worst path: the worst endpoint is now
+``u_scheduler.direct2_seq[4]`` at -97.6 ps, then ``u_ingress.lk_smatch[23]``
+(-72.8 ps) and ``u_ingress.rsp_addr[8]`` (-67.4 ps), all of which read within
+the 30 ps margin with global-route parasitics. So for these paths the gap
+between a full global route and extraction is about 100 ps, not 34, and a
+larger flat margin at that stage would spend area on every path to reach a
+few; the paths have to be read one by one, which was not done in this session.

@@ -256,6 +256,19 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - router none after round 27 (2 h 44 min); sign-off routing 0, DRC no
        judged marker, LVS no short; repair's routing 90,952 after round 0
      - 20,795 um2 of cells, 50.7% routed utilization
+   * - Base revision, seventh run: hold and a second setup repair at the
+       global-route stage (``closure_base.rst``)
+     - 1302741
+     - 192
+     - global routing with both repairs, detailed routing; grid trial
+     - -3.9 with global-route parasitics after repair; -97.6 extracted on the
+       routed database (flow figures)
+     - -2.245 extracted (flow figure)
+     - -11.5 with global-route parasitics; -14.8 extracted (flow figures)
+     - 0, 1,802,549 um in the full route of the repaired design
+     - router 76,879 after round 0, 1 left at its round limit (3 h 26 min);
+       no repair, no sign-off
+     - 131,886 cells at global route (2,477 hold buffers added there)
    * - Final revision, global route with the trunk rule (``final_revision.rst``)
      - a79c9ed
      - 192

@@ -26,8 +26,13 @@ changes, with the other nets' wires held, counted 90,952 violations after its fi
 router's database was filled, streamed out and signed off without the repair (`make gds SFB_ECO=skip`, commit
 5983c4e): **SIGNOFF FAIL**, 20 checks passed, with routing, DRC and LVS clean, and setup -92.1 ps at SS, hold -33.1 ps,
 slew, clock slew and the VDD drop (3.04%) failing. With the pending list brought up to date, a second run on the same
-database gives **SIGNOFF OPEN**, 23 checks passed, open ir, slack, clocks, electrical and goals. The figures marked
-"sixth run" below come from those sign-off runs;
+database gives **SIGNOFF OPEN**, 23 checks passed, open ir, slack, clocks, electrical and goals. The seventh run
+(commit 1302741) repaired hold and setup again at the global-route stage against a full route of the repaired design
+(2,477 hold buffers); its routed database reads hold -14.8 ps and setup -97.6 ps with OpenROAD's extraction (flow
+figures; sixth run -33.1 and -92.1 ps), but the router stopped at its round limit with one violation at tag RAM 0's
+edge, and that database was neither repaired nor signed off. A grid trial on the sixth run's database found the cause
+of the VDD drop, and the grid for the next run (`flow/pdn.tcl`) adds M6 straps at 5.4 um over
+the RAMs and gives the RAM grid a 1.8 um halo. The figures marked "sixth run" below come from those sign-off runs;
 older figures name their run. The final revision is written as patches in `eco/`, passes its own testbench and
 coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
 on its patched unit. It has been through global routing and its repair (`runs/final_revision.rst`) and has no
@@ -97,8 +102,16 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - On the router's database the sign-off fails setup at SS by 92.1 ps (worst in the ingress, `hb_slot_index` to
   `rsp_addr`), hold by up to 33.1 ps at FF, slew at 855 pins at SS (the ingress overflow table's scan enables), and
   clock slew at 157 ps on 119 clock pins at TT (sixth run).
-- The VDD drop is 3.04% at a line RAM against 3% (VSS 2.99%), after the straps over the logic were spread to 10.8 um;
-  the grid round the line RAMs needs more straps (sixth run).
+- The VDD drop is 3.04% at a line RAM against 3% (VSS 2.99%), after the straps over the logic were spread to 10.8 um
+  (sixth run). A grid trial on that database traced the two hot spots: M5 runs of up to 5.4 um from the RAMs' M4 pins
+  to M6, and eight rail via stacks along the tag RAMs that the grid generator dropped because the RAM grid's 2.0 um
+  halo ended 0.075 um past the rails. `flow/pdn.tcl` now has M6 at 5.4 um over the RAMs and a 1.8 um halo, which cut
+  the RAMs' drop by a third and the worst cell's drop from 41.3 to 26.8 mV under an own, heavier load; no routed
+  run or sign-off has used this grid yet (`runs/closure_base.rst`, Power grid trials).
+- With hold repaired before detailed routing (seventh run), the routed design still misses setup by 97.6 ps with
+  OpenROAD's extraction, on paths (`u_scheduler.direct2_seq`, `u_ingress.lk_smatch`, `u_ingress.rsp_addr`) that
+  read within the stage's 30 ps margin with global-route parasitics; the router left one violation at tag RAM 0's
+  lower edge at its round limit (`runs/closure_base.rst`, seventh run).
 - Detailed routing of the base converges in one run, but the router peaks at 47.8 GB, so it does not fit the 48 GB
   machine without swap (up to 2.7 GB in use with nothing else running, sixth run), and it took 2 h 44 min against
   2 h 23 min in the fifth run. The slowest rounds were in the ingress's overflow table north of the south-west line
