@@ -107,6 +107,55 @@ set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Split the scan enable nets that repair_design leaves over the slew limit
+# On the seventh run's routed database, 23 nets of the scan enable tree, each
+# a BUFx24 driving 60 to 75 scan flops spread over a region, still drove
+# their loads above 320 ps after repair_design, which sized their drivers but
+# did not split them. Each such net's loads are sorted along the longer side
+# of their spread and cut into groups of at most SFB_ECO_SPLIT_FANOUT (20
+# unless set), and each group gets a BUFx12 at its centre.
+proc sfb_split_slow_nets {limit group_size} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach pin [get_pins -quiet */SE] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+    }
+    set buffers 0
+    dict for {name net} $nets {
+        set loads {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            lassign [$inst getLocation] x y
+            lappend loads [list $x $y $pin]
+        }
+        set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
+        if {$groups < 2} {
+            continue
+        }
+        set xs [lmap l $loads {lindex $l 0}]
+        set ys [lmap l $loads {lindex $l 1}]
+        set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
+        set per [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set i 0} {$i < [llength $loads]} {incr i $per} {
+            set part [lrange $loads $i [expr {$i + $per - 1}]]
+            set cx [expr {[tcl::mathop::+ {*}[lmap l $part {lindex $l 0}]] / double([llength $part]) / $dbu}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap l $part {lindex $l 1}]] / double([llength $part]) / $dbu}]
+            insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $name -load_pins [lmap l $part {lindex $l 2}] \
+                -location [list $cx $cy] -buffer_name eco_split_[incr buffers]
+        }
+    }
+    puts "ECO: [dict size $nets] scan enable nets over $limit ps split with $buffers buffers"
+}
+set split_fanout [expr {[env_var_exists_and_non_empty SFB_ECO_SPLIT_FANOUT] ? $::env(SFB_ECO_SPLIT_FANOUT) : 20}]
+sfb_split_slow_nets 320 $split_fanout
+
 # Legalize the new and resized cells alone
 # Every other cell is locked while the legalizer runs, so that its wires
 # stay valid.
