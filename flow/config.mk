@@ -105,12 +105,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # Setup gets 30 ps there for the gap between a full global route and
 # extraction (-58.5 against -92.1 ps on the sixth run). Hold gets 5 ps: the
 # global-route figure at FF read 2.6 ps worse than the routed design's.
-# On the seventh run's routed database, a full global route of its placement
-# read the three worst paths 101 to 122 ps better than extraction did, with
-# 20 to 45% more load on their nets. On a fifth of the signal nets,
-# extraction read nets of 2 to 16 fF of wire 9 to 12% above the global
-# route's estimate (3.4% over all of them), so global routing's estimate takes
-# the platform's capacitance per um on M2 to M7 times 1.10.
+# On the seventh run's routed database, the estimator's wire model (the
+# platform's figures per um of each layer) read the three worst paths 101 to
+# 122 ps better than extraction of the same wires did, with 20 to 45% more
+# load on their nets in extraction. On a fifth of the signal nets, extraction
+# read nets of 2 to 16 fF of wire 9 to 12% above the model (3.4% over all of
+# them), so global routing's estimate takes the platform's capacitance per um
+# on M2 to M7 times 1.10. On the eighth run this took the routed miss from
+# -97.6 to -51.4 ps (runs/closure_base.rst).
 export SKIP_INCREMENTAL_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL      = $(SFB_FLOW_DIR)/post_global_route.tcl
 export SFB_GRT_SETUP_MARGIN       = 10

@@ -362,9 +362,9 @@ if {![design_is_routed]} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Report after repair
-# The extraction and report take about 25 minutes on this design, and the
-# sign-off extracts the final design again, so SFB_ECO_REPORT=0 leaves them
-# out; the database is written first either way.
+# The sign-off extracts the final design again, so SFB_ECO_REPORT=0 leaves
+# the closing extraction and report out; the database is written first
+# either way.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 if {![env_var_exists_and_non_empty SFB_ECO_REPORT] || $::env(SFB_ECO_REPORT)} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
