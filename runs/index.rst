@@ -269,6 +269,22 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - router 76,879 after round 0, 1 left at its round limit (3 h 26 min);
        no repair, no sign-off
      - 131,886 cells at global route (2,477 hold buffers added there)
+   * - Base revision, eighth run: the new grid and the scaled wire load, signed
+       off without the routed repair (``closure_base.rst``)
+     - 2a35a2d, abf106e
+     - 192
+     - sign-off of the router's database (SIGNOFF FAIL on the ir pending row
+       alone; open slack, clocks, electrical, goals); repair's routing
+       stopped in round 1
+     - -51.4 at SS, +119.7 at TT, +172.9 at FF (sign-off); -16.9 with
+       global-route parasitics after repair (flow figure)
+     - -0.623 at SS (sign-off)
+     - -2.1 at SS, -8.9 at FF (sign-off)
+     - 0, 1,803,073 um in the full route of the repaired design
+     - router none after round 16 (2 h 9 min at 10 threads); sign-off
+       routing 0, DRC no judged marker, LVS no short; repair's routing 70,559
+       after round 0
+     - 21,082 um2 of cells, 51.4% routed utilization; VDD drop 2.02%
    * - Final revision, global route with the trunk rule (``final_revision.rst``)
      - a79c9ed
      - 192

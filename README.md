@@ -27,13 +27,18 @@ router's database was filled, streamed out and signed off without the repair (`m
 5983c4e): **SIGNOFF FAIL**, 20 checks passed, with routing, DRC and LVS clean, and setup -92.1 ps at SS, hold -33.1 ps,
 slew, clock slew and the VDD drop (3.04%) failing. With the pending list brought up to date, a second run on the same
 database gives **SIGNOFF OPEN**, 23 checks passed, open ir, slack, clocks, electrical and goals. The seventh run
-(commit 1302741) repaired hold and setup again at the global-route stage against a full route of the repaired design
-(2,477 hold buffers); its routed database reads hold -14.8 ps and setup -97.6 ps with OpenROAD's extraction (flow
-figures; sixth run -33.1 and -92.1 ps), but the router stopped at its round limit with one violation at tag RAM 0's
-edge, and that database was neither repaired nor signed off. A grid trial on the sixth run's database found the cause
-of the VDD drop, and the grid for the next run (`flow/pdn.tcl`) adds M6 straps at 5.4 um over
-the RAMs and gives the RAM grid a 1.8 um halo. The figures marked "sixth run" below come from those sign-off runs;
-older figures name their run. The final revision is written as patches in `eco/`, passes its own testbench and
+(commit 1302741) repaired hold and setup again at the global-route stage against a full route of the repaired design,
+but its routed design still read setup -97.6 ps with OpenROAD's extraction. On that database the estimator's wire
+model read the worst paths 101 to 122 ps better than extraction of the same wires, so global routing now estimates
+wire capacitance at 1.10 times the platform's figure (commit 2a35a2d). The eighth run (`runs/closure_base.rst`)
+rebuilt the base from the floorplan with that and the new grid (M6 at 5.4 um over the RAMs, 1.8 um RAM halo, commit
+a750b9b): detailed routing converged to no violation after round 16 in 2 h 9 min at 10 threads (peak 47.8 GB, 2.7 GB
+of swap). Its routed repair reached setup -10.8 ps, but its routing counted 70,559 violations after round 0 and was
+stopped, so the router's database was signed off without it (`make gds SFB_ECO=skip`, commit abf106e): setup -51.4 ps
+at SS on 40 endpoints, hold -8.9 ps at FF on 44, VDD drop 2.02% (passes), DRC, LVS and routing clean, with slew,
+clock slew and the goal row failing as open rows; ir failed only because its pending row was no longer needed. The
+row is gone from `signoff/pending`, and the ir check was run again alone with the new list (see the run record); the
+full sign-off was not run again with it. The figures marked "eighth run" below come from that sign-off; older figures name their run. The final revision is written as patches in `eco/`, passes its own testbench and
 coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
 on its patched unit. It has been through global routing and its repair (`runs/final_revision.rst`) and has no
 routed database: its detailed router passed 46 GB within the first third of its first round. Every failing item is
@@ -94,35 +99,27 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The repair of the routed design is not in the signed-off database. `make eco` repairs timing and slew (setup
-  -92.1 to -27.9 ps, 2,438 hold buffers, 95 slew buffers, flow figures of the sixth run), but its routing of the
-  30,927 nets that it sends to the router again, with the other 93,299 nets' wires held in place, counted 90,952
-  violations after round 0, more than a whole new route (74,884), and was stopped. The next attempt needs far fewer
-  nets routed again, or hold buffers placed where the routed design has free tracks (`runs/closure_base.rst`).
-- On the router's database the sign-off fails setup at SS by 92.1 ps (worst in the ingress, `hb_slot_index` to
-  `rsp_addr`), hold by up to 33.1 ps at FF, slew at 855 pins at SS (the ingress overflow table's scan enables), and
-  clock slew at 157 ps on 119 clock pins at TT (sixth run).
-- The VDD drop is 3.04% at a line RAM against 3% (VSS 2.99%), after the straps over the logic were spread to 10.8 um
-  (sixth run). A grid trial on that database traced the two hot spots: M5 runs of up to 5.4 um from the RAMs' M4 pins
-  to M6, and eight rail via stacks along the tag RAMs that the grid generator dropped because the RAM grid's 2.0 um
-  halo ended 0.075 um past the rails. `flow/pdn.tcl` now has M6 at 5.4 um over the RAMs and a 1.8 um halo, which cut
-  the RAMs' drop by a third and the worst cell's drop from 41.3 to 26.8 mV under an own, heavier load; no routed
-  run or sign-off has used this grid yet (`runs/closure_base.rst`, Power grid trials).
-- With hold repaired before detailed routing (seventh run), the routed design still misses setup by 97.6 ps with
-  OpenROAD's extraction, on paths (`u_scheduler.direct2_seq`, `u_ingress.lk_smatch`, `u_ingress.rsp_addr`) that
-  read within the stage's 30 ps margin with global-route parasitics; the router left one violation at tag RAM 0's
-  lower edge at its round limit (`runs/closure_base.rst`, seventh run).
-- Detailed routing of the base converges in one run, but the router peaks at 47.8 GB, so it does not fit the 48 GB
-  machine without swap (up to 2.7 GB in use with nothing else running, sixth run), and it took 2 h 44 min against
-  2 h 23 min in the fifth run. The slowest rounds were in the ingress's overflow table north of the south-west line
-  RAM and the scheduler's block north of the south line RAMs, where the clock stage's buffers take the cell area from
-  about 50% to 70 to 78% (`runs/closure_base.rst`).
-- The clock tree misses its insertion and skew targets: 437.4 to 577.8 ps and 140.3 ps at SS on the routed base
-  (sixth run), 455.8 to 576.8 ps and 121.0 ps at the clock stage for the final revision, whose port registers spread
-  59.3 ps there against the sign-off's 50 ps; the base's port registers pass, within 35.2 ps of their mean. Five tree settings were
+- The repair of the routed design is not in the signed-off database. On the eighth run `make eco` repaired slew,
+  setup (-51.4 to -10.8 ps, the rest on the decline merger's clock gate enables) and hold (434 buffers) with
+  OpenROAD's extraction and sent 11,790 nets to the router again with the other 113,145 nets' wires held, but the
+  router counted 70,559 violations after round 0 (a whole new route: 78,351) and used 7.4 GB of swap, and was stopped.
+  The held nets' pins are disconnected while the router runs; whether their wires then count as shorts against pins of
+  no net is the first thing to test (`runs/closure_base.rst`, eighth run).
+- On the router's database the sign-off fails setup at SS by 51.4 ps (40 endpoints, worst
+  `u_scheduler.direct2_seq[4]`), hold by up to 8.9 ps at FF (44 endpoints, scan hops), slew at 748 pins at SS (the
+  ingress overflow table's scan enables), and clock slew at 132.5 ps on 125 clock pins at TT (eighth run).
+- Clock slew: the misses are on the gated leaves of the ingress overflow table, whose registers are spread over up to
+  73 x 44 um under one leaf buffer (seventh run's database); the tree settings have not been changed for it.
+- Routed utilization is 51.4% against 49% within 2 points, so the own floorplan check fails (eighth run; the sixth
+  run's 50.7% passed), after the larger repair at global route.
+- Detailed routing of the base converges (16 rounds, 2 h 9 min at 10 threads, eighth run), but the router peaks at
+  47.8 GB, so it does not fit the 48 GB machine without swap (2.7 GB in use at the peak).
+- The clock tree misses its insertion and skew targets: 446.9 to 575.2 ps and 128.2 ps at SS on the routed base
+  (eighth run), 455.8 to 576.8 ps and 121.0 ps at the clock stage for the final revision, whose port registers spread
+  59.3 ps there against the sign-off's 50 ps; the base's port registers pass, within 34.1 ps of their mean (eighth run). Five tree settings were
   tried on the base (`runs/closure_base.rst`).
-- The decline merger's two clock gate enables from `fab_wr_ready` stay at -27.9 ps after the routed repair (flow
-  figure), since their clock pins see the edge early; they need a later clock at those gates or a budget change.
+- The decline merger's two clock gate enables from `fab_wr_ready` stay at -10.8 ps after the routed repair (flow
+  figure, eighth run), since their clock pins see the edge early; they need a later clock at those gates or a budget change.
 - The scan order by nearest neighbour costs 3,965 hold buffers at the clock stage, against 1 for whole clock leaves;
   a trial with a larger penalty for later capture clocks placed 2,706 for 14.9 mm more scan wire
   (`runs/closure_base.rst`).
