@@ -71,7 +71,7 @@ and ``fab_wr_*`` in the south half. The adapter channels are on the east edge,
 with ``d2d_tx_*`` in the north half and ``d2d_rx_*`` in the south half. The
 register port, ``clk``, ``rst_n`` and scan are on the south edge. The pin
 order is fixed at base RTL freeze and is the same in both revisions. The die
-is 278.64 x 185.76 um. Signals stay on M7 and below. The supply pins are the
+is 281.88 x 187.92 um. Signals stay on M7 and below. The supply pins are the
 block's M9 straps, 1.6 um wide at a 21.6 um pitch, VDD and VSS alternating,
 where your grid connects to them. M8 runs under them at the same pitch, and
 nothing of yours may route on M8 or M9 over the block except that grid.

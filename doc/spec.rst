@@ -674,6 +674,18 @@ than tall, the die height is the smallest multiple of 2.16 um (eight rows)
 whose core reaches that area. The outline and the pin order were declared
 together, and the sign-off configuration holds the die to them.
 
+That outline, 278.64 x 185.76 um, was derived from the first routed run's
+20,339 um2. Once repair at global routing, hold repair and the scan enable
+tree were in place, the eighth run's routed design had 21,082 um2 of cells,
+51.4% of that core, over the 2-point band (run record Closure of the base
+revision, eighth run). By the rule above that area needs a core of
+51,754 um2 and a die 190.08 um tall, whose 54,196 um2 is over the
+specification's 53,500 um2. The outline is therefore the largest die that
+the limit allows on the rule's grid: 187.92 um tall (87 x 2.16 um) and
+281.88 um wide, exactly 1.5 times the height. The pin order is unchanged; the
+pins and RAMs move with the edges, since their scripts place them from the
+core's edges.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -682,17 +694,19 @@ together, and the sign-off configuration holds the die to them.
      - Value
    * - RAM area, 2 x 33.25 x 46.80 + 8 x 16.72 x 42.00
      - 8,730 um2
-   * - Routed standard-cell area of the first routed run
-     - 20,339 um2
+   * - Routed standard-cell area of the eighth run
+     - 21,082 um2
    * - Core area needed at 49%
-     - 50,238 um2
+     - 51,754 um2
    * - Die width x height
-     - 278.64 x 185.76 um (51,760 um2)
+     - 281.88 x 187.92 um (52,971 um2)
    * - Core width x height
-     - 274.32 x 181.44 um (49,773 um2)
+     - 277.56 x 183.60 um (50,960 um2)
    * - Utilization, base revision
-     - 49.6% for the first run's cell area; the routed figure is in the
+     - 49.9% for the eighth run's cell area; the routed figure is in the
        README's table of targets
+   * - First outline of this rule (first routed run, 20,339 um2)
+     - 278.64 x 185.76 um (51,760 um2)
 
 Macros
 ------

@@ -35,11 +35,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIB_FILES)
 
 # Floorplan
 # The core holds 8,730 um2 of RAM and the placed standard cells at 49%. The
-# first routed run placed 20,339 um2 of cells (scan flops, tree, repair and
-# hold buffers), so the core needs 50,238 um2, rounded to a 1.5 : 1 die on the
-# 2.16 um row grid. The final drop's 8% more logic lands near 53% in it.
-export DIE_AREA  ?= 0 0 278.64 185.76
-export CORE_AREA ?= 2.16 2.16 276.48 183.6
+# eighth run's routed design has 21,082 um2 of cells (scan flops, tree,
+# repair and hold buffers), so the core would need 51,754 um2; the largest
+# 1.5 : 1 die on the 2.16 um row grid within the specification's 53,500 um2
+# is 281.88 x 187.92 um, whose core takes those cells at 49.9%. The final
+# drop's 8% more logic lands near 54% in it.
+export DIE_AREA  ?= 0 0 281.88 187.92
+export CORE_AREA ?= 2.16 2.16 279.72 185.76
 export SFB_SCAN           ?= 1
 export FOOTPRINT_TCL       = $(SFB_FLOW_DIR)/pins.tcl
 export SFB_PIN_ORDER       = $(SFB_FLOW_DIR)/pin_order.txt
@@ -80,6 +82,21 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(SFB_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(SFB_FLOW_DIR)/post_cts.tcl
 export SFB_SCAN_STITCH        = $(SFB_FLOW_DIR)/scan_stitch.tcl
+# Leaves whose registers span more than this (width plus height, um) are
+# split, each part under a copy of the leaf buffer (flow/clock_leaves.tcl);
+# 0 splits none. In trials from one placed database of the 281.88 um outline,
+# 40 um split 364 of 1,687 leaves with 365 buffers and moved the register
+# spread at SS from 155.3 to 159.7 ps; 60 um split 171 (158.3 ps). The
+# sign-off's clock slew misses were on leaves of 60 um and more.
+export SFB_CTS_LEAF_SPAN_UM   ?= 40
+# Scan enable nets that drive more loads than SFB_SCAN_EN_FANOUT over a span
+# (width plus height) of more than SFB_SCAN_EN_SPAN_UM are split after the
+# tree into groups of at most that many loads. Of the 28,168 scan enable
+# pins, 26,147 sit on nets under 40 um and 2,021 on wider ones, the overflow
+# table's among them; splitting every net of over 20 loads took 1,615
+# buffers and added delay to every scan enable path.
+export SFB_SCAN_EN_FANOUT     ?= 20
+export SFB_SCAN_EN_SPAN_UM    ?= 40
 # Scan is stitched after the tree by nearest neighbour, with a penalty of 4 um
 # for a hop onto another clock leaf and 0.1 um more for each ps by which that
 # leaf's clock comes later. The order by whole leaves made 3.6 times the hop

@@ -114,9 +114,8 @@ repair_timing_helper -hold
 # did not split them. Each such net's loads are sorted along the longer side
 # of their spread and cut into groups of at most SFB_ECO_SPLIT_FANOUT (20
 # unless set), and each group gets a BUFx12 at its centre.
+source $::env(SFB_FLOW_DIR)/split_nets.tcl
 proc sfb_split_slow_nets {limit group_size} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set nets {}
     foreach pin [get_pins -quiet */SE] {
         set slew [get_property $pin slew_max]
@@ -128,28 +127,7 @@ proc sfb_split_slow_nets {limit group_size} {
     }
     set buffers 0
     dict for {name net} $nets {
-        set loads {}
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            set inst [[sta::sta_to_db_pin $pin] getInst]
-            lassign [$inst getLocation] x y
-            lappend loads [list $x $y $pin]
-        }
-        set groups [expr {int(ceil([llength $loads] / double($group_size)))}]
-        if {$groups < 2} {
-            continue
-        }
-        set xs [lmap l $loads {lindex $l 0}]
-        set ys [lmap l $loads {lindex $l 1}]
-        set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-        set loads [lsort -integer -index [expr {$wide ? 0 : 1}] $loads]
-        set per [expr {int(ceil([llength $loads] / double($groups)))}]
-        for {set i 0} {$i < [llength $loads]} {incr i $per} {
-            set part [lrange $loads $i [expr {$i + $per - 1}]]
-            set cx [expr {[tcl::mathop::+ {*}[lmap l $part {lindex $l 0}]] / double([llength $part]) / $dbu}]
-            set cy [expr {[tcl::mathop::+ {*}[lmap l $part {lindex $l 1}]] / double([llength $part]) / $dbu}]
-            insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $name -load_pins [lmap l $part {lindex $l 2}] \
-                -location [list $cx $cy] -buffer_name eco_split_[incr buffers]
-        }
+        incr buffers [sfb_split_net $name $group_size BUFx12_ASAP7_75t_R eco_split [expr {$buffers + 1}]]
     }
     puts "ECO: [dict size $nets] scan enable nets over $limit ps split with $buffers buffers"
 }

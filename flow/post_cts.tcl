@@ -57,6 +57,14 @@ foreach ram $::sfb_ram_clock {
 }
 estimate_parasitics -placement
 
+# Split the clock leaves whose registers are spread wide (flow/clock_leaves.tcl)
+if {$::env(SFB_CTS_LEAF_SPAN_UM) > 0} {
+    source $::env(SFB_FLOW_DIR)/clock_leaves.tcl
+    sfb_split_clock_leaves $::env(SFB_CTS_LEAF_SPAN_UM)
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Stitch the scan chains by clock leaf
 # Flops under one leaf buffer share their clock arrival, so a chain that stays
 # on a leaf needs no hold buffer on its hops.
@@ -69,6 +77,52 @@ if {$::env(SFB_SCAN)} {
     # The stitched scan inputs and scan_en, which reaches every scan flop and
     # clock gate, get their buffer trees here.
     repair_design
+    estimate_parasitics -placement
+
+    # Split the wide scan enable nets
+    # repair_design sizes a scan enable net's driver but does not split it.
+    # On the seventh and eighth runs' routed databases such nets, a BUFx24
+    # driving 60 to 75 scan flops of the ingress overflow table spread over a
+    # region, held the sign-off's worst slew misses (445.3 ps at FF against
+    # 320 ps), while the placement estimate reads them well under the limit.
+    # A net of the tree whose loads span more than SFB_SCAN_EN_SPAN_UM (width
+    # plus height) and number more than SFB_SCAN_EN_FANOUT is cut into groups
+    # of at most that many (flow/split_nets.tcl).
+    source $::env(SFB_FLOW_DIR)/split_nets.tcl
+    set dbu [$block getDbUnitsPerMicron]
+    set span_bins {0 0 0 0 0 0}
+    set split_nets 0
+    set split_buffers 0
+    set scan_enable_nets {}
+    foreach pin [get_pins -quiet */SE] {
+        set net [get_nets -quiet -of_objects $pin]
+        dict set scan_enable_nets [get_full_name $net] $net
+    }
+    dict for {name net} $scan_enable_nets {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $loads] <= $::env(SFB_SCAN_EN_FANOUT)} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach pin $loads {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set bin [expr {min(5, int($span / 40))}]
+        lset span_bins $bin [expr {[lindex $span_bins $bin] + 1}]
+        if {$span <= $::env(SFB_SCAN_EN_SPAN_UM)} {
+            continue
+        }
+        incr split_nets
+        incr split_buffers [sfb_split_net $name $::env(SFB_SCAN_EN_FANOUT) BUFx12_ASAP7_75t_R scan_en_split [expr {$split_buffers + 1}]]
+    }
+    puts [format "Scan enable nets of more than %d loads by span: 0-40 um %d, 40-80 %d, 80-120 %d, 120-160 %d, 160-200 %d, 200 and over %d" \
+        $::env(SFB_SCAN_EN_FANOUT) {*}$span_bins]
+    puts "Scan enable nets over $::env(SFB_SCAN_EN_SPAN_UM) um: $split_nets split with $split_buffers buffers"
+    detailed_placement
     estimate_parasitics -placement
 }
 

@@ -42,10 +42,10 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/pins.tcl flow/pin_order.txt flow/p
                     flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl
 GLOBAL_INPUTS    :=
 PLACE_INPUTS     :=
-CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl flow/clock_leaves.tcl flow/split_nets.tcl
 GRT_INPUTS       := flow/pre_global_route.tcl flow/clock_rules.tcl flow/post_global_route.tcl
 ROUTE_INPUTS     :=
-ECO_INPUTS       := flow/eco.tcl flow/pre_global_route.tcl flow/clock_rules.tcl
+ECO_INPUTS       := flow/eco.tcl flow/split_nets.tcl flow/pre_global_route.tcl flow/clock_rules.tcl
 FINAL_INPUTS     := flow/pre_final_report.tcl
 
 .PHONY: synth floorplan place-gp place cts grt route eco fill final gds FORCE
