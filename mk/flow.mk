@@ -7,12 +7,18 @@ STAMPS      := $(FLOW_BUILD)/stamps
 FLOW_CORES  ?= 8
 # Routing takes its own thread count, so that a database saved at the clock
 # stage can be routed with more threads. Both counts are pinned in the stamps.
-ROUTE_CORES ?= 12
+# Ten routing threads are the count of the runs on record since the fifth,
+# and the router's peak memory (47.8 GB) leaves no room for more.
+ROUTE_CORES ?= 10
 # SFB_ECO=skip takes the router's database on to the fill, the final database
 # and the sign-off without the repair of the routed design, to judge the
 # routed design as it stands. The setting is in the repair stage's stamp, so
-# the next run without it repairs the design again.
-SFB_ECO ?= repair
+# a run with the other setting redoes that stage. Skip is the default: the
+# repair's routing of its changes, with the other nets' wires held, has not
+# converged on this design (70,559 violations after its first round on the
+# eighth run, in 47 GB), so a default repair would leave `make signoff`
+# without an end. SFB_ECO=repair runs it.
+SFB_ECO ?= skip
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full
 # list goes on make's command line. DFFHQx4 has no scan twin.

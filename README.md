@@ -159,7 +159,7 @@ bad floorplan, which must fail. Other targets:
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
 | `make signoff` | both revisions to GDS from a clean checkout, each with the repair stage, the full sign-off run and the own checks, and where each result is |
 | `make signoff-base`, `signoff-final` | the same for one revision |
-| `make eco` | the repair stage on the routed database: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held; with `SFB_ECO=skip` on the command line of `make eco`, `fill`, `final` or `gds`, the router's database goes on without repair, and the next run without it repairs again |
+| `make eco` | the stage after detailed routing. By default (`SFB_ECO=skip`) the router's database goes on to fill, GDS and sign-off unrepaired, because the repair's routing has not converged on this design. With `SFB_ECO=repair` on the command line of `make eco`, `fill`, `final` or `gds`, it runs the repair: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held |
 | `make final-sources`, `final-<stage>` | the final revision's sources from the frozen ones and the patches in `eco/`, and any flow stage on them in `build/final/shkhara_sfb` |
 | `make grt-trial`, `route-trial`, `route-window` | global routing of the clock-stage database with other derates or clock rule lengths, detailed routing of such a trial, and detailed routing of one window of the design with the cells outside it dropped |
 | `make mutant-proofs`, `mutant-proofs-fault` | the unit-level equivalence proofs of the three surviving mutants, and the same method on two mutants that change an output, which it must find |
