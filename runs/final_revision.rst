@@ -293,3 +293,37 @@ machine to the base's repair, and its log was lost with that machine, so these
 figures are the ones read from the log while it ran. The final revision's
 router does not fit 48 GB as the flow stands; its detailed routing has not
 finished.
+
+Placement in the 281.88 x 187.92 um outline
+-------------------------------------------
+
+With the base's outline moved to 281.88 x 187.92 um (commit 970568f), the
+final revision was synthesized and placed again in it (``make final-sources``
+and ``make final-place FLOW_CORES=4``), and both revisions' placed databases
+were timed by the stage report (``make report-timing`` and ``make
+final-report-timing`` with ``SFB_REPORT_STAGE=3_place``; SS, functional mode,
+ideal clocks, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - Design area at global placement, RAMs included (placement log)
+     - 27,638 um2
+     - 28,814 um2 (+4.3%; standard cells +6.2%)
+   * - Issue loop, worst setup slack
+     - +81.9 ps over 144 credit registers
+     - +4.8 ps over 288 credit registers
+   * - Whole design, WNS and TNS
+     - -88.2 ps, -0.58 ns
+     - -48.4 ps, -0.42 ns
+
+The final revision's loop still meets at placement in the new outline, with
+4.8 ps where the restructured patch had 36.8 ps in the 278.64 um outline;
+its worst loop endpoint is ``u_scheduler.credit_count[18][4]``. At global
+placement its standard cells take 20,084 um2 of the 42,230 um2 of core less
+RAMs (47.6%; base 18,908 um2, 44.8%), before placement repair, the tree, the
+hold buffers and the later repairs. Nothing past placement has
+been run for the final revision in this outline.

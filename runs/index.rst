@@ -285,6 +285,31 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
        routing 0, DRC no judged marker, LVS no short; repair's routing 70,559
        after round 0
      - 21,082 um2 of cells, 51.4% routed utilization; VDD drop 2.02%
+   * - Base revision, ninth run: the 281.88 x 187.92 um outline, split clock
+       leaves and scan enables, signed off without the routed repair
+       (``closure_base.rst``)
+     - 970568f, 779e9b6
+     - 192
+     - sign-off of the router's database (SIGNOFF FAIL: clocks, and goals on
+       the configuration's old outline figures; open slack, electrical)
+     - -71.4 at SS (sign-off); -29.2 with global-route parasitics after
+       repair (flow figure)
+     - -0.681 at SS (sign-off)
+     - -4.7 at SS, -8.4 at FF (sign-off)
+     - 0, 1,809,649 um in the full route of the repaired design
+     - router none after round 16 (1 h 55 min at 10 threads, 47.70 GB);
+       sign-off routing 0, DRC no judged marker, LVS no short
+     - 21,233 um2 of cells, 50.3% routed utilization
+   * - Final revision, placement in the 281.88 um outline (``final_revision.rst``)
+     - 970568f
+     - 192
+     - detailed placement
+     - -48.4 (issue loop +4.8; base -88.2, loop +81.9)
+     - -0.42 (base -0.58)
+     - not run
+     - not run
+     - not run
+     - 28,814 at global placement (base 27,638)
    * - Final revision, global route with the trunk rule (``final_revision.rst``)
      - a79c9ed
      - 192

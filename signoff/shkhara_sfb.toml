@@ -119,16 +119,17 @@ reason = "the read data is held while the acknowledge crosses, and the register 
 module = "sfb_clock_gate"
 reason = "a latch and an AND on the clock; mutants reach the gate through its enable logic, which lies outside this module"
 
-# Outline fixed at the base RTL freeze
+# Outline of the specification (281.88 x 187.92 um, the largest 1.5 : 1 die
+# on the row grid within 53,500 um2), the same in both revisions
 [[goal]]
 figure = "die_width_um"
-min = 278.63
-max = 278.65
+min = 281.87
+max = 281.89
 
 [[goal]]
 figure = "die_height_um"
-min = 185.75
-max = 185.77
+min = 187.91
+max = 187.93
 
 # Declined lines whose fab_wr beat 1 is not presented in the cycle after beat 0
 # is accepted (Shkhara-SFB interface, Fabric write channel). The bound is on the

@@ -8,7 +8,7 @@ to the fabric (`fab_wr`) ahead of any later write to that line. Writes to one li
 were accepted. The block is built in ASAP7 at 1.0 GHz as one flat level with ten SRAM macros, and a final RTL drop
 adds a latency-critical class in the same outline and pins.
 
-![Base revision after detailed routing on the 49% outline (sixth run), cells coloured by unit (red ingress, green scheduler, blue packer, orange decline merger, purple register port, grey buffers and other cells)](runs/closure_base_routed.png)
+![Base revision after detailed routing in the 281.88 x 187.92 um outline (ninth run), cells coloured by unit (red ingress, green scheduler, blue packer, orange decline merger, purple register port, grey buffers and other cells)](runs/closure_base_ninth.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings and the tests that cover them.
@@ -16,33 +16,23 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 ## Status
 
 Neither revision is signed off. The base revision's RTL is frozen (commit 8d4e1e2, with c7b0af5's one-hot retire
-select), and the die is 278.64 x 185.76 um for 49% routed utilization, with the same pin order (commit de535e6). Scan
-is stitched after the tree by nearest neighbour with a penalty for leaving a clock leaf (commit 551ded8), and the
-tree's double-spacing rule is kept on the clock trunk alone (commit a79c9ed). The sixth run (`runs/closure_base.rst`)
-rebuilt the base from synthesis on a new machine and repeated the fifth run exactly: global routing with no overflow,
-and detailed routing with no violation after round 27 (2 h 44 min at 10 threads, peak 47.8 GB). The repair of the
-routed design (`make eco`) takes setup to -27.9 ps and clears hold with OpenROAD's extraction, but its routing of the
-changes, with the other nets' wires held, counted 90,952 violations after its first round and was stopped, so the
-router's database was filled, streamed out and signed off without the repair (`make gds SFB_ECO=skip`, commit
-5983c4e): **SIGNOFF FAIL**, 20 checks passed, with routing, DRC and LVS clean, and setup -92.1 ps at SS, hold -33.1 ps,
-slew, clock slew and the VDD drop (3.04%) failing. With the pending list brought up to date, a second run on the same
-database gives **SIGNOFF OPEN**, 23 checks passed, open ir, slack, clocks, electrical and goals. The seventh run
-(commit 1302741) repaired hold and setup again at the global-route stage against a full route of the repaired design,
-but its routed design still read setup -97.6 ps with OpenROAD's extraction. On that database the estimator's wire
-model read the worst paths 101 to 122 ps better than extraction of the same wires, so global routing now estimates
-wire capacitance at 1.10 times the platform's figure (commit 2a35a2d). The eighth run (`runs/closure_base.rst`)
-rebuilt the base from the floorplan with that and the new grid (M6 at 5.4 um over the RAMs, 1.8 um RAM halo, commit
-a750b9b): detailed routing converged to no violation after round 16 in 2 h 9 min at 10 threads (peak 47.8 GB, 2.7 GB
-of swap). Its routed repair reached setup -10.8 ps, but its routing counted 70,559 violations after round 0 and was
-stopped, so the router's database was signed off without it (`make gds SFB_ECO=skip`, commit abf106e): setup -51.4 ps
-at SS on 40 endpoints, hold -8.9 ps at FF on 44, VDD drop 2.02% (passes), DRC, LVS and routing clean, with slew,
-clock slew and the goal row failing as open rows; ir failed only because its pending row was no longer needed. The
-row is gone from `signoff/pending`, and the ir check was run again alone with the new list (see the run record); the
-full sign-off was not run again with it. The figures marked "eighth run" below come from that sign-off; older figures name their run. The final revision is written as patches in `eco/`, passes its own testbench and
-coverage, and its mutant check on the restructured issue loop leaves three survivors, each proved equal to the RTL
-on its patched unit. It has been through global routing and its repair (`runs/final_revision.rst`) and has no
-routed database: its detailed router passed 46 GB within the first third of its first round. Every failing item is
-listed in `signoff/pending` and below.
+select), with the same pin order since commit de535e6. The die is 281.88 x 187.92 um (commit 970568f), the largest
+1.5 : 1 die within the specification's 53,500 um2, because the cells of the eighth run filled 51.4% of the earlier
+278.64 x 185.76 um core. The ninth run (`runs/closure_base.rst`, commits 970568f and 779e9b6) rebuilt the base from
+synthesis in that outline, with wide clock leaves split under copies of their buffer and wide scan enable nets split
+after the tree: global routing ended with no overflow and setup -29.2 ps after its repair (flow figure), and
+detailed routing with no violation after round 16, in 1 h 55 min at 10 threads (peak 47.7 GB). The repair of the
+routed design (`make eco SFB_ECO=repair`) exists, but its routing has not converged on this design, so it is off by
+default and the router's database was signed off unrepaired: **SIGNOFF FAIL**, 24 checks passed, with routing, DRC,
+LVS, IR drop and power passing; setup -71.4 ps at SS, hold -8.4 ps at FF, data slew (857 pins at SS) and clock slew
+(127.8 ps on 35 pins at TT) open on listed rows; the clk port registers now spread 88.3 ps at SS, a new failure; and
+the goal check failed on the configuration's old die width and height, which now name the new outline (run again
+alone: only its listed row open). Routed utilization is 50.3%, inside the 2-point band. The figures marked "ninth
+run" below come from that sign-off; older figures name their run. The final revision is written as patches in
+`eco/`, passes its own testbench and coverage, its mutant check on the restructured issue loop leaves three
+survivors, each proved equal to the RTL on its patched unit, and its issue loop meets at placement in the new outline
+with +4.8 ps (`runs/final_revision.rst`). It has no routed database: its detailed router passed 46 GB within the first
+third of its first round in the earlier outline. Every failing item is listed in `signoff/pending` and below.
 
 ### Base revision
 
@@ -58,21 +48,21 @@ listed in `signoff/pending` and below.
 | Cells | about 48,000 | 110,891 at flat synthesis of the frozen RTL, 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
-| Outline | 1.5 : 1, 51,000 to 53,500 um2 | 278.64 x 185.76 um (51,760 um2) | `flow/config.mk`, commit de535e6 |
-| Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.7% (20,795 um2 of cells in 41,043 um2), sixth run | floorplan check on the final database, `runs/closure_base.rst`, commit a6e29d1 |
+| Outline | 1.5 : 1, 51,000 to 53,500 um2 | 281.88 x 187.92 um (52,971 um2) | `flow/config.mk` and `doc/spec.rst` (Outline), commit 970568f |
+| Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.3% (21,233 um2 of cells in 42,230 um2), ninth run (eighth run, earlier outline: 51.4%) | floorplan check on the final database, `runs/closure_base.rst`, commit 779e9b6 |
 | Setup WNS after the clock tree, SS | 0 | 0 (flow figure after repair, flow constraints) | `runs/closure_base.rst`, commit 13cdab3 |
 | Setup and hold with global-route parasitics | 0 | setup -108.0 ps before and -6.4 ps after the repair of the global-route stage (flow figures); at SS in the functional mode -8.4 ps on 3 endpoints (the decline merger's two clock gate enables and one register-port register) and hold -15.2 ps after it | stage log and stage report, `runs/closure_base.rst` (fifth run), commit a79c9ed |
 | Global routing overflow | none, every clock rule kept | none after 3 rounds, no rule dropped, with the tree's rule on the 12 trunk nets of 40 um and more; 1,801,256 um | `runs/closure_base.rst` (fifth run), commit a79c9ed |
-| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -92.1 ps at SS (191 endpoints, TNS -3.517 ns), +105.3 ps at TT, +166.5 ps at FF, sixth run, no repair after the router (first routed run: -382.6 ps at SS) | sign-off slack check, `runs/closure_base.rst`, commits b017d38 and 5983c4e |
-| Hold WNS with extracted parasitics | 0 in both modes | -26.8 ps at SS (27 endpoints), -25.5 ps at TT (115), -33.1 ps at FF (787) in both modes, sixth run, no repair after the router | sign-off slack check, `runs/closure_base.rst`, commits b017d38 and 5983c4e |
+| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -71.4 ps at SS (45 endpoints, 0.681 ns in all, worst `u_ingress.hb_slot_index[4]` to `rsp_addr[38]`), ninth run, no repair after the router (eighth run: -51.4 ps; first routed run: -382.6 ps) | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
+| Hold WNS with extracted parasitics | 0 in both modes | -4.7 ps at SS (3 endpoints), -5.1 ps at TT (1), -8.4 ps at FF (39) in both modes, ninth run, no repair after the router | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
 | SLVT share | at most 28% | 8.38% (10,295 of 122,908 cells), sixth run | own Vt check, `runs/closure_base.rst`, commit a6e29d1 |
-| `clk` insertion delay at SS | at most 500 ps | 437.4 to 577.8 ps, mean 511.7 ps, on the routed design, sixth run | own clock check, `runs/closure_base.rst`, commit a6e29d1 |
-| `clk` skew | at most 60 ps, port registers 50 ps | 140.3 ps at SS and 100.2 ps at FF over registers and RAMs (own check); port registers within 35.2 ps of their mean at SS, 24.4 ps at TT, 19.3 ps at FF (sign-off), sixth run | own clock check and sign-off clocks check, `runs/closure_base.rst`, commit a6e29d1 |
-| Detailed routing violations | none | 0 rule violations, 0 shorts, 0 of 122,248 nets open in the sign-off's routing check, 1,540,359 um, sixth run (router: 74,884 after round 0, none after round 27) | sign-off routing check, `runs/closure_base.rst`, commits b017d38 and 5983c4e |
-| Power on the workload, SS | reported | 94.25 mW, 62.41 mW of it in the RAMs (an estimate, abstract RAM models), sixth run | sign-off power check, `runs/closure_base.rst`, commit 5983c4e |
-| Static IR drop | 3% per rail | 3.04% on VDD at a line RAM, 2.99% on VSS, with 10.8 um straps over the logic, sixth run (first routed run, 5.4 um straps everywhere: 2.33%) | sign-off IR check, `runs/closure_base.rst`, commit 5983c4e |
-| DRC, LVS | clean | no judged DRC marker in 258 rules on 107 of 532 windows; no LVS short or open, 1,030 ports labelled (the kit has no LVS deck: wiring traced to the cells' pins), sixth run | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit 5983c4e |
-| Slew and capacitance | the cells' limits | 855 pins over 320 ps at SS (1,218 at FF), worst 440.6 ps on the ingress overflow table's scan enables; capacitance within the limits; clock slew 157 ps at TT on 119 clock pins against 60 ps, sixth run, no repair after the router | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit 5983c4e |
+| `clk` insertion delay at SS | at most 500 ps | 396.1 to 554.7 ps, mean 490.5 ps, on the routed design, ninth run | own clock check, `runs/closure_base.rst`, commit 779e9b6 |
+| `clk` skew | at most 60 ps, port registers 50 ps | 158.6 ps at SS and 97.7 ps at FF over registers and RAMs (own check); port registers 88.3 ps at SS (15 of 1,081 over) and 63.7 ps at TT (sign-off), ninth run; the eighth run's port registers passed with 34.1 ps | own clock check and sign-off clocks check, `runs/closure_base.rst`, commit 779e9b6 |
+| Detailed routing violations | none | 0 rule violations, 0 shorts and no open net in the sign-off's routing check, 1,559,019 um, ninth run (router: 75,913 after round 0, none after round 16) | sign-off routing check, `runs/closure_base.rst`, commit 779e9b6 |
+| Power on the workload, SS | reported | 94.54 mW (an estimate, abstract RAM models), ninth run | sign-off power check, `runs/closure_base.rst`, commit 779e9b6 |
+| Static IR drop | 3% per rail | VDD 2.10% (13.2 mV at a clock buffer), VSS 1.93% (at line RAM 7), ninth run (eighth run: 2.02% and 1.91%) | sign-off IR check, `runs/closure_base.rst`, commits a750b9b and 779e9b6 |
+| DRC, LVS | clean | DRC 3 of 3 items and LVS 7 of 7 items pass (the kit has no LVS deck: wiring traced to the cells' pins), ninth run | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit 779e9b6 |
+| Slew and capacitance | the cells' limits | 857 pins over 320 ps at SS (1,123 at FF), worst 447.1 ps at FF on the ingress overflow table's scan enables; capacitance within the limits; clock slew 127.8 ps at TT on 35 clock pins against 60 ps (eighth run: 125 pins), ninth run, no repair after the router | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit 779e9b6 |
 
 ### Final revision
 
@@ -84,7 +74,7 @@ listed in `signoff/pending` and below.
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the restructured issue loop; survivors 6, 16 and 105 proved equal to the RTL on the patched units | sign-off mutant check, commit afaacf1; `make mutant-proofs-final`, `runs/final_revision.rst` |
 | Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
-| Issue loop at placement, SS | met with no added stage | +36.8 ps after the loop was restructured (was -101.8 ps; base +92.6 ps); whole design -21.8 ps (base -22.1 ps) | stage report, `runs/final_issue_loop.rst`, commit 845b3a1 |
+| Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
 | Global routing | no overflow, every clock rule kept | none after 3 rounds, no rule dropped (10 trunk nets keep the rule), 1,809,213 um; setup -67.9 ps before and -38.7 ps after repair (flow figures), -29.4 ps on 7 endpoints and hold -3.7 ps at SS in the stage report, worst on the decline merger's clock gate enables | stage log and stage report, `runs/final_revision.rst`, commit a79c9ed |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
@@ -99,34 +89,33 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The repair of the routed design is not in the signed-off database. On the eighth run `make eco` repaired slew,
-  setup (-51.4 to -10.8 ps, the rest on the decline merger's clock gate enables) and hold (434 buffers) with
-  OpenROAD's extraction and sent 11,790 nets to the router again with the other 113,145 nets' wires held, but the
-  router counted 70,559 violations after round 0 (a whole new route: 78,351) and used 7.4 GB of swap, and was stopped.
-  The held nets' pins are disconnected while the router runs; whether their wires then count as shorts against pins of
-  no net is the first thing to test (`runs/closure_base.rst`, eighth run).
-- On the router's database the sign-off fails setup at SS by 51.4 ps (40 endpoints, worst
-  `u_scheduler.direct2_seq[4]`), hold by up to 8.9 ps at FF (44 endpoints, scan hops), slew at 748 pins at SS (the
-  ingress overflow table's scan enables), and clock slew at 132.5 ps on 125 clock pins at TT (eighth run).
-- Clock slew: the misses are on the gated leaves of the ingress overflow table, whose registers are spread over up to
-  73 x 44 um under one leaf buffer (seventh run's database); the tree settings have not been changed for it.
-- Routed utilization is 51.4% against 49% within 2 points, so the own floorplan check fails (eighth run; the sixth
-  run's 50.7% passed), after the larger repair at global route.
-- Detailed routing of the base converges (16 rounds, 2 h 9 min at 10 threads, eighth run), but the router peaks at
-  47.8 GB, so it does not fit the 48 GB machine without swap (2.7 GB in use at the peak).
-- The clock tree misses its insertion and skew targets: 446.9 to 575.2 ps and 128.2 ps at SS on the routed base
-  (eighth run), 455.8 to 576.8 ps and 121.0 ps at the clock stage for the final revision, whose port registers spread
-  59.3 ps there against the sign-off's 50 ps; the base's port registers pass, within 34.1 ps of their mean (eighth run). Five tree settings were
-  tried on the base (`runs/closure_base.rst`).
+- The repair of the routed design is not in the signed-off database and is off by default (`SFB_ECO=skip`). On the
+  eighth run `make eco` repaired slew, setup (-51.4 to -10.8 ps) and hold (434 buffers) with OpenROAD's extraction,
+  but its routing of 11,790 nets with the other 113,145 nets' wires held counted 70,559 violations after round 0 and
+  was stopped. Probes on the kit's gcd design (run record, ninth run): plain detailed routing after the repair reroutes
+  every net; held wires whose pins stay connected crash the router when it writes its result; nets left with wires but
+  no guides leave violations that do not clear. None of these is a working repair yet (`runs/closure_base.rst`).
+- On the ninth run's router database the sign-off fails setup at SS by 71.4 ps (45 endpoints, worst in the ingress),
+  hold by up to 8.4 ps at FF (39 endpoints), slew at 857 pins at SS (overflow table scan enables: a BUFx24 driving 98
+  loads over 16.6 x 13.5 um, under the split's 40 um span limit), clock slew at 127.8 ps on 35 pins at TT (a leaf of 9
+  registers over 45.8 x 33.8 um that the one-cut split leaves wide), and the clk port-register skew at 88.3 ps at SS
+  (the decline merger's output registers clocked early in the tree of the new placement).
+- Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads, ninth run), but the router peaks at
+  47.7 GB, so it does not fit the 48 GB machine without swap. `MALLOC_ARENA_MAX=2` made no difference on a window
+  (3.38 GB either way); the cause is not known.
+- The clock tree misses its insertion and skew targets: 396.1 to 554.7 ps and 158.6 ps at SS on the routed base
+  (ninth run), 455.8 to 576.8 ps and 121.0 ps at the clock stage for the final revision in the earlier outline. Five
+  tree settings and two leaf-split limits were tried on the base (`runs/closure_base.rst`).
 - The decline merger's two clock gate enables from `fab_wr_ready` stay at -10.8 ps after the routed repair (flow
-  figure, eighth run), since their clock pins see the edge early; they need a later clock at those gates or a budget change.
+  figure, eighth run) and at -32.7 ps after the clock stage on the ninth run, since their clock pins see the edge early; they need a later clock at those gates or a budget change.
 - The scan order by nearest neighbour costs 3,965 hold buffers at the clock stage, against 1 for whole clock leaves;
   a trial with a larger penalty for later capture clocks placed 2,706 for 14.9 mm more scan wire
   (`runs/closure_base.rst`).
 - Decline-all traffic runs at 2.493 lines per flit, and beat 1 of a declined line comes late on `fab_wr` (above); the
   base RTL is frozen and a faster merger is left to a later patch.
 - Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
-- The final revision's issue loop meets at placement with +36.8 ps, short of the +50 ps aimed for; after the repair
+- The final revision's issue loop meets at placement with +4.8 ps in the new outline (+36.8 ps in the earlier one),
+  short of the +50 ps aimed for; in the earlier outline, after the repair
   of its global-route stage the design misses setup by 29.4 ps at SS on 7 endpoints, the worst on the decline
   merger's clock gates, with the scheduler's `head_entry` registers at -8.3 ps. Its detailed router passed 46 GB
   within the first third of its first round (66,236 violations at 30%, against the base's 17,690), so it does not
