@@ -993,9 +993,9 @@ its own credit pool and ready queue for each target, and it issues ahead of
 the base class, except that the base class keeps one issue in four for each
 target. The revision is built from the frozen base sources with an RTL and
 testbench patch, in the base outline and with the base pins. It adds about 8%
-more logic. Measured as in section Outline, the first routed run's cell area
-grown by 8% fills 20,339 x 1.08 / (49,773 - 8,730) = 53.5% of the outline, so
-the final revision is expected to land near 53% routed. The ID register
+more logic. Measured as in section Outline, the base's 49% grown by 8% is
+52.9%, so the floorplan check holds the final revision's routed design to 53%
+within 2 points. The ID register
 names the revision (interface document, section Registers).
 
 Every rule of the sections above holds in the final revision unless this

@@ -113,8 +113,10 @@ export SFB_CLOCK_RULE_MIN_UM = 40
 # Nets below a clock gate lose the rule too, so that it stays on the trunk from
 # the root to the gates and on the ungated registers' nets.
 export SFB_CLOCK_RULE_SCOPE ?= trunk
-# Global routing stops after 10 rounds of rip-up. Any overflow left goes to
-# the detailed router, and a run that has any is not taken on to it.
+# Global routing stops after 10 rounds of rip-up. Any overflow left stays in
+# the stage's database for its report and picture, and the detailed routing
+# stage refuses to start while the stage log's last congestion table shows any
+# (scripts/check_overflow.sh).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The stock repair after global routing is replaced by the hook, which
 # repairs slew, capacitance and setup with the first routes, routes the

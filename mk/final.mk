@@ -66,11 +66,15 @@ $(FINAL_STAGES):
 	@test -f $(FINAL_SRC)/design.json || { echo "$(FINAL_SRC)/design.json is missing: run make final-sources first"; exit 1; }
 	$(MAKE) --no-print-directory $(patsubst final-%,%,$@) $(FINAL_FLOW_ARGS)
 
+# Own checks of the final revision: its sources, its ID, and its utilization
+# target of 49% grown by the 8% of added logic (specification, Final revision)
+FINAL_CHECK_ARGS = XCHECK_DESIGN=$(FINAL_SRC)/design.json XCHECK_ID=5FB00200 SFB_UTILIZATION=0.53
+
 # Sign off the final revision: sources, flow to GDS, the sign-off command and the own checks
 signoff-final: final-sources
 	@$(MAKE) --no-print-directory final-gds
 	@$(MAKE) --no-print-directory signoff-final-run; status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks $(FINAL_FLOW_ARGS) OWN_OUT=$(FINAL_BUILD)/own; own=$$?; \
+	$(MAKE) --no-print-directory -k own-checks $(FINAL_FLOW_ARGS) $(FINAL_CHECK_ARGS) OWN_OUT=$(FINAL_BUILD)/own; own=$$?; \
 	test $$status -eq 0 -a $$own -eq 0
 
 signoff-final-run:

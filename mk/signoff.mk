@@ -6,6 +6,10 @@ SIGNOFF_JOBS    ?= 10
 # A full run renews the figures in runs/signoff.csv
 SIGNOFF_FLAGS   ?= --record
 OWN_OUT         ?= $(BUILD)/own
+# The four-state reset check reads the revision's design description and
+# expects its ID register value (Shkhara-SFB interface, Registers)
+XCHECK_DESIGN   ?= design.json
+XCHECK_ID       ?= 5FB00100
 
 .PHONY: signoff signoff-base signoff-run own-checks scan-shift scan-shift-fault xcheck xcheck-fault
 
@@ -58,12 +62,12 @@ scan-shift-fault:
 
 # Four-state reset check of the RTL
 xcheck:
-	scripts/xcheck_reset.sh --out $(OWN_OUT)/xcheck
+	scripts/xcheck_reset.sh --design $(XCHECK_DESIGN) --id $(XCHECK_ID) --out $(OWN_OUT)/xcheck
 
 # Show that the reset check fails when a control output stays unknown
 xcheck-fault:
 	@mkdir -p $(OWN_OUT)
-	@if scripts/xcheck_reset.sh --out $(OWN_OUT)/xcheck_fault --define XCHECK_BREAK > $(OWN_OUT)/xcheck_fault.log 2>&1; then \
+	@if scripts/xcheck_reset.sh --design $(XCHECK_DESIGN) --id $(XCHECK_ID) --out $(OWN_OUT)/xcheck_fault --define XCHECK_BREAK > $(OWN_OUT)/xcheck_fault.log 2>&1; then \
 		echo "The reset check passed a design with an unknown output"; exit 1; fi
 	@grep -q "bench reported failures" $(OWN_OUT)/xcheck_fault.log || \
 		{ echo "The reset check failed for another reason:"; tail -5 $(OWN_OUT)/xcheck_fault.log; exit 1; }

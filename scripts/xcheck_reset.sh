@@ -3,7 +3,7 @@
 set -u
 
 usage() {
-    echo "usage: $0 [--out DIR] [--design FILE] [--define NAME]..." >&2
+    echo "usage: $0 --id HEX [--out DIR] [--design FILE] [--define NAME]..." >&2
     exit 2
 }
 
@@ -16,15 +16,19 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out="$root/build/xcheck"
 design="$root/design.json"
 defines=()
+expected_id=""
 
 while [ $# -gt 0 ]; do
     case "$1" in
         --out) [ $# -ge 2 ] || usage; out=$(realpath -m "$2"); shift 2 ;;
         --design) [ $# -ge 2 ] || usage; design=$(realpath -m "$2"); shift 2 ;;
         --define) [ $# -ge 2 ] || usage; defines+=("-D$2"); shift 2 ;;
+        --id) [ $# -ge 2 ] || usage; expected_id=$2; shift 2 ;;
         *) usage ;;
     esac
 done
+
+[[ "$expected_id" =~ ^[0-9A-Fa-f]{8}$ ]] || usage
 
 # Check the tools
 for tool in iverilog vvp jq timeout; do
@@ -60,8 +64,8 @@ if ! iverilog -g2012 -o "$out/xcheck.vvp" -s sfb_xcheck_tb "${defines[@]}" \
 fi
 
 # Simulate
-echo "xcheck: simulating"
-timeout 600 vvp -n "$out/xcheck.vvp" 2>&1 | tee "$out/sim.log"
+echo "xcheck: simulating $design, expecting ID $expected_id"
+timeout 600 vvp -n "$out/xcheck.vvp" "+expected_id=$expected_id" 2>&1 | tee "$out/sim.log"
 status=${PIPESTATUS[0]}
 [ "$status" -eq 0 ] || fail "simulator exited with $status"
 

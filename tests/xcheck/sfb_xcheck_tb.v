@@ -18,6 +18,7 @@ module sfb_xcheck_tb;
     reg  [31:0]  reg_wdata = 32'd0;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
+    reg  [31:0]  expected_id;
     wire         fab_req_ready;
     wire         fab_wr_valid;
     wire [41:0]  fab_wr_addr;
@@ -113,6 +114,13 @@ module sfb_xcheck_tb;
     end
 
     initial begin
+        // Take the revision's ID from the command line
+        if (!$value$plusargs("expected_id=%h", expected_id)) begin
+            $display("xcheck: no +expected_id given");
+            $display("XCHECK FAIL");
+            $finish;
+        end
+
         $display("xcheck: holding both resets for %0d clk cycles", RESET_CYCLES);
         repeat (RESET_CYCLES) @(posedge clk);
 
@@ -137,9 +145,9 @@ module sfb_xcheck_tb;
         if (reg_ack !== 1'b1) begin
             failures = failures + 1;
             $display("xcheck: reg_ack did not rise within %0d cycles", ACCESS_CYCLES);
-        end else if (reg_rdata !== 32'h5FB00100) begin
+        end else if (reg_rdata !== expected_id) begin
             failures = failures + 1;
-            $display("xcheck: ID read %h", reg_rdata);
+            $display("xcheck: ID read %h, expected %h", reg_rdata, expected_id);
         end
         @(negedge reg_clk);
         reg_req = 1'b0;
