@@ -23,16 +23,16 @@ The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 3,439 or
 chain may invert its data, because the kit's scan flops have an inverted
 output only.
 
-``clk`` reaches the 1,081 registers on port paths at a mean of 479.7 ps after
-its pin at SS, and none lies farther than 35.2 ps from that mean at SS, 24.4
-ps at TT and 19.3 ps at FF (the farthest, u_ingress.in_data[81], at 444.5 ps
-at SS), with extracted parasitics on the base revision's routed design
-(sign-off clocks check, run record Closure of the base revision on the 49%
-outline, sixth run, whose routed design was not repaired). The mean is 352.5
-ps at TT and 280.7 ps at FF. ``reg_clk`` reaches its 59 port registers at a
-mean of 172.2 ps at SS, none farther than 11.3 ps from it. The port budgets below count from the
-block's pins, and the block's own timing already allows for that insertion,
-so you need not add it.
+``clk`` reaches the 1,081 registers on port paths at a mean of 459.7 ps after
+its pin at SS. At SS 15 of them lie farther than 50 ps from that mean, the
+farthest (u_decline.out_data[116], at 371.3 ps) 88.3 ps from it, and at TT one
+lies 63.7 ps from its mean. These figures come from the sign-off clocks check
+with extracted parasitics on the ninth run's routed design, which is the
+database delivered, before any repair of the routed design (run record Closure
+of the base revision, ninth run). ``reg_clk`` reaches its 59 port registers
+within 50 ps of their mean at every corner in the same check. The port budgets
+below count from the block's pins, and the block's own timing already allows
+for that insertion, so you need not add it.
 
 
 Resets
@@ -129,10 +129,9 @@ the RAM models are abstract.
      - 10 mW
    * - Line RAMs, 8 x 3 mW (estimate)
      - 24 mW
-   * - Standard cells, workload activity
-     - not measured yet
-   * - Total
-     - not measured yet
+   * - Whole block on the workload run's activity, with the RAMs as their
+       abstract models give them (sign-off power check, ninth run)
+     - 94.5 mW
 
 Static IR drop stays within 3% on each rail, measured from the block's M9
 supply pins. The drop in your grid up to those pins adds to it and must fit in

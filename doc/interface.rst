@@ -229,20 +229,23 @@ carries the address, target, class and bytes 0 to 31. The next accepted beat
 carries bytes 32 to 63 and completes the line whatever its ``fab_req_last``.
 The source should set ``fab_req_last`` to 1 on it. A beat with
 ``fab_req_last`` at 1 where a first beat is expected is accepted and dropped,
-and counted in DROPPED_BEATS. ``fab_req_ready`` can fall between the two beats
-of a line.
+and counted in DROPPED_BEATS. While a second beat is expected,
+``fab_req_ready`` is 1 unless the core is in reset. A beat that has not been
+accepted may be changed or withdrawn.
 
 ``fab_req_ready`` comes from a register and does not depend on
 ``fab_req_valid``. The second beat of a line is accepted in every cycle in
 which the core is running. Where a first beat is expected, ``fab_req_ready``
 is low:
 
-* while the core is in reset, and in the first cycle after release,
+* while the core is in reset, and in the release cycle and the next cycle
+  (it can rise in the cycle after that),
 * while no tracker entry is free,
 * while the next sequence number is 2,048 or more ahead of the oldest live
   line's,
-* while the line's tag set and the overflow table are both full, or the tag
-  write queue is full,
+* while a line in its lookup has found its tag set and the overflow table
+  both full (that line has been accepted and waits for a way or slot), or the
+  tag write queue is full,
 * for one cycle after a tag header read has waited three cycles.
 
 Because it is computed a cycle ahead, it can stay low for one cycle after such
@@ -266,9 +269,8 @@ Transmit channel
 
 A flit is eight beats sent in order, with ``d2d_tx_start`` at 1 on beat 0
 only. Once ``d2d_tx_valid`` is 1, it stays 1 with the data stable until the
-beat is accepted. Within a flit the next beat follows at once after an
-accepted beat, except that after a cycle with ``d2d_tx_ready`` at 0 it can
-come one cycle late. Between flits ``d2d_tx_valid`` can be low for any number
+beat is accepted. Within a flit each beat is valid in the cycle after the
+previous beat is accepted. Between flits ``d2d_tx_valid`` can be low for any number
 of cycles.
 
 Beat 0 holds three 64-bit line headers. Line slot k (0, 1 or 2) is bits
@@ -306,8 +308,8 @@ oldest issue first.
      -
 
 Beats 1 to 6 carry the lines. Slot k takes beat 1+2k (bytes 0 to 31) and beat
-2+2k (bytes 32 to 63), with byte 0 in bits 7:0. An empty slot's beats are
-zero, and beat 7 is zero. The reissue bit is 0 on the first send of a line,
+2+2k (bytes 32 to 63), with byte 0 in bits 7:0. An empty slot's 64-bit header
+field and its beats are zero, and beat 7 is zero. The reissue bit is 0 on the first send of a line,
 including a line released behind an older write and a line sent from the line
 RAMs after eviction from the fresh-line store.
 
@@ -547,14 +549,16 @@ at ``fab_req`` (c0) to the cycle in which the flit beat carrying its header is
 on ``d2d_tx_data`` with ``d2d_tx_valid``. It must be at most 7 cycles, and the
 design gives 6, for a line of either class when all of these hold:
 
-#. The bridge has been started, and ``d2d_tx_ready`` is 1 from c0 until the
-   line's header has been sent.
+#. The bridge has been started, ``d2d_tx_ready`` is 1 from c0 until the
+   line's header has been sent, and the line's second beat is accepted in c1.
 #. In c0 the pool of the line's class on its target has at least one credit.
    In the base revision every line uses the base pool.
 #. Every other line in the bridge waits for a credit. Such a line is ready or
    retried, the pool of its own class on its own target has a count of 0 in
    c0, and no return to that pool reaches ``d2d_rx`` from c0 to c3. A line
-   that waits behind an older write to its address counts as waiting too.
+   that waits behind an older write to its address counts as waiting too. A
+   line counts as in the bridge until 7 cycles after its acknowledge reaches
+   ``d2d_rx`` or the last ``fab_wr`` beat of its decline is accepted.
 
 A return that reaches the pin in c4 or later is too late to affect the line,
 so a testbench can release held returns once c3 has passed. Lines waiting for
@@ -589,8 +593,9 @@ Where requests meet
        reissues or its decline.
    * - Writes to different lines
      - The order in which different lines are sent is free. Lines in one tag
-       set are independent, except that a full set with a full overflow table
-       holds ``fab_req_ready`` low.
+       set are independent, except that a line whose lookup finds its set and
+       the overflow table both full holds ``fab_req_ready`` low until a way or
+       slot frees.
    * - Reissues
      - Retried lines are reissued oldest first by acceptance order, among the
        lines retried when the retry selection ends its sweep. A chosen line
@@ -732,8 +737,9 @@ the release, and it is served once the register-port reset has released.
        front end is untouched. In the final revision this holds for lines of
        both classes and for both pools, and returns of either class are
        discarded until START.
-   * - ``fab_req`` beat in the first cycle after core release
-     - Not accepted. ``fab_req_ready`` can rise in the second cycle.
+   * - ``fab_req`` beat in the first cycles after core release
+     - Not accepted. ``fab_req_ready`` is 0 in the release cycle and in the
+       next cycle, and can rise in the cycle after that.
    * - ``d2d_rx`` beat in the first cycle after core release
      - Discarded and not counted, as are all beats until QUIET_DONE.
    * - Register access during a core reset
