@@ -1,9 +1,9 @@
 # Continuous integration
 
 CI_BUILD := $(BUILD)/ci
-CI_STEPS := ci-signoff ci-final place-gp early check-floorplan ci-floorplan-fault
+CI_STEPS := ci-signoff ci-final place-gp early check-floorplan ci-floorplan-fault ci-overflow-check
 
-.PHONY: ci ci-steps ci-signoff ci-final ci-floorplan-fault
+.PHONY: ci ci-steps ci-signoff ci-final ci-floorplan-fault ci-overflow-check
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -36,3 +36,14 @@ ci-floorplan-fault:
 	@grep -E "FAIL|line RAM 1|fab_wr_valid|fab_wr_ready" $(CI_BUILD)/floorplan_fault.log
 	@grep -q "FAIL macros" $(CI_BUILD)/floorplan_fault.log && grep -q "FAIL pins" $(CI_BUILD)/floorplan_fault.log && \
 		grep -q "FAIL layers" $(CI_BUILD)/floorplan_fault.log
+
+# Show that the overflow check passes a clear global route and fails on
+# overflow in its table or on a congestion report
+OVERFLOW_CASES := tests/cases/overflow
+ci-overflow-check:
+	scripts/check_overflow.sh $(OVERFLOW_CASES)/clear.log $(OVERFLOW_CASES)/none.rpt
+	@if scripts/check_overflow.sh $(OVERFLOW_CASES)/left.log; then \
+		echo "The overflow check passed a route with overflow"; exit 1; fi
+	@if scripts/check_overflow.sh $(OVERFLOW_CASES)/clear.log $(OVERFLOW_CASES)/report.rpt; then \
+		echo "The overflow check passed a route with a congestion report"; exit 1; fi
+	@echo "The overflow check failed on both bad cases, as it must"

@@ -116,12 +116,13 @@ $(FLOW_RESULT)/4_cts.odb: $(STAMPS)/cts.sum $(FLOW_RESULT)/3_place.odb
 grt: $(FLOW_RESULT)/5_1_grt.odb
 $(FLOW_RESULT)/5_1_grt.odb: $(STAMPS)/grt.sum $(FLOW_RESULT)/4_cts.odb
 	@echo "Routing globally"
+	rm -f $(FLOW_BUILD)/reports/congestion_post_repair.rpt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_1_grt
 
 # The router's result is kept apart from the repaired one
 route: $(FLOW_RESULT)/5_2_route_drt.odb
 $(FLOW_RESULT)/5_2_route_drt.odb: $(STAMPS)/route.sum $(FLOW_RESULT)/5_1_grt.odb
-	scripts/check_overflow.sh $(FLOW_BUILD)/logs/5_1_grt.log
+	scripts/check_overflow.sh $(FLOW_BUILD)/logs/5_1_grt.log $(FLOW_BUILD)/reports/congestion_post_repair.rpt
 	@echo "Routing in detail"
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route
 	mv $(FLOW_RESULT)/5_2_route.odb $@

@@ -2,8 +2,9 @@
 # Global routing overflow check
 set -u
 
-[ $# -eq 1 ] || { echo "usage: $0 GLOBAL_ROUTE_LOG" >&2; exit 2; }
+[ $# -ge 1 ] || { echo "usage: $0 GLOBAL_ROUTE_LOG [CONGESTION_REPORT]..." >&2; exit 2; }
 log=$1
+shift
 [ -f "$log" ] || { echo "overflow: FAIL ($log not found)"; exit 1; }
 
 # Read the Total row of every congestion table in the log
@@ -22,4 +23,13 @@ if [ "$last" -ne 0 ]; then
     echo "overflow: FAIL (global routing left $last overflow, so detailed routing is not started)"
     exit 1
 fi
+# Read the congestion reports of incremental routes, which print no table
+# The router writes such a report only when it leaves overflow.
+for report in "$@"; do
+    if [ -s "$report" ]; then
+        echo "overflow: FAIL ($report lists $(grep -c . "$report") lines of congestion)"
+        exit 1
+    fi
+    echo "overflow: no congestion report at $report"
+done
 echo "overflow: PASS"
