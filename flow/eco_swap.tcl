@@ -1,0 +1,202 @@
+# Routed design repair by threshold-voltage swaps
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(SFB_FLOW_DIR)/pre_global_route.tcl
+set block [ord::get_db_block]
+
+# Extract the routed wires and load them at both corners
+# A swap changes no wire, so these parasitics stay exact for every step below.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route_drt.spef
+write_spef $spef
+proc load_parasitics {} {
+    global spef
+    if {[sta::multi_scene]} {
+        foreach scene [sta::scenes] {
+            read_spef -corner [$scene name] $spef
+        }
+    } else {
+        read_spef $spef
+    }
+}
+load_parasitics
+
+proc swap_report {when} {
+    puts "Timing $when, extracted parasitics"
+    report_tns -digits 1
+    report_wns -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+swap_report "before the swaps"
+
+# Note every cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Compare masters by size, pin shapes and obstructions on routing and cut layers
+# The kit's threshold-voltage flavours differ only in their implant layers, so
+# a swap between them keeps every wire and via of the routed design.
+set footprints {}
+proc master_footprint {master} {
+    set key [list [$master getWidth] [$master getHeight]]
+    foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+        lappend key [$mterm getName]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+                    lappend key [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend key [list obs [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $key
+}
+proc same_footprint {old new} {
+    global footprints
+    if {$old eq $new} {
+        return 1
+    }
+    if {![dict exists $footprints "$old $new"]} {
+        set db [ord::get_db]
+        set new_master [$db findMaster $new]
+        if {$new_master eq "NULL"} {
+            return 0
+        }
+        dict set footprints "$old $new" [expr {[master_footprint [$db findMaster $old]] eq [master_footprint $new_master]}]
+    }
+    return [dict get $footprints "$old $new"]
+}
+
+# Swap cells on failing paths to other flavours
+# Each cell on the data path of a failing endpoint is moved one flavour
+# faster for setup or one slower for hold. A swap is kept when it raises the
+# endpoint's slack and the other check's worst slack on the cell's outputs
+# stays at or above 0, or does not fall where it was already below 0.
+# The resizer's own repair is not used: its setup repair swaps pins and its
+# hold repair adds buffers, and both change nets.
+proc other_flavour {name direction} {
+    if {$direction eq "max"} {
+        set steps {_R _L _L _SL}
+    } else {
+        set steps {_SL _L _L _R}
+    }
+    foreach {from to} $steps {
+        if {[string match "*$from" $name]} {
+            return "[string range $name 0 end-[string length $from]]$to"
+        }
+    }
+    return ""
+}
+proc worst_through {inst direction} {
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_$direction]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+proc swap_paths {direction} {
+    set other [expr {$direction eq "max" ? "min" : "max"}]
+    set kept 0
+    set tries 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        # Note the paths first, since a swap frees the path objects
+        set paths {}
+        foreach end [find_timing_paths -path_delay $direction -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+            set cells {}
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell ne "" && [get_property $pin direction] eq "output"} {
+                    lappend cells [get_full_name $cell]
+                }
+            }
+            lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
+        }
+        set pass_kept 0
+        foreach path $paths {
+            lassign $path end_name cells
+            set end_pin [get_pins -quiet $end_name]
+            if {$end_pin eq ""} {
+                set end_pin [get_ports $end_name]
+            }
+            foreach inst_name $cells {
+                set cell [get_cells $inst_name]
+                set master [get_property $cell ref_name]
+                set flavour [other_flavour $master $direction]
+                if {$flavour eq "" || [get_lib_cells -quiet */$flavour] eq "" || ![same_footprint $master $flavour]} {
+                    continue
+                }
+                set slack_before [get_property $end_pin slack_$direction]
+                set floor [expr {min(0.0, [worst_through $cell $other])}]
+                incr tries
+                replace_cell $inst_name $flavour
+                set slack_after [get_property $end_pin slack_$direction]
+                if {$slack_after > $slack_before && [worst_through $cell $other] >= $floor} {
+                    incr pass_kept
+                } else {
+                    replace_cell $inst_name $master
+                }
+            }
+        }
+        incr kept $pass_kept
+        puts "Swaps for $direction paths, pass $pass: [llength $paths] failing endpoints, $pass_kept cells swapped"
+        if {$pass_kept == 0} {
+            break
+        }
+    }
+    puts "Swaps for $direction paths: $kept kept of $tries tried"
+}
+
+# Mend setup first, then hold
+swap_paths max
+swap_report "after the setup swaps"
+swap_paths min
+
+# Check that no cell moved, appeared or left, and that every swap kept its footprint
+set swapped 0
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed "$name added"
+        continue
+    }
+    lassign [dict get $before $name] master location
+    set master_now [[$inst getMaster] getName]
+    if {$location ne [$inst getLocation]} {
+        lappend changed "$name moved"
+    } elseif {![same_footprint $master $master_now]} {
+        lappend changed "$name $master to $master_now"
+    } elseif {$master ne $master_now} {
+        incr swapped
+    }
+}
+if {[llength $before] / 2 != [llength [$block getInsts]]} {
+    lappend changed "cell count [expr {[llength $before] / 2}] to [llength [$block getInsts]]"
+}
+if {[llength $changed] > 0} {
+    puts "Changes that would need new wires: [llength $changed], the first: [lrange $changed 0 9]"
+    error "the swap repair changed more than masters of one footprint"
+}
+puts "Swaps: $swapped cells changed master, no cell moved or added"
+
+load_parasitics
+swap_report "after the swaps"
+report_check_types -max_slew -max_capacitance -violators
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
