@@ -954,7 +954,9 @@ module sfb_tb;
         fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_prev_rdata, reg_rdata));
       end
     end
-    reg_prev_ack = reg_ack;
+    // Forget the acknowledge in reset, because reset clears it on the third edge and the pin can
+    // rise just after that edge with reg_req still high
+    reg_prev_ack = reg_rst_n ? reg_ack : 1'b0;
     reg_prev_req = reg_req;
     reg_prev_rdata = reg_rdata;
   end
@@ -1002,6 +1004,92 @@ module sfb_tb;
     reg_read_word(addr, value);
     if (value !== expected) begin
       fail($sformatf("%s (register %h) reads %h, expected %h", name, addr, value, expected));
+    end
+  endtask
+
+  // Acknowledged read data, sampled in mid-cycle while a read is cut by reg_rst_n
+  bit reg_sampling = 1'b0;
+  logic [31:0] reg_sampled_data[$];
+  bit reg_sampled_in_reset[$];
+  int reg_sampled_acks = 0;
+  int reg_sampled_acks_in_reset = 0;
+  bit reg_sampled_prev_ack = 1'b0;
+
+  always @(negedge reg_clk) begin
+    if (reg_sampling && reg_ack) begin
+      reg_sampled_data.push_back(reg_rdata);
+      reg_sampled_in_reset.push_back(!reg_rst_n);
+      if (!reg_sampled_prev_ack) begin
+        reg_sampled_acks++;
+        if (!reg_rst_n) begin
+          reg_sampled_acks_in_reset++;
+        end
+      end
+    end
+    reg_sampled_prev_ack = reg_ack;
+  end
+
+  // Hold a read while reg_rst_n falls fall_ns after the request and stays low for three reg_clk
+  // cycles, then keep the request until the read is served again after release
+  task automatic reg_read_across_reset(input logic [7:0] addr, input real fall_ns);
+    int waited;
+    reg_sampled_data = {};
+    reg_sampled_in_reset = {};
+    reg_sampled_acks = 0;
+    reg_sampled_acks_in_reset = 0;
+    @(posedge reg_clk);
+    reg_write <= 1'b0;
+    reg_addr <= addr;
+    reg_req <= 1'b1;
+    reg_sampling = 1'b1;
+    #(fall_ns);
+    reg_rst_n = 1'b0;
+    #30.0;
+    if (reg_ack) begin
+      fail("reg_ack still high when reg_rst_n rises, three reg_clk edges into the reset");
+    end
+    reg_rst_n = 1'b1;
+
+    // Wait for the read after release
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 400);
+    if (!reg_ack) begin
+      fail($sformatf("no acknowledge for register %h held across reg_rst_n", addr));
+    end
+    @(posedge reg_clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < 400);
+    reg_sampling = 1'b0;
+  endtask
+
+  // Check every sampled acknowledge of a cut read against the bounds of the register's value
+  function automatic void check_cut_read(string name, real fall_ns, logic [31:0] low, logic [31:0] high);
+    foreach (reg_sampled_data[i]) begin
+      if (reg_sampled_data[i] < low || reg_sampled_data[i] > high) begin
+        fail($sformatf("%s read with reg_rst_n falling %0.2f ns after the request gives %h with reg_ack high%s, expected %s%h",
+                       name, fall_ns, reg_sampled_data[i], reg_sampled_in_reset[i] ? " and reg_rst_n low" : "",
+                       low == high ? "" : $sformatf("%h to ", low), high));
+        break;
+      end
+    end
+    $display("[%0d] %s, reg_rst_n %0.2f ns after the request: %0d acknowledges (%0d with reg_rst_n low), last read %h",
+             cycle, name, fall_ns, reg_sampled_acks, reg_sampled_acks_in_reset,
+             reg_sampled_data.size() > 0 ? reg_sampled_data[$] : 32'd0);
+  endfunction
+
+  // Write a register and check that the acknowledge shows the last read's data
+  task automatic reg_write_echo(input logic [7:0] addr, input logic [31:0] data, input logic [31:0] last_read);
+    logic [31:0] value;
+    reg_access(1'b1, addr, data, value);
+    if (value !== last_read) begin
+      fail($sformatf("write of register %h acknowledged with %h, last read %h", addr, value, last_read));
     end
   endtask
 
@@ -2302,10 +2390,16 @@ module sfb_tb;
   endtask
 
   // Register-port reset alone in mid-traffic, with a write held on the port and with a read in
-  // flight and in test mode, then a core reset during an acknowledged read and swept across a read.
+  // flight and in test mode, and swept across held reads that the core has taken. Then a core
+  // reset during an acknowledged read and swept across a read.
   task automatic test_reset_reg();
     logic [31:0] value;
     logic [31:0] expected_count;
+    logic [31:0] params_value;
+    logic [31:0] accepted_before;
+    logic [31:0] last_read;
+    real fall_ns;
+    int acks_in_reset;
     for (int t = 0; t < 16; t++) begin
       limit_plan[t] = 32;
     end
@@ -2385,6 +2479,47 @@ module sfb_tb;
     #3.1;
     reg_rst_n = 1'b1;
     reg_expect(REG_ID, BLOCK_ID, "ID after the test-mode reset");
+
+    // Cut held reads with reg_rst_n falling 10 to 39 ns after the request, moving the clk phase by
+    // 0.35 ns each step. The core can take and acknowledge a read before the reset reaches it, so
+    // reg_ack can rise before the front end takes its reset.
+    $display("[%0d] reg_rst_n across held reads, %0d lines live", cycle, model.live);
+    params_value = {8'd0, 8'(overflow_slots), 7'd0, 9'(entries)};
+    acks_in_reset = 0;
+    for (int step = 0; step < 13; step++) begin
+      fall_ns = 10.3 + 2.35 * step;
+      reg_read_across_reset(REG_PARAMS, fall_ns);
+      check_cut_read("PARAMS", fall_ns, params_value, params_value);
+      acks_in_reset += reg_sampled_acks_in_reset;
+      reg_write_echo(REG_RETRY_LIMIT, 32'd3, params_value);
+    end
+    if (acks_in_reset == 0) begin
+      fail("no PARAMS read was acknowledged while reg_rst_n was low, so the sweep missed the window");
+    end
+
+    // Repeat inside that window for LINES_ACCEPTED while lines are being accepted
+    for (int step = 5; step < 11; step++) begin
+      for (int i = 0; i < 20; i++) begin
+        void'(push_line(random_addr(), 4'(random_below(16))));
+      end
+      fall_ns = 10.3 + 2.35 * step;
+      accepted_before = 32'(model.count[COUNT_ACCEPTED]);
+      reg_read_across_reset(REG_COUNTERS, fall_ns);
+      check_cut_read("LINES_ACCEPTED", fall_ns, accepted_before, 32'(model.count[COUNT_ACCEPTED]));
+      acks_in_reset += reg_sampled_acks_in_reset;
+      last_read = reg_sampled_data.size() > 0 ? reg_sampled_data[$] : 32'd0;
+    end
+
+    // Reset the idle port between a read and a write
+    @(posedge reg_clk);
+    #1.7;
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #2.3;
+    reg_rst_n = 1'b1;
+    reg_write_echo(REG_RETRY_LIMIT, 32'd3, last_read);
+    $display("[%0d] %0d cut reads acknowledged while reg_rst_n was low, write after an idle reset shows %h",
+             cycle, acks_in_reset, last_read);
     wait_drained(30000);
     check_status_live();
     check_counters();

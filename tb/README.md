@@ -27,7 +27,7 @@ and the sign-off command builds and runs them all:
 | `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter |
 | `regs` | register reset values, fields, counters and the handshake |
 | `reset_core` | a core reset alone in mid-traffic |
-| `reset_reg` | a register-port reset alone in mid-traffic |
+| `reset_reg` | a register-port reset alone in mid-traffic, and across held reads of PARAMS and LINES_ACCEPTED after the core has taken them, with the pin's fall swept over the access: every acknowledged read carries the register's value, and a later write's acknowledge the last read |
 | `random` | mixed answers, small credit limits and backpressure on every port |
 | `protocol` | the counterexamples of the protocol models, driven at the pins |
 | `hotline` | one line written far more often than once a round trip |
