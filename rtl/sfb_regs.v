@@ -138,8 +138,8 @@ module sfb_regs #(
     );
 
     // Core-side handshake
-    // These flops and the read hold register sit on the register-port reset
-    // so that a core reset cannot cut short an access the core has already taken.
+    // These flops sit on the register-port reset so that a core reset cannot
+    // cut short an access the core has already taken.
     wire        access_take;
     wire        access_done;
     wire        access_clk;
@@ -177,19 +177,19 @@ module sfb_regs #(
     end
 
     // Hold read data
+    // Leave the read hold register without reset. Either reset acts in clk
+    // about three cycles after its pin, while the reg_clk front end can still
+    // take the read data on a later edge and would return a cleared value
+    // with a valid acknowledge.
     sfb_clock_gate u_hold_gate (
         .clk        (clk),
-        .enable     ((access_done & ~access_write) | reg_rst_core),
+        .enable     (access_done & ~access_write),
         .test_enable(scan_en),
         .gated_clk  (hold_clk)
     );
 
     always @(posedge hold_clk) begin
-        if (reg_rst_core) begin
-            read_hold <= 32'd0;
-        end else begin
-            read_hold <= read_value;
-        end
+        read_hold <= read_value;
     end
 
     // Decode writes
