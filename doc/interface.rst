@@ -370,7 +370,8 @@ An access is a four-phase handshake on ``reg_clk``:
    ``reg_req``. They must stay stable while ``reg_req`` is 1.
 #. The bridge performs the access in the core and raises ``reg_ack``. For a
    read, ``reg_rdata`` is valid while ``reg_ack`` is 1. For a write it shows
-   the data of the last read.
+   the data of the last read, which neither reset clears. Until the first
+   read after power-up it is undefined.
 #. You lower ``reg_req``.
 #. The bridge lowers ``reg_ack``, and you can start the next access.
 
@@ -755,6 +756,11 @@ the release, and it is served once the register-port reset has released.
        old value or the written one. Read it back after release and write it
        again if needed. A write of START or a counter clear behaves the same
        way.
+   * - Register read in progress when ``reg_rst_n`` falls
+     - If the core took the read before the reset reached it, ``reg_ack`` can
+       still rise before the front end takes its reset, and ``reg_rdata`` then
+       holds the register's value. Otherwise ``reg_ack`` stays 0. A request
+       held through the release is served again after it.
    * - Register access in the first ``reg_clk`` cycle after release
      - Served. A request held through the release is served too.
 

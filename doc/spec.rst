@@ -562,9 +562,10 @@ Each clock domain has an active-low reset pin, ``rst_n`` for the core and
 ``reg_rst_n`` for the register port. Each pin passes through a two-flop
 synchronizer in its clock domain, and the logic behind it is reset
 synchronously, because the kit's scan flops have no reset pin. ``reg_rst_n``
-is also synchronized into ``clk`` for the core-side handshake flops and the
-read-data register. With ``test_mode`` at 1 the raw pins drive the
-synchronized resets, so that scan controls them. Each pin must be held low
+is also synchronized into ``clk`` for the core-side handshake flops. The
+read-data register has no reset, because the front end can still take its
+data after either reset has reached ``clk``. With ``test_mode`` at 1 the raw
+pins drive the synchronized resets, so that scan controls them. Each pin must be held low
 across at least three rising edges of its clock, at power-up too, because the
 logic behind a two-flop synchronizer takes its reset on the third edge.
 
