@@ -232,9 +232,12 @@ Second review
        clears the read-data register, and the front end returns false data
        with a valid acknowledge.
      - medium
-     - The read-data register and the core-side acknowledge are reset by the
-       register-port reset synchronized into ``clk``, not by the core reset.
-     - reset_reg, with ``rst_n`` during an acknowledged read
+     - The core-side acknowledge is reset by the register-port reset
+       synchronized into ``clk``, not by the core reset, and the read-data
+       register has no reset, so a register-port reset that acts while the
+       front end still takes the data cannot clear it either.
+     - reset_reg, with ``rst_n`` during an acknowledged read, and with
+       ``reg_rst_n`` falling 10.3 to 38.5 ns after a held read
      - pass
 
 
