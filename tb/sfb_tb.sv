@@ -38,6 +38,9 @@ module sfb_tb;
   // The pipeline allowance taken off the tracker's round-trip coverage (entries x 8/3)
   localparam int PIPELINE_ALLOWANCE = 42;
 
+  // Lowest decline-all rate at any START moment, lines per flit
+  localparam real DECLINE_RATE_FLOOR = 3.0;
+
   string counter_name[COUNTERS] = '{"LINES_ACCEPTED", "LINES_ISSUED", "LINES_REISSUED",
                                     "FLITS_SENT", "ACKS", "RETRIES", "DECLINES", "FABRIC_WRITES",
                                     "UNEXPECTED_RESPONSES", "CREDIT_OVERFLOWS", "DROPPED_BEATS"};
@@ -304,6 +307,10 @@ module sfb_tb;
   int buffers_peak[16] = '{default: 0};
   int credit_turn = 0;
   longint first_answer_cycle = -1;
+  bit credit_with_answer = 0;
+  int credit_batch = 0;
+  int credit_batch_delay = 0;
+  credit_t credit_late[$];
 
   function automatic int far_code(int id);
     int sends;
@@ -399,6 +406,17 @@ module sfb_tb;
     credit_queue.push_back(credit);
   endfunction
 
+  // Hold a batch of returns for up to credit_batch_delay cycles
+  function automatic void queue_late_credit(int target, int amount);
+    credit_t credit;
+    credit_pending[target] -= amount;
+    credit.target = target;
+    credit.amount = amount;
+    credit.credit_class = 1'b0;
+    credit.at_cycle = cycle + 2 + random_below(credit_batch_delay + 1);
+    credit_late.push_back(credit);
+  endfunction
+
   // Send a credit return that frees no buffer
   function automatic void inject_credit(int target, int amount, bit credit_class);
     credit_t credit;
@@ -423,7 +441,7 @@ module sfb_tb;
   endfunction
 
   function automatic bit far_idle();
-    return answer_queue.size() == 0 && credit_queue.size() == 0 && !answer_staged_valid;
+    return answer_queue.size() == 0 && credit_queue.size() == 0 && credit_late.size() == 0 && !answer_staged_valid;
   endfunction
 
   // Transmit monitor state
@@ -488,6 +506,7 @@ module sfb_tb;
       buffer_limit[t] = 16;
     end
     credit_queue.delete();
+    credit_late.delete();
     foreach (held_lines[i]) begin
       buffers_used[model.lines[held_lines[i]].target]--;
     end
@@ -694,15 +713,14 @@ module sfb_tb;
       fail("fab_wr_valid before START");
     end
 
-    // Count lines whose beat 1 is not presented in the cycle after beat 0 is accepted
-    // A late beat 1 is counted and reported as the figure wr_beat_gaps, not failed, because the
-    // base revision's decline merger breaks this rule and a failing run would stop the sign-off's
-    // gate-level and mutant checks.
+    // Fail a line whose beat 1 is not presented in the cycle after beat 0 is accepted
     if (fabric_beat1_due) begin
       fabric_beat1_due = 1'b0;
       if (!(fab_wr_valid && fab_wr_last)) begin
         fabric_beat_gaps++;
         fabric_beat1_late = 1'b1;
+        fail($sformatf("fab_wr beat 1 of the write to %h not presented in the cycle after beat 0 was accepted",
+                       fabric_addr));
       end
     end
     if (fabric_beat1_late && fab_wr_valid && fab_wr_last) begin
@@ -831,21 +849,39 @@ module sfb_tb;
         buffers_used[target]--;
         if (answer_staged.epoch != model.epoch) begin
           old_credit[target]++;
+        end else if (credit_with_answer) begin
+          beat[0] = 1'b1;
+          beat[4:1] = 4'(target);
+          beat[9:5] = 5'd1;
+          credit_cycle[target] = cycle + 1;
         end else begin
           credit_pending[target]++;
+          if (credit_batch > 0 && credit_pending[target] >= credit_batch) begin
+            queue_late_credit(target, credit_batch);
+          end
         end
       end
     end
 
-    // Pick a credit return: a queued one first, then round robin
-    if (credit_queue.size() > 0 && credit_queue[0].at_cycle <= cycle + 1) begin
+    // Queue the batches that are due
+    for (int i = 0; i < credit_late.size(); i++) begin
+      if (credit_late[i].at_cycle <= cycle + 1) begin
+        credit_late[i].at_cycle = 0;
+        credit_queue.push_back(credit_late[i]);
+        credit_late.delete(i);
+        i--;
+      end
+    end
+
+    // Pick a credit return, unless one rides with the answer: a queued one first, then round robin
+    if (!beat[0] && credit_queue.size() > 0 && credit_queue[0].at_cycle <= cycle + 1) begin
       beat[0] = 1'b1;
       beat[4:1] = 4'(credit_queue[0].target);
       beat[9:5] = 5'(credit_queue[0].amount);
       beat[10] = credit_queue[0].credit_class;
       credit_cycle[credit_queue[0].target] = cycle + 1;
       void'(credit_queue.pop_front());
-    end else begin
+    end else if (!beat[0]) begin
       sent = 1'b0;
       for (int k = 0; k < 16 && !sent; k++) begin
         target = (credit_turn + k) % 16;
@@ -1701,12 +1737,16 @@ module sfb_tb;
 
   // Decline all: the far die declines every line at full rate, with hot lines mixed in, then
   // again with fabric backpressure. Every fabric write is checked against its line and order.
+  // Then, after core resets, START at eight moments after QUIET_DONE with every limit at 255,
+  // each of which must keep three lines per flit.
   task automatic test_decline_all();
     logic [41:0] hot[8];
     logic [41:0] base;
     int lines;
     longint span;
     real rate;
+    real lowest;
+    int start_delays[8] = '{0, 1, 5, 13, 20, 24, 35, 40};
     for (int t = 0; t < 16; t++) begin
       limit_plan[t] = 32;
     end
@@ -1733,7 +1773,83 @@ module sfb_tb;
     for (int i = 0; i < 200; i++) begin
       void'(push_line(i % 4 == 3 ? hot[random_below(8)] : random_addr(), 4'(random_below(16))));
     end
+    wait_drained(20000);
+    check_counters();
+
+    // Restart with every limit at 255 and exact round trips, START at several moments
+    fabric_ready_pct = 100;
+    round_trip = 100;
+    credit_with_answer = 1'b1;
+    lowest = 8.0;
+    foreach (start_delays[i]) begin
+      decline_at_moment(start_delays[i], rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE decline_lines_per_flit %.3f", lowest);
     finish_run();
+  endtask
+
+  // Lines per eight-cycle flit over the flits that start from cycle first to cycle last - 1. The
+  // span runs from the first of them to the next flit after, so that whole flit periods are counted.
+  function automatic real flit_rate(longint first, longint last, output int lines, output longint span);
+    longint opened;
+    longint closed;
+    lines = 0;
+    opened = -1;
+    closed = -1;
+    foreach (flit_start_log[i]) begin
+      if (flit_start_log[i] >= first && flit_start_log[i] < last) begin
+        lines += flit_lines_log[i];
+        if (opened < 0) begin
+          opened = flit_start_log[i];
+        end
+      end
+      if (closed < 0 && flit_start_log[i] >= last) begin
+        closed = flit_start_log[i];
+      end
+    end
+    if (opened < 0 || closed < 0) begin
+      span = last - first;
+    end else begin
+      span = closed - opened;
+    end
+    return 8.0 * lines / span;
+  endfunction
+
+  // Restart the core, write START a given number of cycles after QUIET_DONE is read, offer a line
+  // whenever fab_req_ready allows, and measure cycles 2,500 to 4,000 after START
+  task automatic decline_at_moment(input int delay, output real rate);
+    longint start_cycle;
+    longint span;
+    int lines;
+    reset_core(20);
+    reg_write_word(REG_QUIET_CYCLES, 32);
+    for (int t = 0; t < 16; t++) begin
+      limit_plan[t] = 255;
+      reg_write_word(REG_CREDIT_LIMIT + 8'(t), 255);
+    end
+    wait_quiet_done();
+    wait_cycles(delay);
+    start_bridge();
+
+    // Keep the fabric queue full
+    start_cycle = cycle;
+    while (cycle < start_cycle + 4020) begin
+      if (request_queue.size() < 4) begin
+        void'(push_line(random_addr(), 4'(random_below(16))));
+      end
+      @(posedge clk);
+    end
+    rate = flit_rate(start_cycle + 2500, start_cycle + 4000, lines, span);
+    $display("[%0d] START %0d cycles after QUIET_DONE: %0d lines in %0d cycles, %.3f lines per flit",
+             cycle, delay, lines, span, rate);
+    if (rate < DECLINE_RATE_FLOOR) begin
+      fail($sformatf("decline-all traffic at %.3f lines per flit with START %0d cycles after QUIET_DONE, below %.3f",
+                     rate, delay, DECLINE_RATE_FLOOR));
+    end
+    wait_drained(5000);
   endtask
 
   // Credits: a credit returned in cycle n gives a header in n + 3 (issue in n + 1), three credits
@@ -1741,7 +1857,7 @@ module sfb_tb;
   // returns past the limit are clamped and counted, class 1 returns and requests are base only,
   // lines evicted from the fresh-line store are fetched back in bursts, an issue from a full
   // store meets a fresh arrival at offsets of -3 to 4 cycles, and a stalled adapter holds the
-  // issues at seven.
+  // issues at seven. After a core reset, declined lines meet flits read back from the line RAMs.
   task automatic test_credits();
     int serial;
     int received;
@@ -1751,6 +1867,7 @@ module sfb_tb;
     int reuse_targets[2] = '{3, 11};
     int churn_targets[4] = '{10, 12, 13, 14};
     int funded_targets[6] = '{0, 1, 2, 4, 6, 8};
+    logic [41:0] pool[4];
     for (int t = 0; t < 16; t++) begin
       limit_plan[t] = 16;
     end
@@ -1979,6 +2096,36 @@ module sfb_tb;
     $display("[%0d] mixed targets", cycle);
     for (int i = 0; i < 300; i++) begin
       void'(push_line(random_addr(), 4'(random_below(16))));
+    end
+    wait_drained(4000);
+    check_counters();
+
+    // Restart with six credits a target returned in late batches of six, so that lines fetched
+    // back from the line RAMs leave in back-to-back flits while declined lines go to the fabric
+    $display("[%0d] declines beside flits read from the line RAMs", cycle);
+    reset_core(20);
+    reg_write_word(REG_QUIET_CYCLES, 32);
+    for (int t = 0; t < 16; t++) begin
+      limit_plan[t] = 6;
+      reg_write_word(REG_CREDIT_LIMIT + 8'(t), 6);
+    end
+    wait_quiet_done();
+    start_bridge();
+    far_mode = MODE_MIX;
+    mix_retry_pct = 20;
+    mix_decline_pct = 30;
+    round_trip = 8;
+    round_trip_jitter = 112;
+    credit_batch = 6;
+    credit_batch_delay = 300;
+    for (int t = 0; t < 16; t++) begin
+      credit_hold[t] = 1'b1;
+    end
+    foreach (pool[i]) begin
+      pool[i] = random_addr();
+    end
+    for (int i = 0; i < 600; i++) begin
+      void'(push_line(random_below(100) < 5 ? pool[random_below(4)] : random_addr(), 4'(random_below(16))));
     end
     finish_run();
   endtask

@@ -6,11 +6,9 @@ every flit header, data beat, fabric write and counter read. The far die, the fa
 are models inside the testbench, with their answers, credit returns and ready signals set by each run. A run ends
 with `BENCH PASS` when the model found no error and every line has drained.
 
-Every run also counts the declined lines whose beat 1 on `fab_wr` is not presented in the cycle after beat 0 is
-accepted (Shkhara-SFB interface, Fabric write channel) and prints the count as `FIGURE wr_beat_gaps N`. The count
-does not fail the run, because the base revision's decline merger breaks that rule and a failing run would stop the
-sign-off's gate-level and mutant checks. The sign-off goal on `bench_max_wr_beat_gaps`, the largest count over the
-runs, carries the miss instead, and `signoff/pending` lists it.
+Every run fails a declined line whose beat 1 on `fab_wr` is not presented in the cycle after beat 0 is accepted
+(Shkhara-SFB interface, Fabric write channel). It also counts these lines and prints the count as
+`FIGURE wr_beat_gaps N`, and the sign-off goal on `bench_max_wr_beat_gaps` takes the largest count over the runs.
 
 You choose a run with `+test=NAME` and `+seed=N`. The twelve runs that sign-off uses are listed in `design.json`,
 and the sign-off command builds and runs them all:
@@ -23,8 +21,8 @@ and the sign-off command builds and runs them all:
 | `latency` | lone lines on an idle bridge and behind lines with no credit, the `idle_latency_cycles` figure |
 | `ordering` | writes to one line and one set, with retirements swept across the lookup |
 | `retry` | oldest-first reissue, the sequence window and wrap, and the retry limits |
-| `decline_all` | every line declined, with fabric backpressure |
-| `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter |
+| `decline_all` | every line declined, with fabric backpressure, then at full rate with every limit at 255 and START at eight moments after QUIET_DONE, each after a core reset, failing below 3.0 lines per flit at any moment (`FIGURE decline_lines_per_flit`, the lowest) |
+| `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter, then after a core reset six credits a target returned in batches of six up to 300 cycles late, with mixed answers, so that declined lines meet flits read back from the line RAMs |
 | `regs` | register reset values, fields, counters and the handshake |
 | `reset_core` | a core reset alone in mid-traffic |
 | `reset_reg` | a register-port reset alone in mid-traffic |
