@@ -255,10 +255,12 @@ Fabric write channel
 A declined line is written in two beats with the same address, beat 0 with
 bytes 0 to 31 and ``fab_wr_last`` at 0, then beat 1 with bytes 32 to 63 and
 ``fab_wr_last`` at 1. Once ``fab_wr_valid`` is 1, it stays 1 with address,
-data and ``fab_wr_last`` stable until the beat is accepted. Beat 1 follows in
-the cycle after beat 0 is accepted. The two beats of a line are never
-separated by a beat of another line. The order of different declined lines is
-free.
+data and ``fab_wr_last`` stable until the beat is accepted. The bridge
+presents beat 0 only once it holds the whole line, so beat 1 is presented in
+the cycle after beat 0 is accepted, whatever the traffic on the line RAMs. The
+two beats of a line are never separated by a beat of another line. With
+``fab_wr_ready`` at 1, a line can follow the previous one with no idle cycle.
+The order of different declined lines is free.
 
 
 Transmit channel

@@ -501,32 +501,35 @@ retires it. A later write to the same line is linked behind the declined entry
 and becomes READY only at that retirement. The fabric therefore holds the
 declined data before the later write leaves for the far die.
 
-The merger finishes at most one line in three cycles, and three lines per flit
-needs one in 2.67. It asks for a line's header only after the previous line's
-beat 1 read has been accepted, and the request is looked up in the entry
-locators for one cycle before the header lane can grant it. Beat 0 is read
-with the header, and beat 1 in the next cycle. The beat 0 read is also refused
-about once for each line, because the line that ingress accepts into the
-entry just freed writes group 0 in that first cycle. The refusal falls in the
-cycle of the locator lookup, so it costs nothing beyond it.
+Each queue position has its own address register. Three pointers walk the
+queue ahead of the output, one for the header read and one for each beat read,
+and each step of a line starts as soon as its resource is free. A header request is raised as
+soon as a line is queued, so header reads run up to four lines ahead of the
+fabric and are not held back by the beat reads. The line at queue position p
+keeps its beats in slot pair p[0], so the beat reads of a line wait only for
+the line two places ahead to leave. A grant refused for a lookup in ingress,
+or a beat read refused for a line RAM write or a packer read, delays that step
+alone and not every line behind it.
 
-Traffic that the far die declines in full therefore gets less than three
-lines per flit in the base revision. Declined lines fill the tracker, ingress
-takes a new line only when the merger retires one, and many flits leave with
-fewer than three lines. The decline_all run measures 2.493 lines per flit,
-and 2.493 to 2.547 over seeds 1 to 8, on the frozen RTL (commit 49ce5ae). In its
-measuring window of 1,784 cycles the merger finished 483 of 530 lines three
-cycles after the line before, and the group 0 write refused its beat 0 read
-in 505 cycles. A faster merger changes the RTL, so it belongs in the final
-revision's RTL patch and not in the base revision. The run record Decline
-merger on the frozen RTL gives the trace and the changes that were tried.
+Beat 0 of a line moves to the fabric write register only when beat 0, beat 1
+and the address are all in the merger. Beat 1 counts as in from the cycle in
+which its read data arrives, because it cannot move before the next cycle.
+Beat 1 is therefore presented in the cycle after beat 0 is accepted (Shkhara-SFB
+interface, Fabric write channel). The testbench fails any run in which it is
+not, and prints the number of late lines as the figure ``wr_beat_gaps``.
 
-The merger moves beat 0 to ``fab_wr`` as soon as beat 0 and the address are
-in, and does not wait for beat 1. Beat 1 can therefore come later than the
-cycle after beat 0 is accepted, which the interface document forbids (section
-Fabric write channel). The testbench counts these lines in every run as the
-figure ``wr_beat_gaps``, and the sign-off goal of 0 on its largest value over
-the runs is not met in the base revision.
+With no refusal the merger writes a line every two cycles, which is the rate
+of the fabric write channel, and three lines per flit need one line in 2.67
+cycles. Traffic that the far die declines in full therefore runs at
+three lines per flit. The decline_all run measures it with every credit limit
+at 255, RETRY_LIMIT at 3, a far die that declines every line 100 cycles after
+its header beat and returns the credit in the same beat, and a fabric that
+offers a line in every cycle that ``fab_req_ready`` allows. START is written
+at eight moments from 0 to 40 cycles after QUIET_DONE, each after a core
+reset, and the rate is taken over the flits that start 2,500 to 4,000 cycles
+after START. It is 3.000 lines per flit at every moment, and the run fails
+below 3.0. The run's first phase, in which one line in ten goes to one of
+eight hot lines, gives 2.995.
 
 
 Registers
