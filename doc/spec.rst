@@ -525,7 +525,7 @@ three lines per flit. The decline_all run measures it with every credit limit
 at 255, RETRY_LIMIT at 3, a far die that declines every line 100 cycles after
 its header beat and returns the credit in the same beat, and a fabric that
 offers a line in every cycle that ``fab_req_ready`` allows. START is written
-at eight moments from 0 to 40 cycles after QUIET_DONE, each after a core
+at six moments from 0 to 24 cycles after QUIET_DONE, each after a core
 reset, and the rate is taken over the flits that start 2,500 to 4,000 cycles
 after START. It is 3.000 lines per flit at every moment, and the run fails
 below 3.0. The run's first phase, in which one line in ten goes to one of

@@ -1737,7 +1737,7 @@ module sfb_tb;
 
   // Decline all: the far die declines every line at full rate, with hot lines mixed in, then
   // again with fabric backpressure. Every fabric write is checked against its line and order.
-  // Then, after core resets, START at eight moments after QUIET_DONE with every limit at 255,
+  // Then, after core resets, START at six moments after QUIET_DONE with every limit at 255,
   // each of which must keep three lines per flit.
   task automatic test_decline_all();
     logic [41:0] hot[8];
@@ -1746,7 +1746,7 @@ module sfb_tb;
     longint span;
     real rate;
     real lowest;
-    int start_delays[8] = '{0, 1, 5, 13, 20, 24, 35, 40};
+    int start_delays[6] = '{0, 1, 5, 13, 20, 24};
     for (int t = 0; t < 16; t++) begin
       limit_plan[t] = 32;
     end

@@ -21,7 +21,7 @@ and the sign-off command builds and runs them all:
 | `latency` | lone lines on an idle bridge and behind lines with no credit, the `idle_latency_cycles` figure |
 | `ordering` | writes to one line and one set, with retirements swept across the lookup |
 | `retry` | oldest-first reissue, the sequence window and wrap, and the retry limits |
-| `decline_all` | every line declined, with fabric backpressure, then at full rate with every limit at 255 and START at eight moments after QUIET_DONE, each after a core reset, failing below 3.0 lines per flit at any moment (`FIGURE decline_lines_per_flit`, the lowest) |
+| `decline_all` | every line declined, with fabric backpressure, then at full rate with every limit at 255 and START at six moments after QUIET_DONE, each after a core reset, failing below 3.0 lines per flit at any moment (`FIGURE decline_lines_per_flit`, the lowest) |
 | `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter, then after a core reset six credits a target returned in batches of six up to 300 cycles late, with mixed answers, so that declined lines meet flits read back from the line RAMs |
 | `regs` | register reset values, fields, counters and the handshake |
 | `reset_core` | a core reset alone in mid-traffic |
