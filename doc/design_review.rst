@@ -80,17 +80,15 @@ Plan review
      - medium
      - Fresh lines are sent from a fresh-line store in the packer, and the
        line RAMs are read for a flit only for reissues, released successors
-       and lines not held in the store.
-     - decline_all, with each fabric write checked. The run prints 2.493
-       lines per flit on the frozen RTL (2.493 to 2.547 over seeds 1 to 8,
-       2.870 at commit c8b3c8b, before the packer served fetches oldest
-       first) and does not check the figure. The store does
-       not restore 3.0 under decline-all traffic, because the decline merger
-       finishes at most one line in three cycles. The rate is not fixed in
-       the base revision, whose RTL is frozen. It is stated with its cause in
-       the specification, section Decline merger, with this run as the
-       reason.
-     - pass, 2.493, below 3.0 and stated in the specification
+       and lines not held in the store. The decline merger reads headers up
+       to four lines ahead of the beats, so a refused read delays only its
+       own step.
+     - decline_all, with each fabric write checked, and with every line
+       declined 100 cycles after its header at six moments of START after
+       QUIET_DONE. The run fails below 3.0 lines per flit at any moment, and
+       every run fails a beat 1 on ``fab_wr`` that is not presented in the
+       cycle after beat 0 is accepted.
+     - pass, 3.000 at every moment
    * - 5
      - 225 lines are in flight and ``rst_n`` is pulsed for 20 cycles. The far
        die keeps answering. A new line in entry 0 is then retired by the old

@@ -934,9 +934,8 @@ takes three writes per eight cycles. Fresh lines are read from the store, so
 the group's other five cycles serve reissues, released successors, evicted
 lines and decline reads. When the far die declines all lines, a group does
 three writes and three decline reads per eight cycles. That leaves room for
-three lines per flit (Shkhara-SFB design review, finding 4), but in the base
-revision the decline merger sets a lower rate, as section Decline merger
-describes.
+three lines per flit (Shkhara-SFB design review, finding 4), and the decline
+merger keeps that rate (section Decline merger).
 
 Cycle budgets
 -------------
