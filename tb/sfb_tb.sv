@@ -1280,6 +1280,163 @@ module sfb_tb;
     end
   endfunction
 
+  // Lines per eight-cycle flit over the flits that start from one cycle up to another. The span
+  // runs to the start of the next flit, so a gap between flits counts against the rate.
+  function automatic real span_rate(longint from_cycle, longint to_cycle, output int lines,
+                                    output int flits, output int short, output longint span);
+    int first;
+    int last;
+    first = -1;
+    last = -1;
+    foreach (flit_start_log[i]) begin
+      if (first < 0 && flit_start_log[i] >= from_cycle) begin
+        first = i;
+      end
+      if (last < 0 && flit_start_log[i] >= to_cycle) begin
+        last = i;
+      end
+    end
+    lines = 0;
+    flits = 0;
+    short = 0;
+    span = 0;
+    if (first < 0 || last <= first) begin
+      fail($sformatf("no flits from cycle %0d to %0d", from_cycle, to_cycle));
+      return 0.0;
+    end
+    for (int i = first; i < last; i++) begin
+      lines += flit_lines_log[i];
+      flits++;
+      if (flit_lines_log[i] != 3) begin
+        short++;
+        if (short <= 3) begin
+          $display("  flit at %0d carries %0d lines", flit_start_log[i], flit_lines_log[i]);
+        end
+      end
+    end
+    span = flit_start_log[last] - flit_start_log[first];
+    return 8.0 * lines / span;
+  endfunction
+
+  // Offer random lines whenever fab_req_ready allows until a given cycle, pausing the source for
+  // 0 to 7 cycles once every pause_every cycles (0 for no pauses)
+  task automatic feed_lines(longint until_cycle, int pause_every);
+    longint next_pause;
+    next_pause = cycle + pause_every;
+    while (cycle < until_cycle) begin
+      while (request_queue.size() < 4) begin
+        void'(push_line(random_addr(), 4'(random_below(16))));
+      end
+      if (pause_every > 0 && cycle >= next_pause) begin
+        request_pause = 1'b1;
+        wait_cycles(random_below(8));
+        request_pause = 1'b0;
+        next_pause += pause_every;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Time each declined line from its response on d2d_rx to beat 0 of its fabric write, and
+  // count the fabric writes of other lines in between
+  // The pins are sampled at the falling edge, where they hold what the bridge takes at the next
+  // rising edge and cycle already counts that edge.
+  bit decline_watch = 0;
+  longint decline_seen[int];
+  int decline_mark[int];
+  int decline_id;
+  int decline_writes = 0;
+  int decline_waits = 0;
+  longint decline_wait_worst = 0;
+  int decline_wait_passed = 0;
+  int decline_passed_worst = 0;
+
+  always @(negedge clk) begin
+    if (decline_watch && rst_n) begin
+      if (fab_wr_valid && fab_wr_ready && !fab_wr_last) begin
+        decline_id = model.oldest_live(fab_wr_addr);
+        if (decline_id >= 0 && decline_seen.exists(decline_id)) begin
+          if (cycle - decline_seen[decline_id] > decline_wait_worst) begin
+            decline_wait_worst = cycle - decline_seen[decline_id];
+            decline_wait_passed = decline_writes - decline_mark[decline_id];
+          end
+          if (decline_writes - decline_mark[decline_id] > decline_passed_worst) begin
+            decline_passed_worst = decline_writes - decline_mark[decline_id];
+          end
+          decline_waits++;
+          decline_seen.delete(decline_id);
+          decline_mark.delete(decline_id);
+        end
+        decline_writes++;
+      end
+      if (d2d_rx_valid && d2d_rx_data[16] && d2d_rx_data[26:25] == 2'(CODE_DECLINE)) begin
+        decline_id = model.entry_line[d2d_rx_data[24:17]];
+        if (decline_id >= 0 && model.lines[decline_id].state == LINE_SENT) begin
+          decline_seen[decline_id] = cycle;
+          decline_mark[decline_id] = decline_writes;
+        end
+      end
+    end
+  end
+
+  // Run full-rate random traffic with every limit open, take the rate over a window after a
+  // warm-up and time every declined line.
+  // While a declined line waits, the merger may write each other entry once and the eight lines
+  // already in its queue, its slots and the two hand-off registers. More writes ahead of it mean
+  // that it was passed over. At the merger's rate of one line in three cycles that bound is also
+  // 3 x entries + 24 cycles, which is shown next to the measured wait.
+  task automatic open_phase(string name, int warm, int window, int pause_every, bit check_rate,
+                            bit check_wait);
+    longint start;
+    int lines;
+    int flits;
+    int short;
+    longint span;
+    real rate;
+    int passed_limit;
+    start = cycle;
+    decline_seen.delete();
+    decline_mark.delete();
+    decline_writes = 0;
+    decline_waits = 0;
+    decline_wait_worst = 0;
+    decline_wait_passed = 0;
+    decline_passed_worst = 0;
+    decline_watch = 1'b1;
+    $display("[%0d] random %s: round trip %0d to %0d cycles, rate over cycles %0d to %0d", cycle,
+             name, round_trip, round_trip + round_trip_jitter, start + warm, start + warm + window);
+    feed_lines(start + warm + window + 100, pause_every);
+    wait_drained(20000);
+    decline_watch = 1'b0;
+
+    rate = span_rate(start + warm, start + warm + window, lines, flits, short, span);
+    $display("random %s: %0d lines in %0d flits over %0d cycles, %.3f lines per flit, %.3f per 8 cycles, %0d flits short",
+             name, lines, flits, span, flits > 0 ? real'(lines) / flits : 0.0, rate, short);
+    if (check_rate && 8 * lines < 3 * span) begin
+      fail($sformatf("random %s: %.3f lines per 8 cycles, below 3.0", name, rate));
+    end
+
+    passed_limit = entries - 1 + 8;
+    if (decline_waits == 0) begin
+      $display("random %s: no declined line", name);
+    end else begin
+      $display("random %s: %0d declined lines written, at most %0d other lines written ahead of one (limit %0d)",
+               name, decline_waits, decline_passed_worst, passed_limit);
+      $display("random %s: longest wait %0d cycles from d2d_rx to fab_wr, with %0d lines written ahead (%0d at three cycles a line)",
+               name, decline_wait_worst, decline_wait_passed, 3 * entries + 24);
+    end
+    if (decline_seen.size() != 0) begin
+      fail($sformatf("random %s: %0d declined lines never written", name, decline_seen.size()));
+    end
+    if (check_wait && decline_waits == 0) begin
+      fail($sformatf("random %s: no declined line timed", name));
+    end
+    if (check_wait && decline_passed_worst > passed_limit) begin
+      fail($sformatf("random %s: %0d other lines were written to the fabric while a declined line waited, above %0d",
+                     name, decline_passed_worst, passed_limit));
+    end
+  endtask
+
   // Workload: sustained traffic, no retries and every credit funded, at the largest round trip
   // that the tracker covers (640 cycles at 256 entries). A 700-line fill lets the round trip
   // fill, then sequential, random and 4 KB-stride phases are measured. This is also the power run.
@@ -2456,7 +2613,9 @@ module sfb_tb;
   endtask
 
   // Random: small credit limits, retry limit 2, mixed answers with a spread of round trips, hot
-  // lines and same-set lines, and backpressure on fab_req, fab_wr and d2d_tx.
+  // lines and same-set lines, and backpressure on fab_req, fab_wr and d2d_tx. Then, after a core
+  // restart with every limit at 255, full-rate random lines with every line declined, with three
+  // in ten declined, and with every line acknowledged after a round trip that varies per line.
   task automatic test_random();
     logic [41:0] hot[6];
     logic [41:0] set_base;
@@ -2491,6 +2650,39 @@ module sfb_tb;
                       random_below(4) == 0 ? random_below(4) : 0,
                       random_below(5) == 0 ? random_below(3) : 0));
     end
+    wait_drained(20000);
+    check_status_live();
+    check_counters();
+
+    // Restart the core with every limit at 255 and no backpressure
+    reset_core(20);
+    for (int t = 0; t < 16; t++) begin
+      limit_plan[t] = 255;
+    end
+    transmit_ready_pct = 100;
+    fabric_ready_pct = 100;
+    round_trip_jitter = 0;
+    bring_up();
+
+    // Decline every line at a 100-cycle round trip, with short pauses in the source
+    far_mode = MODE_DECLINE;
+    round_trip = 100;
+    open_phase("all declined", 2500, 1500, 1500, 1'b0, 1'b1);
+
+    // Decline three lines in ten
+    far_mode = MODE_MIX;
+    mix_retry_pct = 0;
+    mix_decline_pct = 30;
+    open_phase("three in ten declined", 2000, 7000, 0, 1'b1, 1'b1);
+
+    // Acknowledge every line after a round trip that varies from line to line
+    far_mode = MODE_ACK;
+    round_trip = 135;
+    round_trip_jitter = 200;
+    open_phase("round trip 135 to 335", 1500, 3200, 0, 1'b1, 1'b0);
+    round_trip = 40;
+    round_trip_jitter = 430;
+    open_phase("round trip 40 to 470", 1500, 3200, 0, 1'b1, 1'b0);
     finish_run();
   endtask
 

@@ -28,7 +28,7 @@ and the sign-off command builds and runs them all:
 | `regs` | register reset values, fields, counters and the handshake |
 | `reset_core` | a core reset alone in mid-traffic |
 | `reset_reg` | a register-port reset alone in mid-traffic |
-| `random` | mixed answers, small credit limits and backpressure on every port |
+| `random` | mixed answers, small credit limits and backpressure on every port, then after a core reset with every limit at 255 and full-rate traffic: every line declined at a 100-cycle round trip with short pauses in the source, three lines in ten declined, and answers 135 to 335 and 40 to 470 cycles after the header. While a declined line waits, at most `TRACKER_ENTRIES` + 7 other lines may be written to the fabric, and the last three phases must carry 3.0 lines per eight cycles |
 | `protocol` | the counterexamples of the protocol models, driven at the pins |
 | `hotline` | one line written far more often than once a round trip |
 
