@@ -243,7 +243,8 @@ is low:
   line's,
 * while the line's tag set and the overflow table are both full, or the tag
   write queue is full,
-* for one cycle after a tag header read has waited three cycles.
+* while the packer waits for a header read of a line that it has issued,
+* while a tag header read has waited three cycles.
 
 Because it is computed a cycle ahead, it can stay low for one cycle after such
 a condition has cleared. Lines accepted before START wait in the tracker.

@@ -294,11 +294,23 @@ only the second line's tag in the row.
 Each tag RAM is arbitrated on its own. A lookup read takes both RAMs. A full
 queue drains ahead of a header read to its RAM, and otherwise a header read
 goes ahead of a queue write. The packer and the decline merger share one
-header lane, and the merger waits while the packer requests. A header request
-is looked up in the entry locators one cycle before it can be granted, and the
-requester holds it until it is accepted. The response follows two cycles after
-acceptance. A header read that has waited three cycles drops
-``fab_req_ready`` for one cycle, so that lookups cannot hold it off for long.
+header lane. A header request is looked up in the entry locators one cycle
+before it can be granted, and the requester holds it until it is accepted.
+While one port's request waits for its grant, the other port's request is
+looked up, so two waiting ports take turns and the lane can grant in every
+cycle. When neither has a lookup pending, the merger goes next after a grant
+to the packer that it waited through. The response follows two cycles after
+acceptance.
+
+Ingress takes no new line while the packer requests a header, or while a
+header read has waited three cycles. Under sustained load the tracker is full,
+lines wait longer for issue than the packer's list of recent addresses covers,
+and nearly every issued line needs a header read. When entries free in bursts,
+lines accepted back to back fill every tag RAM cycle with lookups and row
+writes, and a header read held off for three to five cycles leaves its line
+out of the next flit. The merger's requests do not hold ingress, because with
+every line declined they are pending about half of the time, and ingress
+would then refill the entries that the merger frees too slowly.
 Ingress stalls while the write queue is full.
 
 
@@ -490,10 +502,14 @@ Decline merger
 ==============
 
 A line becomes DECLINE on a decline code, or on a retry after its last allowed
-send. The entry's decline-pending bit feeds a registered find-first, which
-hands entries to the decline merger through a candidate register. A hand-off
-therefore takes one more cycle, and at most one entry is handed over every two
-cycles. The merger keeps up to four entries in
+send. The decline-pending bits feed a search that hands entries to the decline
+merger through a candidate register. A hand-off therefore takes one more
+cycle, and at most one entry is handed over every two cycles. The search
+starts after the entry handed over last and wraps to the lowest entry, so a
+declined line waits for at most one hand-off of every other entry, and for the
+eight lines already in the merger and the hand-off registers. Its group flags
+are registered, and they are exact in every cycle in which the candidate
+register is empty. The merger keeps up to four entries in
 order, reads each line's address through its header port and both beats from
 the line RAMs, and writes the line on ``fab_wr`` in two beats. When the fabric
 accepts the last beat, the merger reports the entry done and the scheduler

@@ -406,7 +406,7 @@ module sfb_ingress #(
     wire       lk_need0 = (set_valid[0] | set_valid[1]) & ~|lk_qsel0;
     wire       lk_need1 = (set_valid[2] | set_valid[3]) & ~|lk_qsel1;
 
-    // Look up a header request a cycle before it can be granted, p before d
+    // Look up a header request a cycle before it can be granted
     // The ready then comes from flops, which keeps the locator read out of the request
     // loop with the packer. The packer holds its request until accepted, so only port d
     // is checked against its lookup.
@@ -418,23 +418,44 @@ module sfb_ingress #(
     reg        look_port_d;
     reg  [7:0] look_entry;
     reg  [8:0] look_loc;
-    wire [7:0] look_entry_next = hdr_p_req_v ? hdr_p_req_entry : hdr_d_req_entry;
 
-    // Read the locator for both ports and choose the result last, so hdr_p_req_v
+    // Share the lane between the ports
+    // While one port's lookup is up for a grant, the other port is looked up, so two waiting
+    // ports alternate and the lane can grant in every cycle. Otherwise port d goes next after
+    // a grant to port p that it waited through. The choice uses flops and request valids only,
+    // which keeps the grant off the locator selects.
+    reg        hdr_d_turn;
+    wire       look_p_pending = look_v & ~look_port_d;
+    wire       look_d_pending = look_v & look_port_d;
+    wire       look_p = hdr_p_req_v & ~(hdr_d_req_v & (look_p_pending | (~look_d_pending & hdr_d_turn)));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hdr_d_turn <= 1'b0;
+        end else if (hdr_d_grant) begin
+            hdr_d_turn <= 1'b0;
+        end else if (hdr_p_grant & hdr_d_req_v) begin
+            hdr_d_turn <= 1'b1;
+        end
+    end
+
+    wire [7:0] look_entry_next = look_p ? hdr_p_req_entry : hdr_d_req_entry;
+
+    // Read the locator for both ports and choose the result last, so the port choice
     // drives a 9-bit select instead of the select trees of the 192:1 read. The choice
     // is written as and-or because synthesis merges two reads under an exclusive mux
     // back into one read with a muxed address.
     wire [8:0] look_loc_p = locator[9 * hdr_p_req_entry +: 9];
     wire [8:0] look_loc_d = locator[9 * hdr_d_req_entry +: 9];
-    wire [8:0] look_loc_next = ({9{hdr_p_req_v}} & look_loc_p) | ({9{~hdr_p_req_v}} & look_loc_d);
+    wire [8:0] look_loc_next = ({9{look_p}} & look_loc_p) | ({9{~look_p}} & look_loc_d);
 
     always @(posedge clk) begin
         if (rst) begin
             look_v <= 1'b0;
         end else begin
-            look_v <= hdr_p_req_v ? ~hdr_p_grant : (hdr_d_req_v & ~hdr_d_grant);
+            look_v <= look_p ? ~hdr_p_grant : (hdr_d_req_v & ~hdr_d_grant);
         end
-        look_port_d <= ~hdr_p_req_v;
+        look_port_d <= ~look_p;
         look_entry <= look_entry_next;
         look_loc <= look_loc_next;
     end
@@ -850,11 +871,13 @@ module sfb_ingress #(
     wire        window_ok = ~age_oldest_valid | (seq_distance < 12'd2048);
     wire        lookup_ok = (rec_state == STATE_IDLE) | lk_wait | (lk_read & ~(set_full & overflow_full)) | (lk_compare & ~rec_stall_risk);
 
-    // Hold new lines for a cycle when a header read has waited three cycles.
-    // Back-to-back lookups and their row writes can otherwise fill every
-    // tag RAM cycle.
+    // Hold new lines while the packer asks for a header, and while a header read has waited
+    // three cycles. Lines accepted back to back fill every tag RAM cycle with lookups and row
+    // writes, and a packer header read held off for a few cycles leaves its line out of the
+    // next flit.
     reg  [1:0]  hdr_wait;
     wire        hdr_starved = &hdr_wait;
+    wire        hdr_hold = hdr_p_req_v | hdr_starved;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -872,7 +895,7 @@ module sfb_ingress #(
         if (rst) begin
             fab_req_ready <= 1'b0;
         end else begin
-            fab_req_ready <= cfg_run & (expect_second_next | (entries_ok & window_ok & lookup_ok & ~hdr_starved));
+            fab_req_ready <= cfg_run & (expect_second_next | (entries_ok & window_ok & lookup_ok & ~hdr_hold));
         end
     end
 

@@ -398,7 +398,7 @@ module sfb_scheduler #(
     reg [ENTRIES-1:0] retire_set;
     reg [ENTRIES-1:0] decline_set;
     reg [255:0]       decline_next;
-    reg [14:0]        decline_group;
+    reg [15:0]        decline_group;
     reg [ENTRIES-1:0] pick_onehot;
 
     always @(*) begin
@@ -411,9 +411,9 @@ module sfb_scheduler #(
 
     always @(posedge clk) begin
         if (rst) begin
-            decline_group <= 15'd0;
+            decline_group <= 16'd0;
         end else begin
-            for (t = 0; t < 15; t = t + 1) begin
+            for (t = 0; t < 16; t = t + 1) begin
                 decline_group[t] <= decline_next[16*t +: 16] != 16'd0;
             end
         end
@@ -1238,9 +1238,47 @@ module sfb_scheduler #(
     reg  [7:0]   cand_entry;
     reg          cand_take;
 
+    // Search from the entry after the last hand-off, wrapping to the lowest
+    // Lowest first alone starves high entries while low ones keep being declined. Both sets of
+    // group flags are registered, and they are exact whenever the candidate is empty, because
+    // only a hand-off moves the pending bits or cand_entry ahead of them and the candidate is
+    // full in the next cycle.
+    reg  [15:0]  after_high;
+    reg  [15:0]  same_high;
+    reg  [15:0]  after_low;
+    reg  [255:0] decline_after;
+    reg  [15:0]  decline_after_group;
+    reg          decline_wrap;
+    reg  [255:0] decline_search;
+    reg  [14:0]  decline_search_group;
+
     always @(*) begin
-        decline_onehot = first_onehot(decline_bits, decline_group);
-        decline_found = decline_onehot != 256'd0;
+        for (t = 0; t < 16; t = t + 1) begin
+            after_high[t] = t[3:0] > cand_entry[7:4];
+            same_high[t] = t[3:0] == cand_entry[7:4];
+            after_low[t] = t[3:0] > cand_entry[3:0];
+        end
+        for (i = 0; i < 256; i = i + 1) begin
+            decline_after[i] = after_high[i / 16] || (same_high[i / 16] && after_low[i % 16]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            decline_after_group <= 16'd0;
+        end else begin
+            for (t = 0; t < 16; t = t + 1) begin
+                decline_after_group[t] <= (decline_next[16*t +: 16] & decline_after[16*t +: 16]) != 16'd0;
+            end
+        end
+    end
+
+    always @(*) begin
+        decline_wrap = decline_after_group == 16'd0;
+        decline_search = decline_wrap ? decline_bits : (decline_bits & decline_after);
+        decline_search_group = decline_wrap ? decline_group[14:0] : decline_after_group[14:0];
+        decline_onehot = first_onehot(decline_search, decline_search_group);
+        decline_found = decline_group != 16'd0;
         decline_clear = {ENTRIES{!cand_v}} & decline_onehot[ENTRIES-1:0];
         cand_take = cand_v && (!dcl_v || dcl_r);
     end
@@ -1251,7 +1289,9 @@ module sfb_scheduler #(
             cand_entry <= 8'd0;
         end else if (!cand_v) begin
             cand_v <= decline_found;
-            cand_entry <= onehot_index(decline_onehot);
+            if (decline_found) begin
+                cand_entry <= onehot_index(decline_onehot);
+            end
         end else if (cand_take) begin
             cand_v <= 1'b0;
         end
