@@ -246,7 +246,8 @@ is low:
 * while a line in its lookup has found its tag set and the overflow table
   both full (that line has been accepted and waits for a way or slot), or the
   tag write queue is full,
-* for one cycle after a tag header read has waited three cycles.
+* while the packer waits for a header read of a line that it has issued,
+* while a tag header read has waited three cycles.
 
 Because it is computed a cycle ahead, it can stay low for one cycle after such
 a condition has cleared. Lines accepted before START wait in the tracker.
