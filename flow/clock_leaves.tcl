@@ -5,7 +5,10 @@
 # took its wire on M2 to M4, whose resistance per um is several times that of
 # M5, where the tree builder estimates clock wire. A leaf whose registers span
 # more than SFB_CTS_LEAF_SPAN_UM (width plus height of their spread) is cut
-# into groups along its longer side. The first group keeps the leaf buffer,
+# into groups along its longer side, and each group still over the limit is
+# cut again along its own longer side, since one cut along the width left a
+# leaf of 9 registers over 45.8 x 33.8 um on the ninth run (127.8 ps clock
+# slew at TT). The first group keeps the leaf buffer,
 # which moves to the group's centre; each other group gets a copy of that
 # buffer at its own centre, driven from the same net as the original, so
 # every register of the leaf keeps the same number of buffers above it.
@@ -65,6 +68,31 @@ proc sfb_leaf_histogram {block dbu label} {
         $label $leaves {*}$bins]
 }
 
+proc sfb_leaf_parts {sinks limit} {
+    lassign [sfb_leaf_span $sinks] w h
+    if {$w + $h <= $limit || [llength $sinks] < 4} {
+        return [list $sinks]
+    }
+    set groups [expr {min(int(ceil(($w + $h) / double($limit))), [llength $sinks] / 2)}]
+    set axis [expr {$w >= $h ? 0 : 1}]
+    set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set per [expr {int(ceil([llength $sorted] / double($groups)))}]
+    set parts {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $sorted [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
+        if {[llength $part] == 0} {
+            continue
+        }
+        if {[llength $part] == [llength $sinks]} {
+            lappend parts $part
+        } else {
+            lappend parts {*}[sfb_leaf_parts $part $limit]
+        }
+    }
+    return $parts
+}
+
 proc sfb_split_clock_leaves {max_span_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -84,18 +112,10 @@ proc sfb_split_clock_leaves {max_span_um} {
     set copies 0
     foreach entry $wide {
         lassign $entry net driver sinks w h
-        set groups [expr {min(int(ceil(($w + $h) / double($limit))), [llength $sinks] / 2)}]
-        set axis [expr {$w >= $h ? 0 : 1}]
-        set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
-        set sinks [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-        set per [expr {int(ceil([llength $sinks] / double($groups)))}]
         set input_net [[$driver getFirstInput] getNet]
         set master [$driver getMaster]
-        for {set group 0} {$group < $groups} {incr group} {
-            set part [lrange $sinks [expr {$group * $per}] [expr {($group + 1) * $per - 1}]]
-            if {[llength $part] == 0} {
-                continue
-            }
+        set group 0
+        foreach part [sfb_leaf_parts $sinks $limit] {
             set cx 0
             set cy 0
             foreach iterm $part {
@@ -105,7 +125,7 @@ proc sfb_split_clock_leaves {max_span_um} {
             }
             set cx [expr {$cx / [llength $part]}]
             set cy [expr {$cy / [llength $part]}]
-            if {$group == 0} {
+            if {[incr group] == 1} {
                 $driver setLocation $cx $cy
                 continue
             }

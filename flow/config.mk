@@ -97,6 +97,13 @@ export SFB_CTS_LEAF_SPAN_UM   ?= 40
 # buffers and added delay to every scan enable path.
 export SFB_SCAN_EN_FANOUT     ?= 20
 export SFB_SCAN_EN_SPAN_UM    ?= 40
+# Nets of more loads than this are split whatever their span. After the
+# tree's buffering most scan enable nets drive 50 to 80 loads: 48 split 376
+# nets with 1,614 buffers in a trial.
+export SFB_SCAN_EN_MAX_LOADS  ?= 90
+# Clock gates that drive more registers than this are cloned before the tree
+# (flow/gate_clone.tcl); 0 clones none.
+export SFB_CTS_GATE_SINKS     ?= 32
 # Scan is stitched after the tree by nearest neighbour, with a penalty of 4 um
 # for a hop onto another clock leaf and 0.1 um more for each ps by which that
 # leaf's clock comes later. The order by whole leaves made 3.6 times the hop

@@ -87,7 +87,10 @@ if {$::env(SFB_SCAN)} {
     # 320 ps), while the placement estimate reads them well under the limit.
     # A net of the tree whose loads span more than SFB_SCAN_EN_SPAN_UM (width
     # plus height) and number more than SFB_SCAN_EN_FANOUT is cut into groups
-    # of at most that many (flow/split_nets.tcl).
+    # of at most that many (flow/split_nets.tcl). So is any net of more than
+    # SFB_SCAN_EN_MAX_LOADS loads, whatever its span: on the ninth run the
+    # worst slew (447.1 ps at FF) was a BUFx24 driving 98 loads over only
+    # 16.6 x 13.5 um.
     source $::env(SFB_FLOW_DIR)/split_nets.tcl
     set dbu [$block getDbUnitsPerMicron]
     set span_bins {0 0 0 0 0 0}
@@ -113,7 +116,7 @@ if {$::env(SFB_SCAN)} {
         set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
         set bin [expr {min(5, int($span / 40))}]
         lset span_bins $bin [expr {[lindex $span_bins $bin] + 1}]
-        if {$span <= $::env(SFB_SCAN_EN_SPAN_UM)} {
+        if {$span <= $::env(SFB_SCAN_EN_SPAN_UM) && [llength $loads] <= $::env(SFB_SCAN_EN_MAX_LOADS)} {
             continue
         }
         incr split_nets
@@ -121,7 +124,7 @@ if {$::env(SFB_SCAN)} {
     }
     puts [format "Scan enable nets of more than %d loads by span: 0-40 um %d, 40-80 %d, 80-120 %d, 120-160 %d, 160-200 %d, 200 and over %d" \
         $::env(SFB_SCAN_EN_FANOUT) {*}$span_bins]
-    puts "Scan enable nets over $::env(SFB_SCAN_EN_SPAN_UM) um: $split_nets split with $split_buffers buffers"
+    puts "Scan enable nets over $::env(SFB_SCAN_EN_SPAN_UM) um or $::env(SFB_SCAN_EN_MAX_LOADS) loads: $split_nets split with $split_buffers buffers"
     detailed_placement
     estimate_parasitics -placement
 }

@@ -71,3 +71,10 @@ foreach inst [$block getInsts] {
     $ram_pin disconnect
     puts "RAM [$inst getName] off [$root getName]: [llength $drivers] driving registers, nearest register at [expr {[lindex $neighbours 0 0] / 1000.0}] um"
 }
+
+# Clone the clock gates that drive many registers (flow/gate_clone.tcl)
+if {$::env(SFB_CTS_GATE_SINKS) > 0} {
+    source $::env(SFB_FLOW_DIR)/gate_clone.tcl
+    sfb_clone_gates $::env(SFB_CTS_GATE_SINKS)
+    detailed_placement
+}

@@ -48,7 +48,7 @@ FLOORPLAN_INPUTS := constraints/func.sdc flow/pins.tcl flow/pin_order.txt flow/p
                     flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl
 GLOBAL_INPUTS    :=
 PLACE_INPUTS     :=
-CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl flow/clock_leaves.tcl flow/split_nets.tcl
+CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl flow/clock_leaves.tcl flow/gate_clone.tcl flow/split_nets.tcl
 GRT_INPUTS       := flow/pre_global_route.tcl flow/clock_rules.tcl flow/post_global_route.tcl
 ROUTE_INPUTS     :=
 ECO_INPUTS       := flow/eco.tcl flow/eco_swap.tcl flow/split_nets.tcl flow/pre_global_route.tcl flow/clock_rules.tcl
