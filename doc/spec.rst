@@ -19,20 +19,22 @@ A final RTL drop adds a latency-critical class in the same
 outline and with the same pins. The ports, formats and registers are given in
 full in the Shkhara-SFB interface document.
 
-The base revision's RTL is frozen at commit 8d4e1e2, with the outline and the
+The base revision's RTL was frozen at commit 8d4e1e2, with the outline and the
 pin order. A later change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, and its commit names that reason. Two have been
-made. Commit fa9f947 moves two declarations in the scheduler so that Icarus
-compiles it, and changes no logic. Commit c7b0af5 adds the one-hot retire
-select described under retirement forwarding, because the placement timing
-report put 352 of the 392 failing endpoints on the retirement's binary read of
-the locator table. Neither changes behaviour at the ports. The outline was
-derived again from the first routed run's cell area and declared at commit
-de535e6 with the same pin order (section Outline). The decline merger's rate
-under decline-all traffic and its late second beat on ``fab_wr`` were traced
-before the closure run on that outline, and the RTL was left as it is: the
-merger changes that were tried did not reach three lines per flit, and the
-rate is stated under Decline merger instead.
+finding or a failing test, and its commit names that reason. Commit fa9f947
+moves two declarations in the scheduler so that Icarus compiles it, and
+changes no logic. Commit c7b0af5 adds the one-hot retire select described
+under retirement forwarding, because the placement timing report put 352 of
+the 392 failing endpoints on the retirement's binary read of the locator
+table. Neither changes behaviour at the ports. The outline was derived again
+from the first routed run's cell area and declared at commit de535e6 with the
+same pin order (section Outline). Three mends change behaviour at the ports,
+each with a testbench phase that fails without it: the decline merger reads
+headers ahead of the beats and presents beat 1 in the cycle after beat 0
+(commit 6161b52), the scheduler hands declined lines to the merger in turn
+and the header read lane alternates its ports (commit 7f70bae), and the
+register port's read-data register has no reset (commit 8dcfd86). The pins
+are unchanged.
 
 
 Units
