@@ -61,7 +61,7 @@ diff -ruN frozen/rtl/sfb_ingress.v edit/rtl/sfb_ingress.v
          rec_seq <= next_seq;
      end
  
-@@ -830,14 +832,13 @@
+@@ -851,14 +853,13 @@
          if (alloc_load) begin
              alloc_entry <= rec_entry;
              alloc_target <= rec_target;
@@ -77,7 +77,7 @@ diff -ruN frozen/rtl/sfb_ingress.v edit/rtl/sfb_ingress.v
      // ------------------------------------------------------------------
      // Ready for the next beat
  
-@@ -915,7 +916,7 @@
+@@ -938,7 +939,7 @@
      assign fresh_entry = rec_entry;
      assign fresh_addr = rec_addr;
      assign fresh_target = rec_target;
