@@ -264,7 +264,9 @@ presents beat 0 only once it holds the whole line, so beat 1 is presented in
 the cycle after beat 0 is accepted, whatever the traffic on the line RAMs. The
 two beats of a line are never separated by a beat of another line. With
 ``fab_wr_ready`` at 1, a line can follow the previous one with no idle cycle.
-The order of different declined lines is free.
+The order of different declined lines is free, but a declined line is written
+after at most ``TRACKER_ENTRIES`` + 7 fabric writes of other lines: one for each
+other tracker entry, and the lines already on their way to the port.
 
 
 Transmit channel
