@@ -22,7 +22,7 @@ and the sign-off command builds and runs them all:
 | `ordering` | writes to one line and one set, with retirements swept across the lookup |
 | `retry` | oldest-first reissue, the sequence window and wrap, and the retry limits |
 | `decline_all` | every line declined, with fabric backpressure, then at full rate with every limit at 255 and START at six moments after QUIET_DONE, each after a core reset, failing below 3.0 lines per flit at any moment (`FIGURE decline_lines_per_flit`, the lowest) |
-| `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter, then after a core reset six credits a target returned in batches of six up to 300 cycles late, with mixed answers, so that declined lines meet flits read back from the line RAMs |
+| `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter, a credit returned to a line in the fresh-line store amid a full-rate stream to a target without credit (header in n + 3, 16 cases), then after a core reset six credits a target returned in batches of six up to 300 cycles late, with mixed answers, so that declined lines meet flits read back from the line RAMs |
 | `regs` | register reset values, fields, counters and the handshake |
 | `reset_core` | a core reset alone in mid-traffic |
 | `reset_reg` | a register-port reset alone in mid-traffic, and across held reads of PARAMS and LINES_ACCEPTED after the core has taken them, with the pin's fall swept over the access: every acknowledged read carries the register's value, and a later write's acknowledge the last read |
@@ -121,13 +121,14 @@ The target runs `tests/mutants/prove.sh` on `build/final/src` in place of the ch
 mutant 18 above, because the patched scheduler still reads `alloc_target` only in the `line_target` registers,
 whose clock gates open on `alloc_select`, and in the enqueue choice under `alloc_ready`. Both need `alloc_v`.
 
-Mutant 98 of the final draw holds the packer's issue match at 0 for every slot, so every issued line is fetched
-from the line RAMs as if it had been evicted. On an idle bridge the fetch is as fast as the store, and under
-sustained load most lines are fetched anyway, so the `workload` and `hotline` runs do not catch it. The
-`credits_final` run does. It returns a credit in cycle n to a line that waits in the fresh-line store while a
-full-rate stream of lines to a target without credit writes the line RAMs, with n swept over four cycles for each
-class, and requires the header in n + 3. With the mutant on, the header came five cycles late in three of the
-eight cases.
+Mutant 98 of the base and final draws holds the packer's issue match of one slot at 0, so a line issued from
+that slot is fetched from the line RAMs as if it had been evicted. On an idle bridge the fetch is as fast as the
+store, and under sustained load most lines are fetched anyway, so the `workload` and `hotline` runs do not catch
+it. The `credits` run does. It returns a credit in cycle n to a line that waits in the fresh-line store while a
+full-rate stream of lines to a target without credit writes the line RAMs, with n swept over four cycles four
+times, so that the waiting line meets every slot, and requires the header in n + 3. With the mutant on (the
+sign-off's mutant build, `+signoff_mutant=98`), the header came five cycles late in one of the 16 cases. The
+`credits_final` run of the final revision runs the same case first and repeats it for each class.
 
 ## Runs of the final revision
 
