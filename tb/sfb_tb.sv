@@ -2177,43 +2177,6 @@ module sfb_tb;
       wait_drained(1000);
     end
 
-    // Return a credit in cycle n to a line that waits in the fresh-line store amid a full-rate
-    // stream of lines to target 9, which has no credit, and expect its header in n + 3
-    // The stream's row writes take the line RAMs in every other cycle, and the return is swept over
-    // four cycles so that the issue meets both write phases. Four stream lines go ahead of the
-    // waiting line and eight after it, so it is not the oldest resident line until after its issue.
-    // The sweep runs four times, so that the waiting line lands in every slot of the store.
-    for (int round = 0; round < 16; round++) begin
-      int offset;
-      offset = round % 4;
-      $display("[%0d] credit reuse on target 11 amid a stream, return %0d cycles later", cycle, 6 + offset);
-      spend_credits(11);
-      spend_credits(9);
-      for (int i = 0; i < 4; i++) begin
-        void'(push_line(random_addr(), 4'd9));
-      end
-      serial = push_line(random_addr(), 4'd11);
-      for (int i = 0; i < 8; i++) begin
-        void'(push_line(random_addr(), 4'd9));
-      end
-      wait_accepted(serial, 100);
-      returned = cycle + 6 + offset;
-      return_credit(11, 1, returned);
-      wait_line_state(serial, LINE_SENT, 100);
-      header_cycle = int'(model.lines[line_of(serial)].first_header_cycle);
-      $display("[%0d] credit at %0d, header at %0d", cycle, credit_cycle[11], header_cycle);
-      if (credit_cycle[11] != returned) begin
-        fail("credit return was not sent in its cycle");
-      end
-      if (header_cycle != returned + 3) begin
-        fail($sformatf("credit returned in cycle %0d gave a header in cycle %0d amid the stream, expected %0d",
-                       returned, header_cycle, returned + 3));
-      end
-      credit_hold[11] = 1'b0;
-      credit_hold[9] = 1'b0;
-      wait_drained(1000);
-    end
-
     // Issue back-to-back to target 7 with three credits
     $display("[%0d] exact credit count on target 7", cycle);
     credit_hold[7] = 1'b1;
@@ -2423,6 +2386,57 @@ module sfb_tb;
     for (int i = 0; i < 600; i++) begin
       void'(push_line(random_below(100) < 5 ? pool[random_below(4)] : random_addr(), 4'(random_below(16))));
     end
+    for (int t = 0; t < 16; t++) begin
+      credit_hold[t] = 1'b0;
+    end
+    wait_drained(20000);
+
+    // Answer every line at once again, with returns as they fall due
+    far_mode = MODE_ACK;
+    mix_retry_pct = 0;
+    mix_decline_pct = 0;
+    round_trip = 20;
+    round_trip_jitter = 0;
+    credit_batch = 0;
+    wait_drained(2000);
+
+    // Return a credit in cycle n to a line that waits in the fresh-line store amid a full-rate
+    // stream of lines to target 9, which has no credit, and expect its header in n + 3
+    // The stream's row writes take the line RAMs in every other cycle, and the return is swept over
+    // four cycles so that the issue meets both write phases. Four stream lines go ahead of the
+    // waiting line and eight after it, so it is not the oldest resident line until after its issue.
+    // The sweep runs four times, so that the waiting line lands in every slot of the store.
+    for (int round = 0; round < 16; round++) begin
+      int offset;
+      offset = round % 4;
+      $display("[%0d] credit reuse on target 11 amid a stream, return %0d cycles later", cycle, 6 + offset);
+      spend_credits(11);
+      spend_credits(9);
+      for (int i = 0; i < 4; i++) begin
+        void'(push_line(random_addr(), 4'd9));
+      end
+      serial = push_line(random_addr(), 4'd11);
+      for (int i = 0; i < 8; i++) begin
+        void'(push_line(random_addr(), 4'd9));
+      end
+      wait_accepted(serial, 100);
+      returned = cycle + 6 + offset;
+      return_credit(11, 1, returned);
+      wait_line_state(serial, LINE_SENT, 100);
+      header_cycle = int'(model.lines[line_of(serial)].first_header_cycle);
+      $display("[%0d] credit at %0d, header at %0d", cycle, credit_cycle[11], header_cycle);
+      if (credit_cycle[11] != returned) begin
+        fail("credit return was not sent in its cycle");
+      end
+      if (header_cycle != returned + 3) begin
+        fail($sformatf("credit returned in cycle %0d gave a header in cycle %0d amid the stream, expected %0d",
+                       returned, header_cycle, returned + 3));
+      end
+      credit_hold[11] = 1'b0;
+      credit_hold[9] = 1'b0;
+      wait_drained(1000);
+    end
+
     finish_run();
   endtask
 
