@@ -9,6 +9,12 @@ proc sfb_grt_report {when} {
 }
 
 # Repair slew, capacitance and setup with the first global routes
+# The incremental routes may leave overflow, which the full route below
+# takes up with its rip-up rounds. On the tenth run the first incremental
+# route stopped the stage with GRT-0116 after the repair's 185 buffers and 17
+# clones, while the full route before it had none. Overflow left after the
+# last route is written to its congestion report, and the detailed routing
+# stage refuses to start on it.
 set_propagated_clock [all_clocks]
 sfb_grt_report "before repair"
 global_route -start_incremental
@@ -16,7 +22,7 @@ repair_design -verbose
 set ::env(SETUP_SLACK_MARGIN) $::env(SFB_GRT_SETUP_MARGIN)
 repair_timing_helper -setup
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 sfb_grt_report "after the first repair, incremental routes"
 
 # Route the repaired design again in full and repair against those routes
@@ -42,7 +48,7 @@ set ::env(HOLD_SLACK_MARGIN) $::env(SFB_GRT_HOLD_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Report and write the guides of the repaired routes
 sfb_grt_report "after repair"
