@@ -320,3 +320,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 after 3 rounds, no clock rule dropped (10 rules kept)
      - not run
      - 130,798 standard cells at global route
+   * - Tenth run, mended RTL, cloned gates (``closure_base.rst``, ``port_mends.rst``)
+     - 6ee1025
+     - 192
+     - global routing: first full route and first repair, then stopped by the incremental route's congestion (GRT-0116)
+     - -102.0 before repair, -69.7 after the first repair (flow figures); -92.7 after the clock stage
+     - -15.30 before repair (flow figure)
+     - -28.8 before repair (flow figure)
+     - 0 on the first full route; the incremental route after the first repair stopped with congestion
+     - not run
+     - 111,424 cells at synthesis

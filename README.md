@@ -15,24 +15,24 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 
 ## Status
 
-Neither revision is signed off. The base revision's RTL is frozen (commit 8d4e1e2, with c7b0af5's one-hot retire
-select), with the same pin order since commit de535e6. The die is 281.88 x 187.92 um (commit 970568f), the largest
-1.5 : 1 die within the specification's 53,500 um2, because the cells of the eighth run filled 51.4% of the earlier
-278.64 x 185.76 um core. The ninth run (`runs/closure_base.rst`, commits 970568f and 779e9b6) rebuilt the base from
-synthesis in that outline, with wide clock leaves split under copies of their buffer and wide scan enable nets split
-after the tree: global routing ended with no overflow and setup -29.2 ps after its repair (flow figure), and
-detailed routing with no violation after round 16, in 1 h 55 min at 10 threads (peak 47.7 GB). The repair of the
-routed design (`make eco SFB_ECO=repair`) exists, but its routing has not converged on this design, so it is off by
-default and the router's database was signed off unrepaired: **SIGNOFF FAIL**, 24 checks passed, with routing, DRC,
-LVS, IR drop and power passing; setup -71.4 ps at SS, hold -8.4 ps at FF, data slew (857 pins at SS) and clock slew
-(127.8 ps on 35 pins at TT) open on listed rows; the clk port registers now spread 88.3 ps at SS, a new failure; and
-the goal check failed on the configuration's old die width and height, which now name the new outline (run again
-alone: only its listed row open). Routed utilization is 50.3%, inside the 2-point band. The figures marked "ninth
-run" below come from that sign-off; older figures name their run. The final revision is written as patches in
-`eco/`, passes its own testbench and coverage, its mutant check on the restructured issue loop leaves three
-survivors, each proved equal to the RTL on its patched unit, and its issue loop meets at placement in the new outline
-with +4.8 ps (`runs/final_revision.rst`). It has no routed database: its detailed router passed 46 GB within the first
-third of its first round in the earlier outline. Every failing item is listed in `signoff/pending` and below.
+Neither revision is signed off. The RTL carries three mends at the pins, each with a testbench phase that fails
+without it (`runs/port_mends.rst`): the decline merger reads headers ahead of the beats and presents beat 1 in the
+cycle after beat 0 (commit 6161b52), the scheduler hands declined lines to the merger in turn and the header read lane
+alternates its ports (commit 7f70bae), and the register port's read-data register has no reset (commit 8dcfd86). The
+merger's output gates now open on a flop-driven enable, for timing (commit 92910fe). The final revision's patches are
+rebased on the mended units and its twelve runs pass. The pins and the 281.88 x 187.92 um outline are unchanged.
+
+The last signed-off database is the ninth run's (`runs/closure_base.rst`), of the RTL before the mends (commit
+6dce98a): **SIGNOFF FAIL**, 24 checks passed, with routing, DRC, LVS, IR drop and power passing; setup -71.4 ps at SS,
+hold -8.4 ps at FF, data slew (857 pins at SS), clock slew (127.8 ps on 35 pins at TT) and the clk port-register skew
+(88.3 ps at SS) open on listed rows. The rows of the physical targets below give that database's figures unless
+they name another run. The tenth run laid out the mended RTL with cloned clock gates, leaves cut to 40 um and wider
+scan enable splitting: the clock stage spread clk 111.2 ps at SS against 158.6 ps (ninth run, routed), and global
+routing stopped after its first repair, when an incremental route left congestion; its worst path was the merger's
+gate enable from `fab_wr_ready`. Both causes are mended (commits 92910fe and 77b9551), and the mended RTL has not
+been routed or signed off. A repair of the routed design by threshold-voltage swaps alone, which keeps every wire
+(`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design only. Every failing item is listed in
+`signoff/pending` and below.
 
 ### Base revision
 
@@ -40,24 +40,28 @@ third of its first round in the earlier outline. Every failing item is listed in
 |---|---|---|---|
 | Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
 | Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
-| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 3ca58bb |
-| Decline-all traffic | 3.0 lines per flit in review finding 4 | 2.493 (2.493 to 2.547 over seeds 1 to 8), the rate that the specification now states | bench, `runs/decline_merger.rst`, commit 49ce5ae |
+| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 92910fe |
+| Decline-all traffic | 3.0 lines per flit in review finding 4 | 3.000 at each of six moments of START, 0 to 24 cycles after QUIET_DONE (seed 5; seeds 1 to 4, 13 and 21 also 3.000) | bench figure `bench_decline_lines_per_flit`, `runs/port_mends.rst`, commit 6161b52 |
+| Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | in the cycle after beat 0 in every run; the testbench fails a late beat 1 | bench figure `bench_max_wr_beat_gaps` 0, commit 6161b52 |
+| Three lines in ten declined, and a round trip of 135 to 335 or 40 to 470 cycles | 3.0 lines per flit | 3.000 in each | random run, `runs/port_mends.rst`, commit 7f70bae |
+| Fabric writes ahead of a declined line, every line declined | at most `TRACKER_ENTRIES` + 7 | 164; the longest wait was 614 cycles, over the 600 cycles (three a line) that a full tracker would allow | random run, seed 10, `runs/port_mends.rst`, commits 6161b52 and 7f70bae |
+| Register read cut by `reg_rst_n` | the register's value | the value in all 13 moments of the reset and 6 counter reads in traffic | reset_reg run, `runs/port_mends.rst`, commit 8dcfd86 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
 | Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit 3ca58bb |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 18 and 104 proved equal to the RTL at the unit level | sign-off mutant check, commit 3ca58bb; `make mutant-proofs`, commit 0ad95df |
-| Cells | about 48,000 | 110,891 at flat synthesis of the frozen RTL, 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 13cdab3 and a79c9ed |
+| Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth run; 110,891 before the mends), 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 6ee1025, 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 281.88 x 187.92 um (52,971 um2) | `flow/config.mk` and `doc/spec.rst` (Outline), commit 970568f |
 | Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.3% (21,233 um2 of cells in 42,230 um2), ninth run (eighth run, earlier outline: 51.4%) | floorplan check on the final database, `runs/closure_base.rst`, commit 779e9b6 |
-| Setup WNS after the clock tree, SS | 0 | 0 (flow figure after repair, flow constraints) | `runs/closure_base.rst`, commit 13cdab3 |
-| Setup and hold with global-route parasitics | 0 | setup -108.0 ps before and -6.4 ps after the repair of the global-route stage (flow figures); at SS in the functional mode -8.4 ps on 3 endpoints (the decline merger's two clock gate enables and one register-port register) and hold -15.2 ps after it | stage log and stage report, `runs/closure_base.rst` (fifth run), commit a79c9ed |
+| Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, tenth run (flow figure; fifth run: 0); the enable no longer depends on the port (commit 92910fe) | `runs/closure_base.rst`, commit 6ee1025 |
+| Setup and hold with global-route parasitics | 0 | tenth run: setup -102.0 ps and hold -28.8 ps before repair, -69.7 ps after the first repair, when the stage stopped (flow figures); fifth run: setup -108.0 ps before and -6.4 ps after the repair of the global-route stage (flow figures); at SS in the functional mode -8.4 ps on 3 endpoints (the decline merger's two clock gate enables and one register-port register) and hold -15.2 ps after it | stage log and stage report, `runs/closure_base.rst` (fifth run), commit a79c9ed |
 | Global routing overflow | none, every clock rule kept | none after 3 rounds, no rule dropped, with the tree's rule on the 12 trunk nets of 40 um and more; 1,801,256 um | `runs/closure_base.rst` (fifth run), commit a79c9ed |
 | Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -71.4 ps at SS (45 endpoints, 0.681 ns in all, worst `u_ingress.hb_slot_index[4]` to `rsp_addr[38]`), ninth run, no repair after the router (eighth run: -51.4 ps; first routed run: -382.6 ps) | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
 | Hold WNS with extracted parasitics | 0 in both modes | -4.7 ps at SS (3 endpoints), -5.1 ps at TT (1), -8.4 ps at FF (39) in both modes, ninth run, no repair after the router | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
 | SLVT share | at most 28% | 8.38% (10,295 of 122,908 cells), sixth run | own Vt check, `runs/closure_base.rst`, commit a6e29d1 |
-| `clk` insertion delay at SS | at most 500 ps | 396.1 to 554.7 ps, mean 490.5 ps, on the routed design, ninth run | own clock check, `runs/closure_base.rst`, commit 779e9b6 |
-| `clk` skew | at most 60 ps, port registers 50 ps | 158.6 ps at SS and 97.7 ps at FF over registers and RAMs (own check); port registers 88.3 ps at SS (15 of 1,081 over) and 63.7 ps at TT (sign-off), ninth run; the eighth run's port registers passed with 34.1 ps | own clock check and sign-off clocks check, `runs/closure_base.rst`, commit 779e9b6 |
+| `clk` insertion delay at SS | at most 500 ps | 396.1 to 554.7 ps, mean 490.5 ps, on the routed design, ninth run; 397.8 to 509.0 ps after the clock stage of the tenth run (placement parasitics) | own clock check, `runs/closure_base.rst`, commits 779e9b6 and 6ee1025 |
+| `clk` skew | at most 60 ps, port registers 50 ps | 158.6 ps at SS and 97.7 ps at FF over registers and RAMs (own check); port registers 88.3 ps at SS (15 of 1,081 over) and 63.7 ps at TT (sign-off), ninth run; after the tenth run's clock stage 111.2 ps at SS and 67.9 ps at FF, port registers at most 42.2 ps from their mean (own check, placement parasitics) | own clock check and sign-off clocks check, `runs/closure_base.rst`, commits 779e9b6 and 6ee1025 |
 | Detailed routing violations | none | 0 rule violations, 0 shorts and no open net in the sign-off's routing check, 1,559,019 um, ninth run (router: 75,913 after round 0, none after round 16) | sign-off routing check, `runs/closure_base.rst`, commit 779e9b6 |
 | Power on the workload, SS | reported | 94.54 mW (an estimate, abstract RAM models), ninth run | sign-off power check, `runs/closure_base.rst`, commit 779e9b6 |
 | Static IR drop | 3% per rail | VDD 2.10% (13.2 mV at a clock buffer), VSS 1.93% (at line RAM 7), ninth run (eighth run: 2.02% and 1.91%) | sign-off IR check, `runs/closure_base.rst`, commits a750b9b and 779e9b6 |
@@ -68,7 +72,7 @@ third of its first round in the earlier outline. Every failing item is listed in
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Testbench runs | 12 of 12 pass | 12 of 12, also with the restructured issue loop | sign-off bench check of `signoff/shkhara_sfb_final.toml`, commits bdc4fea and 8a11f63 |
+| Testbench runs | 12 of 12 pass | 12 of 12 with the mends at the pins, also with the restructured issue loop | bench, commit 3353392; sign-off bench check of `signoff/shkhara_sfb_final.toml`, commits bdc4fea and 8a11f63 |
 | Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdc4fea |
 | Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
@@ -89,38 +93,37 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The repair of the routed design is not in the signed-off database and is off by default (`SFB_ECO=skip`). On the
-  eighth run `make eco` repaired slew, setup (-51.4 to -10.8 ps) and hold (434 buffers) with OpenROAD's extraction,
-  but its routing of 11,790 nets with the other 113,145 nets' wires held counted 70,559 violations after round 0 and
-  was stopped. Probes on the kit's gcd design (run record, ninth run): plain detailed routing after the repair reroutes
-  every net; held wires whose pins stay connected crash the router when it writes its result; nets left with wires but
-  no guides leave violations that do not clear. None of these is a working repair yet (`runs/closure_base.rst`).
-- On the ninth run's router database the sign-off fails setup at SS by 71.4 ps (45 endpoints, worst in the ingress),
-  hold by up to 8.4 ps at FF (39 endpoints), slew at 857 pins at SS (overflow table scan enables: a BUFx24 driving 98
-  loads over 16.6 x 13.5 um, under the split's 40 um span limit), clock slew at 127.8 ps on 35 pins at TT (a leaf of 9
-  registers over 45.8 x 33.8 um that the one-cut split leaves wide), and the clk port-register skew at 88.3 ps at SS
-  (the decline merger's output registers clocked early in the tree of the new placement).
+- The mended RTL (commit 92910fe) has no routed database and no sign-off in either revision. The tenth run's global
+  routing stopped on congestion left by an incremental route; the hook now lets the full route clear it (commit
+  77b9551), and the run was started again but had not reached detailed routing when this was written.
+- With every line declined, the longest wait from a decline on `d2d_rx` to its fabric write is 614 cycles (random
+  run, seed 10), over the 600 cycles that three cycles a line would give for a full tracker. The testbench checks the
+  count of writes ahead of a declined line, which holds, and prints the wait without checking it.
+- The routed repair with new cells (`SFB_ECO=repair`, flow/eco.tcl) did not converge on the eighth run: its routing of
+  11,790 nets with the other nets' wires held counted 70,559 violations after round 0 (`runs/closure_base.rst`), and
+  the probes on the kit's gcd design found no working method. It stays in the tree, off by default; it last ran at
+  commit abf106e. The swap repair (`SFB_ECO=swap`) keeps every wire but mends only what a flavour change can: on the
+  kit's gcd design it raised hold from -6.8 to -5.1 ps with 23 swaps and found almost no setup gain, since that design
+  is mostly in the fastest flavour already.
+- On the ninth run's routed database the sign-off fails setup at SS by 71.4 ps, hold by up to 8.4 ps at FF, slew at
+  857 pins at SS, clock slew at 127.8 ps on 35 pins at TT and the clk port-register skew at 88.3 ps at SS (listed
+  rows). The clock stage's gate cloning, the leaf split down to 40 um and the scan enable split by load count address
+  the last three (tenth run's clock stage: port registers at most 42.2 ps from their mean, no leaf of four or more
+  registers over 40 um), but none has been measured after routing.
+- The clock tree misses its insertion and skew targets: 397.8 to 509.0 ps and 111.2 ps at SS after the tenth run's
+  clock stage, 396.1 to 554.7 ps and 158.6 ps on the ninth run's routed design.
 - Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads, ninth run), but the router peaks at
-  47.7 GB, so it does not fit the 48 GB machine without swap. `MALLOC_ARENA_MAX=2` made no difference on a window
-  (3.38 GB either way); the cause is not known.
-- The clock tree misses its insertion and skew targets: 396.1 to 554.7 ps and 158.6 ps at SS on the routed base
-  (ninth run), 455.8 to 576.8 ps and 121.0 ps at the clock stage for the final revision in the earlier outline. Five
-  tree settings and two leaf-split limits were tried on the base (`runs/closure_base.rst`).
-- The decline merger's two clock gate enables from `fab_wr_ready` stay at -10.8 ps after the routed repair (flow
-  figure, eighth run) and at -32.7 ps after the clock stage on the ninth run, since their clock pins see the edge early; they need a later clock at those gates or a budget change.
-- The scan order by nearest neighbour costs 3,965 hold buffers at the clock stage, against 1 for whole clock leaves;
-  a trial with a larger penalty for later capture clocks placed 2,706 for 14.9 mm more scan wire
-  (`runs/closure_base.rst`).
-- Decline-all traffic runs at 2.493 lines per flit, and beat 1 of a declined line comes late on `fab_wr` (above); the
-  base RTL is frozen and a faster merger is left to a later patch.
-- Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
-- The final revision's issue loop meets at placement with +4.8 ps in the new outline (+36.8 ps in the earlier one),
-  short of the +50 ps aimed for; in the earlier outline, after the repair
-  of its global-route stage the design misses setup by 29.4 ps at SS on 7 endpoints, the worst on the decline
-  merger's clock gates, with the scheduler's `head_entry` registers at -8.3 ps. Its detailed router passed 46 GB
-  within the first third of its first round (66,236 violations at 30%, against the base's 17,690), so it does not
-  fit this machine as the flow stands; its pin comparison, sign-off and views have not run. The base's views were
-  written from the sixth run's unrepaired database. Release 1.0 is not declared.
+  47.7 GB, so it needs swap on a 48 GB machine; the cause is not known.
+- The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
+- The mutant check of the mended RTL is at 26 to 28 of 30, depending on which mutants the traffic of the credits run
+  reaches; survivors 11 and 26 are caught only by that traffic (`runs/port_mends.rst`). Mutant proofs are
+  unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
+- The final revision's issue loop meets at placement with +4.8 ps in the new outline; its mended RTL was started
+  through the flow with the base, and it has no routed database (its router passed 46 GB in the earlier outline), so
+  its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
+- Neither the specification's rule that ingress stalls while the tag write queue is full nor the interface's matching
+  ready-low condition could be found as a term of `fab_req_ready` in the RTL; the documents and the RTL have not been
+  reconciled.
 
 ## Building and testing
 
@@ -140,26 +143,28 @@ The test command, which CI runs, is:
 It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants
 (`signoff run signoff/shkhara_sfb.toml --only lock,design,bench,coverage,mutants`), the same on the final revision's
 patched sources without mutants (`make final-sources`, then `signoff/shkhara_sfb_final.toml`), the flow through global
-placement, the early sign-off run on the placed database, the floorplan and scan-target check, and that check on a
-bad floorplan, which must fail. Other targets:
+placement, the early sign-off run on the placed database, the floorplan and scan-target check, that check on a
+bad floorplan, which must fail, and the global-route overflow check on a clear route and on two congested ones, on
+which it must fail. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
 | `make signoff` | both revisions to GDS from a clean checkout, each with the repair stage, the full sign-off run and the own checks, and where each result is |
 | `make signoff-base`, `signoff-final` | the same for one revision |
-| `make eco` | the stage after detailed routing. By default (`SFB_ECO=skip`) the router's database goes on to fill, GDS and sign-off unrepaired, because the repair's routing has not converged on this design. With `SFB_ECO=repair` on the command line of `make eco`, `fill`, `final` or `gds`, it runs the repair: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held |
+| `make eco` | the stage after detailed routing. By default (`SFB_ECO=skip`) the router's database goes on to fill, GDS and sign-off unrepaired, because the repair's routing has not converged on this design. With `SFB_ECO=repair` on the command line of `make eco`, `fill`, `final` or `gds`, it runs the repair: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held. With `SFB_ECO=swap` it repairs setup and then hold by threshold-voltage swaps of the same footprint alone, so no wire changes, and it fails if any cell moved or was added |
 | `make final-sources`, `final-<stage>` | the final revision's sources from the frozen ones and the patches in `eco/`, and any flow stage on them in `build/final/shkhara_sfb` |
 | `make grt-trial`, `route-trial`, `route-window` | global routing of the clock-stage database with other derates or clock rule lengths, detailed routing of such a trial, and detailed routing of one window of the design with the cells outside it dropped |
 | `make mutant-proofs`, `mutant-proofs-fault` | the unit-level equivalence proofs of the three surviving mutants, and the same method on two mutants that change an output, which it must find |
 | `make mutant-proofs-final`, `mutant-proofs-final-fault` | the same proofs for the final revision's three survivors on its patched units in `build/final/src`, and the method on a patched-ingress mutant that changes an output, which it must find |
 | `make signoff-run` | the full sign-off run alone, on the flow results that exist (`SIGNOFF_RESULTS=` names another folder) |
 | `make own-checks` | the own checks below on the routed database |
-| `make check-floorplan` | outline, utilization, macros, keep-outs, pin edges and order, layers and scan chains |
+| `make check-floorplan` | outline, utilization (`SFB_UTILIZATION`: 49% for the base, 53% for the final revision under `make signoff-final`), macros, keep-outs, pin edges and order, layers and scan chains |
 | `make check-vt`, `check-vt-fault` | SLVT share at most 28%, and the same check on a database with half the logic swapped to SLVT |
 | `make check-clock`, `check-clock-fault` | clock insertion and skew at SS and FF, with the arrivals at the port registers, and the same check with a port register clocked late |
 | `make scan-shift`, `scan-shift-fault` | scan shift simulation through every chain of the routed netlist, and the same with a broken chain |
-| `make xcheck`, `xcheck-fault` | four-state reset check in Icarus, and the same with an output left unknown |
+| `make xcheck`, `xcheck-fault` | four-state reset check in Icarus of the revision's design description (`XCHECK_DESIGN`) with its ID (`XCHECK_ID`), and the same with an output left unknown; `make signoff-final` passes the final revision's |
+| `make ci-overflow-check` | the check that stops detailed routing after a global route with overflow, on the cases in `tests/cases/overflow` |
 | `make views`, `views-grt-test` | the hand-off views of both revisions in `build/views/base` and `build/views/final`, each with a `manifest.txt` (Shkhara-SFB integration notes, section Hand-off views), and a trial of the netlist, LEF and Liberty steps on a global-route database (`VIEWS_TEST_ODB=`), which fails unless one output's delay differs between SS and FF. The base's views were written from the sixth run's routed database (`make views-revision VIEWS_NAME=base VIEWS_RESULTS=build/shkhara_sfb/results`); the final revision has no routed database |
 | `make synth-units` | synthesis with the unit hierarchy kept, for cell counts by unit |
 | `make early` | `signoff run --early` on the placed database |
