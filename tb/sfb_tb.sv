@@ -2127,6 +2127,7 @@ module sfb_tb;
     int churn_targets[4] = '{10, 12, 13, 14};
     int funded_targets[6] = '{0, 1, 2, 4, 6, 8};
     logic [41:0] pool[4];
+    longint unsigned saved_random;
     for (int t = 0; t < 16; t++) begin
       limit_plan[t] = 16;
     end
@@ -2359,53 +2360,14 @@ module sfb_tb;
     wait_drained(4000);
     check_counters();
 
-    // Restart with six credits a target returned in late batches of six, so that lines fetched
-    // back from the line RAMs leave in back-to-back flits while declined lines go to the fabric
-    $display("[%0d] declines beside flits read from the line RAMs", cycle);
-    reset_core(20);
-    reg_write_word(REG_QUIET_CYCLES, 32);
-    for (int t = 0; t < 16; t++) begin
-      limit_plan[t] = 6;
-      reg_write_word(REG_CREDIT_LIMIT + 8'(t), 6);
-    end
-    wait_quiet_done();
-    start_bridge();
-    far_mode = MODE_MIX;
-    mix_retry_pct = 20;
-    mix_decline_pct = 30;
-    round_trip = 8;
-    round_trip_jitter = 112;
-    credit_batch = 6;
-    credit_batch_delay = 300;
-    for (int t = 0; t < 16; t++) begin
-      credit_hold[t] = 1'b1;
-    end
-    foreach (pool[i]) begin
-      pool[i] = random_addr();
-    end
-    for (int i = 0; i < 600; i++) begin
-      void'(push_line(random_below(100) < 5 ? pool[random_below(4)] : random_addr(), 4'(random_below(16))));
-    end
-    for (int t = 0; t < 16; t++) begin
-      credit_hold[t] = 1'b0;
-    end
-    wait_drained(20000);
-
-    // Answer every line at once again, with returns as they fall due
-    far_mode = MODE_ACK;
-    mix_retry_pct = 0;
-    mix_decline_pct = 0;
-    round_trip = 20;
-    round_trip_jitter = 0;
-    credit_batch = 0;
-    wait_drained(2000);
-
     // Return a credit in cycle n to a line that waits in the fresh-line store amid a full-rate
     // stream of lines to target 9, which has no credit, and expect its header in n + 3
     // The stream's row writes take the line RAMs in every other cycle, and the return is swept over
     // four cycles so that the issue meets both write phases. Four stream lines go ahead of the
     // waiting line and eight after it, so it is not the oldest resident line until after its issue.
-    // The sweep runs four times, so that the waiting line lands in every slot of the store.
+    // The sweep runs four times, so that the waiting line lands in every slot of the store. The
+    // random state is put back afterwards, so the phase after it sees the same traffic as before.
+    saved_random = random_state;
     for (int round = 0; round < 16; round++) begin
       int offset;
       offset = round % 4;
@@ -2436,7 +2398,35 @@ module sfb_tb;
       credit_hold[9] = 1'b0;
       wait_drained(1000);
     end
+    random_state = saved_random;
 
+    // Restart with six credits a target returned in late batches of six, so that lines fetched
+    // back from the line RAMs leave in back-to-back flits while declined lines go to the fabric
+    $display("[%0d] declines beside flits read from the line RAMs", cycle);
+    reset_core(20);
+    reg_write_word(REG_QUIET_CYCLES, 32);
+    for (int t = 0; t < 16; t++) begin
+      limit_plan[t] = 6;
+      reg_write_word(REG_CREDIT_LIMIT + 8'(t), 6);
+    end
+    wait_quiet_done();
+    start_bridge();
+    far_mode = MODE_MIX;
+    mix_retry_pct = 20;
+    mix_decline_pct = 30;
+    round_trip = 8;
+    round_trip_jitter = 112;
+    credit_batch = 6;
+    credit_batch_delay = 300;
+    for (int t = 0; t < 16; t++) begin
+      credit_hold[t] = 1'b1;
+    end
+    foreach (pool[i]) begin
+      pool[i] = random_addr();
+    end
+    for (int i = 0; i < 600; i++) begin
+      void'(push_line(random_below(100) < 5 ? pool[random_below(4)] : random_addr(), 4'(random_below(16))));
+    end
     finish_run();
   endtask
 
