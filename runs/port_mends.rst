@@ -134,4 +134,10 @@ Not checked
 - Mutant 98 (the packer's issue match of one slot held at 0) survived the
   mutant check of the mended RTL, which still passed its bars (28 of 30 and 18
   of 20). The credits run gained a case for it, described in the testbench
-  guide.
+  guide, which catches it on the sign-off's mutant build. The case runs before
+  the credits run's last phase and puts the random state back after it, since
+  placed elsewhere it moved the traffic of the last phase, which had caught
+  mutants 11 and 26 (a check with the case at the run's end: 26 of 30 and 18
+  of 20). With it in place mutant 26 is caught, and mutant 11, one bit of the
+  packer's oldest-slot encode for its second read port, is not: it has no test
+  of its own.
