@@ -47,8 +47,8 @@ been routed or signed off. A repair of the routed design by threshold-voltage sw
 | Fabric writes ahead of a declined line, every line declined | at most `TRACKER_ENTRIES` + 7 | 164; the longest wait was 614 cycles, over the 600 cycles (three a line) that a full tracker would allow | random run, seed 10, `runs/port_mends.rst`, commits 6161b52 and 7f70bae |
 | Register read cut by `reg_rst_n` | the register's value | the value in all 13 moments of the reset and 6 counter reads in traffic | reset_reg run, `runs/port_mends.rst`, commit 8dcfd86 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
-| Line and branch coverage | 90% each | 99.00% of lines, 98.44% of branches | sign-off coverage check, commit 3ca58bb |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 18 and 104 proved equal to the RTL at the unit level | sign-off mutant check, commit 3ca58bb; `make mutant-proofs`, commit 0ad95df |
+| Line and branch coverage | 90% each | 99.01% of lines, 98.48% of branches | sign-off coverage check, commit 6a99699 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 (the former 18) and 104 are the ones proved equal to the RTL at the unit level, and 11 (one bit of the packer's oldest-slot encode for its second read port) has no test | sign-off mutant check, commit 6a99699; `make mutant-proofs`, commit 0ad95df |
 | Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth run; 110,891 before the mends), 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 6ee1025, 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
@@ -115,9 +115,10 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads, ninth run), but the router peaks at
   47.7 GB, so it needs swap on a 48 GB machine; the cause is not known.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
-- The mutant check of the mended RTL is at 26 to 28 of 30, depending on which mutants the traffic of the credits run
-  reaches; survivors 11 and 26 are caught only by that traffic (`runs/port_mends.rst`). Mutant proofs are
-  unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
+- The mutant check of the mended RTL passes with 27 of 30 and 19 of 20, but survivor 11, one bit of the packer's
+  oldest-slot encode for its second read port, has neither a test nor a proof; it was caught before only by the
+  traffic of the credits run's last phase (`runs/port_mends.rst`). Mutant proofs are unit-level, from an all-zero
+  start and in the functional mode (`tb/README.md`).
 - The final revision's issue loop meets at placement with +4.8 ps in the new outline; its mended RTL was started
   through the flow with the base, and it has no routed database (its router passed 46 GB in the earlier outline), so
   its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
