@@ -275,34 +275,27 @@ module sfb_decline (
     reg  [41:0]  out_addr;
     reg  [7:0]   out_entry;
 
-    // Open the output gates on head_ready alone and take fab_wr_ready in the
-    // load select. A gate enable from the port has only the part of the cycle
-    // before the gate's early clock, and missed setup by 78 to 93 ps.
     sfb_clock_gate out_data_gate (
         .clk        (clk),
-        .enable     (head_ready),
+        .enable     (move),
         .test_enable(scan_en),
         .gated_clk  (out_data_clk)
     );
 
     sfb_clock_gate out_addr_gate (
         .clk        (clk),
-        .enable     (head_ready & ~slot_rd[0]),
+        .enable     (move & ~slot_rd[0]),
         .test_enable(scan_en),
         .gated_clk  (out_addr_clk)
     );
 
     always @(posedge out_data_clk) begin
-        if (out_free) begin
-            out_data <= slot_data[slot_rd];
-        end
+        out_data <= slot_data[slot_rd];
     end
 
     always @(posedge out_addr_clk) begin
-        if (out_free) begin
-            out_addr <= line_addr[head_pos];
-            out_entry <= queue_entry[head_pos];
-        end
+        out_addr <= line_addr[head_pos];
+        out_entry <= queue_entry[head_pos];
     end
 
     assign fab_wr_data = out_data;
