@@ -330,3 +330,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 on the first full route; the incremental route after the first repair stopped with congestion
      - not run
      - 111,424 cells at synthesis
+   * - Eleventh run, output gates on ``head_ready`` (``closure_base.rst``, tenth run section)
+     - 92910fe
+     - 192
+     - clock stage, setup repair; stopped, and the RTL change taken back (b57f14f)
+     - -190.3 after the clock stage's setup repair, 610 endpoints (flow figure)
+     - -43.1 after that repair (flow figure, endpoint TNS)
+     - not run
+     - not run
+     - not run
+     - not measured

@@ -18,8 +18,7 @@ are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings 
 Neither revision is signed off. The RTL carries three mends at the pins, each with a testbench phase that fails
 without it (`runs/port_mends.rst`): the decline merger reads headers ahead of the beats and presents beat 1 in the
 cycle after beat 0 (commit 6161b52), the scheduler hands declined lines to the merger in turn and the header read lane
-alternates its ports (commit 7f70bae), and the register port's read-data register has no reset (commit 8dcfd86). The
-merger's output gates now open on a flop-driven enable, for timing (commit 92910fe). The final revision's patches are
+alternates its ports (commit 7f70bae), and the register port's read-data register has no reset (commit 8dcfd86). The final revision's patches are
 rebased on the mended units and its twelve runs pass. The pins and the 281.88 x 187.92 um outline are unchanged.
 
 The last signed-off database is the ninth run's (`runs/closure_base.rst`), of the RTL before the mends (commit
@@ -28,9 +27,10 @@ hold -8.4 ps at FF, data slew (857 pins at SS), clock slew (127.8 ps on 35 pins 
 (88.3 ps at SS) open on listed rows. The rows of the physical targets below give that database's figures unless
 they name another run. The tenth run laid out the mended RTL with cloned clock gates, leaves cut to 40 um and wider
 scan enable splitting: the clock stage spread clk 111.2 ps at SS against 158.6 ps (ninth run, routed), and global
-routing stopped after its first repair, when an incremental route left congestion; its worst path was the merger's
-gate enable from `fab_wr_ready`. Both causes are mended (commits 92910fe and 77b9551), and the mended RTL has not
-been routed or signed off. A repair of the routed design by threshold-voltage swaps alone, which keeps every wire
+routing stopped after its first repair, when an incremental route left congestion (mended in commit 77b9551); its
+worst path was the merger's gate enable from `fab_wr_ready`, which a trial that moved `fab_wr_ready` into the
+registers' load select made worse (-190.3 ps on 610 endpoints at the clock stage, taken back in commit b57f14f). The
+mended RTL has not been routed or signed off. A repair of the routed design by threshold-voltage swaps alone, which keeps every wire
 (`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design only. Every failing item is listed in
 `signoff/pending` and below.
 
@@ -40,7 +40,7 @@ been routed or signed off. A repair of the routed design by threshold-voltage sw
 |---|---|---|---|
 | Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
 | Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
-| Testbench runs | 12 of 12 pass | 12 of 12 | bench, commit 92910fe |
+| Testbench runs | 12 of 12 pass | 12 of 12 | sign-off bench check, commit b57f14f |
 | Decline-all traffic | 3.0 lines per flit in review finding 4 | 3.000 at each of six moments of START, 0 to 24 cycles after QUIET_DONE (seed 5; seeds 1 to 4, 13 and 21 also 3.000) | bench figure `bench_decline_lines_per_flit`, `runs/port_mends.rst`, commit 6161b52 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | in the cycle after beat 0 in every run; the testbench fails a late beat 1 | bench figure `bench_max_wr_beat_gaps` 0, commit 6161b52 |
 | Three lines in ten declined, and a round trip of 135 to 335 or 40 to 470 cycles | 3.0 lines per flit | 3.000 in each | random run, `runs/port_mends.rst`, commit 7f70bae |
@@ -54,7 +54,7 @@ been routed or signed off. A repair of the routed design by threshold-voltage sw
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 281.88 x 187.92 um (52,971 um2) | `flow/config.mk` and `doc/spec.rst` (Outline), commit 970568f |
 | Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.3% (21,233 um2 of cells in 42,230 um2), ninth run (eighth run, earlier outline: 51.4%) | floorplan check on the final database, `runs/closure_base.rst`, commit 779e9b6 |
-| Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, tenth run (flow figure; fifth run: 0); the enable no longer depends on the port (commit 92910fe) | `runs/closure_base.rst`, commit 6ee1025 |
+| Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, tenth run (flow figure; fifth run: 0) | `runs/closure_base.rst`, commit 6ee1025 |
 | Setup and hold with global-route parasitics | 0 | tenth run: setup -102.0 ps and hold -28.8 ps before repair, -69.7 ps after the first repair, when the stage stopped (flow figures); fifth run: setup -108.0 ps before and -6.4 ps after the repair of the global-route stage (flow figures); at SS in the functional mode -8.4 ps on 3 endpoints (the decline merger's two clock gate enables and one register-port register) and hold -15.2 ps after it | stage log and stage report, `runs/closure_base.rst` (fifth run), commit a79c9ed |
 | Global routing overflow | none, every clock rule kept | none after 3 rounds, no rule dropped, with the tree's rule on the 12 trunk nets of 40 um and more; 1,801,256 um | `runs/closure_base.rst` (fifth run), commit a79c9ed |
 | Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -71.4 ps at SS (45 endpoints, 0.681 ns in all, worst `u_ingress.hb_slot_index[4]` to `rsp_addr[38]`), ninth run, no repair after the router (eighth run: -51.4 ps; first routed run: -382.6 ps) | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
@@ -93,9 +93,13 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The mended RTL (commit 92910fe) has no routed database and no sign-off in either revision. The tenth run's global
+- The mended RTL (commit b57f14f) has no routed database and no sign-off in either revision. The tenth run's global
   routing stopped on congestion left by an incremental route; the hook now lets the full route clear it (commit
-  77b9551), and the run was started again but had not reached detailed routing when this was written.
+  77b9551). A run of commit b57f14f from synthesis was started and had not reached the clock stage when this was
+  written.
+- The decline merger's output gate enables from `fab_wr_ready` are the worst setup paths (-92.7 ps after the tenth
+  run's clock stage), because the port is budgeted from the mean arrival at the port registers and the gates are
+  clocked earlier; feeding the port to the registers' load select instead was worse (-190.3 ps on 610 endpoints).
 - With every line declined, the longest wait from a decline on `d2d_rx` to its fabric write is 614 cycles (random
   run, seed 10), over the 600 cycles that three cycles a line would give for a full tracker. The testbench checks the
   count of writes ahead of a declined line, which holds, and prints the wait without checking it.
