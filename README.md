@@ -47,8 +47,8 @@ mended RTL has not been routed or signed off. A repair of the routed design by t
 | Fabric writes ahead of a declined line, every line declined | at most `TRACKER_ENTRIES` + 7 | 164; the longest wait was 614 cycles, over the 600 cycles (three a line) that a full tracker would allow | random run, seed 10, `runs/port_mends.rst`, commits 6161b52 and 7f70bae |
 | Register read cut by `reg_rst_n` | the register's value | the value in all 13 moments of the reset and 6 counter reads in traffic | reset_reg run, `runs/port_mends.rst`, commit 8dcfd86 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
-| Line and branch coverage | 90% each | 99.01% of lines, 98.48% of branches | sign-off coverage check, commit 6a99699 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 (the former 18) and 104 are the mutants proved equal to the RTL at the unit level on the RTL before the mends (the proofs were not run again on the mended ingress), and 11 (one bit of the packer's oldest-slot encode for its second read port) has no test | sign-off mutant check, commit 6a99699; `make mutant-proofs`, commit 0ad95df |
+| Line and branch coverage | 90% each | 99.01% of lines, 98.47% of branches | sign-off coverage check, commit b57f14f |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 (the former 18) and 104 are the mutants proved equal to the RTL at the unit level on the RTL before the mends (the proofs were not run again on the mended ingress), and 11 (one bit of the packer's oldest-slot encode for its second read port) has no test | sign-off mutant check, commit b57f14f; `make mutant-proofs`, commit 0ad95df |
 | Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth run; 110,891 before the mends), 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 6ee1025, 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
