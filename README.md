@@ -95,8 +95,7 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 - The mended RTL (commit b57f14f) has no routed database and no sign-off in either revision. The tenth run's global
   routing stopped on congestion left by an incremental route; the hook now lets the full route clear it (commit
-  77b9551). A run of commit b57f14f from synthesis was started and had not reached the clock stage when this was
-  written.
+  77b9551). A run of commit b57f14f from synthesis reached the clock stage before it had to be stopped.
 - The decline merger's output gate enables from `fab_wr_ready` are the worst setup paths (-92.7 ps after the tenth
   run's clock stage), because the port is budgeted from the mean arrival at the port registers and the gates are
   clocked earlier; feeding the port to the registers' load select instead was worse (-190.3 ps on 610 endpoints).
