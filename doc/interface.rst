@@ -244,8 +244,7 @@ is low:
 * while the next sequence number is 2,048 or more ahead of the oldest live
   line's,
 * while a line in its lookup has found its tag set and the overflow table
-  both full (that line has been accepted and waits for a way or slot), or the
-  tag write queue is full,
+  both full (that line has been accepted and waits for a way or slot),
 * while the packer waits for a header read of a line that it has issued,
 * while a tag header read has waited three cycles.
 

@@ -313,7 +313,10 @@ writes, and a header read held off for three to five cycles leaves its line
 out of the next flit. The merger's requests do not hold ingress, because with
 every line declined they are pending about half of the time, and ingress
 would then refill the entries that the merger frees too slowly.
-Ingress stalls while the write queue is full.
+The write queue never stalls ingress. A lookup adds a row only in its compare
+cycle, which reads no tag RAM, and a full queue writes a row in every cycle
+without a lookup read, ahead of a header read to the same RAM, so a full
+queue writes one row in the cycle in which the next row comes in.
 
 
 Overflow table and free list

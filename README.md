@@ -125,9 +125,6 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - The final revision's issue loop meets at placement with +4.8 ps in the new outline; its mended RTL was started
   through the flow with the base, and it has no routed database (its router passed 46 GB in the earlier outline), so
   its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
-- Neither the specification's rule that ingress stalls while the tag write queue is full nor the interface's matching
-  ready-low condition could be found as a term of `fab_req_ready` in the RTL; the documents and the RTL have not been
-  reconciled.
 
 ## Building and testing
 
