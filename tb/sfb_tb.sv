@@ -2126,6 +2126,7 @@ module sfb_tb;
     int reuse_targets[2] = '{3, 11};
     int churn_targets[4] = '{10, 12, 13, 14};
     int funded_targets[6] = '{0, 1, 2, 4, 6, 8};
+    int burst_targets[4] = '{1, 6, 12, 13};
     logic [41:0] pool[4];
     longint unsigned saved_random;
     for (int t = 0; t < 16; t++) begin
@@ -2426,6 +2427,61 @@ module sfb_tb;
     end
     for (int i = 0; i < 600; i++) begin
       void'(push_line(random_below(100) < 5 ? pool[random_below(4)] : random_addr(), 4'(random_below(16))));
+    end
+    wait_drained(20000);
+
+    // Fetch evicted lines in bursts amid a full-rate stream
+    // Each round sends 24 lines to four targets without credit, so the first lines are evicted from
+    // the fresh-line store, and returns six credits a target while the last eight lines still
+    // arrive. The fetches then come one a cycle, and the stream's beat 1 writes take the beat 1
+    // line RAMs in every other cycle, so the fetches queue for the packer's read port of that group.
+    // The return moves by one cycle a round, so that the queued fetches meet every slot of the store.
+    $display("[%0d] fetch bursts amid a stream", cycle);
+    far_mode = MODE_ACK;
+    mix_retry_pct = 0;
+    mix_decline_pct = 0;
+    round_trip = 20;
+    round_trip_jitter = 0;
+    credit_batch = 0;
+    for (int t = 0; t < 16; t++) begin
+      credit_hold[t] = 1'b0;
+    end
+    foreach (burst_targets[i]) begin
+      spend_credits(burst_targets[i]);
+    end
+    for (int round = 0; round < 8; round++) begin
+      int serial_return;
+      int delivered;
+      received = 0;
+      foreach (burst_targets[i]) begin
+        received += lines_received[burst_targets[i]];
+      end
+      for (int i = 0; i < 24; i++) begin
+        serial = push_line(random_addr(), 4'(burst_targets[i % 4]));
+        if (i == 15) begin
+          serial_return = serial;
+        end
+      end
+      wait_accepted(serial_return, 200);
+      returned = cycle + round;
+      foreach (burst_targets[i]) begin
+        return_credit(burst_targets[i], limit_plan[burst_targets[i]], returned);
+      end
+
+      // Expect every line of the round delivered, the evicted ones read back from the line RAMs
+      wait_drained(600);
+      delivered = -received;
+      foreach (burst_targets[i]) begin
+        delivered += lines_received[burst_targets[i]];
+      end
+      $display("[%0d] round %0d: credits returned from cycle %0d, %0d lines delivered", cycle, round,
+               returned, delivered);
+      if (delivered != 24) begin
+        fail($sformatf("round %0d of the fetch bursts delivered %0d of 24 lines", round, delivered));
+      end
+    end
+    foreach (burst_targets[i]) begin
+      credit_hold[burst_targets[i]] = 1'b0;
     end
     finish_run();
   endtask

@@ -22,7 +22,7 @@ and the sign-off command builds and runs them all:
 | `ordering` | writes to one line and one set, with retirements swept across the lookup |
 | `retry` | oldest-first reissue, the sequence window and wrap, and the retry limits |
 | `decline_all` | every line declined, with fabric backpressure, then at full rate with every limit at 255 and START at six moments after QUIET_DONE, each after a core reset, failing below 3.0 lines per flit at any moment (`FIGURE decline_lines_per_flit`, the lowest) |
-| `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter, a credit returned to a line in the fresh-line store amid a full-rate stream to a target without credit (header in n + 3, 16 cases), then after a core reset six credits a target returned in batches of six up to 300 cycles late, with mixed answers, so that declined lines meet flits read back from the line RAMs |
+| `credits` | credit reuse, exact counts, clamping, class 1 returns, store eviction and fetch back, issues into a stalled adapter, a credit returned to a line in the fresh-line store amid a full-rate stream to a target without credit (header in n + 3, 16 cases), then after a core reset six credits a target returned in batches of six up to 300 cycles late, with mixed answers, so that declined lines meet flits read back from the line RAMs, and last eight rounds of 24 lines to four targets without credit whose credits return while the last eight lines arrive, so that the evicted lines are fetched one a cycle and queue for the beat 1 line RAMs behind the stream's writes, with the return one cycle later each round (all 24 lines delivered in every round) |
 | `regs` | register reset values, fields, counters and the handshake |
 | `reset_core` | a core reset alone in mid-traffic |
 | `reset_reg` | a register-port reset alone in mid-traffic, and across held reads of PARAMS and LINES_ACCEPTED after the core has taken them, with the pin's fall swept over the access: every acknowledged read carries the register's value, and a later write's acknowledge the last read |
@@ -95,6 +95,13 @@ issue from a full store meets its arrival. The second slot never receives its la
 the store loses a slot for good. The `credits` run makes that meeting, sweeping the credit return that releases
 the issue across the arrival, and then stalls the adapter. With a slot lost, six lines issue instead of seven,
 and the credit count that it reads back is one too high.
+
+Mutant 11 encodes slot 5 as slot 4 where the packer picks the oldest line waiting for its read port of the beat 1
+line RAMs. The read then fills slot 4, and slot 5 keeps asking for it, so its line and the fetches behind it never
+complete. The port serves its oldest waiting line only when fetches queue for it, which needs a burst of issues of
+evicted lines while the line RAMs of beat 1 are being written. The `credits` run ends with eight such bursts. With
+the mutant on (the sign-off's mutant build, `+signoff_mutant=11`), the earlier phases pass, and in round 0 a line
+carries another line's beat 1 and only 18 of the 24 lines are delivered.
 
 ### Final revision
 
