@@ -48,7 +48,7 @@ mended RTL has not been routed or signed off. A repair of the routed design by t
 | Register read cut by `reg_rst_n` | the register's value | the value in all 13 moments of the reset and 6 counter reads in traffic | reset_reg run, `runs/port_mends.rst`, commit 8dcfd86 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
 | Line and branch coverage | 90% each | 99.01% of lines, 98.47% of branches | sign-off coverage check, commit b57f14f |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 (the former 18) and 104 are the mutants proved equal to the RTL at the unit level on the RTL before the mends (the proofs were not run again on the mended ingress), and 11 (one bit of the packer's oldest-slot encode for its second read port) has no test | sign-off mutant check, commit b57f14f; `make mutant-proofs`, commit 0ad95df |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 (the former 18) and 104 are the mutants proved equal to the RTL at the unit level on the RTL before the mends (the proofs were not run again on the mended ingress), and 11 (one bit of the packer's oldest-slot encode for its second read port) survived that draw, and the credits run's fetch bursts now fail on it | sign-off mutant check, commit b57f14f; `make mutant-proofs`, commit 0ad95df |
 | Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth run; 110,891 before the mends), 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 6ee1025, 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
@@ -118,9 +118,10 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads, ninth run), but the router peaks at
   47.7 GB, so it needs swap on a 48 GB machine; the cause is not known.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
-- The mutant check of the mended RTL passes with 27 of 30 and 19 of 20, but survivor 11, one bit of the packer's
-  oldest-slot encode for its second read port, has neither a test nor a proof; it was caught before only by the
-  traffic of the credits run's last phase (`runs/port_mends.rst`). Mutant proofs are unit-level, from an all-zero
+- The mutant check of the mended RTL passes with 27 of 30 and 19 of 20 with survivor 11, one bit of the packer's
+  oldest-slot encode for its second read port, which earlier traffic caught only by chance (`runs/port_mends.rst`).
+  The credits run now ends with bursts of fetches that queue for that port in every slot of the store, and they
+  fail on the mutant, but the mutant check has not been run again. Mutant proofs are unit-level, from an all-zero
   start and in the functional mode (`tb/README.md`).
 - The final revision's issue loop meets at placement with +4.8 ps in the new outline; its mended RTL was started
   through the flow with the base, and it has no routed database (its router passed 46 GB in the earlier outline), so
