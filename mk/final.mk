@@ -12,8 +12,9 @@ FINAL_PATCHES := $(wildcard eco/rtl.patch) $(wildcard eco/tb.patch) \
 .PHONY: final-sources final-edit final-rtl-patch final-synth
 
 # Copy the frozen sources and apply the patches
-# A hunk that needs fuzz or offset context fails here, so that a patch never
-# lands on sources that have moved under it.
+# A hunk whose context lines differ fails here (no fuzz), so that a patch never
+# lands on sources that have changed under it. A hunk that only moved is applied
+# at its offset.
 final-sources:
 	@echo "Copying the frozen sources to $(FINAL_SRC)"
 	rm -rf $(FINAL_SRC)
