@@ -1,8 +1,8 @@
 # Mutant equivalence proofs
 
 MUTANT_BUILD   := $(BUILD)/mutants
-MUTANT_PROOFS  := 6 18 104
-MUTANT_FAULTS  := fault6 fault18
+MUTANT_PROOFS  := 6 19 104
+MUTANT_FAULTS  := fault6 fault19
 PROOF_SECONDS  ?= 600
 
 # Final revision survivors, by the numbers of its own draw, proved on the patched units

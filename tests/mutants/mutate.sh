@@ -9,27 +9,50 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 sources=$(cd "${3:-$root}" && pwd)
 mkdir -p "$out"
 
-# Apply one edit to a copy, where the line to change occurs exactly once
+# Find the one line of a file that reads exactly as given
+locate() {
+    count=$(grep -c -x -F "$2" "$sources/rtl/$1" || true)
+    if [ "$count" -ne 1 ]; then
+        echo "mutate: mutant $mutant found $count copies of its line in $sources/rtl/$1, expected 1" >&2
+        exit 1
+    fi
+    grep -n -x -F "$2" "$sources/rtl/$1" | cut -d: -f1
+}
+
+# Apply a sed script to that line alone in a copy of the file
 edit() {
     file=$1
-    line=$2
-    script=$3
-    count=$(grep -c -x -F "$line" "$sources/rtl/$file" || true)
-    if [ "$count" -ne 1 ]; then
-        echo "mutate: mutant $mutant found $count copies of its line in $sources/rtl/$file, expected 1" >&2
-        exit 1
-    fi
-    sed "$script" "$sources/rtl/$file" > "$out/$file"
+    number=$(locate "$file" "$2")
+    sed "${number}$3" "$sources/rtl/$file" > "$out/$file"
     if cmp -s "$sources/rtl/$file" "$out/$file"; then
-        echo "mutate: mutant $mutant left $sources/rtl/$file unchanged" >&2
+        echo "mutate: mutant $mutant left line $number of $sources/rtl/$file unchanged" >&2
         exit 1
     fi
-    echo "mutate: mutant $mutant written to $out/$file"
+    echo "mutate: mutant $mutant changes $file line $number, written to $out/$file"
+}
+
+# Find the innermost open block of a line and check its first line
+# The alloc_target edit closes that block and reopens it, so the block must
+# be the condition that the mutant inverts and nothing nested in it.
+opener() {
+    file=$1
+    number=$(locate "$file" "$2")
+    found=$(awk -v target="$number" '
+        /^ *end( |$)/ && depth > 0 { depth-- }
+        /(^|[^A-Za-z_0-9])begin( *: *[A-Za-z_0-9]+)? *$/ { depth++; text[depth] = $0; line[depth] = NR }
+        NR == target && depth > 0 { print line[depth] ":" text[depth] }
+    ' "$sources/rtl/$file")
+    if [ "${found#*:}" != "$3" ]; then
+        echo "mutate: mutant $mutant found line $number of $sources/rtl/$file in '${found#*:}', expected '$3'" >&2
+        exit 1
+    fi
+    echo "mutate: mutant $mutant inverts the condition on $file line ${found%%:*}"
 }
 
 enable_line='                .enable     (read_p[group] | read_d[group]),'
 ce_line='                .ce   (group_write[ram_index / 4] | group_read[ram_index / 4]),'
 target_line='            alloc_target <= rec_target;'
+load_line='        if (alloc_load) begin'
 
 # Final revision mutants carry the numbers of that revision's draw
 case $mutant in
@@ -39,8 +62,9 @@ case $mutant in
             's/(read_p\[group\] | read_d\[group\])/(read_p[group] | ((group == 0) ? 1'"'"'b1 : read_d[group]))/'
         ;;
     # alloc_target loads when alloc_load is low
-    18|final16)
-        edit sfb_ingress.v "$target_line" '/^ *alloc_target <= rec_target;$/{
+    19|final16)
+        opener sfb_ingress.v "$target_line" "$load_line"
+        edit sfb_ingress.v "$target_line" '{
 s/.*/        end/
 a\
         if (!alloc_load) begin\
@@ -60,7 +84,7 @@ a\
             's/(read_p\[group\] | read_d\[group\])/(read_p[group] | ((group == 0) ? 1'"'"'b0 : read_d[group]))/'
         ;;
     # alloc_target loads the port's target instead of the line's
-    fault18|finalfault16)
+    fault19|finalfault16)
         edit sfb_ingress.v "$target_line" 's/alloc_target <= rec_target;/alloc_target <= fab_req_target;/'
         ;;
     *)

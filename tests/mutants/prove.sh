@@ -26,7 +26,7 @@ case $mutant in
         models="$sources/tb/models/fakeram_256x64.v $sources/rtl/sfb_line_ram.v"
         setting="-chparam DATA_WHEN_VALID 0"
         ;;
-    18|fault18)
+    19|fault19)
         unit=ingress
         file=sfb_ingress.v
         models="$sources/tb/models/fakeram7_64x256.v $sources/rtl/sfb_tag_ram.v"
