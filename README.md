@@ -48,7 +48,7 @@ mended RTL has not been routed or signed off. A repair of the routed design by t
 | Register read cut by `reg_rst_n` | the register's value | the value in all 13 moments of the reset and 6 counter reads in traffic | reset_reg run, `runs/port_mends.rst`, commit 8dcfd86 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
 | Line and branch coverage | 90% each | 99.01% of lines, 98.47% of branches | sign-off coverage check, commit b57f14f |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 (the former 18) and 104 are the mutants proved equal to the RTL at the unit level on the RTL before the mends (the proofs were not run again on the mended ingress), and 11 (one bit of the packer's oldest-slot encode for its second read port) has no test | sign-off mutant check, commit b57f14f; `make mutant-proofs`, commit 0ad95df |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 and 104 proved equal to the mended RTL at the unit level (274 s, 645 s and 223 s), and the same proof finds both of its visible mutants (cycles 3 and 5); survivor 11 (one bit of the packer's oldest-slot encode for its second read port) has no test | sign-off mutant check, commit b57f14f; `make mutant-proofs` and `mutant-proofs-fault`, commit 1d88cfd |
 | Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth run; 110,891 before the mends), 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 6ee1025, 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
@@ -76,7 +76,7 @@ mended RTL has not been routed or signed off. A repair of the routed design by t
 | Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdc4fea |
 | Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the restructured issue loop; survivors 6, 16 and 105 proved equal to the RTL on the patched units | sign-off mutant check, commit afaacf1; `make mutant-proofs-final`, `runs/final_revision.rst` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the restructured issue loop, before the rebase on the mended units; its survivors 6, 16 and 105 proved equal to the RTL on the rebased patched units (286 s, 592 s and 164 s), and the proof finds the visible ingress mutant (cycle 5); the mutant check has not been run on the rebased sources | sign-off mutant check, commit afaacf1; `make mutant-proofs-final` and `mutant-proofs-final-fault`, commit 1d88cfd |
 | Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
 | Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
@@ -120,8 +120,10 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
 - The mutant check of the mended RTL passes with 27 of 30 and 19 of 20, but survivor 11, one bit of the packer's
   oldest-slot encode for its second read port, has neither a test nor a proof; it was caught before only by the
-  traffic of the credits run's last phase (`runs/port_mends.rst`). Mutant proofs are unit-level, from an all-zero
-  start and in the functional mode (`tb/README.md`).
+  traffic of the credits run's last phase (`runs/port_mends.rst`). The other survivors, 6, 19 and 104, are proved
+  equal to the mended RTL, and the final revision's 6, 16 and 105 on its rebased patched units. Those three numbers
+  come from a draw of the final sources before the rebase, and the final revision's mutant check has not been run
+  since. Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
 - The final revision's issue loop meets at placement with +4.8 ps in the new outline; its mended RTL was started
   through the flow with the base, and it has no routed database (its router passed 46 GB in the earlier outline), so
   its pin comparison, sign-off and views have not run. Release 1.0 is not declared.

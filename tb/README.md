@@ -39,24 +39,28 @@ proofs with:
     make mutant-proofs
 
 The target prints one line per mutant with PROVED, FAILED or UNDECIDED and fails unless all three are proved.
-It runs outside CI, one proof at a time. Its run on the `mutants` build took 1,074 s in all, with 4.96 GB of
-memory at most, and the times below come from that run.
+It runs outside CI, one proof at a time. Its run on the current RTL took 1,142 s in all, with 5.0 GB of memory
+at most, and the times below come from that run. A time covers the miter build in Yosys and the run of yosys-abc.
+`PROOF_SECONDS` (600 s by default) limits PDR, and yosys-abc as a whole is stopped 60 s later. Note that the
+ingress miters spend most of that run in latch correspondence (448 to 512 s here), not in PDR.
 
 | Mutant | Change | Unit | Compared at the unit's outputs | Result | Time |
 |---|---|---|---|---|---|
-| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | every output in every cycle, except `rd_p0_data` and `rd_d0_data`, which are compared while `rd_p0_data_v` or `rd_d0_data_v` is high | PROVED | 268 s |
-| 18 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 587 s |
-| 104 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 218 s |
+| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | every output in every cycle, except `rd_p0_data` and `rd_d0_data`, which are compared while `rd_p0_data_v` or `rd_d0_data_v` is high | PROVED | 274 s |
+| 19 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 645 s |
+| 104 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 223 s |
 
 ### How the proof works
 
 `tests/mutants/prove.sh` writes the mutated unit with `tests/mutants/mutate.sh`, which changes the mutant's line in a copy
-of the unit's RTL in the build folder. Yosys reads the unit and its mutant with their RAM models from
-`tb/models`, joins them in the miter of `tests/mutants/` (both copies get the same inputs), maps the RAMs to flops
-and writes the miter as an AIGER file. Yosys-abc then merges the flops that are equal in both copies by latch
-correspondence (`lcorr`) and runs PDR on what remains. PDR either finds an inductive invariant under which the
-miter's `differ` output never rises, which is a full proof for every cycle and every input sequence, or a trace
-in which it rises.
+of the unit's RTL in the build folder. It finds the line by its whole text, stops unless the text occurs exactly
+once, and prints the line number, which you compare with the line that the draw names in `mutants.csv`. For 19
+it also requires the `alloc_target` load to sit directly under `if (alloc_load) begin` and prints that line.
+Yosys reads the unit and its mutant with their RAM models from `tb/models`, joins them in the miter of
+`tests/mutants/` (both copies get the same inputs), maps the RAMs to flops and writes the miter as an AIGER file.
+Yosys-abc then merges the flops that are equal in both copies by latch correspondence (`lcorr`) and runs PDR on
+what remains. PDR either finds an inductive invariant under which the miter's `differ` output never rises, which
+is a full proof for every cycle and every input sequence, or a trace in which it rises.
 
 Note the following conditions of the proofs:
 
@@ -68,12 +72,12 @@ Note the following conditions of the proofs:
 - Every other input of the unit is free, so the proof does not rest on the rest of the block behaving well.
 
 `make mutant-proofs-fault` runs the same flow on two mutants that do change an output, and fails unless both are
-found. One holds the group 0 data register enable at `read_p[0]` alone, so a decline read returns stale data. The
-other loads `alloc_target` from `fab_req_target` instead of the line's record, so an allocation carries whatever
-target is on the port in its load cycle.
+found. Its run on the current RTL took 974 s in all.
 
-In the run of both targets on the `mutants` build, the fault target found the first mutant in cycle 3 (289 s)
-and the second in cycle 6 (627 s).
+| Mutant | Change | Result | Cycle found | Time |
+|---|---|---|---|---|
+| fault6 | the group 0 data register enable held at `read_p[0]` alone, so a decline read returns stale data | FAILED | 3 | 341 s |
+| fault19 | `alloc_target` loaded from `fab_req_target` instead of the line's record, so an allocation carries whatever target is on the port in its load cycle | FAILED | 5 | 633 s |
 
 ### Why equality at the unit's outputs is enough
 
@@ -86,11 +90,11 @@ For mutant 6, the group 0 data bus can differ only in cycles in which neither va
 `fresh_alloc` is set only with `fresh_first_write`. The decline merger loads `rd_d0_data` only under `slot_load`,
 which needs `rd_d0_data_v`. No other logic reads the bus.
 
-For mutant 18, `alloc_target` can differ only while `alloc_v` is low. The scheduler reads it in two places, the
+For mutant 19, `alloc_target` can differ only while `alloc_v` is low. The scheduler reads it in two places, the
 per-entry `line_target` registers, whose clock gates open on `alloc_select`, and the enqueue choice under
 `alloc_ready`. Both need `alloc_v`.
 
-Mutant 19, in the eviction choice of the packer's fresh-line store, makes a fresh line take two slots when an
+Mutant 20, in the eviction choice of the packer's fresh-line store, makes a fresh line take two slots when an
 issue from a full store meets its arrival. The second slot never receives its last beat, so it stays locked and
 the store loses a slot for good. The `credits` run makes that meeting, sweeping the credit return that releases
 the issue across the arrival, and then stalls the adapter. With a slot lost, six lines issue instead of seven,
@@ -100,26 +104,33 @@ and the credit count that it reads back is one too high.
 
 The final revision's mutants come from a draw of its own patched RTL, so their numbers differ from the base
 revision's. Its survivors are 6, 16 and 105, and each is the base revision's proved mutant of the same line
-(6, 18 and 104) on a unit that the patch leaves unchanged (`sfb_line_buffer`) or extends (`sfb_ingress`). You
+(6, 19 and 104) on a unit that the patch leaves unchanged (`sfb_line_buffer`) or extends (`sfb_ingress`). You
 prove them on the patched units with:
 
     make final-sources
     make mutant-proofs-final
 
+These numbers come from the draw of the final sources at commit afaacf1. The final revision's mutant check has
+not been run on its sources since they were rebased on the mended units, so a new draw may number the three
+differently. Their lines read as they did then, and `mutate.sh` finds them on lines 109 and 67 of
+`sfb_line_buffer.v` and, for 16, under the condition on line 853 of the patched `sfb_ingress.v`.
+
 The target runs `tests/mutants/prove.sh` on `build/final/src` in place of the checkout's `rtl/` and
 `tb/models/`, one proof at a time, and fails unless all three are proved. The ingress miter also compares
-`ev_critical_accept`, the one output that the patch adds to `sfb_ingress`, in every cycle.
+`ev_critical_accept`, the one output that the patch adds to `sfb_ingress`, in every cycle. The run on the current
+patched sources took 1,042 s in all, with 5.0 GB of memory at most.
 
 | Mutant | Change | Unit | Compared at the unit's outputs | Result | Time |
 |---|---|---|---|---|---|
-| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | as for the base revision's mutant 6 | PROVED | 197 s |
-| 16 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 524 s |
-| 105 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 151 s |
+| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | as for the base revision's mutant 6 | PROVED | 286 s |
+| 16 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 592 s |
+| 105 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 164 s |
 
 `make mutant-proofs-final-fault` runs the same flow on the patched ingress with `alloc_target` loaded from
-`fab_req_target`, and it found the difference in cycle 6 (441 s). The argument for mutant 16 is the one given for
-mutant 18 above, because the patched scheduler still reads `alloc_target` only in the `line_target` registers,
-whose clock gates open on `alloc_select`, and in the enqueue choice under `alloc_ready`. Both need `alloc_v`.
+`fab_req_target` (`finalfault16`), and it found the difference in cycle 5 (588 s). The argument for mutant 16 is
+the one given for mutant 19 above, because the patched scheduler still reads `alloc_target` only in the
+`line_target` registers, whose clock gates open on `alloc_select`, and in the enqueue choice under `alloc_ready`.
+Both need `alloc_v`.
 
 Mutant 98 of the base and final draws holds the packer's issue match of one slot at 0, so a line issued from
 that slot is fetched from the line RAMs as if it had been evicted. On an idle bridge the fetch is as fast as the
