@@ -40,15 +40,15 @@ mended RTL has not been routed or signed off. A repair of the routed design by t
 |---|---|---|---|
 | Sustained throughput (workload run) | 3.0 lines per flit | 3.0, also with START 0 to 400 ns later and seeds 1 to 8 | bench, commit 5bbc7ab |
 | Idle latency, first data beat to header beat | at most 7 cycles | 6 | bench, commit 5bbc7ab |
-| Testbench runs | 12 of 12 pass | 12 of 12 | sign-off bench check, commit b57f14f |
+| Testbench runs | 12 of 12 pass | 12 of 12 | sign-off bench check, commit 4f6a22d |
 | Decline-all traffic | 3.0 lines per flit in review finding 4 | 3.000 at each of six moments of START, 0 to 24 cycles after QUIET_DONE (seed 5; seeds 1 to 4, 13 and 21 also 3.000) | bench figure `bench_decline_lines_per_flit`, `runs/port_mends.rst`, commit 6161b52 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | in the cycle after beat 0 in every run; the testbench fails a late beat 1 | bench figure `bench_max_wr_beat_gaps` 0, commit 6161b52 |
 | Three lines in ten declined, and a round trip of 135 to 335 or 40 to 470 cycles | 3.0 lines per flit | 3.000 in each | random run, `runs/port_mends.rst`, commit 7f70bae |
 | Fabric writes ahead of a declined line, every line declined | at most `TRACKER_ENTRIES` + 7 | 164; the longest wait was 614 cycles, over the 600 cycles (three a line) that a full tracker would allow | random run, seed 10, `runs/port_mends.rst`, commits 6161b52 and 7f70bae |
 | Register read cut by `reg_rst_n` | the register's value | the value in all 13 moments of the reset and 6 counter reads in traffic | reset_reg run, `runs/port_mends.rst`, commit 8dcfd86 |
 | Beat 1 of a declined line on `fab_wr` | the cycle after beat 0 | late for up to 87 of 204 lines in one run, up to 6 cycles | bench figure `bench_max_wr_beat_gaps`, commit 49ce5ae |
-| Line and branch coverage | 90% each | 99.01% of lines, 98.47% of branches | sign-off coverage check, commit b57f14f |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20; survivors 6, 19 and 104 proved equal to the mended RTL at the unit level (274 s, 645 s and 223 s), and the same proof finds both of its visible mutants (cycles 3 and 5); survivor 11 (one bit of the packer's oldest-slot encode for its second read port) survived that draw, and the credits run's fetch bursts added since fail on it | sign-off mutant check, commit b57f14f; `make mutant-proofs` and `mutant-proofs-fault`, commit 1d88cfd |
+| Line and branch coverage | 90% each | 99.01% of lines, 98.47% of branches | sign-off coverage check, commit 4f6a22d |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 19 and 104 proved equal to the mended RTL at the unit level (274 s, 645 s and 223 s), and the same proof finds both of its visible mutants (cycles 3 and 5); mutant 11 (one bit of the packer's oldest-slot encode for its second read port) is caught by the credits run's fetch bursts | sign-off mutant check in the clean-clone CI run of commit 4f6a22d; `make mutant-proofs` and `mutant-proofs-fault`, commit 1d88cfd |
 | Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth run; 110,891 before the mends), 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 6ee1025, 13cdab3 and a79c9ed |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
@@ -118,13 +118,12 @@ The block is one flat level, so the sign-off timing is the flat timing.
 - Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads, ninth run), but the router peaks at
   47.7 GB, so it needs swap on a 48 GB machine; the cause is not known.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
-- The mutant check of the mended RTL passes with 27 of 30 and 19 of 20. Survivor 11, one bit of the packer's
-  oldest-slot encode for its second read port, was caught before only by chance of traffic (`runs/port_mends.rst`);
-  the credits run now ends with bursts of fetches that queue for that port in every slot of the store, and they fail
-  on the mutant. The other survivors, 6, 19 and 104, are proved equal to the mended RTL, and the final revision's 6,
-  16 and 105 on its rebased patched units. Those three numbers come from a draw of the final sources before the
-  rebase, and the final revision's mutant check has not been run since. Mutant proofs are unit-level, from an
-  all-zero start and in the functional mode (`tb/README.md`).
+- The mutant check of the mended RTL passes with 28 of 30 and 19 of 20. Mutant 11, one bit of the packer's
+  oldest-slot encode for its second read port, was caught before only by chance of traffic
+  (`runs/port_mends.rst`); the credits run's closing bursts of fetches now catch it. The survivors 6, 19 and 104 are
+  proved equal to the mended RTL, and the final revision's 6, 16 and 105 on its rebased patched units. Those three
+  numbers come from a draw of the final sources before the rebase, and the final revision's mutant check has not been
+  run since. Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
 - The final revision's issue loop meets at placement with +4.8 ps in the new outline; its mended RTL was started
   through the flow with the base, and it has no routed database (its router passed 46 GB in the earlier outline), so
   its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
