@@ -144,6 +144,7 @@ export POST_GLOBAL_ROUTE_TCL      = $(SFB_FLOW_DIR)/post_global_route.tcl
 export SFB_GRT_SETUP_MARGIN       = 10
 export SFB_GRT_SETUP_MARGIN_FULL  = 30
 export SFB_GRT_HOLD_MARGIN        = 5
+export SFB_GRT_SETUP_SLIP         = 20
 export SFB_GRT_CAP_SCALE          = 1.10
 
 # Detailed routing and reports

@@ -43,12 +43,34 @@ global_route -start_incremental
 repair_design -verbose
 set ::env(SETUP_SLACK_MARGIN) $::env(SFB_GRT_SETUP_MARGIN_FULL)
 repair_timing_helper -setup
+set setup_before_hold [sta::worst_slack -max]
 set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) $::env(SFB_GRT_HOLD_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+set congestion_report $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+
+# Repair setup once more when the hold repair's routes cost it
+# On the final revision setup read -57.7 ps after the setup repair and
+# -218.4 ps once the hold buffers were routed, on scheduler paths that the
+# setup repair had not reached. The pass runs only when setup fell by more
+# than SFB_GRT_SETUP_SLIP, so a design that keeps its setup is not changed.
+estimate_parasitics -global_routing
+set setup_after_hold [sta::worst_slack -max]
+puts [format "Setup %.1f ps after the setup repair, %.1f ps after the hold repair's routes" \
+    $setup_before_hold $setup_after_hold]
+if {$setup_before_hold - $setup_after_hold > $::env(SFB_GRT_SETUP_SLIP)} {
+    puts "Repairing setup again"
+    global_route -start_incremental
+    set ::env(SETUP_SLACK_MARGIN) $::env(SFB_GRT_SETUP_MARGIN_FULL)
+    repair_timing_helper -setup
+    detailed_placement
+    check_placement -verbose
+    file delete -force $congestion_report
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+}
 
 # Report and write the guides of the repaired routes
 sfb_grt_report "after repair"

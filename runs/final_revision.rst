@@ -327,3 +327,59 @@ placement its standard cells take 20,084 um2 of the 42,230 um2 of core less
 RAMs (47.6%; base 18,908 um2, 44.8%), before placement repair, the tree, the
 hold buffers and the later repairs. Nothing past placement has
 been run for the final revision in this outline.
+
+Mended RTL through global routing
+---------------------------------
+
+The final revision of the mended RTL (the RTL patch rebased on the mended
+units) was laid out from synthesis at commit a4de3e2 with ``make final-grt
+FLOW_CORES=6 ROUTE_CORES=10``, beside the base revision's twelfth run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 121,422 cells (base 111,424, +9.0%)
+   * - Clock stage
+     - 25 min 55 s, 3.4 GB; 156 gates cloned with 325 copies; 315 leaves
+       split with 546 buffers (after the split 12 leaves of 40 to 60 um and
+       2 of 80 um and more); 84 scan enable nets split with 359 buffers;
+       3,605 hold buffers; setup after the stage's repair -81.9 ps on 10
+       endpoints, worst ``u_packer.room_none``
+   * - Global routing and its repairs
+     - 69 min 15 s, 5.2 GB. First full route with no overflow, setup
+       -94.9 ps (TNS -22.73 ns) and hold -32.3 ps before repair; -52.6 ps
+       after the first repair; full route of the repaired design
+       1,891,448 um with no overflow, -57.7 ps; -57.7 ps after the second
+       setup repair (worst the decline merger's data gate enable). The hold
+       repair then worked on 2,110 endpoints (worst -32.6 ps, line RAM 1's
+       write data) and stopped with RSZ-0064 at -7.4 ps against its 5 ps
+       margin, and after its incremental route setup was -218.4 ps (TNS
+       -4.59 ns) and hold -16.5 ps
+
+The stage report of that database (``make final-report-timing
+SFB_REPORT_STAGE=5_1_grt``, slow corner alone, functional mode) gives
+-158.3 ps, TNS -2.29 ns, hold -8.5 ps, with 21 of the 38 failing endpoints in
+the scheduler (TNS -2.08 ns) and the worst five on its ``release_low``
+registers:
+
+.. code-block:: text
+
+   u_scheduler.pick_onehot[78] (clock 500.1)                         605.9
+   2 placement buffers, OA22x2                                       874.5
+   4 x AND4x1_ASAP7_75t_SL, slews 218.1, 232.2, 87.6, 34.0 ps        1293.2
+   AO21x1, INVx1, AND3x1, AO21x1, AND2x2                             1572.7
+   u_scheduler.release_low[11]/D, required                           1414.4
+   slack                                                             -158.3
+
+The four AND4x1 cells each drive one load 35 to 41 um away (x 181.1, 146.3,
+187.8 and 174.3 um on the die), which the setup repair before the hold
+repair had not reached. The hook now measures setup after the hold repair's
+incremental route and, when it fell by more than 20 ps
+(``SFB_GRT_SETUP_SLIP``), repairs setup once more with its own incremental
+route; the base's twelfth run (-86.6 to -86.8 ps) does not take that branch.
+A rerun of the stage with it was stopped during its hold repair, to give the
+memory to the base's detailed routing, so the change has no result on this
+design yet. The final revision has no routed database.
