@@ -381,5 +381,31 @@ incremental route and, when it fell by more than 20 ps
 (``SFB_GRT_SETUP_SLIP``), repairs setup once more with its own incremental
 route; the base's twelfth run (-86.6 to -86.8 ps) does not take that branch.
 A rerun of the stage with it was stopped during its hold repair, to give the
-memory to the base's detailed routing, so the change has no result on this
-design yet. The final revision has no routed database.
+memory to the base's detailed routing. The branch's commands were then tried
+by hand on the stage's database (a full global route with the stage's
+settings, then ``repair_timing`` for setup with the 30 ps margin,
+``detailed_placement`` and an incremental route, 4 threads, flow figures
+with both corners loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - Full route of the stage's database
+     - -129.7
+     - -2.81
+     - -16.6
+   * - After the extra setup repair (225 cells resized, 157 of them Vt
+       swaps, 22 pin swaps, 316 s) and its incremental route
+     - -63.3
+     - -1.04
+     - -16.6
+
+The worst endpoint is then the decline merger's data gate enable
+(``u_decline.out_data_gate.u_icg/ENA``, -63.3 ps), as in the base, and no
+scheduler endpoint is among the worst six. Hold is left at -16.6 ps, which
+the stage's hold repair had left. The final revision has no routed
+database.

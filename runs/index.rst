@@ -340,3 +340,23 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - not run
      - not run
      - not measured
+   * - Twelfth run, mended RTL (``closure_base.rst``)
+     - a4de3e2
+     - 192
+     - detailed routing (0 violations after round 16, 1,547,295 um); no sign-off
+     - -86.8 after the global-route stage's repair (flow figure); -92.7 after the clock stage
+     - -0.61 after that repair (flow figure)
+     - +4.0 after that repair (flow figure)
+     - 0 in both full routes and no congestion report from the incremental routes
+     - router: 0 after round 16; sign-off not run
+     - 111,424 cells at synthesis
+   * - Final revision, mended RTL (``final_revision.rst``, Mended RTL through global routing)
+     - a4de3e2
+     - 192
+     - global routing with its repairs
+     - -218.4 after the hold repair's incremental route, -57.7 before it (flow figures); -158.3 in the stage report
+     - -4.59 (flow figure), -2.29 (stage report)
+     - -16.5 (flow figure), -8.5 at SS (stage report)
+     - 0 in both full routes
+     - not run
+     - 121,422 cells at synthesis

@@ -25,13 +25,16 @@ The last signed-off database is the ninth run's (`runs/closure_base.rst`), of th
 6dce98a): **SIGNOFF FAIL**, 24 checks passed, with routing, DRC, LVS, IR drop and power passing; setup -71.4 ps at SS,
 hold -8.4 ps at FF, data slew (857 pins at SS), clock slew (127.8 ps on 35 pins at TT) and the clk port-register skew
 (88.3 ps at SS) open on listed rows. The rows of the physical targets below give that database's figures unless
-they name another run. The tenth run laid out the mended RTL with cloned clock gates, leaves cut to 40 um and wider
-scan enable splitting: the clock stage spread clk 111.2 ps at SS against 158.6 ps (ninth run, routed), and global
-routing stopped after its first repair, when an incremental route left congestion (mended in commit 77b9551); its
-worst path was the merger's gate enable from `fab_wr_ready`, which a trial that moved `fab_wr_ready` into the
-registers' load select made worse (-190.3 ps on 610 endpoints at the clock stage, taken back in commit b57f14f). The
-mended RTL has not been routed or signed off. A repair of the routed design by threshold-voltage swaps alone, which keeps every wire
-(`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design only. Every failing item is listed in
+they name another run. The twelfth run (`runs/closure_base.rst`, commit a4de3e2) laid out the mended RTL with
+cloned clock gates, leaves cut to 40 um and wider scan enable splitting: the clock stage spread clk 111.2 ps at SS
+(own check on the tenth run's clock stage, which this run repeated; ninth run, routed: 158.6 ps), global routing ended with no overflow and setup -86.8 ps after its repairs (flow
+figure), the worst path being the decline merger's gate enable from `fab_wr_ready`, and detailed routing
+converged with no violation after 16 rounds (1,547,295 um, 3 h 48 min with up to 22 GB of swap in use). Its GDS and
+sign-off did not run. The final revision of the mended RTL reached global routing (`runs/final_revision.rst`), where its hold repair's
+routes left setup at -218.4 ps (flow figure); the global-route hook now repairs setup once more in that case
+(commit 6379873), which took that database from -129.7 to -63.3 ps in a trial by hand and has not run inside
+the flow. A repair of the routed design by threshold-voltage swaps alone, which keeps
+every wire (`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design only. Every failing item is listed in
 `signoff/pending` and below.
 
 ### Base revision
@@ -54,15 +57,15 @@ mended RTL has not been routed or signed off. A repair of the routed design by t
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 281.88 x 187.92 um (52,971 um2) | `flow/config.mk` and `doc/spec.rst` (Outline), commit 970568f |
 | Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.3% (21,233 um2 of cells in 42,230 um2), ninth run (eighth run, earlier outline: 51.4%) | floorplan check on the final database, `runs/closure_base.rst`, commit 779e9b6 |
-| Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, tenth run (flow figure; fifth run: 0) | `runs/closure_base.rst`, commit 6ee1025 |
-| Setup and hold with global-route parasitics | 0 | tenth run: setup -102.0 ps and hold -28.8 ps before repair, -69.7 ps after the first repair, when the stage stopped (flow figures); fifth run: setup -108.0 ps before and -6.4 ps after the repair of the global-route stage (flow figures); at SS in the functional mode -8.4 ps on 3 endpoints (the decline merger's two clock gate enables and one register-port register) and hold -15.2 ps after it | stage log and stage report, `runs/closure_base.rst` (fifth run), commit a79c9ed |
-| Global routing overflow | none, every clock rule kept | none after 3 rounds, no rule dropped, with the tree's rule on the 12 trunk nets of 40 um and more; 1,801,256 um | `runs/closure_base.rst` (fifth run), commit a79c9ed |
+| Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, twelfth run (the tenth run's clock stage repeated; flow figure; fifth run: 0) | `runs/closure_base.rst`, commit a4de3e2 |
+| Setup and hold with global-route parasitics | 0 | twelfth run: setup -102.0 ps and hold -28.8 ps before repair, -86.8 ps (TNS -0.61 ns) and hold +4.0 ps after the stage's repairs, with 2,021 hold buffers (flow figures); fifth run: -8.4 ps at SS in the functional mode in the stage report | stage log, `runs/closure_base.rst`, commit a4de3e2 |
+| Global routing overflow | none, every clock rule kept | none in either full route and no congestion report from the incremental routes, with the tree's rule kept on the 12 trunk nets of 40 um and more, twelfth run (1,797,346 um); the overflow check before detailed routing passed | stage log and `scripts/check_overflow.sh`, `runs/closure_base.rst`, commit a4de3e2 |
 | Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -71.4 ps at SS (45 endpoints, 0.681 ns in all, worst `u_ingress.hb_slot_index[4]` to `rsp_addr[38]`), ninth run, no repair after the router (eighth run: -51.4 ps; first routed run: -382.6 ps) | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
 | Hold WNS with extracted parasitics | 0 in both modes | -4.7 ps at SS (3 endpoints), -5.1 ps at TT (1), -8.4 ps at FF (39) in both modes, ninth run, no repair after the router | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
 | SLVT share | at most 28% | 8.38% (10,295 of 122,908 cells), sixth run | own Vt check, `runs/closure_base.rst`, commit a6e29d1 |
 | `clk` insertion delay at SS | at most 500 ps | 396.1 to 554.7 ps, mean 490.5 ps, on the routed design, ninth run; 397.8 to 509.0 ps after the clock stage of the tenth run (placement parasitics) | own clock check, `runs/closure_base.rst`, commits 779e9b6 and 6ee1025 |
 | `clk` skew | at most 60 ps, port registers 50 ps | 158.6 ps at SS and 97.7 ps at FF over registers and RAMs (own check); port registers 88.3 ps at SS (15 of 1,081 over) and 63.7 ps at TT (sign-off), ninth run; after the tenth run's clock stage 111.2 ps at SS and 67.9 ps at FF, port registers at most 42.2 ps from their mean (own check, placement parasitics) | own clock check and sign-off clocks check, `runs/closure_base.rst`, commits 779e9b6 and 6ee1025 |
-| Detailed routing violations | none | 0 rule violations, 0 shorts and no open net in the sign-off's routing check, 1,559,019 um, ninth run (router: 75,913 after round 0, none after round 16) | sign-off routing check, `runs/closure_base.rst`, commit 779e9b6 |
+| Detailed routing violations | none | twelfth run: none after round 16 in the router, 1,547,295 um, not yet checked by the sign-off; ninth run: 0 rule violations, 0 shorts and no open net in the sign-off's routing check, 1,559,019 um | router log, `runs/closure_base.rst`, commits a4de3e2 and 779e9b6 |
 | Power on the workload, SS | reported | 94.54 mW (an estimate, abstract RAM models), ninth run | sign-off power check, `runs/closure_base.rst`, commit 779e9b6 |
 | Static IR drop | 3% per rail | VDD 2.10% (13.2 mV at a clock buffer), VSS 1.93% (at line RAM 7), ninth run (eighth run: 2.02% and 1.91%) | sign-off IR check, `runs/closure_base.rst`, commits a750b9b and 779e9b6 |
 | DRC, LVS | clean | DRC 3 of 3 items and LVS 7 of 7 items pass (the kit has no LVS deck: wiring traced to the cells' pins), ninth run | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit 779e9b6 |
@@ -77,10 +80,10 @@ mended RTL has not been routed or signed off. A repair of the routed design by t
 | Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the restructured issue loop, before the rebase on the mended units; its survivors 6, 16 and 105 proved equal to the RTL on the rebased patched units (286 s, 592 s and 164 s), and the proof finds the visible ingress mutant (cycle 5); the mutant check has not been run on the rebased sources | sign-off mutant check, commit afaacf1; `make mutant-proofs-final` and `mutant-proofs-final-fault`, commit 1d88cfd |
-| Cell growth over the base | about 8% | +7.3% at flat synthesis (119,028 cells, 1,080 more flops) | `runs/final_revision.rst` |
+| Cell growth over the base | about 8% | +9.0% at flat synthesis of the mended RTL (121,422 cells against 111,424); +7.3% before the mends (119,028 cells, 1,080 more flops) | `runs/final_revision.rst`, commit a4de3e2 |
 | Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
-| Global routing | no overflow, every clock rule kept | none after 3 rounds, no rule dropped (10 trunk nets keep the rule), 1,809,213 um; setup -67.9 ps before and -38.7 ps after repair (flow figures), -29.4 ps on 7 endpoints and hold -3.7 ps at SS in the stage report, worst on the decline merger's clock gate enables | stage log and stage report, `runs/final_revision.rst`, commit a79c9ed |
+| Global routing | no overflow, every clock rule kept | mended RTL: no overflow in either full route (1,891,448 um), with the rule kept on 13 trunk nets; setup -94.9 ps before repair, -57.7 ps after the setup repair, and -218.4 ps (TNS -4.59 ns) with hold -16.5 ps after the hold repair's incremental route (flow figures); stage report -158.3 ps on the scheduler's `release_low` | stage log and stage report, `runs/final_revision.rst`, commit a4de3e2 |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
@@ -93,11 +96,12 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The mended RTL (commit b57f14f) has no routed database and no sign-off in either revision. The tenth run's global
-  routing stopped on congestion left by an incremental route; the hook now lets the full route clear it (commit
-  77b9551). A run of commit b57f14f from synthesis reached the clock stage before it had to be stopped.
-- The decline merger's output gate enables from `fab_wr_ready` are the worst setup paths (-92.7 ps after the tenth
-  run's clock stage), because the port is budgeted from the mean arrival at the port registers and the gates are
+- The mended RTL has no sign-off in either revision. The base's twelfth run routed clean in detail (no violation after 16
+  rounds), but its GDS, sign-off and own checks had not run when the run was stopped. The final revision
+  reached global routing only, at -218.4 ps after its hold repair (flow figure); the hook's new setup pass took the
+  same database from -129.7 to -63.3 ps in a trial by hand, and has not run inside the flow.
+- The decline merger's output gate enables from `fab_wr_ready` are the worst setup paths in both revisions (-86.8 ps
+  after the twelfth run's global-route stage, flow figure), because the port is budgeted from the mean arrival at the port registers and the gates are
   clocked earlier; feeding the port to the registers' load select instead was worse (-190.3 ps on 610 endpoints).
 - With every line declined, the longest wait from a decline on `d2d_rx` to its fabric write is 614 cycles (random
   run, seed 10), over the 600 cycles that three cycles a line would give for a full tracker. The testbench checks the
@@ -115,8 +119,9 @@ The block is one flat level, so the sign-off timing is the flat timing.
   registers over 40 um), but none has been measured after routing.
 - The clock tree misses its insertion and skew targets: 397.8 to 509.0 ps and 111.2 ps at SS after the tenth run's
   clock stage, 396.1 to 554.7 ps and 158.6 ps on the ninth run's routed design.
-- Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads, ninth run), but the router peaks at
-  47.7 GB, so it needs swap on a 48 GB machine; the cause is not known.
+- Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads in the ninth run, 3 h 48 min in the
+  twelfth with other runs beside it), but the router peaks at 47.5 GB, so it needs swap on a 48 GB machine; the cause
+  is not known. The final revision's router has not run in this outline.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
 - The mutant check of the mended RTL passes with 28 of 30 and 19 of 20. Mutant 11, one bit of the packer's
   oldest-slot encode for its second read port, was caught before only by chance of traffic
@@ -124,9 +129,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
   proved equal to the mended RTL, and the final revision's 6, 16 and 105 on its rebased patched units. Those three
   numbers come from a draw of the final sources before the rebase, and the final revision's mutant check has not been
   run since. Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
-- The final revision's issue loop meets at placement with +4.8 ps in the new outline; its mended RTL was started
-  through the flow with the base, and it has no routed database (its router passed 46 GB in the earlier outline), so
-  its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
+- The final revision's issue loop meets at placement with +4.8 ps in the new outline. Its mended RTL has no routed
+  database, so its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
 
 ## Building and testing
 
