@@ -343,7 +343,7 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
    * - Twelfth run, mended RTL (``closure_base.rst``)
      - a4de3e2
      - 192
-     - detailed routing (0 violations after round 16, 1,547,295 um); no sign-off
+     - GDS, after detailed routing with 0 violations after round 16 (1,547,295 um); sign-off not finished
      - -86.8 after the global-route stage's repair (flow figure); -92.7 after the clock stage
      - -0.61 after that repair (flow figure)
      - +4.0 after that repair (flow figure)

@@ -29,8 +29,8 @@ they name another run. The twelfth run (`runs/closure_base.rst`, commit a4de3e2)
 cloned clock gates, leaves cut to 40 um and wider scan enable splitting: the clock stage spread clk 111.2 ps at SS
 (own check on the tenth run's clock stage, which this run repeated; ninth run, routed: 158.6 ps), global routing ended with no overflow and setup -86.8 ps after its repairs (flow
 figure), the worst path being the decline merger's gate enable from `fab_wr_ready`, and detailed routing
-converged with no violation after 16 rounds (1,547,295 um, 3 h 48 min with up to 22 GB of swap in use). Its GDS and
-sign-off did not run. The final revision of the mended RTL reached global routing (`runs/final_revision.rst`), where its hold repair's
+converged with no violation after 16 rounds (1,547,295 um, 3 h 48 min with up to 22 GB of swap in use). Its GDS was
+written, and its sign-off had not finished when the run was stopped. The final revision of the mended RTL reached global routing (`runs/final_revision.rst`), where its hold repair's
 routes left setup at -218.4 ps (flow figure); the global-route hook now repairs setup once more in that case
 (commit 6379873), which took that database from -129.7 to -63.3 ps in a trial by hand and has not run inside
 the flow. A repair of the routed design by threshold-voltage swaps alone, which keeps
@@ -97,7 +97,8 @@ The block is one flat level, so the sign-off timing is the flat timing.
 ## Open items
 
 - The mended RTL has no sign-off in either revision. The base's twelfth run routed clean in detail (no violation after 16
-  rounds), but its GDS, sign-off and own checks had not run when the run was stopped. The final revision
+  rounds), and its GDS was written, but its sign-off and own checks had not finished when the run
+  was stopped. The final revision
   reached global routing only, at -218.4 ps after its hold repair (flow figure); the hook's new setup pass took the
   same database from -129.7 to -63.3 ps in a trial by hand, and has not run inside the flow.
 - The decline merger's output gate enables from `fab_wr_ready` are the worst setup paths in both revisions (-86.8 ps
