@@ -199,7 +199,7 @@ slot, which keeps an entry near 50 bits.
    * - retry and decline pending
      - 2
      - scheduler
-     - inputs of the retry selection and the decline find-first
+     - inputs of the retry selection and the decline search
    * - locator
      - 1 + 8
      - ingress
