@@ -7,8 +7,8 @@ PROOF_SECONDS  ?= 600
 
 # Final revision survivors, by the numbers of its own draw, proved on the patched units
 FINAL_MUTANT_BUILD  := $(BUILD)/final/mutants
-FINAL_MUTANT_PROOFS := final6 final16 final105
-FINAL_MUTANT_FAULTS := finalfault16
+FINAL_MUTANT_PROOFS := final6 final17 final105
+FINAL_MUTANT_FAULTS := finalfault17
 
 .PHONY: mutant-proofs mutant-proofs-fault mutant-proofs-final mutant-proofs-final-fault
 

@@ -62,7 +62,7 @@ case $mutant in
             's/(read_p\[group\] | read_d\[group\])/(read_p[group] | ((group == 0) ? 1'"'"'b1 : read_d[group]))/'
         ;;
     # alloc_target loads when alloc_load is low
-    19|final16)
+    19|final17)
         opener sfb_ingress.v "$target_line" "$load_line"
         edit sfb_ingress.v "$target_line" '{
 s/.*/        end/
@@ -84,7 +84,7 @@ a\
             's/(read_p\[group\] | read_d\[group\])/(read_p[group] | ((group == 0) ? 1'"'"'b0 : read_d[group]))/'
         ;;
     # alloc_target loads the port's target instead of the line's
-    fault19|finalfault16)
+    fault19|finalfault17)
         edit sfb_ingress.v "$target_line" 's/alloc_target <= rec_target;/alloc_target <= fab_req_target;/'
         ;;
     *)

@@ -32,7 +32,7 @@ case $mutant in
         models="$sources/tb/models/fakeram7_64x256.v $sources/rtl/sfb_tag_ram.v"
         setting="-chparam TARGET_WHEN_VALID 1"
         ;;
-    final16|finalfault16)
+    final17|finalfault17)
         unit=ingress
         file=sfb_ingress.v
         models="$sources/tb/models/fakeram7_64x256.v $sources/rtl/sfb_tag_ram.v"

@@ -110,31 +110,29 @@ carries another line's beat 1 and only 18 of the 24 lines are delivered.
 ### Final revision
 
 The final revision's mutants come from a draw of its own patched RTL, so their numbers differ from the base
-revision's. Its survivors are 6, 16 and 105, and each is the base revision's proved mutant of the same line
-(6, 19 and 104) on a unit that the patch leaves unchanged (`sfb_line_buffer`) or extends (`sfb_ingress`). You
-prove them on the patched units with:
+revision's. In the draw of the sources rebased on the mended units (sign-off mutant check of
+`signoff/shkhara_sfb_final.toml`, 28 of 30 and 19 of 20 caught, 493 s at 4 jobs) its survivors are 6, 17 and 105,
+and each is the base revision's proved mutant of the same line (6, 19 and 104) on a unit that the patch leaves
+unchanged (`sfb_line_buffer`) or extends (`sfb_ingress`): line 109 and line 67 of `sfb_line_buffer.v`, and the
+condition on line 853 of the patched `sfb_ingress.v`. The draw before the rebase numbered the ingress mutant 16.
+You prove them on the patched units with:
 
     make final-sources
     make mutant-proofs-final
 
-These numbers come from the draw of the final sources at commit afaacf1. The final revision's mutant check has
-not been run on its sources since they were rebased on the mended units, so a new draw may number the three
-differently. Their lines read as they did then, and `mutate.sh` finds them on lines 109 and 67 of
-`sfb_line_buffer.v` and, for 16, under the condition on line 853 of the patched `sfb_ingress.v`.
-
 The target runs `tests/mutants/prove.sh` on `build/final/src` in place of the checkout's `rtl/` and
 `tb/models/`, one proof at a time, and fails unless all three are proved. The ingress miter also compares
-`ev_critical_accept`, the one output that the patch adds to `sfb_ingress`, in every cycle. The run on the current
-patched sources took 1,042 s in all, with 5.0 GB of memory at most.
+`ev_critical_accept`, the one output that the patch adds to `sfb_ingress`, in every cycle. The run on the rebased
+patched sources took 691 s in all.
 
 | Mutant | Change | Unit | Compared at the unit's outputs | Result | Time |
 |---|---|---|---|---|---|
-| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | as for the base revision's mutant 6 | PROVED | 286 s |
-| 16 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 592 s |
-| 105 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 164 s |
+| 6 | the enable of the group 0 read data register in `sfb_line_buffer` held at 1 | `sfb_line_buffer` | as for the base revision's mutant 6 | PROVED | 175 s |
+| 17 | the load condition of `alloc_target` in `sfb_ingress` inverted | `sfb_ingress` | every output in every cycle, except `alloc_target`, which is compared while `alloc_v` is high | PROVED | 403 s |
+| 105 | the chip enable of line RAM 3 held at 1 | `sfb_line_buffer` | every output in every cycle | PROVED | 113 s |
 
 `make mutant-proofs-final-fault` runs the same flow on the patched ingress with `alloc_target` loaded from
-`fab_req_target` (`finalfault16`), and it found the difference in cycle 5 (588 s). The argument for mutant 16 is
+`fab_req_target` (`finalfault17`), and it found the difference in cycle 5 (405 s). The argument for mutant 17 is
 the one given for mutant 19 above, because the patched scheduler still reads `alloc_target` only in the
 `line_target` registers, whose clock gates open on `alloc_select`, and in the enqueue choice under `alloc_ready`.
 Both need `alloc_v`.
