@@ -78,7 +78,7 @@ every wire (`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design
 | Throughput, both classes mixed | 3.0 lines per flit | 3.0 with one line in four critical | bench, commit bdc4fea |
 | Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the restructured issue loop, before the rebase on the mended units; its survivors 6, 16 and 105 proved equal to the RTL on the rebased patched units (286 s, 592 s and 164 s), and the proof finds the visible ingress mutant (cycle 5); the mutant check has not been run on the rebased sources | sign-off mutant check, commit afaacf1; `make mutant-proofs-final` and `mutant-proofs-final-fault`, commit 1d88cfd |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the sources rebased on the mended units (493 s at 4 jobs); survivors 6, 17 and 105 proved equal to the RTL on the patched units (175 s, 403 s and 113 s), and the proof finds the visible ingress mutant (cycle 5) | sign-off mutant check of the final revision and `make mutant-proofs-final` and `mutant-proofs-final-fault`, commits ddcd1ac and 1dbe623 |
 | Cell growth over the base | about 8% | +9.0% at flat synthesis of the mended RTL (121,422 cells against 111,424); +7.3% before the mends (119,028 cells, 1,080 more flops) | `runs/final_revision.rst`, commit a4de3e2 |
 | Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
@@ -123,12 +123,11 @@ The block is one flat level, so the sign-off timing is the flat timing.
   twelfth with other runs beside it), but the router peaks at 47.5 GB, so it needs swap on a 48 GB machine; the cause
   is not known. The final revision's router has not run in this outline.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
-- The mutant check of the mended RTL passes with 28 of 30 and 19 of 20. Mutant 11, one bit of the packer's
-  oldest-slot encode for its second read port, was caught before only by chance of traffic
+- The mutant check of the mended RTL passes with 28 of 30 and 19 of 20 in both revisions. Mutant 11, one bit of the
+  packer's oldest-slot encode for its second read port, was caught before only by chance of traffic
   (`runs/port_mends.rst`); the credits run's closing bursts of fetches now catch it. The survivors 6, 19 and 104 are
-  proved equal to the mended RTL, and the final revision's 6, 16 and 105 on its rebased patched units. Those three
-  numbers come from a draw of the final sources before the rebase, and the final revision's mutant check has not been
-  run since. Mutant proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
+  proved equal to the mended RTL, and the final revision's 6, 17 and 105 on its rebased patched units. Mutant
+  proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
 - The final revision's issue loop meets at placement with +4.8 ps in the new outline. Its mended RTL has no routed
   database, so its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
 
