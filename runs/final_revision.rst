@@ -409,3 +409,49 @@ The worst endpoint is then the decline merger's data gate enable
 scheduler endpoint is among the worst six. Hold is left at -16.6 ps, which
 the stage's hold repair had left. The final revision has no routed
 database.
+
+Mended RTL, global routing with the extra setup repair inside the stage
+----------------------------------------------------------------------
+
+The same sources were laid out again from synthesis at commit ddcd1ac, whose
+global-route hook holds the extra setup repair (commit 6379873), with ``make
+final-cts FLOW_CORES=6 ROUTE_CORES=10`` and ``make final-grt FLOW_CORES=6
+ROUTE_CORES=10`` on a new machine, beside the base revision's thirteenth run
+(``closure_base.rst``) up to its detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis to the clock stage
+     - as in the run above: 121,422 cells at synthesis; clock stage 15 min
+       15 s in its log, 3,605 hold buffers, setup -81.9 ps (TNS -0.23 ns)
+       after the stage's repair
+   * - Global routing and its repairs
+     - 49 min 14 s, 5.2 GB. As in the run above up to the hold repair's
+       incremental route: -94.9 ps before repair, -57.7 ps after both setup
+       repairs (1,891,448 um in the full route of the repaired design), hold
+       repair stopped with RSZ-0064 at -7.4 ps, then -218.4 ps after its
+       route. The hook printed ``Setup -57.7 ps after the setup repair,
+       -218.4 ps after the hold repair's routes`` and took the branch. Its
+       repair found 267 failing endpoints, starting from -57.7 ps in its own
+       view (worst ``u_decline.out_data_gate.u_icg/ENA``), and resized 143
+       cells (108 Vt swaps), added 26 buffers and swapped pins on 10 cells
+       in 229 s. After its incremental route: setup -82.3 ps (TNS
+       -1.91 ns), hold -19.6 ps, and 43 pins over the 320 ps slew limit
+       (worst 448.9 ps on a scan input in the scheduler's successor
+       registers), flow figures with both corners loaded
+   * - Overflow check before detailed routing (``scripts/check_overflow.sh``
+       by hand on the stage log and report folder)
+     - passed: last total overflow 0 in 2 congestion tables, no congestion
+       report from the incremental routes
+
+The extra repair took the stage from -218.4 to -82.3 ps, less than the
+trial by hand above (-63.3 ps from a fresh full route), and hold ends at
+-19.6 ps against -16.5 ps in the run above. The repair's own view began at
+-57.7 ps, while the hook had measured -218.4 ps just before it, after
+``estimate_parasitics -global_routing``; why the two views differ by
+160 ps was not found in this run. The stage report and picture of this
+database were not made in this run, since the base's detailed router held
+the machine's memory. The final revision has no routed database.

@@ -360,3 +360,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 in both full routes
      - not run
      - 121,422 cells at synthesis
+   * - Final revision, mended RTL with the hook's extra setup repair (``final_revision.rst``, Mended RTL, global routing with the extra setup repair inside the stage)
+     - ddcd1ac
+     - 192
+     - global routing with its repairs and the extra setup repair
+     - -82.3 after the extra setup repair's route, -218.4 before it (flow figures); -81.9 after the clock stage
+     - -1.91 (flow figure)
+     - -19.6 (flow figure)
+     - 0 in both full routes; overflow check passed
+     - not run
+     - 121,422 cells at synthesis

@@ -82,7 +82,7 @@ every wire (`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design
 | Cell growth over the base | about 8% | +9.0% at flat synthesis of the mended RTL (121,422 cells against 111,424); +7.3% before the mends (119,028 cells, 1,080 more flops) | `runs/final_revision.rst`, commit a4de3e2 |
 | Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
-| Global routing | no overflow, every clock rule kept | mended RTL: no overflow in either full route (1,891,448 um), with the rule kept on 13 trunk nets; setup -94.9 ps before repair, -57.7 ps after the setup repair, and -218.4 ps (TNS -4.59 ns) with hold -16.5 ps after the hold repair's incremental route (flow figures); stage report -158.3 ps on the scheduler's `release_low` | stage log and stage report, `runs/final_revision.rst`, commit a4de3e2 |
+| Global routing | no overflow, every clock rule kept | mended RTL, with the hook's extra setup repair: no overflow (1,891,448 um in the full route of the repaired design), overflow check passed; setup -57.7 ps after the setup repairs, -218.4 ps after the hold repair's routes, -82.3 ps (TNS -1.91 ns) with hold -19.6 ps after the extra setup repair and its route (flow figures) | stage log, `runs/final_revision.rst`, commit ddcd1ac |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
