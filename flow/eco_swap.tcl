@@ -16,7 +16,7 @@ proc load_parasitics {} {
     global spef
     if {[sta::multi_scene]} {
         foreach scene [sta::scenes] {
-            read_spef -corner [$scene name] $spef
+            read_spef -corner $scene $spef
         }
     } else {
         read_spef $spef
