@@ -196,7 +196,22 @@ if {[llength $changed] > 0} {
 }
 puts "Swaps: $swapped cells changed master, no cell moved or added"
 
+# Write the swaps for flow/eco_swap_apply.tcl
+# The extraction above rewrites every net's wires in its own order, and on
+# the thirteenth run the GDS streamed from a database written here lacked 27
+# of its M2 wires and vias (sign-off LVS). The swaps are therefore applied to
+# the router's database as it was written, in a run of their own.
+set swap_list [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [lindex [dict get $before $name] 0]
+    set master_now [[$inst getMaster] getName]
+    if {$master ne $master_now} {
+        puts $swap_list [list $name $master $master_now]
+    }
+}
+close $swap_list
+
 load_parasitics
 swap_report "after the swaps"
 report_check_types -max_slew -max_capacitance -violators
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -51,7 +51,7 @@ PLACE_INPUTS     :=
 CTS_INPUTS       := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_stitch.tcl flow/clock_leaves.tcl flow/gate_clone.tcl flow/split_nets.tcl
 GRT_INPUTS       := flow/pre_global_route.tcl flow/clock_rules.tcl flow/post_global_route.tcl
 ROUTE_INPUTS     :=
-ECO_INPUTS       := flow/eco.tcl flow/eco_swap.tcl flow/split_nets.tcl flow/pre_global_route.tcl flow/clock_rules.tcl
+ECO_INPUTS       := flow/eco.tcl flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/split_nets.tcl flow/pre_global_route.tcl flow/clock_rules.tcl
 FINAL_INPUTS     := flow/pre_final_report.tcl
 
 .PHONY: synth floorplan place-gp place cts grt route eco fill final gds FORCE
@@ -139,8 +139,11 @@ else ifeq ($(SFB_ECO),repair)
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 else ifeq ($(SFB_ECO),swap)
 	@echo "Repairing the routed design by threshold-voltage swaps"
+	rm -f $(FLOW_RESULT)/5_2_eco_swaps.txt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' run \
 		RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_swap_apply
 else
 	@echo "SFB_ECO is $(SFB_ECO); it takes repair, swap or skip"; exit 1
 endif
