@@ -9,7 +9,9 @@ foreach pin [get_fanout -from [get_ports fab_req_valid] -endpoints_only -flat] {
         continue
     }
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} {
+    # A clock gate (its copies come first by name) has a CLK pin too, but
+    # the fault must land on a register, whose own clock pin the check reads
+    if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
         dict set candidates [$inst getName] $inst
     }
 }
