@@ -10,15 +10,18 @@ FLOW_CORES  ?= 8
 # Ten routing threads are the count of the runs on record since the fifth,
 # and the router's peak memory (47.8 GB) leaves no room for more.
 ROUTE_CORES ?= 10
-# SFB_ECO=skip takes the router's database on to the fill, the final database
-# and the sign-off without the repair of the routed design, to judge the
-# routed design as it stands. The setting is in the repair stage's stamp, so
-# a run with the other setting redoes that stage. Skip is the default: the
-# repair's routing of its changes, with the other nets' wires held, has not
-# converged on this design (70,559 violations after its first round on the
-# eighth run, in 47 GB), so a default repair would leave `make signoff`
-# without an end. SFB_ECO=repair runs it.
-SFB_ECO ?= skip
+# The stage after detailed routing repairs the routed design by
+# threshold-voltage swaps of the same footprint (SFB_ECO=swap, the default):
+# no wire changes, and the swaps are applied to the router's database as the
+# router wrote it. On the thirteenth run it mended 34 of the 35 failing hold
+# endpoints at FF and cut the setup misses from 61 endpoints to 11 (sign-off
+# figures). SFB_ECO=skip takes the router's database on unrepaired, to judge it as
+# it stands. SFB_ECO=repair runs the repair with new cells and the routing of
+# its changes with the other nets' wires held, which has not converged on
+# this design (70,559 violations after its first round on the eighth run, in
+# 47 GB). The setting is in the repair stage's stamp, so a run with another
+# setting redoes that stage.
+SFB_ECO ?= swap
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the full
 # list goes on make's command line. DFFHQx4 has no scan twin.
