@@ -23,13 +23,13 @@ The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 3,439 or
 chain may invert its data, because the kit's scan flops have an inverted
 output only.
 
-``clk`` reaches the 1,081 registers on port paths at a mean of 459.7 ps after
-its pin at SS. At SS 15 of them lie farther than 50 ps from that mean, the
-farthest (u_decline.out_data[116], at 371.3 ps) 88.3 ps from it, and at TT one
-lies 63.7 ps from its mean. These figures come from the sign-off clocks check
-with extracted parasitics on the ninth run's routed design, which is the
-database delivered, before any repair of the routed design (run record Closure
-of the base revision, ninth run). ``reg_clk`` reaches its 59 port registers
+``clk`` reaches the 1,090 registers on port paths at a mean of 421.3 ps after
+its pin at SS, and none lies farther than 50 ps from that mean at any corner:
+the farthest at SS (u_ingress.in_data[45], at 379.1 ps) lies 42.3 ps from it,
+28.7 ps at TT and 22.5 ps at FF. These figures come from the sign-off clocks
+check with extracted parasitics on the thirteenth run's routed design,
+repaired by threshold-voltage swaps, which is the database delivered (run
+record Closure of the base revision, thirteenth run). ``reg_clk`` reaches its 59 port registers
 within 50 ps of their mean at every corner in the same check. The port budgets
 below count from the block's pins, and the block's own timing already allows
 for that insertion, so you need not add it.
@@ -130,8 +130,8 @@ the RAM models are abstract.
    * - Line RAMs, 8 x 3 mW (estimate)
      - 24 mW
    * - Whole block on the workload run's activity, with the RAMs as their
-       abstract models give them (sign-off power check, ninth run)
-     - 94.5 mW
+       abstract models give them (sign-off power check, thirteenth run)
+     - 95.8 mW
 
 Static IR drop stays within 3% on each rail, measured from the block's M9
 supply pins. The drop in your grid up to those pins adds to it and must fit in

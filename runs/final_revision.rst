@@ -452,6 +452,21 @@ trial by hand above (-63.3 ps from a fresh full route), and hold ends at
 -19.6 ps against -16.5 ps in the run above. The repair's own view began at
 -57.7 ps, while the hook had measured -218.4 ps just before it, after
 ``estimate_parasitics -global_routing``; why the two views differ by
-160 ps was not found in this run. The stage report and picture of this
-database were not made in this run, since the base's detailed router held
-the machine's memory. The final revision has no routed database.
+160 ps was not found in this run. The stage report of this database (``make final-report-timing
+SFB_REPORT_STAGE=5_1_grt``, slow corner alone, functional mode), made after
+the base's detailed routing, gives -32.7 ps, TNS -0.38 ns and hold -8.8 ps
+(the run above: -158.3 ps, TNS -2.29 ns), worst again on the scheduler's
+``release_low`` registers:
+
+.. code-block:: text
+
+   u_scheduler.g_entry[11].line_succ[0] (clock 530.4)             687.4
+   OA22x2, AND4x1, AND4x2, AND4x1, AND4x1                         1167.3
+   AO21x1, INVx1, AND3x1, AO21x1, AND2x2                          1418.1
+   u_scheduler.release_low[11]/D (clock 1435.6), required         1385.5
+   slack                                                           -32.7
+
+The final revision has no routed database.
+
+.. image:: final_revision_grt_extra_setup.png
+   :alt: The final revision's global-route database with the extra setup repair, cells coloured by unit

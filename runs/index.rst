@@ -364,9 +364,20 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - ddcd1ac
      - 192
      - global routing with its repairs and the extra setup repair
-     - -82.3 after the extra setup repair's route, -218.4 before it (flow figures); -81.9 after the clock stage
-     - -1.91 (flow figure)
-     - -19.6 (flow figure)
+     - -82.3 after the extra setup repair's route, -218.4 before it (flow figures); -32.7 in the stage report; -81.9 after the clock stage
+     - -1.91 (flow figure), -0.38 (stage report)
+     - -19.6 (flow figure), -8.8 at SS (stage report)
      - 0 in both full routes; overflow check passed
      - not run
      - 121,422 cells at synthesis
+   * - Thirteenth run, mended RTL to sign-off, and the swap repair (``closure_base.rst``)
+     - ddcd1ac (layout), f75e241 (swap repair)
+     - 192
+     - sign-off of the swap-repaired routed database (SIGNOFF FAIL: rtl, and the ninth run's stale rows; open slack,
+       clocks, electrical); the router's database signed off too
+     - -88.9 at SS after the swaps, -89.5 before them (sign-off); -86.8 after the global-route stage (flow figure)
+     - -0.387 after the swaps, -1.474 before them (sign-off)
+     - -2.8 at FF on one endpoint after the swaps, -4.3 on 35 before them (sign-off)
+     - 0 in both full routes and no congestion report from the incremental routes
+     - router none after round 16 (2 h 5 min at 10 threads, 47.81 GB); sign-off routing 0, DRC no marker, LVS 7 of 7
+     - 21,317 um2 of cells, 50.5% routed utilization

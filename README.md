@@ -8,7 +8,7 @@ to the fabric (`fab_wr`) ahead of any later write to that line. Writes to one li
 were accepted. The block is built in ASAP7 at 1.0 GHz as one flat level with ten SRAM macros, and a final RTL drop
 adds a latency-critical class in the same outline and pins.
 
-![Base revision after detailed routing in the 281.88 x 187.92 um outline (ninth run), cells coloured by unit (red ingress, green scheduler, blue packer, orange decline merger, purple register port, grey buffers and other cells)](runs/closure_base_ninth.png)
+![Base revision after detailed routing in the 281.88 x 187.92 um outline (thirteenth run), cells coloured by unit (red ingress, green scheduler, blue packer, orange decline merger, purple register port, grey buffers and other cells)](runs/closure_base_thirteenth.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the integration notes
 are in `doc/integration.rst`. `doc/design_review.rst` keeps the review findings and the tests that cover them.
@@ -21,20 +21,18 @@ cycle after beat 0 (commit 6161b52), the scheduler hands declined lines to the m
 alternates its ports (commit 7f70bae), and the register port's read-data register has no reset (commit 8dcfd86). The final revision's patches are
 rebased on the mended units and its twelve runs pass. The pins and the 281.88 x 187.92 um outline are unchanged.
 
-The last signed-off database is the ninth run's (`runs/closure_base.rst`), of the RTL before the mends (commit
-6dce98a): **SIGNOFF FAIL**, 24 checks passed, with routing, DRC, LVS, IR drop and power passing; setup -71.4 ps at SS,
-hold -8.4 ps at FF, data slew (857 pins at SS), clock slew (127.8 ps on 35 pins at TT) and the clk port-register skew
-(88.3 ps at SS) open on listed rows. The rows of the physical targets below give that database's figures unless
-they name another run. The twelfth run (`runs/closure_base.rst`, commit a4de3e2) laid out the mended RTL with
-cloned clock gates, leaves cut to 40 um and wider scan enable splitting: the clock stage spread clk 111.2 ps at SS
-(own check on the tenth run's clock stage, which this run repeated; ninth run, routed: 158.6 ps), global routing ended with no overflow and setup -86.8 ps after its repairs (flow
-figure), the worst path being the decline merger's gate enable from `fab_wr_ready`, and detailed routing
-converged with no violation after 16 rounds (1,547,295 um, 3 h 48 min with up to 22 GB of swap in use). Its GDS was
-written, and its sign-off had not finished when the run was stopped. The final revision of the mended RTL reached global routing (`runs/final_revision.rst`), where its hold repair's
-routes left setup at -218.4 ps (flow figure); the global-route hook now repairs setup once more in that case
-(commit 6379873), which took that database from -129.7 to -63.3 ps in a trial by hand and has not run inside
-the flow. A repair of the routed design by threshold-voltage swaps alone, which keeps
-every wire (`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design only. Every failing item is listed in
+The base revision of the mended RTL was laid out again from synthesis in the thirteenth run (`runs/closure_base.rst`,
+layout at commit ddcd1ac, swap repair at commit f75e241) and its routed database, repaired by threshold-voltage
+swaps that keep every wire, was signed off: **SIGNOFF FAIL**, with routing (1,547,295 um, no violation), DRC, LVS,
+IR drop, power, placement, grid, equiv, gatesim and the clk port-register skew (42.3 ps at SS) passing. Setup misses
+by 88.9 ps at SS on 11 endpoints (the decline merger's gate enable from `fab_wr_ready`), hold by 2.8 ps at FF on one
+input, data slew on 693 pins at SS, clock slew at 114.6 ps on 5 pins at TT, and the `rtl` check of the final netlist
+against the RTL fails on 1,660 registers, whose cause is not known; each is now a listed row. The run's verdict was FAIL
+because the `rtl` failure was not yet listed and the list still carried the ninth run's rows for hold at SS and TT and
+the port skew, which now pass; the pending list now holds the thirteenth run's failing items and no others. The rows of the physical targets below give the
+thirteenth run's figures unless they name another run. The final revision of the mended RTL was laid out again to
+global routing (`runs/final_revision.rst`), where the hook's extra setup repair took the stage from -218.4 to -82.3 ps
+with hold at -19.6 ps (flow figures) and no overflow; it has no routed database. Every failing item is listed in
 `signoff/pending` and below.
 
 ### Base revision
@@ -51,24 +49,25 @@ every wire (`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design
 | Register read cut by `reg_rst_n` | the register's value | the value in all 13 moments of the reset and 6 counter reads in traffic | reset_reg run, `runs/port_mends.rst`, commit 8dcfd86 |
 | Line and branch coverage | 90% each | 99.01% of lines, 98.47% of branches | sign-off coverage check, commit 4f6a22d |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 6, 19 and 104 proved equal to the mended RTL at the unit level (274 s, 645 s and 223 s), and the same proof finds both of its visible mutants (cycles 3 and 5); mutant 11 (one bit of the packer's oldest-slot encode for its second read port) is caught by the credits run's fetch bursts | sign-off mutant check in the clean-clone CI run of commit 4f6a22d; `make mutant-proofs` and `mutant-proofs-fault`, commit 1d88cfd |
-| Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth run; 110,891 before the mends), 122,908 standard cells after the repair of the global-route stage on the 49% outline (taps left out) | `runs/closure_base.rst`, commits 6ee1025, 13cdab3 and a79c9ed |
+| Cells | about 48,000 | 111,424 at flat synthesis of the mended RTL (tenth and thirteenth runs; 110,891 before the mends), 125,611 cells in the thirteenth run's final database (taps and fill left out) | `runs/closure_base.rst`, commits 6ee1025 and ddcd1ac; own Vt check |
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 281.88 x 187.92 um (52,971 um2) | `flow/config.mk` and `doc/spec.rst` (Outline), commit 970568f |
-| Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.3% (21,233 um2 of cells in 42,230 um2), ninth run (eighth run, earlier outline: 51.4%) | floorplan check on the final database, `runs/closure_base.rst`, commit 779e9b6 |
-| Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, twelfth run (the tenth run's clock stage repeated; flow figure; fifth run: 0) | `runs/closure_base.rst`, commit a4de3e2 |
-| Setup and hold with global-route parasitics | 0 | twelfth run: setup -102.0 ps and hold -28.8 ps before repair, -86.8 ps (TNS -0.61 ns) and hold +4.0 ps after the stage's repairs, with 2,021 hold buffers (flow figures); fifth run: -8.4 ps at SS in the functional mode in the stage report | stage log, `runs/closure_base.rst`, commit a4de3e2 |
-| Global routing overflow | none, every clock rule kept | none in either full route and no congestion report from the incremental routes, with the tree's rule kept on the 12 trunk nets of 40 um and more, twelfth run (1,797,346 um); the overflow check before detailed routing passed | stage log and `scripts/check_overflow.sh`, `runs/closure_base.rst`, commit a4de3e2 |
-| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -71.4 ps at SS (45 endpoints, 0.681 ns in all, worst `u_ingress.hb_slot_index[4]` to `rsp_addr[38]`), ninth run, no repair after the router (eighth run: -51.4 ps; first routed run: -382.6 ps) | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
-| Hold WNS with extracted parasitics | 0 in both modes | -4.7 ps at SS (3 endpoints), -5.1 ps at TT (1), -8.4 ps at FF (39) in both modes, ninth run, no repair after the router | sign-off slack check, `runs/closure_base.rst`, commit 779e9b6 |
-| SLVT share | at most 28% | 8.38% (10,295 of 122,908 cells), sixth run | own Vt check, `runs/closure_base.rst`, commit a6e29d1 |
-| `clk` insertion delay at SS | at most 500 ps | 396.1 to 554.7 ps, mean 490.5 ps, on the routed design, ninth run; 397.8 to 509.0 ps after the clock stage of the tenth run (placement parasitics) | own clock check, `runs/closure_base.rst`, commits 779e9b6 and 6ee1025 |
-| `clk` skew | at most 60 ps, port registers 50 ps | 158.6 ps at SS and 97.7 ps at FF over registers and RAMs (own check); port registers 88.3 ps at SS (15 of 1,081 over) and 63.7 ps at TT (sign-off), ninth run; after the tenth run's clock stage 111.2 ps at SS and 67.9 ps at FF, port registers at most 42.2 ps from their mean (own check, placement parasitics) | own clock check and sign-off clocks check, `runs/closure_base.rst`, commits 779e9b6 and 6ee1025 |
-| Detailed routing violations | none | twelfth run: none after round 16 in the router, 1,547,295 um, not yet checked by the sign-off; ninth run: 0 rule violations, 0 shorts and no open net in the sign-off's routing check, 1,559,019 um | router log, `runs/closure_base.rst`, commits a4de3e2 and 779e9b6 |
-| Power on the workload, SS | reported | 94.54 mW (an estimate, abstract RAM models), ninth run | sign-off power check, `runs/closure_base.rst`, commit 779e9b6 |
-| Static IR drop | 3% per rail | VDD 2.10% (13.2 mV at a clock buffer), VSS 1.93% (at line RAM 7), ninth run (eighth run: 2.02% and 1.91%) | sign-off IR check, `runs/closure_base.rst`, commits a750b9b and 779e9b6 |
-| DRC, LVS | clean | DRC 3 of 3 items and LVS 7 of 7 items pass (the kit has no LVS deck: wiring traced to the cells' pins), ninth run | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit 779e9b6 |
-| Slew and capacitance | the cells' limits | 857 pins over 320 ps at SS (1,123 at FF), worst 447.1 ps at FF on the ingress overflow table's scan enables; capacitance within the limits; clock slew 127.8 ps at TT on 35 clock pins against 60 ps (eighth run: 125 pins), ninth run, no repair after the router | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit 779e9b6 |
+| Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.5% (21,317 um2 of cells in 42,230 um2), thirteenth run (ninth run: 50.3%) | floorplan check on the final database, `runs/closure_base.rst`, commit ddcd1ac |
+| Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, thirteenth run (the tenth run's clock stage repeated; flow figure; fifth run: 0) | `runs/closure_base.rst`, commit ddcd1ac |
+| Setup and hold with global-route parasitics | 0 | thirteenth run, as the twelfth: setup -102.0 ps and hold -28.8 ps before repair, -86.8 ps (TNS -0.61 ns) and hold +4.0 ps after the stage's repairs, with 2,021 hold buffers (flow figures); fifth run: -8.4 ps at SS in the functional mode in the stage report | stage log, `runs/closure_base.rst`, commit ddcd1ac |
+| Global routing overflow | none, every clock rule kept | none in either full route and no congestion report from the incremental routes, with the tree's rule kept on the 12 trunk nets of 40 um and more, thirteenth run (1,797,346 um); the overflow check before detailed routing passed | stage log and `scripts/check_overflow.sh`, `runs/closure_base.rst`, commit ddcd1ac |
+| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -88.9 ps at SS (11 of 57,077 endpoints, 0.387 ns in all, worst `fab_wr_ready` to the decline merger's address gate enable), TT and FF met, thirteenth run after the swap repair; the router's database before it: -89.5 ps on 61 endpoints (1.474 ns, worst `u_ingress.hb_slot_index[6]` to `rsp_addr[9]`); ninth run: -71.4 ps | sign-off slack check, `runs/closure_base.rst`, commits ddcd1ac and f75e241 |
+| Hold WNS with extracted parasitics | 0 in both modes | -2.8 ps at FF on one endpoint (`fab_req_target[1]` to `u_ingress.rec_target[1]`) in both modes, SS and TT met, thirteenth run after the swap repair; the router's database before it: -4.3 ps at FF on 35 endpoints; ninth run: -8.4 ps at FF on 39 | sign-off slack check, `runs/closure_base.rst`, commits ddcd1ac and f75e241 |
+| SLVT share | at most 28% | 10.20% (12,815 of 125,611 cells), thirteenth run after the swap repair (10.15% before it) | own Vt check, `runs/closure_base.rst`, commit f75e241 |
+| `clk` insertion delay at SS | at most 500 ps | 381.8 to 506.7 ps, mean 449.8 ps, on the routed design, thirteenth run (ninth run: 396.1 to 554.7 ps) | own clock check, `runs/closure_base.rst`, commit f75e241 |
+| `clk` skew | at most 60 ps, port registers 50 ps | 124.9 ps at SS and 78.2 ps at FF over registers and RAMs (own check); port registers at most 42.3 ps from their mean at SS, 28.7 ps at TT and 22.5 ps at FF (sign-off), thirteenth run (ninth run: 158.6 ps, and 88.3 ps at the port registers) | own clock check and sign-off clocks check, `runs/closure_base.rst`, commits ddcd1ac and f75e241 |
+| Detailed routing violations | none | thirteenth run: none after round 16 in the router, 1,547,295 um; 0 rule violations, 0 shorts and no open net in the sign-off's routing check | router log and sign-off routing check, `runs/closure_base.rst`, commit ddcd1ac |
+| Power on the workload, SS | reported | 95.80 mW (an estimate, abstract RAM models), thirteenth run after the swap repair | sign-off power check, `runs/closure_base.rst`, commit f75e241 |
+| Static IR drop | 3% per rail | VDD 1.95% (12.3 mV at line RAM 3), VSS 1.93% (12.2 mV at line RAM 7), thirteenth run after the swap repair (ninth run: 2.10% and 1.93%) | sign-off IR check, `runs/closure_base.rst`, commit f75e241 |
+| DRC, LVS | clean | DRC 3 of 3 items (258 rules, no marker) and LVS 7 of 7 items pass (the kit has no LVS deck: wiring traced to the cells' pins), thirteenth run after the swap repair | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit f75e241 |
+| Slew and capacitance | the cells' limits | 693 pins over 320 ps at SS (1,095 at FF), worst 526.4 ps at FF on the scan enables of the scheduler's sequence registers; capacitance within the limits; clock slew 114.6 ps at TT on 5 clock pins against 60 ps, thirteenth run, no slew repair after the router (ninth run: 857 pins; 127.8 ps on 35 clock pins) | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit f75e241 |
+| Final netlist against the RTL | proved equal | 1,660 of 27,959 registers and 88 of 1,130 RAM inputs not shown equal by the `rtl` check, cause not known; the final netlist is proved equal to the synthesized one (equiv, 6 of 6) and the bench passes on both netlists (gatesim, 24 of 24), thirteenth run | sign-off rtl, equiv and gatesim checks, `runs/closure_base.rst`, commit f75e241 |
 
 ### Final revision
 
@@ -82,7 +81,7 @@ every wire (`SFB_ECO=swap`, commit fc24e99), has run on the kit's example design
 | Cell growth over the base | about 8% | +9.0% at flat synthesis of the mended RTL (121,422 cells against 111,424); +7.3% before the mends (119,028 cells, 1,080 more flops) | `runs/final_revision.rst`, commit a4de3e2 |
 | Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
-| Global routing | no overflow, every clock rule kept | mended RTL, with the hook's extra setup repair: no overflow (1,891,448 um in the full route of the repaired design), overflow check passed; setup -57.7 ps after the setup repairs, -218.4 ps after the hold repair's routes, -82.3 ps (TNS -1.91 ns) with hold -19.6 ps after the extra setup repair and its route (flow figures) | stage log, `runs/final_revision.rst`, commit ddcd1ac |
+| Global routing | no overflow, every clock rule kept | mended RTL, with the hook's extra setup repair: no overflow (1,891,448 um in the full route of the repaired design), overflow check passed; setup -57.7 ps after the setup repairs, -218.4 ps after the hold repair's routes, -82.3 ps (TNS -1.91 ns) with hold -19.6 ps after the extra setup repair and its route (flow figures, both corners loaded); stage report at SS alone -32.7 ps (TNS -0.38 ns), hold -8.8 ps, worst the scheduler's `release_low` | stage log, `runs/final_revision.rst`, commit ddcd1ac |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
@@ -95,41 +94,45 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- The mended RTL has no sign-off in either revision. The base's twelfth run routed clean in detail (no violation after 16
-  rounds), and its GDS was written, but its sign-off and own checks had not finished when the run
-  was stopped. The final revision
-  reached global routing only, at -218.4 ps after its hold repair (flow figure); the hook's new setup pass took the
-  same database from -129.7 to -63.3 ps in a trial by hand, and has not run inside the flow.
-- The decline merger's output gate enables from `fab_wr_ready` are the worst setup paths in both revisions (-86.8 ps
-  after the twelfth run's global-route stage, flow figure), because the port is budgeted from the mean arrival at the port registers and the gates are
-  clocked earlier; feeding the port to the registers' load select instead was worse (-190.3 ps on 610 endpoints).
+- Neither revision is signed off. The base's thirteenth run fails setup at SS by 88.9 ps on 11 endpoints, hold at FF
+  by 2.8 ps on one input, data slew on 693 pins at SS (worst 490.7 ps on the scheduler's sequence register scan
+  enables, with no slew repair after the router), clock slew at 114.6 ps on 5 pins at TT, and the `rtl` check (listed
+  rows). The final revision reached global routing only (-82.3 ps and hold -19.6 ps after the stage's repairs, flow
+  figures); its router, sign-off, pin comparison and views have not run. Release 1.0 is not declared.
+- The `rtl` check does not show 1,660 of the final netlist's 27,959 registers and 88 RAM inputs equal to the RTL
+  (thirteenth run: 1,656 unmatched, 91 undecided, 4 differing), while the final netlist is proved equal to the
+  synthesized one (equiv) and the bench passes on both netlists (gatesim). The ninth run's sign-off, on the RTL before
+  the mends, did not fail it. The decline merger alone, read by the flow's Verilog frontend and by read_slang, was
+  proved equal by induction in a probe, so the two readers agree on that unit; the cause is not known.
+- The worst setup path of the swap-repaired database runs from `fab_wr_ready` to the decline merger's address gate
+  enable (-88.9 ps), through cells that are all SLVT already: the port's input delay counts from 450.2 ps at SS on
+  this path, and the gate is clocked at 330.6 ps. Feeding the port to the registers' load select instead was worse
+  (-190.3 ps on 610 endpoints, eleventh run); a merger whose output stage takes `fab_wr_ready` into a register before
+  it steers any wide load is the change left for it. On the router's database before the swaps the worst path was
+  `u_ingress.hb_slot_index[6]` to `rsp_addr[9]` (-89.5 ps), whose launch register is clocked 100 ps after its
+  capture register, below a cloned gate.
 - With every line declined, the longest wait from a decline on `d2d_rx` to its fabric write is 614 cycles (random
   run, seed 10), over the 600 cycles that three cycles a line would give for a full tracker. The testbench checks the
   count of writes ahead of a declined line, which holds, and prints the wait without checking it.
 - The routed repair with new cells (`SFB_ECO=repair`, flow/eco.tcl) did not converge on the eighth run: its routing of
   11,790 nets with the other nets' wires held counted 70,559 violations after round 0 (`runs/closure_base.rst`), and
   the probes on the kit's gcd design found no working method. It stays in the tree, off by default; it last ran at
-  commit abf106e. The swap repair (`SFB_ECO=swap`) keeps every wire but mends only what a flavour change can: on the
-  kit's gcd design it raised hold from -6.8 to -5.1 ps with 23 swaps and found almost no setup gain, since that design
-  is mostly in the fastest flavour already.
-- On the ninth run's routed database the sign-off fails setup at SS by 71.4 ps, hold by up to 8.4 ps at FF, slew at
-  857 pins at SS, clock slew at 127.8 ps on 35 pins at TT and the clk port-register skew at 88.3 ps at SS (listed
-  rows). The clock stage's gate cloning, the leaf split down to 40 um and the scan enable split by load count address
-  the last three (tenth run's clock stage: port registers at most 42.2 ps from their mean, no leaf of four or more
-  registers over 40 um), but none has been measured after routing.
-- The clock tree misses its insertion and skew targets: 397.8 to 509.0 ps and 111.2 ps at SS after the tenth run's
-  clock stage, 396.1 to 554.7 ps and 158.6 ps on the ninth run's routed design.
-- Detailed routing of the base converges (16 rounds, 1 h 55 min at 10 threads in the ninth run, 3 h 48 min in the
-  twelfth with other runs beside it), but the router peaks at 47.5 GB, so it needs swap on a 48 GB machine; the cause
-  is not known. The final revision's router has not run in this outline.
-- The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth run).
+  commit abf106e. The swap repair (`SFB_ECO=swap`, the default) keeps every wire but mends only what a flavour change
+  can: 182 setup and 35 hold swaps on the thirteenth run.
+- The clock tree misses its insertion and skew targets: clk arrives 381.8 to 506.7 ps after the pin at SS and
+  spreads 124.9 ps at SS and 78.2 ps at FF over its registers and RAMs on the thirteenth run's routed design (ninth
+  run 396.1 to 554.7 ps, 158.6 ps and 97.7 ps), against 500 ps and 60 ps. The port registers now meet their 50 ps.
+- Detailed routing of the base converges (16 rounds; 1 h 55 min at 10 threads in the ninth run, 2 h 5 min in the
+  thirteenth), but the router peaks at 47.8 GB, so it needs swap on a 48 GB machine, and its memory grows with the
+  share of the first round routed; the cause is not known. The final revision's router has not run in this outline,
+  and the two revisions' routers cannot run side by side on this machine.
+- The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth and thirteenth runs).
 - The mutant check of the mended RTL passes with 28 of 30 and 19 of 20 in both revisions. Mutant 11, one bit of the
   packer's oldest-slot encode for its second read port, was caught before only by chance of traffic
   (`runs/port_mends.rst`); the credits run's closing bursts of fetches now catch it. The survivors 6, 19 and 104 are
   proved equal to the mended RTL, and the final revision's 6, 17 and 105 on its rebased patched units. Mutant
   proofs are unit-level, from an all-zero start and in the functional mode (`tb/README.md`).
-- The final revision's issue loop meets at placement with +4.8 ps in the new outline. Its mended RTL has no routed
-  database, so its pin comparison, sign-off and views have not run. Release 1.0 is not declared.
+- The final revision's issue loop meets at placement with +4.8 ps in the new outline.
 
 ## Building and testing
 
@@ -158,7 +161,7 @@ which it must fail. Other targets:
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
 | `make signoff` | both revisions to GDS from a clean checkout, each with the repair stage, the full sign-off run and the own checks, and where each result is |
 | `make signoff-base`, `signoff-final` | the same for one revision |
-| `make eco` | the stage after detailed routing. By default (`SFB_ECO=skip`) the router's database goes on to fill, GDS and sign-off unrepaired, because the repair's routing has not converged on this design. With `SFB_ECO=repair` on the command line of `make eco`, `fill`, `final` or `gds`, it runs the repair: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held. With `SFB_ECO=swap` it repairs setup and then hold by threshold-voltage swaps of the same footprint alone, so no wire changes, and it fails if any cell moved or was added |
+| `make eco` | the stage after detailed routing. By default (`SFB_ECO=swap`) it repairs setup and then hold by threshold-voltage swaps of the same footprint alone, fails if any cell moved or was added, and applies the swaps to the router's database as the router wrote it, so no wire changes. With `SFB_ECO=skip` on the command line of `make eco`, `fill`, `final` or `gds` the router's database goes on to fill, GDS and sign-off unrepaired. With `SFB_ECO=repair` it runs the repair with new cells: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held, which has not converged on this design |
 | `make final-sources`, `final-<stage>` | the final revision's sources from the frozen ones and the patches in `eco/`, and any flow stage on them in `build/final/shkhara_sfb` |
 | `make grt-trial`, `route-trial`, `route-window` | global routing of the clock-stage database with other derates or clock rule lengths, detailed routing of such a trial, and detailed routing of one window of the design with the cells outside it dropped |
 | `make mutant-proofs`, `mutant-proofs-fault` | the unit-level equivalence proofs of the three surviving mutants, and the same method on two mutants that change an output, which it must find |
