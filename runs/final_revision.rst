@@ -470,3 +470,78 @@ The final revision has no routed database.
 
 .. image:: final_revision_grt_extra_setup.png
    :alt: The final revision's global-route database with the extra setup repair, cells coloured by unit
+
+Mended RTL, detailed routing stopped
+------------------------------------
+
+The global-route database of the run above was taken on to detailed routing
+with ``make final-route FLOW_CORES=6 ROUTE_CORES=10`` (commit a4ef4a6, whose
+stamps up to global routing matched, so only the router ran), with runs of
+the rtl check (two jobs each) beside it from its sixth minute and a
+synthesis-to-global-route run of the base (four threads) from 1 h 10 min. The router was stopped after round 9, at 3 h 4 min, because it was
+not converging:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations after it (final revision)
+     - Base, thirteenth run
+     - Round time, final revision
+   * - 0
+     - 93,486
+     - 74,430
+     - 30 min 39 s
+   * - 1
+     - 32,190
+     - 18,545
+     - 36 min 48 s
+   * - 2
+     - 30,581
+     - 16,006
+     - 26 min 32 s
+   * - 3
+     - 11,112
+     - 1,890
+     - 18 min 23 s
+   * - 5
+     - 6,337
+     - 375
+     - 8 min 58 s
+   * - 9
+     - 4,029
+     - 48
+     - 14 min 38 s
+
+The base routed clean after round 16. In the final revision the count fell
+by about a tenth a round from round 5 on, and the router's CPU time per round
+fell to 2.7 times its elapsed time at 10 threads, so the rest lay in a few
+regions that the threads could not share. Peak memory was 47.8 GB in the
+router (48.9 GB for the process), with up to 22 GB of swap in use. After
+round 9, on 1,635,943 um of wire (base 1,547,295 um):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    150      0    124      0     13      0      9      0
+   EOL                  0    110      0    127      0    129      0     37      0     10      0      0
+   Metal Spacing       14     96      0    154      0     72      0     31      0     10      0      0
+   Short                0    388     44    293      6    238      8     48      1     38      2      4
+   eolKeepOut           0    435      0    436      0    702      0    177      0     57      0      3
+
+The router's report after round 9, drawn over the global-route database
+(``make picture PICTURE_ODB=.../5_1_grt.odb PICTURE_MARKERS=.../5_route_drc.rpt-9.rpt``):
+the 4,029 violations lie in 141 tiles of 2 um, at most 255 in one; 3,969 of
+them lie in the scheduler's block below the upper row of line RAMs, 155 to
+200 um from the left edge and 70 to 145 um up (2,387 in the 20 um square at
+160, 100 um), and 60 in ingress. That
+block holds the logic that the final revision adds to the scheduler, and
+the base routed clean in the same outline, so the next layout of the final
+revision needs room there (a lower local density or a soft blockage) before
+it is routed. The netlist of this run also carries the six unnamed
+address registers that fail the rtl check (``closure_base.rst``, The rtl check
+and the register arrays' read ports), so the revision is laid out again from
+synthesis with the flow's new setting rather than routed on.
+
+.. image:: final_revision_drt_round9.png
+   :alt: The final revision's global-route database with the detailed router's violations after round 9 as a heat map, cells coloured by unit

@@ -27,12 +27,18 @@ swaps that keep every wire, was signed off: **SIGNOFF FAIL**, with routing (1,54
 IR drop, power, placement, grid, equiv, gatesim and the clk port-register skew (42.3 ps at SS) passing. Setup misses
 by 88.9 ps at SS on 11 endpoints (the decline merger's gate enable from `fab_wr_ready`), hold by 2.8 ps at FF on one
 input, data slew on 693 pins at SS, clock slew at 114.6 ps on 5 pins at TT, and the `rtl` check of the final netlist
-against the RTL fails on 1,660 registers, whose cause is not known; each is now a listed row. The run's verdict was FAIL
+against the RTL fails on 1,660 registers; each is now a listed row. The run's verdict was FAIL
 because the `rtl` failure was not yet listed and the list still carried the ninth run's rows for hold at SS and TT and
 the port skew, which now pass; the pending list now holds the thirteenth run's failing items and no others. The rows of the physical targets below give the
-thirteenth run's figures unless they name another run. The final revision of the mended RTL was laid out again to
-global routing (`runs/final_revision.rst`), where the hook's extra setup repair took the stage from -218.4 to -82.3 ps
-with hold at -19.6 ps (flow figures) and no overflow; it has no routed database. Every failing item is listed in
+thirteenth run's figures unless they name another run. The `rtl` failure comes from synthesis: the memory pass merged
+the decline merger's queue pointers into the read ports of its entry queue, and the mapping re-created them as six
+unnamed registers that the check pairs with no RTL register. Synthesized with `-nordff`, which keeps such registers as
+written, both revisions pass the check at synthesis (`runs/closure_base.rst`, The rtl check and the register arrays'
+read ports), and that is now the flow's setting (commit 619433a); the thirteenth run and the final revision's
+databases below predate it. The final revision of the mended RTL was laid out again to global routing
+(`runs/final_revision.rst`), where the hook's extra setup repair took the stage from -218.4 to -82.3 ps with hold at
+-19.6 ps (flow figures) and no overflow. Its detailed routing was stopped after round 9 at 4,029 violations, 3,969 of
+them in the scheduler's block, where the base had 48; it has no routed database. Every failing item is listed in
 `signoff/pending` and below.
 
 ### Base revision
@@ -67,7 +73,7 @@ with hold at -19.6 ps (flow figures) and no overflow; it has no routed database.
 | Static IR drop | 3% per rail | VDD 1.95% (12.3 mV at line RAM 3), VSS 1.93% (12.2 mV at line RAM 7), thirteenth run after the swap repair (ninth run: 2.10% and 1.93%) | sign-off IR check, `runs/closure_base.rst`, commit f75e241 |
 | DRC, LVS | clean | DRC 3 of 3 items (258 rules, no marker) and LVS 7 of 7 items pass (the kit has no LVS deck: wiring traced to the cells' pins), thirteenth run after the swap repair | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit f75e241 |
 | Slew and capacitance | the cells' limits | 693 pins over 320 ps at SS (1,095 at FF), worst 526.4 ps at FF on the scan enables of the scheduler's sequence registers; capacitance within the limits; clock slew 114.6 ps at TT on 5 clock pins against 60 ps, thirteenth run, no slew repair after the router (ninth run: 857 pins; 127.8 ps on 35 clock pins) | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit f75e241 |
-| Final netlist against the RTL | proved equal | 1,660 of 27,959 registers and 88 of 1,130 RAM inputs not shown equal by the `rtl` check, cause not known; the final netlist is proved equal to the synthesized one (equiv, 6 of 6) and the bench passes on both netlists (gatesim, 24 of 24), thirteenth run | sign-off rtl, equiv and gatesim checks, `runs/closure_base.rst`, commit f75e241 |
+| Final netlist against the RTL | proved equal | 1,660 of 27,959 registers and 88 of 1,130 RAM inputs not shown equal by the `rtl` check, thirteenth run; its synthesized netlist fails alike (1,710 registers), from six unnamed copies of the decline merger's queue pointers; the same RTL synthesized with `-nordff` passes the check's registers and RAM inputs (not yet laid out); the final netlist is proved equal to the synthesized one (equiv, 6 of 6) and the bench passes on both netlists (gatesim, 24 of 24) | sign-off rtl, equiv and gatesim checks, `runs/closure_base.rst`, commits f75e241 and 619433a |
 
 ### Final revision
 
@@ -82,6 +88,8 @@ with hold at -19.6 ps (flow figures) and no overflow; it has no routed database.
 | Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
 | `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
 | Global routing | no overflow, every clock rule kept | mended RTL, with the hook's extra setup repair: no overflow (1,891,448 um in the full route of the repaired design), overflow check passed; setup -57.7 ps after the setup repairs, -218.4 ps after the hold repair's routes, -82.3 ps (TNS -1.91 ns) with hold -19.6 ps after the extra setup repair and its route (flow figures, both corners loaded); stage report at SS alone -32.7 ps (TNS -0.38 ns), hold -8.8 ps, worst the scheduler's `release_low` | stage log, `runs/final_revision.rst`, commit ddcd1ac |
+| Detailed routing | no violation | stopped after round 9 at 3 h 4 min with 4,029 violations (base 48 after round 9), 3,969 of them in the scheduler's block below the upper row of line RAMs; 1,635,943 um; router peak 47.8 GB | router log and its report drawn over the global-route database, `runs/final_revision.rst`, commit a4ef4a6 |
+| Final netlist against the RTL | proved equal | the sources synthesized with `-nordff` pass the `rtl` check at synthesis, 6 of 6 items, full proof (121,652 cells); not yet laid out | sign-off rtl check on the synthesized netlist, `runs/closure_base.rst`, commit 619433a |
 | Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
@@ -98,12 +106,16 @@ The block is one flat level, so the sign-off timing is the flat timing.
   by 2.8 ps on one input, data slew on 693 pins at SS (worst 490.7 ps on the scheduler's sequence register scan
   enables, with no slew repair after the router), clock slew at 114.6 ps on 5 pins at TT, and the `rtl` check (listed
   rows). The final revision reached global routing only (-82.3 ps and hold -19.6 ps after the stage's repairs, flow
-  figures); its router, sign-off, pin comparison and views have not run. Release 1.0 is not declared.
-- The `rtl` check does not show 1,660 of the final netlist's 27,959 registers and 88 RAM inputs equal to the RTL
-  (thirteenth run: 1,656 unmatched, 91 undecided, 4 differing), while the final netlist is proved equal to the
-  synthesized one (equiv) and the bench passes on both netlists (gatesim). The ninth run's sign-off, on the RTL before
-  the mends, did not fail it. The decline merger alone, read by the flow's Verilog frontend and by read_slang, was
-  proved equal by induction in a probe, so the two readers agree on that unit; the cause is not known.
+  figures); its router was stopped after round 9 at 4,029 violations, and its sign-off, pin comparison and views have
+  not run. Release 1.0 is not declared.
+- The `rtl` check does not show 1,660 of the thirteenth run's 27,959 registers and 88 RAM inputs equal to the RTL.
+  Its synthesized netlist fails alike: the memory pass merged the decline merger's queue pointers into the read ports
+  of its entry queue, and the mapping built them with six unnamed address registers that the check pairs with no RTL
+  register. With `-nordff`, now the flow's setting, the check passes at synthesis in both revisions; neither
+  revision has been laid out from that synthesis to sign-off yet.
+- The final revision's detailed routing does not converge in the 281.88 x 187.92 um outline: after round 9, 3,969 of
+  its 4,029 violations lie in the scheduler's block below the upper row of line RAMs (`runs/final_revision.rst`),
+  where the final revision adds its logic. Its next layout needs room there before it is routed.
 - The worst setup path of the swap-repaired database runs from `fab_wr_ready` to the decline merger's address gate
   enable (-88.9 ps), through cells that are all SLVT already: the port's input delay counts from 450.2 ps at SS on
   this path, and the gate is clocked at 330.6 ps. Feeding the port to the registers' load select instead was worse
