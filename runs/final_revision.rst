@@ -535,10 +535,15 @@ the 4,029 violations lie in 141 tiles of 2 um, at most 255 in one; 3,969 of
 them lie in the scheduler's block below the upper row of line RAMs, 155 to
 200 um from the left edge and 70 to 145 um up (2,387 in the 20 um square at
 160, 100 um), and 60 in ingress. That
-block holds the logic that the final revision adds to the scheduler, and
-the base routed clean in the same outline, so the next layout of the final
-revision needs room there (a lower local density or a soft blockage) before
-it is routed. The netlist of this run also carries the six unnamed
+block holds the logic that the final revision adds to the scheduler. In the
+global-route database, cells (counted by their centres in squares of 20 um)
+cover 79.7% of the square at 160, 100 um and 84.8% of the one above it,
+with 184 and 283 clock tree cells, most on the trees of the scheduler's entry clock
+gates, 206 hold buffers and 128 placement repair buffers in the first; in
+the base's fourteenth run at global routing no square exceeds 77.4%, and the
+square at 160, 100 um holds 50.2%. The next layout of the final revision
+needs room there (a lower local density or a soft blockage) before it is
+routed. The netlist of this run also carries the six unnamed
 address registers that fail the rtl check (``closure_base.rst``, The rtl check
 and the register arrays' read ports), so the revision is laid out again from
 synthesis with the flow's new setting rather than routed on.
