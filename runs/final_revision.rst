@@ -550,3 +550,39 @@ synthesis with the flow's new setting rather than routed on.
 
 .. image:: final_revision_drt_round9.png
    :alt: The final revision's global-route database with the detailed router's violations after round 9 as a heat map, cells coloured by unit
+
+Mended RTL synthesized with -nordff, to global routing
+------------------------------------------------------
+
+The final revision's sources were laid out from synthesis with the flow's
+new synthesis setting (commit 619433a, ``make final-sources`` and ``make
+final-grt FLOW_CORES=4 ROUTE_CORES=10``), beside the base's fourteenth run
+(``closure_base.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Synthesis
+     - 121,652 cells (121,422 without ``-nordff``), 28,892 flip-flops; the
+       rtl check passes on this netlist (``closure_base.rst``, The rtl
+       check and the register arrays' read ports)
+   * - Clock stage
+     - 12 min 40 s, 2,698 hold buffers, setup -139.7 ps (TNS -0.72 ns)
+       after the stage's repair (run above: -81.9 ps)
+   * - Global routing and its repairs
+     - 42 min 25 s, 5.1 GB; -120.1 ps before repair, -96.9 ps after the
+       first setup repair, 1,912,864 um in the full route of the repaired
+       design, 1,661 hold buffers, then -97.0 ps after the second setup
+       repair and -97.5 ps (TNS -0.59 ns) with hold -8.4 ps after the hold
+       repair's route (flow figures); the hook's extra setup repair did not
+       run, since setup fell by only 0.5 ps; no pin over the slew limit in
+       the stage's report; overflow check passed
+
+The worst slack is 15 ps worse than the run above (-82.3 ps) and the total
+a third of it (-1.91 ns). Counted as above, cells cover 84.3% of the 20 um
+square at 120, 120 um, 83.4% of the one at 100, 120 um and 83.0% of the one
+at 160, 80 um, with 249 to 284 clock tree cells in each: the crowding that
+stopped the router above has moved, not gone. This database has not been
+routed.

@@ -381,3 +381,23 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 in both full routes and no congestion report from the incremental routes
      - router none after round 16 (2 h 5 min at 10 threads, 47.81 GB); sign-off routing 0, DRC no marker, LVS 7 of 7
      - 21,317 um2 of cells, 50.5% routed utilization
+   * - Final revision, mended RTL to detailed routing (``final_revision.rst``, Mended RTL, detailed routing stopped)
+     - a4ef4a6
+     - 192
+     - detailed routing, stopped after round 9 as not converging
+     - as the run above
+     - as the run above
+     - as the run above
+     - as the run above
+     - router 4,029 after round 9 (base 48), 3,969 of them in the scheduler's block; 3 h 4 min at 10 threads, 47.8 GB
+     - as the run above
+   * - Final revision, synthesized with ``-nordff`` (``final_revision.rst``, Mended RTL synthesized with -nordff)
+     - 619433a
+     - 192
+     - global routing with its repairs
+     - -97.5 after the stage's repairs, -139.7 after the clock stage (flow figures)
+     - -0.59 (flow figure)
+     - -8.4 (flow figure)
+     - 0 in both full routes; overflow check passed
+     - not run
+     - 121,652 cells at synthesis

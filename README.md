@@ -38,8 +38,10 @@ read ports), and that is now the flow's setting (commit 619433a); the thirteenth
 databases below predate it. The final revision of the mended RTL was laid out again to global routing
 (`runs/final_revision.rst`), where the hook's extra setup repair took the stage from -218.4 to -82.3 ps with hold at
 -19.6 ps (flow figures) and no overflow. Its detailed routing was stopped after round 9 at 4,029 violations, 3,969 of
-them in the scheduler's block, where the base had 48; it has no routed database. Every failing item is listed in
-`signoff/pending` and below.
+them in the scheduler's block (the base's thirteenth run: 48 after the same round); it has no routed database. With `-nordff`, the base was laid out
+again to global routing in the fourteenth run (-63.3 ps, hold -3.2 ps, no overflow; flow figures) and the final
+revision too (-97.5 ps, hold -8.4 ps, no overflow), where the final revision's crowded squares have moved but not gone
+(`runs/final_revision.rst`). Every failing item is listed in `signoff/pending` and below.
 
 ### Base revision
 
@@ -115,7 +117,9 @@ The block is one flat level, so the sign-off timing is the flat timing.
   revision has been laid out from that synthesis to sign-off yet.
 - The final revision's detailed routing does not converge in the 281.88 x 187.92 um outline: after round 9, 3,969 of
   its 4,029 violations lie in the scheduler's block below the upper row of line RAMs (`runs/final_revision.rst`),
-  where the final revision adds its logic. Its next layout needs room there before it is routed.
+  where the final revision adds its logic. Cells cover 79.7% and 84.8% of two 20 um squares there at global routing,
+  against at most 77.4% in the base's fourteenth run; in its layout synthesized with `-nordff` three other squares
+  reach 83.0 to 84.3%. Its next layout needs room there before it is routed.
 - The worst setup path of the swap-repaired database runs from `fab_wr_ready` to the decline merger's address gate
   enable (-88.9 ps), through cells that are all SLVT already: the port's input delay counts from 450.2 ps at SS on
   this path, and the gate is clocked at 330.6 ps. Feeding the port to the registers' load select instead was worse
