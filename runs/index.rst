@@ -401,3 +401,13 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 in both full routes; overflow check passed
      - not run
      - 121,652 cells at synthesis
+   * - Fourteenth run, synthesis with ``-nordff``, to sign-off (``closure_base.rst``)
+     - 619433a
+     - 192
+     - sign-off of the router's database, no repair after the router (SIGNOFF FAIL: the two rtl rows with nothing under them, and hold at TT; open clocks, electrical)
+     - -35.0 at SS (sign-off); -63.3 after the global-route stage (flow figure)
+     - -0.355 (sign-off)
+     - -7.4 at FF on 17 endpoints, -0.4 at TT on one (sign-off)
+     - 0 in both full routes; overflow check passed
+     - router none after round 12 (1 h 31 min at 10 threads); sign-off routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 21,474 um2 of cells, 50.9% routed utilization

@@ -21,6 +21,13 @@ cycle after beat 0 (commit 6161b52), the scheduler hands declined lines to the m
 alternates its ports (commit 7f70bae), and the register port's read-data register has no reset (commit 8dcfd86). The final revision's patches are
 rebased on the mended units and its twelve runs pass. The pins and the 281.88 x 187.92 um outline are unchanged.
 
+The base was laid out again from synthesis with `-nordff` in the fourteenth run (`runs/closure_base.rst`, layout at
+commit 619433a, the router's database taken on with no repair after it) and signed off: **SIGNOFF FAIL**, 24 checks passed. It failed on the two `rtl` rows of the pending list, which then had nothing under them, and on hold at TT, which was not listed; the list now holds this run's failing items and no others, and the run has not been repeated with it. The `rtl` check,
+equiv, gatesim, DRC, LVS, IR drop, power, placement, grid, crossings and the clk port-register skew pass; setup misses
+by 35.0 ps at SS on 29 endpoints, hold by 7.4 ps at FF on 17 and by 0.4 ps at TT on one, data slew on 671 pins at SS
+and clock slew at 79.9 ps on 17 pins at TT, each a listed row. The physical rows of the base table give this run's
+figures where they name it.
+
 The base revision of the mended RTL was laid out again from synthesis in the thirteenth run (`runs/closure_base.rst`,
 layout at commit ddcd1ac, swap repair at commit f75e241) and its routed database, repaired by threshold-voltage
 swaps that keep every wire, was signed off: **SIGNOFF FAIL**, with routing (1,547,295 um, no violation), DRC, LVS,
@@ -61,21 +68,21 @@ revision too (-97.5 ps, hold -8.4 ps, no overflow), where the final revision's c
 | `TRACKER_ENTRIES` | 192 to 256 | 192 | `runs/trial_synthesis.rst` |
 | Round trip covered at 3.0 lines per flit | 640 cycles at 256 entries | 470 cycles at 192 entries in the workload run, 3.0 measured up to 496 | bench, commit 8d4e1e2 |
 | Outline | 1.5 : 1, 51,000 to 53,500 um2 | 281.88 x 187.92 um (52,971 um2) | `flow/config.mk` and `doc/spec.rst` (Outline), commit 970568f |
-| Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.5% (21,317 um2 of cells in 42,230 um2), thirteenth run (ninth run: 50.3%) | floorplan check on the final database, `runs/closure_base.rst`, commit ddcd1ac |
+| Utilization (routed cells over core less RAMs) | 49% within 2 points | 50.9% (21,474 um2 of cells in 42,230 um2), fourteenth run (thirteenth run: 50.5%) | floorplan check on the final database, `runs/closure_base.rst`, commit 619433a |
 | Setup WNS after the clock tree, SS | 0 | -92.7 ps on 10 endpoints after the stage's repair, worst the decline merger's address gate enable from `fab_wr_ready`, thirteenth run (the tenth run's clock stage repeated; flow figure; fifth run: 0) | `runs/closure_base.rst`, commit ddcd1ac |
 | Setup and hold with global-route parasitics | 0 | thirteenth run, as the twelfth: setup -102.0 ps and hold -28.8 ps before repair, -86.8 ps (TNS -0.61 ns) and hold +4.0 ps after the stage's repairs, with 2,021 hold buffers (flow figures); fifth run: -8.4 ps at SS in the functional mode in the stage report | stage log, `runs/closure_base.rst`, commit ddcd1ac |
 | Global routing overflow | none, every clock rule kept | none in either full route and no congestion report from the incremental routes, with the tree's rule kept on the 12 trunk nets of 40 um and more, thirteenth run (1,797,346 um); the overflow check before detailed routing passed | stage log and `scripts/check_overflow.sh`, `runs/closure_base.rst`, commit ddcd1ac |
-| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -88.9 ps at SS (11 of 57,077 endpoints, 0.387 ns in all, worst `fab_wr_ready` to the decline merger's address gate enable), TT and FF met, thirteenth run after the swap repair; the router's database before it: -89.5 ps on 61 endpoints (1.474 ns, worst `u_ingress.hb_slot_index[6]` to `rsp_addr[9]`); ninth run: -71.4 ps | sign-off slack check, `runs/closure_base.rst`, commits ddcd1ac and f75e241 |
-| Hold WNS with extracted parasitics | 0 in both modes | -2.8 ps at FF on one endpoint (`fab_req_target[1]` to `u_ingress.rec_target[1]`) in both modes, SS and TT met, thirteenth run after the swap repair; the router's database before it: -4.3 ps at FF on 35 endpoints; ninth run: -8.4 ps at FF on 39 | sign-off slack check, `runs/closure_base.rst`, commits ddcd1ac and f75e241 |
-| SLVT share | at most 28% | 10.20% (12,815 of 125,611 cells), thirteenth run after the swap repair (10.15% before it) | own Vt check, `runs/closure_base.rst`, commit f75e241 |
-| `clk` insertion delay at SS | at most 500 ps | 381.8 to 506.7 ps, mean 449.8 ps, on the routed design, thirteenth run (ninth run: 396.1 to 554.7 ps) | own clock check, `runs/closure_base.rst`, commit f75e241 |
-| `clk` skew | at most 60 ps, port registers 50 ps | 124.9 ps at SS and 78.2 ps at FF over registers and RAMs (own check); port registers at most 42.3 ps from their mean at SS, 28.7 ps at TT and 22.5 ps at FF (sign-off), thirteenth run (ninth run: 158.6 ps, and 88.3 ps at the port registers) | own clock check and sign-off clocks check, `runs/closure_base.rst`, commits ddcd1ac and f75e241 |
-| Detailed routing violations | none | thirteenth run: none after round 16 in the router, 1,547,295 um; 0 rule violations, 0 shorts and no open net in the sign-off's routing check | router log and sign-off routing check, `runs/closure_base.rst`, commit ddcd1ac |
-| Power on the workload, SS | reported | 95.80 mW (an estimate, abstract RAM models), thirteenth run after the swap repair | sign-off power check, `runs/closure_base.rst`, commit f75e241 |
-| Static IR drop | 3% per rail | VDD 1.95% (12.3 mV at line RAM 3), VSS 1.93% (12.2 mV at line RAM 7), thirteenth run after the swap repair (ninth run: 2.10% and 1.93%) | sign-off IR check, `runs/closure_base.rst`, commit f75e241 |
-| DRC, LVS | clean | DRC 3 of 3 items (258 rules, no marker) and LVS 7 of 7 items pass (the kit has no LVS deck: wiring traced to the cells' pins), thirteenth run after the swap repair | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit f75e241 |
-| Slew and capacitance | the cells' limits | 693 pins over 320 ps at SS (1,095 at FF), worst 526.4 ps at FF on the scan enables of the scheduler's sequence registers; capacitance within the limits; clock slew 114.6 ps at TT on 5 clock pins against 60 ps, thirteenth run, no slew repair after the router (ninth run: 857 pins; 127.8 ps on 35 clock pins) | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit f75e241 |
-| Final netlist against the RTL | proved equal | 1,660 of 27,959 registers and 88 of 1,130 RAM inputs not shown equal by the `rtl` check, thirteenth run; its synthesized netlist fails alike (1,710 registers), from six unnamed copies of the decline merger's queue pointers; the same RTL synthesized with `-nordff` passes the check's registers and RAM inputs (not yet laid out); the final netlist is proved equal to the synthesized one (equiv, 6 of 6) and the bench passes on both netlists (gatesim, 24 of 24) | sign-off rtl, equiv and gatesim checks, `runs/closure_base.rst`, commits f75e241 and 619433a |
+| Setup WNS with extracted parasitics, func | 0 at SS, TT and FF | -35.0 ps at SS (29 of 57,065 endpoints, 0.355 ns in all, worst `u_scheduler.direct_v` to `u_scheduler.direct2_seq[10]`), TT and FF met, fourteenth run, the router's database with no repair after it; thirteenth run after its swap repair: -88.9 ps on 11 endpoints | sign-off slack check, `runs/closure_base.rst`, commits 619433a and f75e241 |
+| Hold WNS with extracted parasitics | 0 in both modes | -7.4 ps at FF on 17 endpoints (scan inputs of the scheduler's entry registers) and -0.4 ps at TT on one, in both modes, SS met, fourteenth run with no repair after the router; thirteenth run after its swap repair: -2.8 ps at FF on one endpoint | sign-off slack check, `runs/closure_base.rst`, commits 619433a and f75e241 |
+| SLVT share | at most 28% | 8.15% (10,366 of 127,232 cells), fourteenth run; 10.20% in the thirteenth after its swap repair | own Vt check, `runs/closure_base.rst`, commits 619433a and f75e241 |
+| `clk` insertion delay at SS | at most 500 ps | 378.1 to 490.8 ps, mean 434.2 ps, on the routed design, fourteenth run (thirteenth run: 381.8 to 506.7 ps) | own clock check, `runs/closure_base.rst`, commit 619433a |
+| `clk` skew | at most 60 ps, port registers 50 ps | 112.8 ps at SS and 72.0 ps at FF over registers and RAMs (own check); the sign-off's port-register skew items pass, fourteenth run (thirteenth run: 124.9 and 78.2 ps) | own clock check and sign-off clocks check, `runs/closure_base.rst`, commit 619433a |
+| Detailed routing violations | none | fourteenth run: none after round 12 in the router, 1,547,174 um; the sign-off's routing check passes 6 of 6 items (thirteenth run: none after round 16) | router log and sign-off routing check, `runs/closure_base.rst`, commit 619433a |
+| Power on the workload, SS | reported | 95.46 mW (an estimate, abstract RAM models), fourteenth run (thirteenth run after its swap repair: 95.80 mW) | sign-off power check, `runs/closure_base.rst`, commit 619433a |
+| Static IR drop | 3% per rail | 1.95% (12.3 mV) on the worst rail, fourteenth run (thirteenth run after its swap repair: VDD 1.95%, VSS 1.93%) | sign-off IR check, `runs/closure_base.rst`, commit 619433a |
+| DRC, LVS | clean | DRC 3 of 3 items (the deck ran on 111 of the die's 551 windows; 53,587 markers in 17 rules that the check does not judge) and LVS 7 of 7 items pass (the kit has no LVS deck: wiring traced to the cells' pins), fourteenth run | sign-off DRC and LVS checks, `runs/closure_base.rst`, commit 619433a |
+| Slew and capacitance | the cells' limits | 671 pins over 320 ps at SS (1,026 at FF), worst 411.5 ps at FF on the scan enables of the ingress's overflow table registers; capacitance within the limits; clock slew 79.9 ps at TT on 17 clock pins against 60 ps, fourteenth run, no slew repair after the router (thirteenth run: 693 pins; 114.6 ps on 5 clock pins) | sign-off electrical and clocks checks, `runs/closure_base.rst`, commit 619433a |
+| Final netlist against the RTL | proved equal | the `rtl` check passes its registers and RAM inputs on the fourteenth run's final netlist, synthesized with `-nordff` (8 of 84,974 compare points rest on 20,000 random cycles, as its note says); equiv 6 of 6 and gatesim 24 of 24 pass; the thirteenth run, synthesized before the setting, failed it on 1,660 registers | sign-off rtl, equiv and gatesim checks, `runs/closure_base.rst`, commit 619433a |
 
 ### Final revision
 
@@ -104,17 +111,17 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 ## Open items
 
-- Neither revision is signed off. The base's thirteenth run fails setup at SS by 88.9 ps on 11 endpoints, hold at FF
-  by 2.8 ps on one input, data slew on 693 pins at SS (worst 490.7 ps on the scheduler's sequence register scan
-  enables, with no slew repair after the router), clock slew at 114.6 ps on 5 pins at TT, and the `rtl` check (listed
-  rows). The final revision reached global routing only (-82.3 ps and hold -19.6 ps after the stage's repairs, flow
+- Neither revision is signed off. The base's fourteenth run fails setup at SS by 35.0 ps on 29 endpoints, hold at FF
+  by 7.4 ps on 17 and at TT by 0.4 ps on one, data slew on 671 pins at SS (no slew repair after the router) and clock
+  slew at 79.9 ps on 17 pins at TT (listed rows); the swap repair did not run on it, for lack of time before the
+  stop. The final revision reached global routing only (-82.3 ps and hold -19.6 ps after the stage's repairs, flow
   figures); its router was stopped after round 9 at 4,029 violations, and its sign-off, pin comparison and views have
   not run. Release 1.0 is not declared.
 - The `rtl` check does not show 1,660 of the thirteenth run's 27,959 registers and 88 RAM inputs equal to the RTL.
   Its synthesized netlist fails alike: the memory pass merged the decline merger's queue pointers into the read ports
   of its entry queue, and the mapping built them with six unnamed address registers that the check pairs with no RTL
-  register. With `-nordff`, now the flow's setting, the check passes at synthesis in both revisions; neither
-  revision has been laid out from that synthesis to sign-off yet.
+  register. With `-nordff`, now the flow's setting, the check passes at synthesis in both revisions and on the
+  base's fourteenth run after routing; the final revision has not been routed from that synthesis.
 - The final revision's detailed routing does not converge in the 281.88 x 187.92 um outline: after round 9, 3,969 of
   its 4,029 violations lie in the scheduler's block below the upper row of line RAMs (`runs/final_revision.rst`),
   where the final revision adds its logic. Cells cover 79.7% and 84.8% of two 20 um squares there at global routing,
@@ -135,11 +142,11 @@ The block is one flat level, so the sign-off timing is the flat timing.
   the probes on the kit's gcd design found no working method. It stays in the tree, off by default; it last ran at
   commit abf106e. The swap repair (`SFB_ECO=swap`, the default) keeps every wire but mends only what a flavour change
   can: 182 setup and 35 hold swaps on the thirteenth run.
-- The clock tree misses its insertion and skew targets: clk arrives 381.8 to 506.7 ps after the pin at SS and
-  spreads 124.9 ps at SS and 78.2 ps at FF over its registers and RAMs on the thirteenth run's routed design (ninth
-  run 396.1 to 554.7 ps, 158.6 ps and 97.7 ps), against 500 ps and 60 ps. The port registers now meet their 50 ps.
+- The clock tree misses its skew target: clk spreads 112.8 ps at SS and 72.0 ps at FF over its registers and RAMs
+  on the fourteenth run's routed design (thirteenth run 124.9 and 78.2 ps), against 60 ps. It now meets its
+  insertion target (378.1 to 490.8 ps at SS; thirteenth run up to 506.7 ps), and the port registers their 50 ps.
 - Detailed routing of the base converges (16 rounds; 1 h 55 min at 10 threads in the ninth run, 2 h 5 min in the
-  thirteenth), but the router peaks at 47.8 GB, so it needs swap on a 48 GB machine, and its memory grows with the
+  thirteenth; 13 rounds and 1 h 31 min in the fourteenth), but the router peaks at 47.8 GB, so it needs swap on a 48 GB machine, and its memory grows with the
   share of the first round routed; the cause is not known. The final revision's router has not run in this outline,
   and the two revisions' routers cannot run side by side on this machine.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth and thirteenth runs).
