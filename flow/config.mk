@@ -22,7 +22,14 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
+# -nordff keeps each register that addresses a register array as the RTL
+# writes it. With the merge of such registers into the array's read ports,
+# the memory mapping re-created them as six unnamed copies of the decline
+# merger's pointers, and sign-off's rtl check then showed 1,710 of 27,961
+# registers of the synthesized netlist not equal to the RTL; without the merge
+# the same check passed on it (registers and RAM inputs; runs/closure_base.rst,
+# The rtl check and the register arrays' read ports).
+export SYNTH_ARGS              = -noabc -nordff
 export ABC_AREA                = 0
 export SYNTH_REPEATABLE_BUILD  = 1
 
