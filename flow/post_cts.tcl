@@ -6,6 +6,38 @@ read_sdc $::env(SFB_CONSTRAINTS_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Free the clock gates and bring each gate's root buffer beside it
+# The tree builder puts a gated subtree's root buffer at the centre of its
+# registers, where the scheduler's roots crowd as its gates did (above). A
+# root that is its gate's only load moves beside the gate, so the long wire
+# between them is driven by the root buffer and not by the gate. In a trial on
+# the final revision's database of commit 619433a, gates and roots put back so
+# took the fullest 20 um square from 84.2% to 74.0% of cell cover after
+# legalization (flow figures; 78.8% with the roots left at the centres).
+set block [ord::get_db_block]
+set roots_moved 0
+foreach gate $::sfb_held_gates {
+    $gate setPlacementStatus PLACED
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    set root [lindex $loads 0]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[$root getMaster] getName]] && [$root getPlacementStatus] eq "PLACED"} {
+        lassign [$gate getLocation] x y
+        $root setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+        incr roots_moved
+    }
+}
+detailed_placement
+puts "Clock gates freed: [llength $::sfb_held_gates], root buffers moved beside their gates: $roots_moved"
+
 # Hang each RAM on the nearby leaf closest in arrival to its driving registers
 proc sfb_clock_arrival {register} {
     set pin [get_pins -quiet "$register/CLK"]

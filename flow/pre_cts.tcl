@@ -78,3 +78,21 @@ if {$::env(SFB_CTS_GATE_SINKS) > 0} {
     sfb_clone_gates $::env(SFB_CTS_GATE_SINKS)
     detailed_placement
 }
+
+# Hold the clock gates where placement put them
+# The tree builder moves each clock gate to the centre of the registers that it
+# drives. The scheduler's entries spread their registers over 30 to 60 um, so
+# hundreds of gates met where the entries overlap: in the final revision's
+# database of commit 619433a, 1,073 of 1,074 gates moved (724 by more than
+# 5 um), and a 20 um square that held under 11 gates after placement held 126
+# after the tree, with their root buffers, at 84.2% cell cover. Gates that
+# are FIRM stay put (0 of 1,074 moved in a trial of the tree stage on that
+# placement); post_cts.tcl frees them again once the tree is built.
+set ::sfb_held_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend ::sfb_held_gates $inst
+    }
+}
+puts "Clock gates held in place for the tree: [llength $::sfb_held_gates]"
