@@ -115,6 +115,9 @@ proc swap_paths {direction} {
     set kept 0
     set tries 0
     for {set pass 1} {$pass <= 4} {incr pass} {
+        # A swap drops the parasitics of the cell's nets, so each pass starts
+        # from the extracted parasitics read again
+        load_parasitics
         # Note the paths first, since a swap frees the path objects
         set paths {}
         foreach end [find_timing_paths -path_delay $direction -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
@@ -163,10 +166,98 @@ proc swap_paths {direction} {
     puts "Swaps for $direction paths: $kept kept of $tries tried"
 }
 
-# Mend setup first, then hold
+# Mend setup first, then hold, then slew
 swap_paths max
+load_parasitics
 swap_report "after the setup swaps"
 swap_paths min
+load_parasitics
+swap_report "after the hold swaps"
+
+# Swap the drivers of nets over the slew limit to a faster flavour
+# On the fourteenth run's routed design, 941 of the 1,026 pins over the slew
+# limit at FF in sign-off were scan enables, on 44 nets, 40 of them driven by
+# an RVT BUFx24 with 60 to 88 loads over 30 to 40 um (sign-off electrical
+# check and the routed database). A faster flavour of a net's driver drives
+# the same wire harder. A swap is kept when the worst slew at the net's loads
+# falls and the worst setup and hold slack on the driver's outputs stay at or
+# above 0, or do not fall where they were already below 0.
+proc load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+proc slew_violator_nets {} {
+    sta::with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    return $nets
+}
+proc swap_slews {} {
+    set kept 0
+    set tries 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        load_parasitics
+        set nets [slew_violator_nets]
+        set pass_kept 0
+        dict for {name net} $nets {
+            set net [get_nets $name]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $driver]
+            if {$cell eq ""} {
+                continue
+            }
+            set inst_name [get_full_name $cell]
+            set master [get_property $cell ref_name]
+            set flavour [other_flavour $master max]
+            if {$flavour eq "" || [get_lib_cells -quiet */$flavour] eq "" || ![same_footprint $master $flavour]} {
+                continue
+            }
+            set slew_before [load_slew $net]
+            set floor_max [expr {min(0.0, [worst_through $cell max])}]
+            set floor_min [expr {min(0.0, [worst_through $cell min])}]
+            incr tries
+            replace_cell $inst_name $flavour
+            set net [get_nets $name]
+            set cell [get_cells $inst_name]
+            if {[load_slew $net] < $slew_before && [worst_through $cell max] >= $floor_max \
+                    && [worst_through $cell min] >= $floor_min} {
+                incr pass_kept
+            } else {
+                replace_cell $inst_name $master
+            }
+        }
+        incr kept $pass_kept
+        puts "Swaps for slew, pass $pass: [dict size $nets] nets with pins over the limit, $pass_kept drivers swapped"
+        if {$pass_kept == 0} {
+            break
+        }
+    }
+    puts "Swaps for slew: $kept kept of $tries tried"
+}
+swap_slews
 
 # Check that no cell moved, appeared or left, and that every swap kept its footprint
 set swapped 0
