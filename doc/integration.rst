@@ -18,18 +18,18 @@ is asynchronous to ``clk``. No timing path between the two clocks needs a
 constraint from you. In scan shift both clocks run at 10 ns with ``scan_en``
 and ``test_mode`` at 1. In functional use you must tie both to 0.
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 3,439 or
-3,440 flops each, stitched by clock leaf once the clock tree is built. Each
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 3,448 or
+3,449 flops each in the fourteenth run, stitched by clock leaf once the clock tree is built. Each
 chain may invert its data, because the kit's scan flops have an inverted
 output only.
 
-``clk`` reaches the 1,090 registers on port paths at a mean of 421.3 ps after
+``clk`` reaches the 1,090 registers on port paths at a mean of 406.5 ps after
 its pin at SS, and none lies farther than 50 ps from that mean at any corner:
-the farthest at SS (u_ingress.in_data[45], at 379.1 ps) lies 42.3 ps from it,
-28.7 ps at TT and 22.5 ps at FF. These figures come from the sign-off clocks
-check with extracted parasitics on the thirteenth run's routed design,
+the farthest at SS (u_ingress.rec_target[3], at 366.6 ps) lies 39.8 ps from it,
+29.0 ps at TT and 28.7 ps at FF. These figures come from the sign-off clocks
+check with extracted parasitics on the fourteenth run's routed design,
 repaired by threshold-voltage swaps, which is the database delivered (run
-record Closure of the base revision, thirteenth run). ``reg_clk`` reaches its 59 port registers
+record Closure of the base revision, fourteenth run). ``reg_clk`` reaches its 59 port registers
 within 50 ps of their mean at every corner in the same check. The port budgets
 below count from the block's pins, and the block's own timing already allows
 for that insertion, so you need not add it.
@@ -130,8 +130,9 @@ the RAM models are abstract.
    * - Line RAMs, 8 x 3 mW (estimate)
      - 24 mW
    * - Whole block on the workload run's activity, with the RAMs as their
-       abstract models give them (sign-off power check, thirteenth run)
-     - 95.8 mW
+       abstract models give them (sign-off power check, fourteenth run
+       after its swap repair)
+     - 95.5 mW
 
 Static IR drop stays within 3% on each rail, measured from the block's M9
 supply pins. The drop in your grid up to those pins adds to it and must fit in

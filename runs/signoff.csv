@@ -10,11 +10,11 @@ shkhara_sfb,die_area_um2,52970.9
 shkhara_sfb,die_aspect,1.5
 shkhara_sfb,excepted_endpoints,8485
 shkhara_sfb,exceptions,15
-shkhara_sfb,hold_slack_ns,-0.007398
+shkhara_sfb,hold_slack_ns,7.2e-05
 shkhara_sfb,max_delays_ns,13
 shkhara_sfb,period_ns,1
-shkhara_sfb,power_mw,95.4611
-shkhara_sfb,setup_slack_ns,-0.03503
+shkhara_sfb,power_mw,95.5073
+shkhara_sfb,setup_slack_ns,-0.032723
 shkhara_sfb,synth_cells,112014
 shkhara_sfb,timed_endpoints,115328
 shkhara_sfb,wire_length_um,1.54717e+06
