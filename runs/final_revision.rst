@@ -586,3 +586,135 @@ square at 120, 120 um, 83.4% of the one at 100, 120 um and 83.0% of the one
 at 160, 80 um, with 249 to 284 clock tree cells in each: the crowding that
 stopped the router above has moved, not gone. This database has not been
 routed.
+
+Mended RTL, clock gates held for the tree builder
+-------------------------------------------------
+
+The crowding above comes from the clock stage. The tree builder moves each
+clock gate to the centre of the registers that it drives: in the database
+above, 1,073 of 1,074 gates had moved (724 by more than 5 um) between the
+placed and the clock-stage databases. The scheduler has three gates an
+entry, and an entry's registers spread over 30 to 60 um along the bit
+columns of its block, so the gates and their root buffers met where the
+entries overlap: the 20 um square at 120, 120 um held fewer than 11 gates
+after placement and 126 after the tree, with 277 clock buffers and 511
+registers, at 84.2% of its area. A trial of the clock stage on the same
+placement with the gates FIRM moved none of them. Trials on the clock-stage
+database (flow figures, cells counted by their centres): the gates put back
+where placement left them took the fullest square to 78.8%, and the gates
+with their root buffers beside them to 74.0%.
+
+The flow now holds the gates FIRM through the tree builder and frees them
+after it, and a root buffer that is its gate's only load moves beside the
+gate (``flow/pre_cts.tcl`` and ``flow/post_cts.tcl``, commit f3fb132). The
+final revision's stages from the clock tree on were run again from the
+``-nordff`` placement above (``make final-route FLOW_CORES=4
+ROUTE_CORES=10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Clock stage
+     - 11 min 57 s; 1,074 gates held and freed, 1,074 root buffers moved;
+       3,480 hold buffers (run above 2,698), setup -169.0 ps (TNS -0.96 ns)
+       after the stage's repair (run above -139.7 ps)
+   * - Global routing and its repairs
+     - 38 min 21 s, 5.1 GB; -165.6 ps before repair, -163.5 ps after the
+       first setup repair, 1,886,558 um in the full route of the repaired
+       design, -142.8 ps after it and -142.2 ps after the second setup
+       repair; the hold repair found 2,399 endpoints, resized cells and
+       added 13 buffers and stopped with RSZ-0064 at -10.9 ps (the scan
+       input of ``u_ingress.overflow[37].addr[0]``); -143.5 ps (TNS
+       -1.11 ns) after its routes (flow figures); overflow check passed
+   * - Cell cover at global routing
+     - fullest 20 um squares 80.2% at 120, 120 um, 76.2% at 100, 120 um
+       and 75.8% at 140, 120 um (run above: 84.3%, 83.4% and 83.0%; the
+       base's fourteenth run: 77.4% at most)
+
+Setup lost 46 ps against the run above. One likely cause is that, with
+the roots beside their gates, the wire from a root to its leaves is longer
+than the tree builder planned; the paths have not been traced one by one.
+
+Detailed routing (10 threads, the base's sign-off run and a clean-clone CI
+run beside it for part of the time) converged: violations after each round
+
+.. code-block:: text
+
+   round   0      1      2      3     4     5    6    7    8    9   10   11  12  13  14  15  16  17  18  19  20  21
+   viol.   82,176 20,163 18,146 2,816 1,530 1,010 721 572 461 324 157 108 44  19  11  11  16  16   7   1   1   0
+
+0 violations after round 21, 1,612,545 um of wire, 2 h 13 min 36 s for the
+stage, peak 48.6 GB for the process (47.4 GB in the stage's summary), with
+up to 26 GB of swap in use while the base's sign-off ran beside its first
+rounds; that sign-off was stopped after 20 minutes and run again later, since the
+router then waited on swap (one reading of top showed it at 36% CPU). After round 9 the count was
+324, against 4,029 for the old synthesis with the gates where the tree
+builder put them (section Mended RTL, detailed routing stopped).
+
+The router's database was repaired by swaps and taken to GDS (``make
+final-gds FLOW_CORES=4 ROUTE_CORES=10``, swap script of commit cbca1ef; flow
+figures, extracted parasitics): setup -126.0 ps (TNS -1.40 ns) and hold
+-14.2 ps before the swaps; 181 setup swaps took the total to -0.73 ns and
+left the worst path at -126.0 ps; 41 hold swaps took hold to -4.0 ps with 2
+endpoints left; 135 slew swaps on 97, 49 and 47 nets in three passes, the
+last with none kept. 313 cells changed master, none moved or added.
+
+.. image:: final_revision_routed.png
+   :alt: The final revision's final database after the swap repair, cells coloured by unit
+
+Sign-off of the final revision's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slack, electrical, clocks and frozen groups were run alone first
+(``signoff run signoff/shkhara_sfb_final.toml ... --only
+slack,electrical,clocks,frozen``, 24 minutes at 12 jobs), their failing
+items were listed in the pending list, and the full run followed (``make
+signoff-final-run SIGNOFF_JOBS=14``, 48 minutes): ``SIGNOFF OPEN``, 26
+checks passed, slack, clocks and electrical open on listed rows alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rtl, equiv, gatesim
+     - rtl 6 of 6 with a full proof (28,988 registers, 1,130 RAM inputs),
+       equiv 6 of 6, gatesim 24 of 24
+   * - frozen
+     - 4 of 4: ports, pins, pin order and outline unchanged against the
+       base's present database
+   * - routing, DRC, LVS
+     - routing 6 of 6 (137,022 signal nets), DRC 3 of 3 (111 of 551
+       windows; 55,823 markers in 16 rules that the check does not judge),
+       LVS 7 of 7
+   * - power, IR drop
+     - 97.71 mW on the workload at SS (an estimate, abstract RAM models);
+       VDD 2.45% (15.4 mV), VSS 2.10%
+   * - slack (open)
+     - setup -125.2 ps at SS on 16 of 59,673 endpoints (0.716 ns in all),
+       worst ``fab_wr_ready`` to ``sfb_gate_copy_5/ENA``, a copy of the
+       decline merger's clock gate; +25.1 ps at TT, +108.4 ps at FF; hold
+       -4.0 ps at FF on 2 endpoints in both modes (scan inputs of the
+       ingress's overflow table), +6.8 ps at SS, +4.3 ps at TT
+   * - electrical (open)
+     - 649 pins over 320 ps at SS, 705 at TT, 1,100 at FF in both modes,
+       worst 523.3 ps at FF on the scan enables of the ingress's overflow
+       table registers; capacitance within the limits
+   * - clocks (open)
+     - clk port registers 66.8 ps from their mean at SS in the func mode
+       against 50 ps (30 of 1,262, the decline merger's output data
+       registers earliest at 401.6 ps against 468.3 ps); clock slew
+       133.9 ps at TT on 36 pins, worst ``u_decline.out_addr[0]``
+
+Own checks with the final revision's arguments (``FINAL_CHECK_ARGS``: its
+design description, ID 0x5FB00200 and the 53% target): floorplan (54.2%
+routed utilization, 22,910 um2 of cells in 42,230 um2), Vt (SLVT 9.17% of
+137,475 cells) and its fault case, the clock check's fault case, scan shift
+and its fault case, and the four-state reset check and its fault case pass.
+The clock check fails: skew 131.4 ps at SS and 86.6 ps at FF, insertion
+422.7 to 554.2 ps at SS against at most 500 ps. The first scan shift run
+failed in Verilator's own build, because it had inherited a ``--eval`` rule
+from the make command that started it; run again from a plain make command,
+it passed, as did its fault case.

@@ -411,3 +411,23 @@ exceptions, constrained and sdc in both modes (SIGNOFF PARTIAL, as an early run 
      - 0 in both full routes; overflow check passed
      - router none after round 12 (1 h 31 min at 10 threads); sign-off routing 6 of 6, DRC 3 of 3, LVS 7 of 7
      - 21,474 um2 of cells, 50.9% routed utilization
+   * - Fourteenth run after its swap repair, to sign-off (``closure_base.rst``, Swap repair of the fourteenth run's routed database)
+     - 619433a (layout), cbca1ef (swap repair with the slew pass)
+     - 192
+     - sign-off of the swap-repaired routed database (SIGNOFF OPEN: slack, clocks and electrical open on listed rows)
+     - -32.7 at SS on 7 endpoints (sign-off); -23.1 after the swaps (flow figure)
+     - -0.172 (sign-off)
+     - met at every corner, +0.07 at FF (sign-off)
+     - as the run above
+     - as the run above; sign-off routing 6 of 6, DRC 3 of 3, LVS 7 of 7
+     - 21,474 um2 of cells, 50.9% routed utilization
+   * - Final revision, clock gates held for the tree builder (``final_revision.rst``, Mended RTL, clock gates held for the tree builder)
+     - f3fb132
+     - 192
+     - sign-off of the swap-repaired routed database (SIGNOFF OPEN: slack, clocks and electrical open on listed rows)
+     - -125.2 at SS (sign-off); -143.5 after the global-route stage (flow figure)
+     - -0.716 (sign-off)
+     - -4.0 at FF on 2 endpoints (sign-off)
+     - 0 in both full routes; overflow check passed
+     - router none after round 21 (2 h 14 min at 10 threads, 48.6 GB); sign-off routing 6 of 6, DRC 3 of 3, LVS 7 of 7, frozen 4 of 4
+     - 22,910 um2 of cells, 54.2% routed utilization

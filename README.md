@@ -33,7 +33,15 @@ physical rows of the base table give this database's figures unless they name an
 The final revision's sources, synthesized with `-nordff`, were laid out again from placement with the clock gates
 held in place for the tree builder (`runs/final_revision.rst`, commit f3fb132), which took the fullest 20 um square at
 global routing from 84.3% to 80.2% of cell cover: global routing ended at -143.5 ps with hold at -10.9 ps and no
-overflow (flow figures). @@FINAL@@
+overflow (flow figures). Its detailed routing converged with no violation after round 21 (2 h 14 min at 10 threads,
+1,612,545 um), where the old synthesis had stopped at 4,029 violations after round 9. The router's database, repaired
+by swaps as the base's was, is signed off with **SIGNOFF OPEN**, with 26 checks passed, among them
+the `rtl` check with a full proof, equiv, gatesim, routing, DRC, LVS, IR drop, power and the `[frozen]` comparison of
+ports, pins, pin order and outline with the base. Setup misses by 125.2 ps at SS on 16 endpoints
+(`fab_wr_ready` to the enable of a copy of the decline merger's clock gate), hold by 4.0 ps at FF on 2 scan inputs,
+data slew exceeds 320 ps on 649 pins at SS and 1,100 at FF, clock slew reaches 133.9 ps on 36 pins at TT, the clk port registers
+  spread 66.8 ps from their mean at SS against 50 ps, and the own clock check misses skew (131.4 ps at SS)
+and insertion (up to 554.2 ps at SS against 500 ps); each is a listed row.
 
 ### Base revision
 
@@ -78,13 +86,17 @@ overflow (flow figures). @@FINAL@@
 | Idle latency, each class | at most 7 cycles | 6 for the base class, 6 for the critical class | bench, commit bdc4fea |
 | Line and branch coverage | 90% each | passed (3 of 3 items) | sign-off coverage check, commit bdc4fea |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 on the sources rebased on the mended units (493 s at 4 jobs); survivors 6, 17 and 105 proved equal to the RTL on the patched units (175 s, 403 s and 113 s), and the proof finds the visible ingress mutant (cycle 5) | sign-off mutant check of the final revision and `make mutant-proofs-final` and `mutant-proofs-final-fault`, commits ddcd1ac and 1dbe623 |
-| Cell growth over the base | about 8% | +9.0% at flat synthesis of the mended RTL (121,422 cells against 111,424); +7.3% before the mends (119,028 cells, 1,080 more flops) | `runs/final_revision.rst`, commit a4de3e2 |
+| Cell growth over the base | about 8% | +8.6% at flat synthesis with `-nordff` (121,652 cells against 112,024); +7.3% before the mends (119,028 cells, 1,080 more flops) | `runs/final_revision.rst`, commits 619433a and a4de3e2 |
 | Issue loop at placement, SS | met with no added stage | +4.8 ps in the 281.88 um outline (base +81.9 ps); +36.8 ps in the earlier outline after the loop was restructured (was -101.8 ps) | stage report, `runs/final_revision.rst` and `runs/final_issue_loop.rst`, commits 970568f and 845b3a1 |
-| `clk` insertion and skew after the clock stage | at most 500 ps and 60 ps, port registers 50 ps | 455.8 to 576.8 ps and 121.0 ps at SS, 73.0 ps at FF; port registers 59.3 ps at SS and 34.3 ps at FF | own clock check on the clock stage, `runs/final_revision.rst`, commit 74ade54 |
-| Global routing | no overflow, every clock rule kept | mended RTL, with the hook's extra setup repair: no overflow (1,891,448 um in the full route of the repaired design), overflow check passed; setup -57.7 ps after the setup repairs, -218.4 ps after the hold repair's routes, -82.3 ps (TNS -1.91 ns) with hold -19.6 ps after the extra setup repair and its route (flow figures, both corners loaded); stage report at SS alone -32.7 ps (TNS -0.38 ns), hold -8.8 ps, worst the scheduler's `release_low` | stage log, `runs/final_revision.rst`, commit ddcd1ac |
-| Detailed routing | no violation | stopped after round 9 at 3 h 4 min with 4,029 violations (base 48 after round 9), 3,969 of them in the scheduler's block below the upper row of line RAMs; 1,635,943 um; router peak 47.8 GB | router log and its report drawn over the global-route database, `runs/final_revision.rst`, commit a4ef4a6 |
-| Final netlist against the RTL | proved equal | the `rtl` check passes 7 of 7 items on the final netlist of the fourteenth run after its swap repair (8 of 84,974 compare points rest on 20,000 random cycles, as its note says); equiv 6 of 6 and gatesim 24 of 24 pass | sign-off rtl, equiv and gatesim checks, `runs/closure_base.rst`, commit cbca1ef |
-| Pins and outline | same as the base | not compared yet: the `[frozen]` check needs both routed databases | `signoff/shkhara_sfb_final.toml` |
+| `clk` insertion and skew | at most 500 ps and 60 ps, port registers 50 ps | on the routed design after its swap repair: 422.7 to 554.2 ps and 131.4 ps at SS, 86.6 ps at FF (own check); port registers 66.8 ps from their mean at SS, 30 of 1,262 over (sign-off) | own clock check and sign-off clocks check, `runs/final_revision.rst`, commit f3fb132 |
+| Global routing | no overflow, every clock rule kept | clock gates held for the tree builder: no overflow (1,886,558 um in the full route of the repaired design), overflow check passed; -143.5 ps (TNS -1.11 ns) with hold -10.9 ps after the stage's repairs (flow figures); fullest 20 um square 80.2% of cell cover | stage log, `runs/final_revision.rst`, commit f3fb132 |
+| Detailed routing | no violation | none after round 21 (2 h 14 min at 10 threads, 1,612,545 um, process peak 48.6 GB); the sign-off's routing check passes 6 of 6 items | router log and sign-off routing check, `runs/final_revision.rst`, commit f3fb132 |
+| Setup and hold with extracted parasitics | 0 | setup -125.2 ps at SS (16 of 59,673 endpoints, 0.716 ns in all, worst `fab_wr_ready` to a copy of the decline merger's gate enable), +25.1 ps at TT, +108.4 ps at FF; hold -4.0 ps at FF on 2 scan inputs, met at SS and TT, after the swap repair | sign-off slack check, `runs/final_revision.rst`, commit cbca1ef |
+| Slew | the cells' limits | 649 pins over 320 ps at SS, 705 at TT and 1,100 at FF, worst 523.3 ps at FF on the scan enables of the ingress's overflow table registers; clock slew 133.9 ps at TT on 36 clock pins against 60 ps | sign-off electrical and clocks checks, `runs/final_revision.rst` |
+| Utilization and SLVT share | 53% within 2 points; at most 28% | 54.2% (22,910 um2 of cells in 42,230 um2); SLVT 9.17% of 137,475 cells | own floorplan and Vt checks, `runs/final_revision.rst` |
+| Power, IR drop, DRC, LVS | reported; 3% per rail; clean | 97.71 mW on the workload at SS (an estimate, abstract RAM models); VDD 2.45%, VSS 2.10%; DRC 3 of 3 (111 of 551 windows; 55,823 markers in 16 rules that the check does not judge) and LVS 7 of 7 pass | sign-off power, IR, DRC and LVS checks, `runs/final_revision.rst` |
+| Final netlist against the RTL | proved equal | the `rtl` check passes 6 of 6 items with a full proof on the routed design after its swap repair; equiv 6 of 6 and gatesim 24 of 24 pass | sign-off rtl, equiv and gatesim checks, `runs/final_revision.rst`, commits f3fb132 and cbca1ef |
+| Pins and outline | same as the base | the `[frozen]` check passes 4 of 4 items (ports, pins, pin order, outline) against the base's present database | sign-off frozen check, `signoff/shkhara_sfb_final.toml` |
 
 The cell count is well over the estimate of 48,000 at either end of the accepted range of `TRACKER_ENTRIES`.
 `runs/trial_synthesis.rst` gives the count by unit and the cause: the flip-flop count of the tracker, the overflow
@@ -98,10 +110,14 @@ The block is one flat level, so the sign-off timing is the flat timing.
 
 - Neither revision is signed off. The base's present database, the fourteenth run after its swap repair, misses
   setup at SS by 32.7 ps on 7 endpoints, data slew on 394 pins at SS, 513 at TT and 942 at FF, and clock slew at
-  79.9 ps on 17 pins at TT (listed rows); a routed repair with new cells has not run on it. @@FINALOPEN@@ Release 1.0
-  is not declared.
-- @@RTLITEM@@
-- @@ROUTEITEM@@
+  79.9 ps on 17 pins at TT (listed rows); a routed repair with new cells has not run on it. The final revision's
+  routed database misses setup at SS by 125.2 ps on 16 endpoints, hold at FF by 4.0 ps on 2, data slew on 649 pins at
+  SS and , clock slew reaches 133.9 ps on 36 pins at TT and the clk port registers spread 66.8 ps at SS, and its own clock check's skew and insertion targets (listed rows). Release 1.0 is not
+  declared.
+- The final revision routes clean in the base outline only with the clock gates held where placement put them
+  (`runs/final_revision.rst`). That costs setup: -143.5 ps after global routing against -97.5 ps with the gates where
+  the tree builder moved them (flow figures), and 3,480 hold buffers at the clock stage against 2,698. Its cells
+  still cover 80.2% of one 20 um square of the scheduler at global routing (the base at most 77.4%).
 - The worst setup path of the base's present database runs from `fab_wr_ready` to the decline merger's
   `queue_count[1]` (-32.7 ps at SS): the port's input delay counts from the port registers' clock at 433.6 ps, the
   capture register is clocked at 375.4 ps, and of the 420 ps from the pin to the register 132 ps are seven buffers in
@@ -121,9 +137,10 @@ The block is one flat level, so the sign-off timing is the flat timing.
   on the base's present database, against 60 ps. It meets its insertion target (378.1 to 490.8 ps at SS), and the
   port registers their 50 ps.
 - Detailed routing of the base converges (16 rounds; 1 h 55 min at 10 threads in the ninth run, 2 h 5 min in the
-  thirteenth; 13 rounds and 1 h 31 min in the fourteenth), but the router peaks at 47.8 GB, so it needs swap on a 48 GB machine, and its memory grows with the
-  share of the first round routed; the cause is not known. The final revision's router has not run in this outline,
-  and the two revisions' routers cannot run side by side on this machine.
+  thirteenth; 13 rounds and 1 h 31 min in the fourteenth), and so does the final revision's (22 rounds, 2 h 14 min), but
+  the router peaks at 47.8 GB in the base and 48.6 GB in the final revision, so it needs swap on a 48 GB machine, and
+  its memory grows with the share of the first round routed; the cause is not known. The two revisions' routers
+  cannot run side by side on this machine.
 - The scan order by nearest neighbour costs about 2,600 hold buffers at the clock stage (tenth and thirteenth runs).
 - The mutant check of the mended RTL passes with 28 of 30 and 19 of 20 in both revisions. Mutant 11, one bit of the
   packer's oldest-slot encode for its second read port, was caught before only by chance of traffic
@@ -159,7 +176,7 @@ which it must fail. Other targets:
 | `make synth`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `route`, `eco`, `fill`, `final`, `gds` | the flow, stage by stage, in `build/shkhara_sfb` |
 | `make signoff` | both revisions to GDS from a clean checkout, each with the repair stage, the full sign-off run and the own checks, and where each result is |
 | `make signoff-base`, `signoff-final` | the same for one revision |
-| `make eco` | the stage after detailed routing. By default (`SFB_ECO=swap`) it repairs setup and then hold by threshold-voltage swaps of the same footprint alone, fails if any cell moved or was added, and applies the swaps to the router's database as the router wrote it, so no wire changes. With `SFB_ECO=skip` on the command line of `make eco`, `fill`, `final` or `gds` the router's database goes on to fill, GDS and sign-off unrepaired. With `SFB_ECO=repair` it runs the repair with new cells: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held, which has not converged on this design |
+| `make eco` | the stage after detailed routing. By default (`SFB_ECO=swap`) it repairs setup, then hold, then slew by threshold-voltage swaps of the same footprint alone, fails if any cell moved or was added, and applies the swaps to the router's database as the router wrote it, so no wire changes. With `SFB_ECO=skip` on the command line of `make eco`, `fill`, `final` or `gds` the router's database goes on to fill, GDS and sign-off unrepaired. With `SFB_ECO=repair` it runs the repair with new cells: extraction, slew, capacitance, setup and hold repair, and the changed nets routed again with the other nets' wires held, which has not converged on this design |
 | `make final-sources`, `final-<stage>` | the final revision's sources from the frozen ones and the patches in `eco/`, and any flow stage on them in `build/final/shkhara_sfb` |
 | `make grt-trial`, `route-trial`, `route-window` | global routing of the clock-stage database with other derates or clock rule lengths, detailed routing of such a trial, and detailed routing of one window of the design with the cells outside it dropped |
 | `make mutant-proofs`, `mutant-proofs-fault` | the unit-level equivalence proofs of the three surviving mutants, and the same method on two mutants that change an output, which it must find |
@@ -172,7 +189,7 @@ which it must fail. Other targets:
 | `make scan-shift`, `scan-shift-fault` | scan shift simulation through every chain of the routed netlist, and the same with a broken chain |
 | `make xcheck`, `xcheck-fault` | four-state reset check in Icarus of the revision's design description (`XCHECK_DESIGN`) with its ID (`XCHECK_ID`), and the same with an output left unknown; `make signoff-final` passes the final revision's |
 | `make ci-overflow-check` | the check that stops detailed routing after a global route with overflow, on the cases in `tests/cases/overflow` |
-| `make views`, `views-grt-test` | the hand-off views of both revisions in `build/views/base` and `build/views/final`, each with a `manifest.txt` (Shkhara-SFB integration notes, section Hand-off views), and a trial of the netlist, LEF and Liberty steps on a global-route database (`VIEWS_TEST_ODB=`), which fails unless one output's delay differs between SS and FF. The base's views were written from the sixth run's routed database (`make views-revision VIEWS_NAME=base VIEWS_RESULTS=build/shkhara_sfb/results`); the final revision has no routed database |
+| `make views`, `views-grt-test` | the hand-off views of both revisions in `build/views/base` and `build/views/final`, each with a `manifest.txt` (Shkhara-SFB integration notes, section Hand-off views), and a trial of the netlist, LEF and Liberty steps on a global-route database (`VIEWS_TEST_ODB=`), which fails unless one output's delay differs between SS and FF. The base's views were written from the sixth run's routed database (`make views-revision VIEWS_NAME=base VIEWS_RESULTS=build/shkhara_sfb/results`); the final revision's views have not been written from its routed database |
 | `make synth-units` | synthesis with the unit hierarchy kept, for cell counts by unit |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture`, `layout-picture` | pictures of a placed database and of the final GDS |
